@@ -1,0 +1,522 @@
+Adige-HSR specification
+=======================
+
+Adige-HSR is the hidden-surface-removal window of one shader cluster. It takes
+one 4x4-pixel stamp a cycle from the rasterizer, culls quads against a coarse
+depth kept for each 16x16-pixel tile, holds every quad for 128 advances in one
+of four window slices so that a nearer opaque quad can remove older hidden
+pixels, and sends the surviving quads east on four credited lanes. It is built
+in ASAP7 for 1.1 GHz (909 ps) at the slow corner (SS, 0.63 V, 100 C).
+
+Every kill is conservative. The late-depth unit downstream does the real depth
+test, so we only remove a pixel that is certain to fail that test or to be
+overwritten by a later opaque pixel. Depth is a 24-bit unsigned value and a
+smaller value is nearer. Only the LESS and LEQUAL tests are used for culling, so
+every comparison that removes a pixel is strict. Stored depth is trusted only
+while it can move nearer and never farther.
+
+Port names, widths and the ordering rules seen at the ports are given in the
+interface description (doc/interface.rst). This document gives the function,
+the pipeline, the floorplan and clocking, and the derived sizes.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - SB_ENTRIES
+     - 128
+     - scoreboard entries in each slice (hsr_pkg)
+   * - WINDOW
+     - 128
+     - window slots in each slice
+   * - LATENCY
+     - 139
+     - advances from stamp acceptance to dispatch
+   * - L
+     - 3
+     - cycles between the advance decision and the cycle it applies to
+   * - R_MAX
+     - 2048
+     - late-depth round-trip bound, in clk cycles
+   * - EPOCH_BITS
+     - 6
+     - width of the frame epoch
+   * - CREDIT_BITS
+     - 6
+     - width of each lane's credit counter
+
+SB_ENTRIES was left at the planned 128. The trial synthesis counts and the
+reason are recorded under `Size`_.
+
+Data formats
+------------
+
+The stamp is 560 bits. The header holds the stamp position and the depth state,
+and each of the four quads is 134 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - stamp_x
+     - [9:0]
+     - stamp column in 4-pixel units
+   * - stamp_y
+     - [19:10]
+     - stamp row in 4-pixel units
+   * - clear
+     - [20]
+     - first stamp after a depth clear
+   * - ztest
+     - [21]
+     - the depth test is LESS or LEQUAL
+   * - zwrite
+     - [22]
+     - depth writes are on
+   * - zfail_effects
+     - [23]
+     - a failing depth test has effects (stencil)
+   * - quad q
+     - [24+134q +: 134]
+     - quad q, q = 0 to 3
+
+Within a quad, and within a dispatch lane, the fields are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Quad bits
+     - Lane bits
+     - Meaning
+   * - coverage
+     - [3:0]
+     - [3:0]
+     - bit p is pixel p
+   * - depth
+     - [99:4]
+     - [99:4]
+     - pixel p at [4+24p +: 24]
+   * - blend
+     - [100]
+     - [100]
+     - the quad blends
+   * - discard
+     - [101]
+     - [101]
+     - the shader may discard
+   * - handle
+     - [133:102]
+     - [133:102]
+     - attribute handle
+   * - stamp_x
+     -
+     - [143:134]
+     - copied from the stamp
+   * - stamp_y
+     -
+     - [153:144]
+     - copied from the stamp
+   * - epoch
+     -
+     - [159:154]
+     - epoch that the quad was dispatched with
+
+Quad q lies at pixel offset (2*q[0], 2*q[1]) in its stamp and pixel p at
+(p[0], p[1]) in its quad. Quad q goes to slice q, which is its pixel parity,
+and leaves on lane q.
+
+The tile update is 46 bits: zfar [23:0], tile_x [31:24], tile_y [39:32] and
+epoch [45:40]. zfar is the farthest depth stored in the tile's 256 pixels, and
+epoch is the one that the tile's quads were dispatched with.
+
+Quad classes
+------------
+
+Each quad falls in one class, from the stamp header and its own flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Condition
+     - Culled or killed
+     - Kills and updates
+   * - killer
+     - ztest, zwrite, no zfail_effects, no blend, no discard
+     - yes
+     - yes
+   * - killable
+     - ztest, no zfail_effects, not a killer
+     - yes
+     - no
+   * - untested
+     - no ztest, or zfail_effects
+     - no
+     - no
+
+A stamp with zwrite and no ztest can move stored depth farther, so it is a
+poisoning stamp. A clear stamp and a poisoning stamp both invalidate the stored
+depth of both units before their own quads are tested. A poisoning stamp also
+starts the tile-update guard (`Coarse-depth unit`_). Only a clear advances the
+epoch.
+
+Pipeline and advance
+--------------------
+
+The whole pipeline moves on one advance signal. Each pipeline register, the
+window slots and the SRAM read and write enables of the pipeline are enabled by
+it, so in a cycle without advance nothing moves. The tile-update path, the
+credit counters, disp_valid and the register ring do not depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Registers
+   * - stamp port register (P)
+     - adige_hsr
+     - 1
+   * - input register, tile read, tag and depth test (C1 to C3)
+     - hsr_coarse
+     - 3
+   * - through lane of the west slice (quads 1 and 3)
+     - hsr_slice
+     - 1
+   * - input register, scoreboard read and test, result register (R1 to R3)
+     - hsr_slice
+     - 3
+   * - window slot
+     - hsr_slice
+     - 128 advances
+   * - exit register
+     - hsr_slice
+     - 1
+   * - through lane of the east slice (quads 0 and 2)
+     - hsr_slice
+     - 1
+   * - dead-quad stage and lane register (D1, D2)
+     - adige_hsr
+     - 2
+
+Each quad crosses exactly one through lane, so every quad takes 139 advances
+from the rising edge that accepts its stamp to the rising edge that loads it
+into the lane register. Without backpressure this is 139 cycles port to port:
+the quads of a stamp sampled at rising edge t are presented on disp_* after
+edge t+138, and the receiver samples them at edge t+139. The attribute path
+beside us is matched to this figure, so it must not change.
+
+Advance is decided by the credit unit L = 3 cycles ahead. In cycle n-3 the unit
+computes advance for cycle n as "every lane counter is non-zero and the core is
+not in reset", and registers it (A0). The decision then passes a distribution
+register in the top (A1, sent to every partition as adv_next) and one local
+register in each level (A2), which is the advance seen by every stage in cycle
+n. Every level therefore sees the same value in the same cycle. stamp_ready is
+the top's A2 copy placed at the west edge, so a stamp is accepted at the end of
+every cycle with advance in which stamp_valid is high. A cycle with advance and
+no stamp_valid moves a bubble (no coverage, no flags) into the pipeline.
+
+Credits
+-------
+
+Each lane has a 6-bit counter of free receiver buffers, reset to zero. At the
+edge that registers a positive advance decision (A0), every lane counter is
+decremented by one, so each advance reserves one credit a lane. When the quad
+that enters the lane register on an advance has no coverage left, or is a
+bubble, its lane's credit is given back at that edge. A pulse on credit_return
+adds one, one cycle after the pulse is sampled. All three can meet in one
+cycle and add up.
+
+After reset the counters are zero and no stamp is accepted. The receiver is
+reset by the same rst_n and returns its full capacity after the core reset ends
+(`Resets`_). Returns sampled during the core reset are ignored. The capacity
+must not exceed 63. A credit reserved in cycle n-3 comes back, for a receiver
+that returns it in the cycle after the transfer, in time for the decision in
+cycle n+3, so full throughput needs a capacity of at least 6 plus the
+receiver's extra return delay.
+
+Coarse-depth unit
+-----------------
+
+The coarse unit keeps the farthest depth of 1,024 tiles of 16x16 pixels. Tiles
+are direct mapped. With tile_x = stamp_x[9:2] and tile_y = stamp_y[9:2], the
+index is {tile_y[4:0], tile_x[4:0]} and the tag {tile_y[7:5], tile_x[7:5]}.
+Index bits [1:0] select one of four SRAM banks, [8:2] the word and [9] the
+32-bit half word, which holds {2'b00, tag, zfar}. One valid flop for each tile
+(1,024 in all) is cleared in a single cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - C1
+     - input register; bank, word and half from the stamp position; nearest
+       covered depth of each quad; read enable of the selected bank
+   * - C2
+     - SRAM data, registered valid bit, conflict flag; tag compare and depth
+       test of each quad
+   * - C3
+     - output register with culled coverage cleared and the quad classes
+
+The read of a stamp happens at the advance edge that moves it from C1 to C2
+(the read edge). A quad is culled, which clears its coverage, when it is a
+killer or killable quad, the tile is valid, the tag matches, no bank conflict
+occurred, the cull enable is set, and the nearest covered depth of the quad is
+greater than zfar. A bank conflict is a tile-update write to the same bank and
+word as the stamp's read at the read edge. A miss or a conflict passes the quad
+untested.
+
+A clear or poisoning stamp clears every valid flop at its read edge, and its own
+quads are never culled. A clear also increments the epoch at that edge, and
+every stamp from the clear onward carries the new epoch. A poisoning stamp
+loads the guard counter with R_MAX at that edge.
+
+Tile updates are never stalled. An update sampled at rising edge u moves into
+the coarse unit at u+1 and is written at u+2 (the write edge) when all of these
+hold in the cycle before the write edge: its epoch equals the epoch register,
+the guard counter is zero and the core is not in reset. The write sets the tile
+valid and writes {tag, zfar} by the half-word mask. An invalidation at the same
+edge wins. A stamp sees an update written before its read edge, and never one
+written at or after it. The guard counter counts down by one each cycle to zero
+and is loaded with R_MAX at every core reset edge and poisoning stamp, so tile
+updates are dropped for R_MAX cycles after a reset or the last poisoning stamp.
+The interface allows fewer than 64 clears within R_MAX cycles, so a late update
+of an earlier frame cannot meet a reused epoch.
+
+Window slice
+------------
+
+Each slice holds 128 window slots. The slot of a quad is the advance count
+modulo 128, so every advance writes one slot, bubbles included.
+
+- Coverage, own bits and the entry index of each slot are in flops
+  (128 x (4 + 4 + 7)). The payload (depths, blend, discard, handle, position,
+  epoch and a flag for a quad that entered with coverage) is in the three FIFO
+  SRAMs (156 of 192 bits).
+- The scoreboard has SB_ENTRIES entries with tag and valid in flops. Its two
+  SRAMs hold 32 bits for each pixel: pixel valid (1), owner slot (7) and
+  nearest depth (24). The first SRAM holds pixels 0 and 1, the second pixels 2
+  and 3.
+- The index of a quad's stamp position pos = {stamp_y, stamp_x} is the XOR of
+  its 7-bit groups pos[6:0], pos[13:7] and {1'b0, pos[19:14]}. The tag is
+  pos[19:7].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - R1
+     - input register; index; scoreboard read address and enable
+   * - R2
+     - SRAM data and registered tag and valid; bypass of the two youngest
+       writes; depth test of each covered pixel
+   * - R3
+     - result register: coverage after losses, take mask, write data, kill
+       targets; at its advance edge the quad is written to its slot and the
+       scoreboard write is made
+   * - K
+     - kill register; at its advance edge the kill is applied
+   * - exit
+     - exit register, loaded from the slot that is overwritten at that edge
+
+Rules for a covered pixel p of a killer or killable quad N at index i, with the
+kill enable set:
+
+- The entry is invalid, or its tag differs: a killer replaces the entry. It
+  writes the tag and, for each pixel, its depth and slot where it covers it and
+  an invalid pixel where it does not. The old owners lose ownership and nobody
+  is killed. A killable quad changes nothing.
+- The pixel is invalid: a killer takes it (writes depth, slot, pixel valid).
+- The pixel's depth D is less than N's depth: N loses p.
+- D is greater than N's depth: a killer takes p and the owner O loses p if O
+  still owns it.
+- D equals N's depth: nothing happens.
+
+With the kill enable clear, nothing is lost or killed, and killers still
+replace and take as above. A quad without coverage, and an untested quad, reads
+and changes nothing in the scoreboard.
+
+Each slot keeps own[3:0], the pixels that its quad owns now. A quad owns the
+pixels it takes, from its slot write. A kill of (slot O, pixel p) from entry i
+is applied at the K edge only when slot O's index is i, own[p] of O is set and
+O is not the killer's own slot. It clears coverage and own bit p of O. If O is
+the slot overwritten at that edge, the kill is applied to the exit register
+instead. Own bits are also cleared when the entry is replaced (every slot with
+that index, at the replacing quad's slot write), when the slot is overwritten,
+and when a clear or poisoning quad is written to its slot (every other slot).
+
+A quad is written to its slot at the advance after R3 and leaves 128 advances
+later, so a kill issued by a quad 1 to 127 advances younger reaches it, the
+youngest of them on the exit path. A quad 128 advances younger has the same
+slot, so its kill is never applied (DR-3). The slice therefore behaves as if
+quads were processed one at a time in order, each seeing every update of the
+quads before it.
+
+Back-to-back quads at one index must see each other's update. The SRAM read of
+a quad happens at the advance edge that moves it into R2, and the write of a
+quad at the edge that moves it out of R3. In R2 the quad therefore takes, for
+each pixel and for tag and valid, the write of the quad in R3 if it matches its
+index, else the write made at the edge that started this cycle, else the SRAM
+and flops. An SRAM read and write of one word at one edge returns the old word.
+
+A clear or poisoning quad C invalidates every entry at the edge that moves it
+into R2, before its own test. The writes of the quads then in R2 and R3 are
+dropped, the invalidation wins over a write at the same edge, and C takes no
+bypass. Kills of the older quads are still applied until C reaches its slot.
+
+After a core reset every slot holds an empty quad, and the first 128
+advances leave only empty quads, which are never counted as dropped.
+
+The through lane is one register as wide as a slice input quad (163 bits), on
+the advance. The west slice of each row carries the east slice's input quad,
+and the east slice carries the west slice's output quad.
+
+Dispatcher
+----------
+
+D1 registers the four slice outputs on the advance. On each advance, D2 (the
+lane register) loads the payload, gated, and disp_valid of each lane is loaded
+every cycle with advance and "the D1 quad has coverage". A stall therefore
+never repeats a quad. A quad with no coverage is dropped and gives its credit
+back.
+
+Register ring
+-------------
+
+An 8-bit ring on ring_clk runs from ring_in through the ring master's input
+register, node 0 (top), node 1 (hsr_coarse), nodes 2 to 5 (slices 0 to 3), and
+the ring master's output register to ring_out. Each node delays the ring by one
+cycle, so a byte sampled at ring_clk edge t leaves ring_out after edge t+7. The
+packet format and the registers are in the interface description.
+
+Counters count on clk. Each node refreshes a ring-domain snapshot of its
+counters through a request and acknowledge handshake (one toggle each way,
+through two-flop synchronizers), and a read returns the snapshot at the
+header's arrival. Enables are written on ring_clk and reach clk through
+two-flop synchronizers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - clk
+     - clk
+     - 909 ps
+     - 10 ns
+   * - ring_clk
+     - ring_clk
+     - 10 ns, asynchronous to clk
+     - 10 ns
+
+Uncertainty is 27 ps for setup and 8 ps for hold, and OCV is 5% on cells and
+nets and 10% on the SRAMs, whose Liberty is typical only.
+
+Resets
+~~~~~~
+
+rst_n resets the clk domain and ring_rst_n the ring domain, both active low.
+ASAP7 scan flops have no asynchronous reset, so each reset is synchronized in
+the top by two flops, registered once for distribution (rst_q), and registered
+once more in every level (rst_l), which is the synchronous reset of that
+level's registers. Clock gates are enabled during reset and SRAM write enables
+are held off, so every register sees the reset.
+
+Let r be the first rising edge of clk that samples rst_n low and h the first
+that samples it high again. Registers are reset at every edge from r+4 to h+3.
+stamp_ready is reset from r+3, so no stamp is accepted at or after r+4, and
+stamps accepted before are flushed. tile_upd_valid and credit_return sampled at
+edges r+3 to h+3 are ignored. The shortest reset is rst_n low at four
+consecutive rising edges of clk, and ring_rst_n low at four consecutive rising
+edges of ring_clk.
+
+A core reset alone flushes the pipeline and zeroes credits, epoch and
+counters, and loads the guard counter, so tile updates are dropped for R_MAX
+cycles after it. stamp_ready stays low until credits are returned. The ring
+keeps its enables and its packets.
+
+A ring reset alone returns the enables to their defaults (set), empties the
+ring registers and idles the ring. The core keeps running, and its counters
+keep counting.
+
+Modes
+~~~~~
+
+The modes are func and shift. In shift, scan_en is 1 and both clocks run at
+100 MHz. Scan chains are kept per clock domain and per level: two chains in
+each of the six placed levels, twelve in all. Clock gates are the kit's ICGx1
+behind a wrapper, with scan_en on the test enable. Scan flops (the kit's SDFH
+cells) are swapped in after the floorplan.
+
+Floorplan
+---------
+
+Data flows west to east through abutted partitions. The outline is about
+320 x 162 um (W x H), re-derived from the first synthesis and 52% utilization
+in each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Holds
+   * - north channel (top)
+     - 8 um high, full width
+     - clk entry and trunk, advance, reset and scan westward, north port
+       buffers, ring, tile-update bus westward
+   * - west strip (top)
+     - 6 um wide
+     - stamp port registers, stamp_ready
+   * - hsr_coarse
+     - 51 x 150 um
+     - four SRAMs in one column, pins toward the logic, tile-update pins on
+       its north edge
+   * - slices, 2 x 2
+     - 121 x 72 um each
+     - u_slice0 north-west, u_slice1 north-east, u_slice2 south-west,
+       u_slice3 south-east
+   * - middle channel (top)
+     - 8 um
+     - clock trunk, advance and reset fanout to the slices, ring, scan
+   * - east strip (top)
+     - 12 um
+     - dispatcher, credit unit, lane output registers
+
+- The north row is placed R0 and the south row MX, so each slice's clock and
+  control pins, on its south edge, face the middle channel. Data pins are on
+  the west and east edges.
+- Partitions route M1 to M6 and the top M7, which is vertical.
+- Tile-update pins sit at the north end of the east edge in the base revision
+  and on the east half of the north edge in the ECO revision. Room is left
+  beside their port registers.
+- Slice: scoreboard SRAMs and logic at the west, FIFO SRAMs toward the east,
+  kill array between them, through lane along one edge.
+- Power: M1 and M2 followpins, M5 and M6 straps in partitions, M7 straps at
+  the top. The 3% static drop is split 1% for the top and 2% for each
+  partition. Each SRAM counts 2 mW.
+- Clock: clk enters at the north edge middle. Partition insertion delays are
+  balanced at the top, and SRAM clock pins hang on the register tree. Skew
+  across the hierarchy is at most 100 ps.
+
+Size
+----
+
+The planned sizes are 20,000 cells a slice, 18,000 for hsr_coarse and 10,000
+for the top's own logic. The trial synthesis figures are kept in the run table
+(runs/runs.rst).
