@@ -238,10 +238,11 @@ cycle and add up.
 After reset the counters are zero and no stamp is accepted. The receiver is
 reset by the same rst_n and returns its full capacity after the core reset ends
 (`Resets`_). Returns sampled during the core reset are ignored. The capacity
-must not exceed 63. A credit reserved in cycle n-3 comes back, for a receiver
-that returns it in the cycle after the transfer, in time for the decision in
-cycle n+3, so full throughput needs a capacity of at least 6 plus the
-receiver's extra return delay.
+must not exceed 63. A credit reserved by the decision in cycle m is used by
+the transfer that disp_valid shows in cycle m+4. A receiver that returns it in
+the next cycle (m+5) has it sampled at edge m+6 and counted at edge m+7, in
+time for the decision in cycle m+7. Full throughput therefore needs a capacity
+of at least 7 plus the receiver's extra return delay.
 
 Coarse-depth unit
 -----------------
@@ -301,7 +302,7 @@ modulo 128, so every advance writes one slot, bubbles included.
 - Coverage, own bits and the entry index of each slot are in flops
   (128 x (4 + 4 + 7)). The payload (depths, blend, discard, handle, position,
   epoch and a flag for a quad that entered with coverage) is in the three FIFO
-  SRAMs (156 of 192 bits).
+  SRAMs (157 of 192 bits).
 - The scoreboard has SB_ENTRIES entries with tag and valid in flops. Its two
   SRAMs hold 32 bits for each pixel: pixel valid (1), owner slot (7) and
   nearest depth (24). The first SRAM holds pixels 0 and 1, the second pixels 2

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by working concrete
+cases through it: pin and area counts against the floorplan, timing budgets
+across boundaries, clock and power plans, and the design's own hazards. Each
+fault below was shown with a failing case and fixed in the plan, and the
+specification (doc/spec.rst) carries the fix. The last column names the bench
+run (a plusargs entry of design.json), model or script that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An ALWAYS stamp with depth writes moves stored depth farther, and a
+       LESS quad with depth writes off records depth that is never written.
+       Later quads are then culled or killed although they are visible.
+     - high
+     - Quad classes from ztest, zwrite and zfail_effects. Only killers kill
+       or update. A stamp with zwrite and no ztest poisons both units and
+       starts the tile-update guard.
+     - test=depth_state, and the depth-buffer oracle in every run
+   * - DR-2
+     - A stall holds a gated lane register, so disp_valid stays high and the
+       receiver takes one quad several times against one credit.
+     - high
+     - disp_valid is an ungated flop loaded every cycle with advance and
+       live. Only the payload is gated.
+     - test=stall_repeat, test=backpressure (the receiver fails on a
+       repeated quad or a transfer without credit)
+   * - DR-3
+     - A quad at the same position 128 advances later reads an owner field
+       that names its own slot and clears its own visible pixel.
+     - high
+     - Own bits are cleared when a slot is overwritten, and no kill targets
+       the killer's own slot.
+     - test=revisit (127, 128 and 129 advances apart), hsr_pipeline model
+   * - DR-4
+     - With an input register, the SRAM read and a registered kill, a quad
+       127 advances younger kills after its victim has left.
+     - high
+     - Each quad stays exactly 128 advances in its slot. Kills from quads 1
+       to 127 advances younger reach it, the youngest on the exit path.
+       The entry stages lie outside the window.
+     - test=revisit (exit-slot kills at 126, 127 and 128), hsr_pipeline
+       model
+   * - DR-5
+     - The stage table summed to one cycle less than the latency stated, so
+       the attribute delay line would be one cycle off.
+     - medium
+     - The specification states the exact latency, 139 advances, from its
+       stage table.
+     - test=workload (FIGURE latency_cycles) and the per-quad latency
+       assertion in every run
+   * - DR-6
+     - During reset every clock gate is closed, so gated coverage, own, tag
+       and valid flops never see the synchronous reset.
+     - high
+     - Clock gates are enabled during reset, SRAM write enables are held off,
+       and the specification states the shortest reset.
+     - test=core_reset, four-state simulation after reset
+   * - DR-7
+     - Credit returns during a core reset are lost and the block deadlocks,
+       or a re-sent capacity overflows the receiver.
+     - high
+     - The receiver is reset by the same rst_n and returns its full capacity
+       after the core reset ends. Returns during reset are ignored.
+     - test=core_reset (receiver full, lane out of credit)
+   * - DR-8
+     - A reset sets the epoch back, a clear brings it to the old value, and a
+       stale tile update with a matching epoch culls a visible quad.
+     - high
+     - Tile updates are dropped for R_MAX cycles after a core reset.
+     - test=tile_updates
+   * - DR-9
+     - A clear invalidates the scoreboard, and an old-frame write still in
+       flight lands after it and kills a new-frame quad.
+     - high
+     - A clear or poisoning stamp drops older writes in flight, wins over a
+       write at the same edge and forwards nothing across it. The coarse unit
+       checks the epoch at the write edge.
+     - test=clear_in_flight, hsr_pipeline model
+   * - DR-10
+     - The slice's storage and SRAMs fill 38% of a 107 x 72 um slice before
+       any logic, so partitions land near 60%, not 52%.
+     - medium
+     - Slices of about 121 x 72 um and hsr_coarse of about 51 x 150 um,
+       re-derived from the first synthesis at 52%.
+     - utilization by scripts/check_floorplan at placement
+   * - DR-11
+     - hsr_coarse spans the full height, so clock, advance, reset and scan
+       reach the west strip only through it, and the north ports have no top
+       area for buffers.
+     - high
+     - An 8 um top channel runs along the north edge from the clock entry
+       westward and also carries the tile-update bus.
+     - scripts/check_floorplan, and skew at the port registers after the
+       clock tree
+
+The specification changes one figure of the plan's stage table: the
+coarse-depth unit takes three register stages (input, read and test, output)
+instead of five, which gives 139 advances port to port where the plan
+expected 140. The bound of 144 and the matched attribute path are unaffected,
+and DR-5's run measures the figure.
