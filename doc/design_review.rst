@@ -103,6 +103,40 @@ run (a plusargs entry of design.json), model or script that covers it.
      - scripts/check_floorplan, and skew at the port registers after the
        clock tree
 
+Two further faults were found while the testbench was written from the
+specification, by working the bench's independent depth buffer against the
+kill rules. They are fixed in the specification in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - An opaque killer O, then a blended quad with depth writes (or a quad
+       with a stencil effect on failure) at the same pixel, then a nearer
+       killer N. N kills O, but downstream N fails against the blended quad's
+       depth, or the stencil quad fails only because of O, so O's pixel was
+       visible or observed.
+     - high
+     - Killable and observer quads (ztest with zfail_effects) release every
+       valid pixel that they cover: the owner keeps its coverage and can no
+       longer be killed there.
+     - test=depth_state, and the depth-buffer oracle in every run
+   * - DR-13
+     - A poisoning stamp's quads are dispatched 136 advances after its read
+       edge. Credit stalls can stretch that past R_MAX cycles, so a guard that
+       counts cycles from the read edge ends while stale updates can still
+       arrive.
+     - high
+     - The guard is loaded with R_MAX + 136 and counts advances, never cycles,
+       at a poisoning stamp and after a reset.
+     - test=tile_updates, test=stall_repeat
+
 The specification changes one figure of the plan's stage table: the
 coarse-depth unit takes three register stages (input, read and test, output)
 instead of five, which gives 139 advances port to port where the plan

@@ -257,15 +257,18 @@ Registers not listed read as 0, writes to them and to counters change nothing,
 and only bit 0 of an enable register is stored. Counters are 32 bits, wrap,
 and are reset by the core reset. Enables are reset by the ring reset. The coarse
 counters count only killer and killable quads with coverage: a conflict first,
-then a miss, then a cull. The misses and conflicts are counted with the cull
+then a miss, then a cull. Such quads of a clear or poisoning stamp count as
+misses. The misses and conflicts are counted with the cull
 enable clear too.
 
 Resets
 ------
 
 Let r be the first rising edge of clk that samples rst_n low and h the first
-that samples it high again. rst_n must stay low for at least four rising edges
-of clk, and ring_rst_n for at least four rising edges of ring_clk.
+that samples it high again. rst_n must stay low for at least eight rising
+edges of clk, and ring_rst_n for at least four rising edges of ring_clk. The
+receiver is reset by the same rst_n, so it drops a transfer sampled at edge
+r+4, the last one that disp_valid can show.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +321,9 @@ Requests that meet
        before the header reached the node.
    * - A credit return and a reservation, or a give-back, in one cycle
      - They add up. Order is free.
+   * - A killable or observer quad at a pixel between a killer and a younger,
+       nearer killer
+     - The older killer is released at that pixel and keeps it.
    * - A tile update during a core reset, or while the guard runs
      - Dropped.
    * - An enable written while quads are in flight

@@ -149,18 +149,37 @@ Each quad falls in one class, from the stamp header and its own flags.
      - Condition
      - Culled or killed
      - Kills and updates
+     - Releases
    * - killer
      - ztest, zwrite, no zfail_effects, no blend, no discard
      - yes
      - yes
+     - no
    * - killable
      - ztest, no zfail_effects, not a killer
      - yes
      - no
+     - yes
+   * - observer
+     - ztest and zfail_effects
+     - no
+     - no
+     - yes
    * - untested
-     - no ztest, or zfail_effects
+     - no ztest
      - no
      - no
+     - no
+
+A killable or observer quad can make an older pixel's depth count in the
+result, through a depth write that a later killer then fails against, or
+through a stencil effect of a failing test. A killer that comes after it must
+therefore not kill the older pixel. Such a quad releases every valid pixel of a
+matching scoreboard entry that it covers: the owner keeps its coverage but can
+no longer be killed at that pixel (DR-12).
+
+In a slice input quad the class is coded in bits [161:160]: 0 untested,
+1 killable, 2 killer, 3 observer.
 
 A stamp with zwrite and no ztest can move stored depth farther, so it is a
 poisoning stamp. A clear stamp and a poisoning stamp both invalidate the stored
@@ -277,9 +296,9 @@ word as the stamp's read at the read edge. A miss or a conflict passes the quad
 untested.
 
 A clear or poisoning stamp clears every valid flop at its read edge, and its own
-quads are never culled. A clear also increments the epoch at that edge, and
-every stamp from the clear onward carries the new epoch. A poisoning stamp
-loads the guard counter with R_MAX at that edge.
+quads are never culled (they count as misses). A clear also increments the
+epoch at that edge, and every stamp from the clear onward carries the new
+epoch. A poisoning stamp loads the guard counter at that edge.
 
 Tile updates are never stalled. An update sampled at rising edge u moves into
 the coarse unit at u+1 and is written at u+2 (the write edge) when all of these
@@ -287,9 +306,16 @@ hold in the cycle before the write edge: its epoch equals the epoch register,
 the guard counter is zero and the core is not in reset. The write sets the tile
 valid and writes {tag, zfar} by the half-word mask. An invalidation at the same
 edge wins. A stamp sees an update written before its read edge, and never one
-written at or after it. The guard counter counts down by one each cycle to zero
-and is loaded with R_MAX at every core reset edge and poisoning stamp, so tile
-updates are dropped for R_MAX cycles after a reset or the last poisoning stamp.
+written at or after it.
+
+The guard counter is loaded with R_MAX + 136 (2,184) at every core reset edge
+and at a poisoning stamp's read edge, and counts down by one in every cycle with
+advance. A poisoning stamp's quads are dispatched 136 advances after its read
+edge, and the late-depth unit sends no update that misses a dispatched quad's
+depth more than R_MAX cycles after that quad's dispatch. Advances never
+outnumber cycles, so the guard drops tile updates until at least R_MAX cycles
+after the poisoning stamp's quads have left, however long the pipeline stalls,
+and for at least R_MAX cycles after a reset (DR-8, DR-13).
 The interface allows fewer than 64 clears within R_MAX cycles, so a late update
 of an earlier frame cannot meet a reused epoch.
 
@@ -330,21 +356,24 @@ modulo 128, so every advance writes one slot, bubbles included.
    * - exit
      - exit register, loaded from the slot that is overwritten at that edge
 
-Rules for a covered pixel p of a killer or killable quad N at index i, with the
-kill enable set:
+Rules for a covered pixel p of a killer, killable or observer quad N at index
+i, with the kill enable set:
 
 - The entry is invalid, or its tag differs: a killer replaces the entry. It
   writes the tag and, for each pixel, its depth and slot where it covers it and
   an invalid pixel where it does not. The old owners lose ownership and nobody
-  is killed. A killable quad changes nothing.
+  is killed. A killable or observer quad changes nothing.
 - The pixel is invalid: a killer takes it (writes depth, slot, pixel valid).
-- The pixel's depth D is less than N's depth: N loses p.
+- The pixel is valid and N is killable or an observer: the owner O is released
+  at p, whatever the depths. A killable N then also follows the depth rules
+  below, an observer only this one.
+- The pixel's depth D is less than N's depth: a killer or killable N loses p.
 - D is greater than N's depth: a killer takes p and the owner O loses p if O
   still owns it.
 - D equals N's depth: nothing happens.
 
 With the kill enable clear, nothing is lost or killed, and killers still
-replace and take as above. A quad without coverage, and an untested quad, reads
+replace and take as above, and releases still happen. A quad without coverage, and an untested quad, reads
 and changes nothing in the scoreboard.
 
 Each slot keeps own[3:0], the pixels that its quad owns now. A quad owns the
@@ -352,7 +381,8 @@ pixels it takes, from its slot write. A kill of (slot O, pixel p) from entry i
 is applied at the K edge only when slot O's index is i, own[p] of O is set and
 O is not the killer's own slot. It clears coverage and own bit p of O. If O is
 the slot overwritten at that edge, the kill is applied to the exit register
-instead. Own bits are also cleared when the entry is replaced (every slot with
+instead. A release passes the same register and the same checks, and clears
+only own bit p of O. Own bits are also cleared when the entry is replaced (every slot with
 that index, at the replacing quad's slot write), when the slot is overwritten,
 and when a clear or poisoning quad is written to its slot (every other slot).
 
@@ -442,13 +472,15 @@ Let r be the first rising edge of clk that samples rst_n low and h the first
 that samples it high again. Registers are reset at every edge from r+4 to h+3.
 stamp_ready is reset from r+3, so no stamp is accepted at or after r+4, and
 stamps accepted before are flushed. tile_upd_valid and credit_return sampled at
-edges r+3 to h+3 are ignored. The shortest reset is rst_n low at four
+edges r+3 to h+3 are ignored. The shortest reset is rst_n low at eight
 consecutive rising edges of clk, and ring_rst_n low at four consecutive rising
-edges of ring_clk.
+edges of ring_clk. A receiver reset by the same rst_n is therefore still in
+reset at edge r+4, the last edge at which disp_valid can be high, and drops
+that transfer.
 
 A core reset alone flushes the pipeline and zeroes credits, epoch and
-counters, and loads the guard counter, so tile updates are dropped for R_MAX
-cycles after it. stamp_ready stays low until credits are returned. The ring
+counters, and loads the guard counter, so tile updates are dropped for at
+least R_MAX cycles after it. stamp_ready stays low until credits are returned. The ring
 keeps its enables and its packets.
 
 A ring reset alone returns the enables to their defaults (set), empties the

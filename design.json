@@ -1,0 +1,90 @@
+{
+  "top": "adige_hsr",
+  "files": [
+    "rtl/hsr_pkg.sv",
+    "rtl/hsr_sync.sv",
+    "rtl/hsr_clock_gate.sv",
+    "rtl/hsr_sram_2p.sv",
+    "rtl/hsr_ring_node.sv",
+    "rtl/hsr_coarse_tile_valid.sv",
+    "rtl/hsr_coarse.sv",
+    "rtl/hsr_slice_scoreboard.sv",
+    "rtl/hsr_slice_window.sv",
+    "rtl/hsr_slice.sv",
+    "rtl/hsr_reset_sync.sv",
+    "rtl/hsr_stamp_port.sv",
+    "rtl/hsr_top_tile_port.sv",
+    "rtl/hsr_dispatcher.sv",
+    "rtl/hsr_credit_unit.sv",
+    "rtl/hsr_ring_master.sv",
+    "rtl/adige_hsr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "adige_hsr_tb",
+    "files": [
+      "tb/hsr_tb_pkg.sv",
+      "tb/adige_hsr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=11",
+      "+test=depth_state",
+      "+test=clear_in_flight",
+      "+test=tile_updates +seed=5",
+      "+test=revisit",
+      "+test=same_position +seed=7",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset +seed=4",
+      "+test=ring",
+      "+test=stall_repeat +seed=9",
+      "+test=random +seed=21"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/hsr_tb_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "hsr_coarse",
+    "hsr_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/adige_hsr_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,850 @@
+module adige_hsr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hsr_tb_pkg::*;
+
+  // PORTS
+  logic                   clk;
+  logic                   ring_clk;
+  logic                   rst_n;
+  logic                   ring_rst_n;
+  logic                   stamp_valid;
+  logic [STAMP_BITS-1:0]  stamp_data;
+  logic                   stamp_ready;
+  logic [3:0]             disp_valid;
+  logic [4*LANE_BITS-1:0] disp_quad;
+  logic [3:0]             credit_return;
+  logic                   tile_upd_valid;
+  logic [TU_BITS-1:0]     tile_upd_data;
+  logic                   ring_in_valid;
+  logic [7:0]             ring_in_data;
+  logic                   ring_out_valid;
+  logic [7:0]             ring_out_data;
+  logic                   scan_en;
+  logic [11:0]            scan_in;
+  logic [11:0]            scan_out;
+
+  adige_hsr dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .stamp_valid    (stamp_valid),
+    .stamp_data     (stamp_data),
+    .stamp_ready    (stamp_ready),
+    .disp_valid     (disp_valid),
+    .disp_quad      (disp_quad),
+    .credit_return  (credit_return),
+    .tile_upd_valid (tile_upd_valid),
+    .tile_upd_data  (tile_upd_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  Env    env;
+  string test;
+  int    seed;
+  real   period_ns;
+  int    cycle_limit;
+
+  // DRIVERS
+  // Inputs change on the falling edge, and outputs are read there too, so
+  // every value seen belongs to the next rising edge.
+  always @(negedge clk) begin
+    if (env != null) begin
+      env.clk_step(stamp_ready, disp_valid, disp_quad, rst_n, stamp_valid, stamp_data, credit_return,
+                   tile_upd_valid, tile_upd_data);
+      if (env.cycle > cycle_limit) fail($sformatf("watchdog: %0d cycles without finishing %s", env.cycle, test));
+      if (errors > 0) stop_failed();
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (env != null) begin
+      env.ring.step(ring_out_valid, ring_out_data, ring_rst_n, ring_in_valid, ring_in_data);
+      if (errors > 0) stop_failed();
+    end
+  end
+
+  task automatic stop_failed();
+    report();
+    $display("BENCH FAIL %s at cycle %0d", test, env.cycle);
+    $finish;
+  endtask
+
+  function automatic void report();
+    $display("run %s seed %0d: %0d cycles, %0d advances, %0d quads received, %0d ring bytes checked",
+             test, seed, env.cycle, env.model.advances, env.receiver.received, env.ring.bytes_checked);
+    $display("depth buffers compared %0d times over %0d pixels, %0d kills moved off observers",
+             env.oracle.compared, env.oracle.pixels_compared, env.generator.hazards_avoided);
+    foreach (env.model.events[name]) $display("  %-28s %0d", name, env.model.events[name]);
+  endfunction
+
+  // HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic settle();
+    env.generator.random_on = 0;
+    env.update_percent = 0;
+    env.stale_percent = 0;
+    while (!env.quiet() || env.update_at.size() > 0) begin
+      if (env.update_at.size() > 0 && env.earliest_update() <= env.cycle) begin
+        fail($sformatf("%s: tile update scheduled for past cycle %0d", test, env.earliest_update()));
+      end
+      @(posedge clk);
+    end
+    cycles(8);
+  endtask
+
+  task automatic phase(string name);
+    $display("%s: %s at cycle %0d", test, name, env.cycle);
+  endtask
+
+  task automatic ring_wait();
+    while (!env.ring.idle()) @(posedge clk);
+    cycles(12);
+  endtask
+
+  // Counters are read at quiescence, once the ring snapshots have caught up.
+  task automatic read_counters(bit top = 1, bit coarse = 1, bit slices = 1);
+    settle();
+    repeat (18) @(posedge ring_clk);
+    if (top) begin
+      env.ring.read(0, 1);
+      env.ring.read(0, 2);
+    end
+    if (coarse) begin
+      for (int index = 1; index < 4; index++) env.ring.read(1, index);
+    end
+    if (slices) begin
+      for (int node = 2; node < 6; node++) begin
+        for (int index = 1; index < 3; index++) env.ring.read(node, index);
+      end
+    end
+    ring_wait();
+  endtask
+
+  task automatic set_enables(bit cull, logic [3:0] kill);
+    settle();
+    env.ring.write(1, 0, {env.rng.next() & 32'hffff_fffe} | 32'(cull));
+    for (int s = 0; s < 4; s++) env.ring.write(2 + s, 0, {env.rng.next() & 32'hffff_fffe} | 32'(kill[s]));
+    env.ring.gap(3);
+    env.ring.read(1, 0);
+    for (int s = 0; s < 4; s++) env.ring.read(2 + s, 0);
+    ring_wait();
+  endtask
+
+  task automatic core_reset(int edges);
+    env.reset_left = edges;
+    cycles(edges + 2);
+  endtask
+
+  function automatic StampRecord stamp(int x, int y, stamp_kind_e kind, logic [23:0] depth,
+                                       logic [3:0] coverage = 4'hf);
+    return env.generator.stamp(x, y, kind, depth, coverage);
+  endfunction
+
+  function automatic tile_update_t tile_update(int tile_x, int tile_y, logic [23:0] zfar, logic [5:0] epoch);
+    tile_update_t update;
+    update.tile_x = 8'(tile_x);
+    update.tile_y = 8'(tile_y);
+    update.zfar = zfar;
+    update.epoch = epoch;
+    return update;
+  endfunction
+
+  function automatic tile_update_t truthful(int tile_x, int tile_y);
+    return tile_update(tile_x, tile_y, env.oracle.dispatched.tile_zfar(tile_x, tile_y), env.oracle.epoch);
+  endfunction
+
+  function automatic void fill_tile(int tile_x, int tile_y, logic [23:0] depth, stamp_kind_e kind = KIND_KILLER);
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        env.generator.push(stamp(tile_x * 4 + column, tile_y * 4 + row, kind, depth));
+      end
+    end
+  endfunction
+
+  function automatic void mix(int killer, int blend, int discard, int nowrite, int untested, int zfail,
+                              int poison, int clear);
+    env.generator.weight[KIND_KILLER] = killer;
+    env.generator.weight[KIND_BLEND] = blend;
+    env.generator.weight[KIND_DISCARD] = discard;
+    env.generator.weight[KIND_NOWRITE] = nowrite;
+    env.generator.weight[KIND_UNTESTED] = untested;
+    env.generator.weight[KIND_ZFAIL] = zfail;
+    env.generator.weight[KIND_POISON] = poison;
+    env.generator.weight[KIND_CLEAR] = clear;
+  endfunction
+
+  function automatic void region(int x, int y, int width, int height);
+    env.generator.region_x = x;
+    env.generator.region_y = y;
+    env.generator.region_width = width;
+    env.generator.region_height = height;
+  endfunction
+
+  task automatic wait_items();
+    while (env.generator.items.size() > 0 || env.offer != null) @(posedge clk);
+  endtask
+
+  function automatic void require(string name, int minimum);
+    if (env.model.seen(name) < minimum) begin
+      fail($sformatf("%s: %0d '%s' events, the run needs at least %0d", test, env.model.seen(name), name, minimum));
+    end
+  endfunction
+
+  // WORKLOAD
+  // Scan-order layers over 8 x 4 tiles with sprites on top, one clear, and
+  // late-depth tile updates, which pass once the reset guard has run out.
+  task automatic test_workload();
+    StampRecord clear_stamp;
+    region(64, 32, 32, 16);
+    mix(760, 60, 50, 40, 50, 20, 0, 0);
+    env.generator.scan_percent = 60;
+    env.generator.full_percent = 85;
+    env.generator.depth_low = 24'h08_0000;
+    env.generator.depth_high = 24'he0_0000;
+    env.generator.depth_spread = 24'h00_8000;
+    env.generator.quad_blend_percent = 3;
+    env.generator.quad_discard_percent = 3;
+    env.generator.offer_percent = 100;
+    env.receiver.delay_high = 4;
+    env.update_percent = 12;
+    env.generator.random_on = 1;
+    env.window_start = env.cycle + 150;
+    cycles(1300);
+    clear_stamp = stamp(64, 32, KIND_CLEAR, 24'h70_0000);
+    env.generator.push(clear_stamp);
+    cycles(2300);
+    env.window_end = env.cycle;
+    env.generator.random_on = 0;
+    settle();
+    $display("FIGURE stamp_rate_pct %0.1f", 100.0 * env.window_accepted / (env.window_end - env.window_start));
+    $display("FIGURE latency_cycles %0d", env.latency_max);
+    require("cull", 20);
+    require("kill", 20);
+    require("loss", 20);
+    require("update_written", 20);
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    region(20, 20, 16, 12);
+    env.generator.hot_x = '{21, 22, 30, 30};
+    env.generator.hot_y = '{21, 21, 25, 26};
+    env.generator.hot_percent = 15;
+    mix(550, 80, 60, 60, 80, 50, 2, 8);
+    env.generator.offer_percent = 70;
+    env.generator.quad_blend_percent = 5;
+    env.generator.quad_discard_percent = 5;
+    env.receiver.delay_high = 12;
+    env.receiver.long_percent = 8;
+    env.receiver.long_high = 60;
+    env.update_percent = 10;
+    env.stale_percent = 2;
+    env.generator.random_on = 1;
+    cycles(3000);
+    settle();
+    require("stall", 300);
+    require("kill", 5);
+  endtask
+
+  // DEPTH STATE (DR-1)
+  task automatic depth_cases(int x, int y, logic [3:0] coverage);
+    // poisoning stamp between an older killer and a newer one
+    env.generator.push(stamp(x, y, KIND_KILLER, 24'h40_0000, coverage));
+    env.generator.filler(3);
+    env.generator.push(stamp(x, y, KIND_POISON, 24'h80_0000, 4'hf));
+    env.generator.filler(2);
+    env.generator.push(stamp(x, y, KIND_KILLER, 24'h60_0000, coverage));
+    env.generator.push(stamp(x, y, KIND_KILLER, 24'h50_0000, 4'hf));
+    env.generator.filler(4);
+
+    // a tested quad without depth writes records nothing
+    env.generator.push(stamp(x + 1, y, KIND_KILLER, 24'h50_0000, 4'hf));
+    env.generator.filler(1);
+    env.generator.push(stamp(x + 1, y, KIND_NOWRITE, 24'h20_0000, coverage));
+    env.generator.push(stamp(x + 1, y, KIND_KILLER, 24'h30_0000, coverage));
+    env.generator.filler(4);
+
+    // zfail effects are never culled or killed, and a killer after them
+    // kills nothing older than the zfail quads
+    env.generator.push(stamp(x + 2, y, KIND_ZFAIL, 24'h30_0000, 4'hf));
+    env.generator.filler(2);
+    env.generator.push(stamp(x + 2, y, KIND_KILLER, 24'h50_0000, coverage));
+    env.generator.push(stamp(x + 2, y, KIND_KILLER, 24'h20_0000, 4'hf));
+    env.generator.push(stamp(x + 3, y, KIND_KILLER, 24'h20_0000, 4'hf));
+    env.generator.filler(2);
+    env.generator.push(stamp(x + 3, y, KIND_ZFAIL, 24'h60_0000, coverage));
+    env.generator.push(stamp(x + 3, y, KIND_ZFAIL, 24'h10_0000, coverage));
+
+    // untested quads behind a recorded killer keep their pixels
+    env.generator.push(stamp(x + 4, y, KIND_KILLER, 24'h20_0000, 4'hf));
+    env.generator.push(stamp(x + 4, y, KIND_UNTESTED, 24'h70_0000, coverage));
+    env.generator.push(stamp(x + 4, y, KIND_BLEND, 24'h10_0000, coverage));
+    env.generator.push(stamp(x + 4, y, KIND_DISCARD, 24'h18_0000, coverage));
+    env.generator.filler(6);
+  endtask
+
+  task automatic test_depth_state();
+    depth_cases(100, 50, 4'hf);
+    depth_cases(110, 50, 4'b0110);
+    depth_cases(120, 50, 4'b1001);
+    depth_cases(130, 50, 4'b0001);
+    wait_items();
+    region(100, 50, 3, 2);
+    env.generator.hot_x = '{100, 101, 110, 111};
+    env.generator.hot_y = '{50, 50, 50, 50};
+    env.generator.hot_percent = 50;
+    mix(40, 10, 10, 10, 10, 10, 5, 0);
+    env.generator.depth_low = 24'h10_0000;
+    env.generator.depth_high = 24'h90_0000;
+    env.generator.full_percent = 50;
+    env.generator.random_on = 1;
+    cycles(700);
+    settle();
+    require("sb_invalidate", 20);
+    require("loss", 10);
+    require("kill", 10);
+  endtask
+
+  // CLEARS IN FLIGHT (DR-9)
+  task automatic test_clear_in_flight();
+    int gaps [5] = '{0, 1, 2, 3, 5};
+    int x;
+    StampRecord middle;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int g = 0; g < 5; g++) begin
+        for (int here = 0; here < 2; here++) begin
+          x = 200 + kind * 40 + g * 4 + here * 2;
+          env.generator.push(stamp(x, 60, KIND_KILLER, 24'h30_0000));
+          env.generator.push(stamp(x, 60, KIND_KILLER, 24'h20_0000, 4'b1011));
+          env.generator.bubbles(gaps[g]);
+          middle = stamp(here != 0 ? x : x + 1, here != 0 ? 60 : 61, kind != 0 ? KIND_POISON : KIND_CLEAR,
+                         24'h60_0000);
+          if (kind == 0 && g % 2 == 1) begin
+            middle.stamp.ztest = 0;
+            middle.stamp.zwrite = 0;
+          end
+          env.generator.push(middle);
+          env.generator.bubbles(gaps[(g + here) % 3]);
+          env.generator.push(stamp(x, 60, KIND_KILLER, 24'h50_0000, 4'b0111));
+          env.generator.push(stamp(x, 60, KIND_KILLER, 24'h10_0000));
+          env.generator.filler(3);
+        end
+      end
+    end
+    // back to back at one position
+    for (int k = 0; k < 4; k++) begin
+      env.generator.push(stamp(260, 70, KIND_KILLER, 24'h30_0000 - 24'(k) * 24'h1000));
+      env.generator.push(stamp(260, 70, k % 2 != 0 ? KIND_POISON : KIND_CLEAR, 24'h70_0000));
+      env.generator.push(stamp(260, 70, KIND_KILLER, 24'h40_0000));
+      env.generator.push(stamp(260, 70, k % 2 != 0 ? KIND_CLEAR : KIND_POISON, 24'h70_0000, 4'b0101));
+      env.generator.push(stamp(260, 70, KIND_KILLER, 24'h38_0000));
+    end
+    wait_items();
+    region(200, 60, 4, 2);
+    env.generator.hot_x = '{200, 201};
+    env.generator.hot_y = '{60, 60};
+    env.generator.hot_percent = 40;
+    mix(60, 5, 5, 5, 5, 5, 4, 3);
+    env.generator.random_on = 1;
+    cycles(600);
+    settle();
+    require("sb_invalidate", 100);
+    require("kill", 20);
+  endtask
+
+  // TILE UPDATES (DR-8)
+  task automatic test_tile_updates();
+    StampRecord probe;
+    StampRecord marker;
+    int         guard_end;
+    logic [5:0] epoch;
+
+    // fills during the reset guard, updates dropped
+    for (int t = 0; t < 8; t++) fill_tile(10 + t, 2, 24'h30_0000);
+    fill_tile(10, 3, 24'h30_0000);
+    fill_tile(14, 3, 24'h30_0000);
+    wait_items();
+    cycles(160);
+    for (int t = 0; t < 8; t++) env.update_at[env.cycle + 4 + t] = truthful(10 + t, 2);
+    cycles(20);
+    for (int t = 0; t < 8; t++) env.generator.push(stamp((10 + t) * 4 + 1, 9, KIND_KILLER, 24'h80_0000));
+
+    // light traffic elsewhere until the guard has run out
+    phase("traffic until the reset guard ends");
+    region(40, 24, 16, 16);
+    mix(60, 8, 6, 6, 10, 4, 0, 0);
+    env.generator.offer_percent = 60;
+    env.generator.random_on = 1;
+    guard_end = env.reset_end + 4 + R_MAX;
+    while (env.cycle < guard_end - 80) @(posedge clk);
+    env.generator.random_on = 0;
+    wait_items();
+
+    // the last dropped and the first written update
+    phase("guard boundary");
+    env.update_at[guard_end - 3] = truthful(10, 2);
+    env.update_at[guard_end - 2] = truthful(11, 2);
+    while (env.cycle < guard_end + 4) @(posedge clk);
+    env.generator.push(stamp(40, 8, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(44, 8, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(44, 9, KIND_KILLER, 24'h30_0000));
+    env.generator.push(stamp(45, 9, KIND_KILLER, 24'h28_0000, 4'b0001));
+    wait_items();
+    cycles(4);
+
+    // write one edge before, at and after the read edge of a stamp behind
+    phase("read edge cases");
+    epoch = env.oracle.epoch;
+    env.generator.bubbles(1);
+    env.generator.attach(env.generator.items[env.generator.items.size() - 1], 0, truthful(12, 2));
+    env.generator.push(stamp(48, 8, KIND_KILLER, 24'h80_0000));
+    probe = stamp(52, 8, KIND_KILLER, 24'h80_0000);
+    env.generator.attach(probe, 0, truthful(13, 2));
+    env.generator.push(probe);
+    probe = stamp(56, 8, KIND_KILLER, 24'h80_0000);
+    env.generator.attach(probe, 1, truthful(14, 2));
+    env.generator.push(probe);
+    env.generator.bubbles(3);
+    env.generator.push(stamp(53, 8, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(57, 8, KIND_KILLER, 24'h80_0000));
+    wait_items();
+    cycles(4);
+
+    // bank conflicts in the other half and in another word
+    env.update_at[env.cycle + 2] = truthful(15, 2);
+    cycles(6);
+    probe = stamp(60, 9, KIND_KILLER, 24'h80_0000);
+    env.generator.attach(probe, 0, truthful(15, 18));
+    env.generator.push(probe);
+    env.generator.bubbles(2);
+    probe = stamp(61, 9, KIND_KILLER, 24'h80_0000);
+    env.generator.attach(probe, 0, truthful(11, 3));
+    env.generator.push(probe);
+    env.generator.bubbles(2);
+    env.generator.push(stamp(60 + 128, 9, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(60, 9 + 64, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(62, 10, KIND_KILLER, 24'h30_0000, 4'b0011));
+    env.generator.push(stamp(63, 10, KIND_KILLER, 24'h20_0000, 4'b1000));
+    wait_items();
+    cycles(4);
+
+    // stale epochs
+    env.update_at[env.cycle + 2] = tile_update(16, 2, 24'h30_0000, epoch + 1);
+    env.update_at[env.cycle + 3] = tile_update(17, 2, 24'h30_0000, epoch + 63);
+    cycles(8);
+    env.generator.push(stamp(64, 8, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(68, 8, KIND_KILLER, 24'h80_0000));
+    probe = stamp(52, 9, KIND_KILLER, 24'h80_0000);
+    env.generator.attach(probe, 0, tile_update(13, 2, 24'h30_0000, epoch + 2));
+    env.generator.push(probe);
+    wait_items();
+    read_counters(0, 1, 0);
+
+    // updates at and after a clear's read edge
+    phase("clear read edge");
+    env.update_at[env.cycle + 2] = truthful(16, 2);
+    env.update_at[env.cycle + 3] = truthful(17, 2);
+    cycles(6);
+    marker = stamp(48, 8, KIND_CLEAR, 24'h80_0000);
+    env.generator.attach(marker, 0, truthful(16, 2));
+    env.generator.attach(marker, 1, tile_update(17, 2, 24'h30_0000, epoch));
+    env.generator.attach(marker, 2, tile_update(10, 3, FAR, epoch + 1));
+    env.generator.push(marker);
+    env.generator.bubbles(3);
+    env.generator.push(stamp(64, 8, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(68, 8, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(40, 12, KIND_KILLER, 24'h80_0000));
+
+    // a poisoning stamp's guard
+    phase("poisoning guard");
+    fill_tile(18, 2, 24'h30_0000);
+    fill_tile(19, 2, 24'h30_0000);
+    wait_items();
+    cycles(160);
+    env.generator.bubbles(1);
+    env.generator.attach(env.generator.items[env.generator.items.size() - 1], 0, truthful(18, 2));
+    marker = stamp(310, 300, KIND_POISON, 24'h90_0000);
+    env.generator.attach(marker, 0, truthful(19, 2));
+    env.generator.attach(marker, 1, truthful(18, 2));
+    env.generator.attach(marker, 40, truthful(19, 2));
+    env.generator.attach(marker, 300, truthful(18, 2));
+    env.generator.push(marker);
+    env.generator.bubbles(2);
+    env.generator.push(stamp(72, 8, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(76, 8, KIND_KILLER, 24'h80_0000));
+    wait_items();
+    cycles(320);
+    env.generator.push(stamp(73, 9, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(77, 9, KIND_KILLER, 24'h80_0000));
+    read_counters(0, 1, 0);
+
+    // DR-8: a reset, a clear and a stale update whose epoch matches
+    phase("reset, clear and stale update");
+    core_reset(8);
+    cycles(40);
+    env.update_at[env.cycle + 2] = tile_update(20, 2, 24'h10_0000, 0);
+    fill_tile(20, 2, 24'h30_0000);
+    marker = stamp(320, 300, KIND_CLEAR, 24'h10_0000);
+    marker.stamp.ztest = 0;
+    marker.stamp.zwrite = 0;
+    env.generator.push(marker);
+    fill_tile(21, 2, 24'h30_0000);
+    wait_items();
+    cycles(160);
+    env.update_at[env.cycle + 2] = tile_update(21, 2, 24'h10_0000, 1);
+    env.update_at[env.cycle + 3] = truthful(21, 2);
+    cycles(6);
+    env.generator.push(stamp(84, 8, KIND_KILLER, 24'h20_0000));
+    env.generator.push(stamp(85, 9, KIND_KILLER, 24'h80_0000));
+    wait_items();
+    read_counters(1, 1, 0);
+    require("update_written", 6);
+    require("update_guarded", 10);
+    require("update_stale_epoch", 3);
+    require("update_lost_to_invalidation", 1);
+    require("conflict", 4);
+    require("conflict_other_half", 1);
+    require("cull", 8);
+    require("miss", 20);
+    require("invalidation_behind_tile", 1);
+    require("dropped_update_at_read_edge", 1);
+  endtask
+
+  // REVISITS (DR-3, DR-4)
+  // Four positions are visited at advances 0 to 3 and again at 126, 128,
+  // 130 and 132, which gives distances 126, 127, 128 and 129.
+  task automatic revisit_round(int x, logic [3:0] older, logic [3:0] newer, logic [23:0] older_depth,
+                               logic [23:0] newer_depth);
+    for (int k = 0; k < 4; k++) env.generator.push(stamp(x + k, 80, KIND_KILLER, older_depth, older));
+    env.generator.filler(122);
+    env.generator.push(stamp(x, 80, KIND_KILLER, newer_depth, newer));
+    env.generator.filler(1);
+    env.generator.push(stamp(x + 1, 80, KIND_KILLER, newer_depth, newer));
+    env.generator.filler(1);
+    env.generator.push(stamp(x + 2, 80, KIND_KILLER, newer_depth, newer));
+    env.generator.push(stamp(x + 3, 80, KIND_UNTESTED, 24'h90_0000, 4'hf));
+    env.generator.push(stamp(x + 3, 80, KIND_KILLER, newer_depth, newer));
+    env.generator.filler(6);
+  endtask
+
+  task automatic test_revisit();
+    revisit_round(300, 4'hf, 4'hf, 24'h50_0000, 24'h30_0000);
+    revisit_round(310, 4'b0110, 4'b0011, 24'h50_0000, 24'h30_0000);
+    revisit_round(320, 4'hf, 4'hf, 24'h30_0000, 24'h50_0000);
+    wait_items();
+    env.receiver.delay_high = 14;
+    env.receiver.long_percent = 10;
+    env.receiver.long_high = 40;
+    revisit_round(330, 4'hf, 4'b1101, 24'h50_0000, 24'h30_0000);
+    revisit_round(340, 4'b1000, 4'hf, 24'h50_0000, 24'h30_0000);
+    wait_items();
+    settle();
+    require("kill_exit_127", 12);
+    require("kill_126", 12);
+    require("kill_own_slot_skipped", 12);
+    require("kill_left_skipped", 12);
+  endtask
+
+  // SAME POSITION
+  task automatic test_same_position();
+    region(400, 100, 2, 2);
+    // index collisions: x ^ 0x81 keeps bits 0 and 7 paired, and y ^ 16 with x ^ 1
+    env.generator.hot_x = '{400, 400, 400 ^ 'h81, 401 ^ 'h001, 401, 400 ^ 'h102};
+    env.generator.hot_y = '{100, 100, 100, 100 ^ 'h010, 100, 100};
+    env.generator.hot_percent = 85;
+    mix(70, 6, 6, 6, 6, 4, 1, 1);
+    env.generator.depth_low = 24'h10_0000;
+    env.generator.depth_high = 24'h10_0040;
+    env.generator.depth_spread = 24'h20;
+    env.generator.full_percent = 40;
+    env.generator.offer_percent = 95;
+    env.receiver.delay_high = 3;
+    env.generator.random_on = 1;
+    cycles(1500);
+    settle();
+    require("replace", 50);
+    require("kill", 50);
+    require("loss", 50);
+    require("equal_depth", 20);
+  endtask
+
+  // CORE RESET (DR-6, DR-7)
+  task automatic test_core_reset();
+    int start;
+    int reset_edge;
+    region(30, 30, 12, 12);
+    mix(60, 8, 6, 6, 10, 4, 1, 2);
+    env.generator.clear_ztest = 0;
+    env.generator.offer_percent = 90;
+    env.receiver.delay_high = 6;
+    env.update_percent = 8;
+    env.generator.random_on = 1;
+    cycles(300);
+
+    // lane 1 out of credit with the receiver full
+    mix(0, 0, 0, 0, 1, 0, 0, 0);
+    env.generator.lane_full = 4'b0010;
+    env.generator.offer_percent = 100;
+    env.receiver.lane[1].hold_until = 1 << 30;
+    start = env.cycle;
+    while (!(env.receiver.occupancy(1) == CAPACITY && env.model.credit[1] == 0) && env.cycle < start + 400) begin
+      @(posedge clk);
+    end
+    if (env.receiver.occupancy(1) != CAPACITY) fail("core_reset: lane 1 never ran out of credit");
+    cycles(60);
+
+    // a reset longer than the receiver's drain, with returns, updates and a
+    // stamp offered throughout, and all three in the first cycle after it
+    env.receiver.noise = 1;
+    env.ring.read(3, 0);
+    reset_edge = env.cycle + 1;
+    for (int k = 3; k < 44; k += 5) env.update_at[reset_edge + k] = tile_update(8, 8, 24'h00_1000, 0);
+    env.update_at[reset_edge + 40 + 4] = tile_update(8, 8, 24'h00_1000, 0);
+    phase("reset of 40 cycles");
+    core_reset(40);
+    cycles(10);
+    phase($sformatf("reset from %0d to %0d", env.reset_start, env.reset_end));
+    env.receiver.noise = 0;
+    env.generator.lane_full = 4'b0000;
+    mix(60, 8, 6, 6, 10, 4, 1, 2);
+    env.generator.hot_x = '{32, 33};
+    env.generator.hot_y = '{32, 32};
+    env.generator.hot_percent = 20;
+    cycles(500);
+
+    // the shortest reset in mid-traffic
+    core_reset(4);
+    cycles(400);
+    env.ring.read(3, 0);
+    read_counters();
+    if (env.receiver.noise_pulses == 0) fail("core_reset: no credit returns during the reset");
+    require("kill", 5);
+  endtask
+
+  // RING RESET
+  task automatic test_ring_reset();
+    region(30, 30, 10, 10);
+    mix(60, 8, 6, 6, 10, 4, 0, 1);
+    env.generator.clear_ztest = 0;
+    env.generator.offer_percent = 90;
+    env.receiver.delay_high = 3;
+    env.generator.random_on = 1;
+    cycles(300);
+    set_enables(0, 4'b0000);
+    env.generator.random_on = 1;
+    cycles(300);
+
+    // untested traffic while the enables return to their defaults
+    mix(0, 0, 0, 0, 1, 0, 0, 0);
+    cycles(40);
+    env.ring.reset_left = 6;
+    while (!env.ring.reset_history[0]) @(posedge clk);
+    env.ring.read(2, 0);
+    env.ring.read(1, 0);
+    env.ring.read(5, 0);
+    ring_wait();
+    cycles(30);
+    mix(60, 8, 6, 6, 10, 4, 0, 1);
+    cycles(400);
+    read_counters();
+    require("kill", 5);
+  endtask
+
+  // RING
+  task automatic test_ring();
+    region(32, 32, 16, 8);
+    mix(70, 4, 4, 6, 10, 4, 0, 0);
+    env.generator.scan_percent = 70;
+    env.generator.full_percent = 90;
+    env.generator.offer_percent = 90;
+    env.update_percent = 10;
+    env.generator.random_on = 1;
+    cycles(500);
+    set_enables(0, 4'b0000);
+
+    // registers that are not listed, nodes that do not exist, responses
+    env.update_percent = 10;
+    env.generator.random_on = 1;
+    env.ring.read(0, 0);
+    env.ring.read(0, 3);
+    env.ring.read(1, 7);
+    env.ring.read(3, 5);
+    env.ring.read(6, 1);
+    env.ring.read(7, 0);
+    env.ring.write(3, 3, 32'h0000_0001);
+    env.ring.write(6, 0, 32'h0000_0000);
+    env.ring.send({2'd2, 3'd2, 3'd0}, 32'h0000_0000);
+    env.ring.send({2'd3, 3'd1, 3'd0}, 32'h0000_0000);
+    env.ring.gap(2);
+    env.ring.read(3, 3);
+
+    // an abandoned write changes nothing
+    env.ring.send({2'd1, 3'd2, 3'd0}, 32'h0000_0001, 3);
+    env.ring.gap(1);
+    env.ring.send({2'd0, 3'd4, 3'd0}, 32'h0000_0000, 4);
+    env.ring.gap(2);
+    env.ring.read(2, 0);
+    env.ring.read(4, 0);
+    ring_wait();
+
+    // culling and killing off past the reset guard, then on again
+    while (env.cycle < env.reset_end + R_MAX + 200) @(posedge clk);
+    set_enables(1, 4'b1111);
+    env.update_percent = 10;
+    env.generator.random_on = 1;
+    cycles(500);
+
+    // writes to counters change nothing
+    settle();
+    env.ring.write(0, 1, 32'h1234_5678);
+    env.ring.write(1, 2, 32'hffff_ffff);
+    env.ring.write(5, 1, 32'h0000_0000);
+    read_counters();
+    require("cull", 5);
+    require("kill", 5);
+  endtask
+
+  // STALLS FROM AN EMPTY LANE (DR-2)
+  task automatic test_stall_repeat();
+    region(50, 40, 12, 12);
+    mix(50, 8, 6, 6, 20, 4, 0, 1);
+    env.generator.offer_percent = 100;
+    env.receiver.delay_high = 2;
+    for (int l = 0; l < 4; l++) begin
+      env.generator.random_on = 0;
+      wait_items();
+      env.receiver.lane[l].hold_until = env.cycle + 400;
+      for (int k = 0; k < CAPACITY; k++) env.generator.push(stamp(50 + k % 12, 40 + k / 12, KIND_UNTESTED, 24'h50_0000));
+      env.generator.lane_mask = ~(4'b0001 << l);
+      env.generator.random_on = 1;
+      while (env.cycle < env.receiver.lane[l].hold_until + 60) @(posedge clk);
+      env.generator.lane_mask = 4'hf;
+      cycles(60);
+    end
+    settle();
+    require("stall", 1000);
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    region(8, 8, 16, 8);
+    env.generator.hot_x = '{12, 12, 12 ^ 'h81, 20};
+    env.generator.hot_y = '{12, 12, 12, 14};
+    env.generator.hot_percent = 15;
+    env.generator.scan_percent = 40;
+    mix(500, 80, 60, 60, 80, 50, 2, 3);
+    env.generator.offer_percent = 80;
+    env.generator.quad_blend_percent = 4;
+    env.generator.quad_discard_percent = 4;
+    env.receiver.delay_high = 10;
+    env.receiver.long_percent = 4;
+    env.receiver.long_high = 50;
+    env.update_percent = 10;
+    env.stale_percent = 2;
+    env.generator.random_on = 1;
+    cycles(800);
+    core_reset(5);
+    mix(500, 80, 60, 60, 80, 50, 0, 2);
+    cycles(400);
+    set_enables(0, 4'b0010);
+    env.update_percent = 10;
+    env.generator.random_on = 1;
+    cycles(300);
+
+    // layers over the region once the reset guard has run out
+    set_enables(1, 4'b1111);
+    mix(700, 40, 30, 40, 60, 30, 0, 0);
+    env.generator.scan_percent = 60;
+    env.generator.full_percent = 85;
+    env.generator.layer_step = 24'h08_0000;
+    env.generator.layer_depth = 24'h10_0000;
+    env.update_percent = 12;
+    env.stale_percent = 2;
+    env.generator.offer_percent = 95;
+    env.generator.random_on = 1;
+    cycles(1000);
+    read_counters();
+    require("kill", 20);
+    require("cull", 5);
+  endtask
+
+  // RUN
+  initial begin
+    clk = 0;
+    ring_clk = 0;
+    rst_n = 0;
+    ring_rst_n = 0;
+    stamp_valid = 0;
+    stamp_data = '0;
+    credit_return = '0;
+    tile_upd_valid = 0;
+    tile_upd_data = '0;
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    scan_en = 0;
+    scan_in = '0;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    test = "random";
+    void'($value$plusargs("test=%s", test));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    cycle_limit = 9000;
+    env = new(seed);
+    env.reset_left = 80;
+    env.ring.reset_left = 5;
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #3.3;
+        forever #5.0 ring_clk = ~ring_clk;
+      end
+    join_none
+
+    while (env.reset_end < 0 || env.ring.reset_end < 0) @(posedge clk);
+    cycles(24);
+
+    case (test)
+      "workload":        test_workload();
+      "backpressure":    test_backpressure();
+      "depth_state":     test_depth_state();
+      "clear_in_flight": test_clear_in_flight();
+      "tile_updates":    test_tile_updates();
+      "revisit":         test_revisit();
+      "same_position":   test_same_position();
+      "core_reset":      test_core_reset();
+      "ring_reset":      test_ring_reset();
+      "ring":            test_ring();
+      "stall_repeat":    test_stall_repeat();
+      "random":          test_random();
+      default:           fail($sformatf("unknown test '%s'", test));
+    endcase
+
+    settle();
+    ring_wait();
+    env.oracle.finish();
+    for (int l = 0; l < 4; l++) begin
+      if (env.receiver.lane[l].hold_until > env.cycle) fail($sformatf("lane %0d still held at the end", l));
+    end
+    if (env.oracle.compared == 0) fail("the depth buffers were never compared");
+    report();
+    $display("FIGURE cycles %0d", env.cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else stop_failed();
+    $finish;
+  end
+
+endmodule
