@@ -120,8 +120,7 @@ module hsr_coarse
   logic                      c1_clear;
   logic                      c1_poison;
   logic                      c1_inval;
-  logic [3:0]                c1_killer;
-  logic [3:0]                c1_killable;
+  logic [3:0][1:0]           c1_class;
   logic [3:0][QUAD_BITS-1:0] c1_quad;
 
   assign c1_ztest = c1_stamp[ST_ZTEST];
@@ -134,9 +133,15 @@ module hsr_coarse
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       c1_quad[q] = c1_stamp[ST_QUAD0 + q*QUAD_BITS +: QUAD_BITS];
-      c1_killer[q] = c1_valid & c1_ztest & c1_zwrite & ~c1_zfail_effects
-                   & ~c1_quad[q][Q_BLEND] & ~c1_quad[q][Q_DISCARD];
-      c1_killable[q] = c1_valid & c1_ztest & ~c1_zfail_effects & ~c1_killer[q];
+      if (!c1_valid || !c1_ztest) begin
+        c1_class[q] = CLASS_UNTESTED;
+      end else if (c1_zfail_effects) begin
+        c1_class[q] = CLASS_OBSERVER;
+      end else if (c1_zwrite && !c1_quad[q][Q_BLEND] && !c1_quad[q][Q_DISCARD]) begin
+        c1_class[q] = CLASS_KILLER;
+      end else begin
+        c1_class[q] = CLASS_KILLABLE;
+      end
     end
   end
 
@@ -230,15 +235,17 @@ module hsr_coarse
     epoch <= epoch_next;
   end
 
+  // The guard counts advances, not cycles, so that a stall between a
+  // poisoning stamp and its dispatch cannot shorten it.
   always_ff @(posedge clk) begin
     if (guard_load) begin
-      guard <= GUARD_BITS'(R_MAX);
+      guard <= GUARD_BITS'(GUARD_LOAD);
       guard_idle <= 1'b0;
     end else begin
-      if (guard != '0) begin
+      if (advance && guard != '0) begin
         guard <= guard - 1'b1;
       end
-      guard_idle <= guard[GUARD_BITS-1:1] == '0;
+      guard_idle <= (guard == '0) | (advance & (guard == GUARD_BITS'(1)));
     end
   end
 
@@ -334,8 +341,7 @@ module hsr_coarse
   logic [3:0][QUAD_BITS-1:0]  c2_quad;
   logic [2*POS_BITS-1:0]      c2_position;
   logic [3:0][DEPTH_BITS-1:0] c2_min_depth;
-  logic [3:0]                 c2_killer;
-  logic [3:0]                 c2_killable;
+  logic [3:0][1:0]            c2_class;
   logic                       c2_inval;
   logic [7:0]                 c2_select;       // one-hot {half, bank}
   logic [5:0]                 c2_tag;
@@ -345,13 +351,11 @@ module hsr_coarse
   always_ff @(posedge c2_clk) begin
     if (rst_l) begin
       c2_valid <= 1'b0;
-      c2_killer <= '0;
-      c2_killable <= '0;
+      c2_class <= '0;
       c2_inval <= 1'b0;
     end else begin
       c2_valid <= c1_valid;
-      c2_killer <= c1_killer;
-      c2_killable <= c1_killable;
+      c2_class <= c1_class;
       c2_inval <= c1_inval;
     end
   end
@@ -388,7 +392,8 @@ module hsr_coarse
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      c2_tested[q] = (c2_killer[q] | c2_killable[q]) & (c2_quad[q][Q_COV +: 4] != 4'd0);
+      c2_tested[q] = (c2_class[q] == CLASS_KILLER || c2_class[q] == CLASS_KILLABLE)
+                   & (c2_quad[q][Q_COV +: 4] != 4'd0);
       c2_conflicted[q] = c2_tested[q] & c2_conflict;
       c2_missed[q] = c2_tested[q] & ~c2_conflict & ~c2_hit;
       c2_culled[q] = c2_tested[q] & ~c2_conflict & c2_hit & cull_enable
@@ -433,8 +438,7 @@ module hsr_coarse
 
   // C3 OUTPUT REGISTER
   logic [3:0][3:0]                   c3_coverage;
-  logic [3:0]                        c3_killable;
-  logic [3:0]                        c3_killer;
+  logic [3:0][1:0]                   c3_class;
   logic                              c3_inval;
   logic [3:0][QUAD_BITS-Q_DEPTH-1:0] c3_payload;    // depths, blend, discard, handle
   logic [2*POS_BITS-1:0]             c3_position;
@@ -443,15 +447,13 @@ module hsr_coarse
   always_ff @(posedge c3_clk) begin
     if (rst_l) begin
       c3_coverage <= '0;
-      c3_killable <= '0;
-      c3_killer <= '0;
+      c3_class <= '0;
       c3_inval <= 1'b0;
     end else begin
       for (int q = 0; q < 4; q++) begin
         c3_coverage[q] <= c2_valid & ~c2_culled[q] ? c2_quad[q][Q_COV +: 4] : 4'd0;
       end
-      c3_killable <= c2_killable;
-      c3_killer <= c2_killer;
+      c3_class <= c2_class;
       c3_inval <= c2_inval;
     end
   end
@@ -471,8 +473,7 @@ module hsr_coarse
       quad_out[q*SQUAD_BITS + L_X +: POS_BITS] = c3_position[0 +: POS_BITS];
       quad_out[q*SQUAD_BITS + L_Y +: POS_BITS] = c3_position[POS_BITS +: POS_BITS];
       quad_out[q*SQUAD_BITS + L_EPOCH +: EPOCH_BITS] = c3_epoch;
-      quad_out[q*SQUAD_BITS + SQ_KILLABLE] = c3_killable[q];
-      quad_out[q*SQUAD_BITS + SQ_KILLER] = c3_killer[q];
+      quad_out[q*SQUAD_BITS + SQ_CLASS +: 2] = c3_class[q];
       quad_out[q*SQUAD_BITS + SQ_INVAL] = c3_inval;
     end
   end

@@ -1,13 +1,17 @@
 // Sizes, field positions and helpers shared by every Adige-HSR level.
 package hsr_pkg;
 
+  // Not every level reads every field, so unused parameters are waived here.
+  /* verilator lint_off UNUSEDPARAM */
+
   // SIZES
   localparam int SB_ENTRIES  = 128;              // scoreboard entries per slice
   localparam int SB_BITS     = $clog2(SB_ENTRIES);
   localparam int WINDOW      = 128;              // window slots per slice
   localparam int SLOT_BITS   = 7;
   localparam int R_MAX       = 2048;             // late-depth round trip, clk cycles
-  localparam int GUARD_BITS  = 12;
+  localparam int GUARD_LOAD  = R_MAX + 136;      // advances, 136 from a stamp's read edge to its dispatch
+  localparam int GUARD_BITS  = $clog2(GUARD_LOAD + 1);
   localparam int EPOCH_BITS  = 6;
   localparam int CREDIT_BITS = 6;
   localparam int COUNT_BITS  = 32;
@@ -38,11 +42,16 @@ package hsr_pkg;
   localparam int L_EPOCH     = 154;
   localparam int LANE_BITS   = 160;
 
-  // SLICE INPUT QUAD: lane bits, then killable, killer, invalidate
-  localparam int SQ_KILLABLE = 160;
-  localparam int SQ_KILLER   = 161;
+  // SLICE INPUT QUAD: lane bits, then class and invalidate
+  localparam int SQ_CLASS    = 160;              // two bits
   localparam int SQ_INVAL    = 162;
   localparam int SQUAD_BITS  = 163;
+
+  // QUAD CLASSES
+  localparam logic [1:0] CLASS_UNTESTED = 2'd0;
+  localparam logic [1:0] CLASS_KILLABLE = 2'd1;
+  localparam logic [1:0] CLASS_KILLER   = 2'd2;
+  localparam logic [1:0] CLASS_OBSERVER = 2'd3;
 
   // TILE UPDATE
   localparam int TU_ZFAR     = 0;
@@ -71,5 +80,7 @@ package hsr_pkg;
     end
     return folded;
   endfunction
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -64,10 +64,10 @@ module hsr_slice
   always_ff @(posedge through_clk) begin
     if (rst_l) begin
       through_out[Q_COV +: 4] <= '0;
-      through_out[SQ_INVAL:SQ_KILLABLE] <= '0;
+      through_out[SQ_INVAL:SQ_CLASS] <= '0;
     end else begin
       through_out[Q_COV +: 4] <= through_in[Q_COV +: 4];
-      through_out[SQ_INVAL:SQ_KILLABLE] <= through_in[SQ_INVAL:SQ_KILLABLE];
+      through_out[SQ_INVAL:SQ_CLASS] <= through_in[SQ_INVAL:SQ_CLASS];
     end
     through_out[LANE_BITS-1:Q_DEPTH] <= through_in[LANE_BITS-1:Q_DEPTH];
   end
@@ -83,25 +83,27 @@ module hsr_slice
   logic [SB_BITS-1:0]        r3_index;
   logic [3:0]                r3_loss;
   logic [3:0]                r3_kill_valid;
+  logic [3:0]                r3_release_valid;
   logic [3:0][SLOT_BITS-1:0] r3_kill_owner;
 
   hsr_slice_scoreboard u_scoreboard (
-    .clk           (clk),
-    .rst_l         (rst_l),
-    .advance       (advance),
-    .scan_en       (scan_en),
-    .kill_enable   (kill_enable),
-    .quad_in       (quad_in),
-    .wr_ptr        (wr_ptr),
-    .r3_quad       (r3_quad),
-    .r3_entered    (r3_entered),
-    .r3_take       (r3_take),
-    .r3_replace    (r3_replace),
-    .r3_inval      (r3_inval),
-    .r3_index      (r3_index),
-    .r3_loss       (r3_loss),
-    .r3_kill_valid (r3_kill_valid),
-    .r3_kill_owner (r3_kill_owner)
+    .clk              (clk),
+    .rst_l            (rst_l),
+    .advance          (advance),
+    .scan_en          (scan_en),
+    .kill_enable      (kill_enable),
+    .quad_in          (quad_in),
+    .wr_ptr           (wr_ptr),
+    .r3_quad          (r3_quad),
+    .r3_entered       (r3_entered),
+    .r3_take          (r3_take),
+    .r3_replace       (r3_replace),
+    .r3_inval         (r3_inval),
+    .r3_index         (r3_index),
+    .r3_loss          (r3_loss),
+    .r3_kill_valid    (r3_kill_valid),
+    .r3_release_valid (r3_release_valid),
+    .r3_kill_owner    (r3_kill_owner)
   );
 
   // WINDOW
@@ -109,22 +111,23 @@ module hsr_slice
   logic       exit_entered;
 
   hsr_slice_window u_window (
-    .clk           (clk),
-    .rst_l         (rst_l),
-    .advance       (advance),
-    .scan_en       (scan_en),
-    .r3_quad       (r3_quad),
-    .r3_entered    (r3_entered),
-    .r3_take       (r3_take),
-    .r3_replace    (r3_replace),
-    .r3_inval      (r3_inval),
-    .r3_index      (r3_index),
-    .r3_kill_valid (r3_kill_valid),
-    .r3_kill_owner (r3_kill_owner),
-    .wr_ptr        (wr_ptr),
-    .quad_out      (quad_out),
-    .kill_applied  (kill_applied),
-    .exit_entered  (exit_entered)
+    .clk              (clk),
+    .rst_l            (rst_l),
+    .advance          (advance),
+    .scan_en          (scan_en),
+    .r3_quad          (r3_quad),
+    .r3_entered       (r3_entered),
+    .r3_take          (r3_take),
+    .r3_replace       (r3_replace),
+    .r3_inval         (r3_inval),
+    .r3_index         (r3_index),
+    .r3_kill_valid    (r3_kill_valid),
+    .r3_release_valid (r3_release_valid),
+    .r3_kill_owner    (r3_kill_owner),
+    .wr_ptr           (wr_ptr),
+    .quad_out         (quad_out),
+    .kill_applied     (kill_applied),
+    .exit_entered     (exit_entered)
   );
 
   // EVENT COUNTS

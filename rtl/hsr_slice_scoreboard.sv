@@ -18,7 +18,8 @@ module hsr_slice_scoreboard
   output logic [SB_BITS-1:0]        r3_index,
   output logic [3:0]                r3_loss,
   output logic [3:0]                r3_kill_valid,
-  output logic [3:0][SLOT_BITS-1:0] r3_kill_owner
+  output logic [3:0]                r3_release_valid,
+  output logic [3:0][SLOT_BITS-1:0] r3_kill_owner      // owner of each kill or release
 );
 
   localparam int TAG_BITS  = 2*POS_BITS - SB_BITS;
@@ -36,8 +37,7 @@ module hsr_slice_scoreboard
 
   // R1
   logic [3:0]                 r1_cov;
-  logic                       r1_killer;
-  logic                       r1_killable;
+  logic [1:0]                 r1_class;
   logic                       r1_inval;
   logic [LANE_BITS-1:Q_DEPTH] r1_payload;
   logic [2*POS_BITS-1:0]      r1_pos;
@@ -48,13 +48,11 @@ module hsr_slice_scoreboard
   always_ff @(posedge pipe_clk) begin
     if (rst_l) begin
       r1_cov <= '0;
-      r1_killer <= 1'b0;
-      r1_killable <= 1'b0;
+      r1_class <= CLASS_UNTESTED;
       r1_inval <= 1'b0;
     end else begin
       r1_cov <= quad_in[Q_COV +: 4];
-      r1_killer <= quad_in[SQ_KILLER];
-      r1_killable <= quad_in[SQ_KILLABLE];
+      r1_class <= quad_in[SQ_CLASS +: 2];
       r1_inval <= quad_in[SQ_INVAL];
     end
   end
@@ -66,7 +64,7 @@ module hsr_slice_scoreboard
   assign r1_pos = {r1_payload[L_Y +: POS_BITS], r1_payload[L_X +: POS_BITS]};
   assign r1_depth = r1_payload[Q_DEPTH +: 4*DEPTH_BITS];
   assign r1_index = sb_index(r1_pos);
-  assign r1_tested = (r1_killer | r1_killable) & (r1_cov != 4'd0);
+  assign r1_tested = (r1_class != CLASS_UNTESTED) & (r1_cov != 4'd0);
 
   // R3 WRITE (W3)
   logic                             r3_write;
@@ -149,6 +147,8 @@ module hsr_slice_scoreboard
   logic [3:0]                 r2_cov;
   logic                       r2_tested;
   logic                       r2_killer;
+  logic                       r2_loser;           // killer or killable, with coverage
+  logic                       r2_releaser;        // killable or observer, with coverage
   logic                       r2_inval;
   logic                       r2_entered;
   logic [LANE_BITS-1:Q_DEPTH] r2_payload;
@@ -174,12 +174,16 @@ module hsr_slice_scoreboard
       r2_cov <= '0;
       r2_tested <= 1'b0;
       r2_killer <= 1'b0;
+      r2_loser <= 1'b0;
+      r2_releaser <= 1'b0;
       r2_inval <= 1'b0;
       r2_entered <= 1'b0;
     end else begin
       r2_cov <= r1_cov;
       r2_tested <= r1_tested;
-      r2_killer <= r1_killer;
+      r2_killer <= r1_class == CLASS_KILLER;
+      r2_loser <= r1_tested & (r1_class != CLASS_OBSERVER);
+      r2_releaser <= r1_tested & (r1_class == CLASS_KILLABLE || r1_class == CLASS_OBSERVER);
       r2_inval <= r1_inval;
       r2_entered <= r1_cov != 4'd0;
     end
@@ -232,6 +236,7 @@ module hsr_slice_scoreboard
   logic [3:0]                 take;
   logic [3:0]                 loss;
   logic [3:0]                 kill;
+  logic [3:0]                 release_owner;
   logic                       replace;
   logic                       write;
 
@@ -274,8 +279,9 @@ module hsr_slice_scoreboard
       covered = r2_tested & r2_cov[pixel];
       stored_valid = entry_hit & pixel_word[pixel][SLOT_BITS];
       take[pixel] = covered & r2_killer & (~stored_valid | nearer[pixel]);
-      loss[pixel] = covered & kill_enable & stored_valid & farther[pixel];
+      loss[pixel] = r2_loser & r2_cov[pixel] & kill_enable & stored_valid & farther[pixel];
       kill[pixel] = covered & r2_killer & kill_enable & stored_valid & nearer[pixel];
+      release_owner[pixel] = r2_releaser & r2_cov[pixel] & stored_valid;
     end
   end
 
@@ -284,7 +290,7 @@ module hsr_slice_scoreboard
 
   // R3
   // When a clear or poisoning quad enters R2, the quad moving into R3 at that
-  // edge writes nothing. Its losses and kill targets are kept.
+  // edge writes nothing. Its losses, kill targets and releases are kept.
   always_ff @(posedge pipe_clk) begin
     if (rst_l) begin
       r3_cov <= '0;
@@ -296,6 +302,7 @@ module hsr_slice_scoreboard
       r3_entered <= 1'b0;
       r3_loss <= '0;
       r3_kill_valid <= '0;
+      r3_release_valid <= '0;
     end else begin
       r3_cov <= r2_cov & ~loss;
       r3_take <= take & ~{4{r1_inval}};
@@ -306,6 +313,7 @@ module hsr_slice_scoreboard
       r3_entered <= r2_entered;
       r3_loss <= loss;
       r3_kill_valid <= kill;
+      r3_release_valid <= release_owner;
     end
   end
 

@@ -14,6 +14,7 @@ module hsr_slice_window
   input  logic                      r3_inval,
   input  logic [SB_BITS-1:0]        r3_index,
   input  logic [3:0]                r3_kill_valid,
+  input  logic [3:0]                r3_release_valid,
   input  logic [3:0][SLOT_BITS-1:0] r3_kill_owner,
 
   output logic [SLOT_BITS-1:0]      wr_ptr,
@@ -51,15 +52,18 @@ module hsr_slice_window
 
   // KILL REGISTER
   logic [3:0]                 kill_valid;
+  logic [3:0]                 release_valid;
   logic [3:0][SLOT_BITS-1:0]  kill_owner;
-  logic [WINDOW-1:0]          kill_match;      // slot index equals the kill index, killer slot excluded
+  logic [WINDOW-1:0]          kill_match;      // slot index equals the K index, issuing slot excluded
   logic [WINDOW-1:0]          index_match;     // slot index equals the R3 index
 
   always_ff @(posedge pipe_clk) begin
     if (rst_l) begin
       kill_valid <= '0;
+      release_valid <= '0;
     end else begin
       kill_valid <= r3_kill_valid;
+      release_valid <= r3_release_valid;
     end
   end
 
@@ -75,6 +79,7 @@ module hsr_slice_window
   logic [WINDOW-1:0][3:0]         slot_own;
   logic [WINDOW-1:0][SB_BITS-1:0] slot_index;
   logic [WINDOW-1:0][3:0]         slot_kill;
+  logic [WINDOW-1:0][3:0]         slot_release;
   logic [WINDOW-1:0]              slot_selected;
 
   for (genvar slot = 0; slot < WINDOW; slot++) begin : g_slot
@@ -87,11 +92,15 @@ module hsr_slice_window
     assign clear_own = r3_inval | (r3_replace & index_match[slot]);
 
     for (genvar pixel = 0; pixel < 4; pixel++) begin : g_pixel
-      assign slot_kill[slot][pixel] = kill_valid[pixel] & (kill_owner[pixel] == SLOT_BITS'(slot))
-                                    & kill_match[slot] & slot_own[slot][pixel];
+      logic owner_hit;
+
+      assign owner_hit = (kill_owner[pixel] == SLOT_BITS'(slot)) & kill_match[slot];
+      assign slot_kill[slot][pixel] = kill_valid[pixel] & owner_hit & slot_own[slot][pixel];
+      assign slot_release[slot][pixel] = release_valid[pixel] & owner_hit;
     end
 
-    // The write of the quad in R3 wins over a kill or clear of its slot.
+    // The write of the quad in R3 wins over a kill, release or clear of its
+    // slot, so a release of the leaving quad is dropped.
     always_ff @(posedge pipe_clk) begin
       if (rst_l) begin
         slot_cov[slot] <= '0;
@@ -101,7 +110,7 @@ module hsr_slice_window
         slot_own[slot] <= r3_take;
       end else begin
         slot_cov[slot] <= slot_cov[slot] & ~slot_kill[slot];
-        slot_own[slot] <= slot_own[slot] & ~slot_kill[slot] & ~{4{clear_own}};
+        slot_own[slot] <= slot_own[slot] & ~slot_kill[slot] & ~slot_release[slot] & ~{4{clear_own}};
       end
     end
 
