@@ -258,7 +258,7 @@ and only bit 0 of an enable register is stored. Counters are 32 bits, wrap,
 and are reset by the core reset. Enables are reset by the ring reset. The coarse
 counters count only killer and killable quads with coverage: a conflict first,
 then a miss, then a cull. Such quads of a clear or poisoning stamp count as
-misses. The misses and conflicts are counted with the cull
+misses, or as conflicts when they meet one. The misses and conflicts are counted with the cull
 enable clear too.
 
 Resets
@@ -285,7 +285,7 @@ r+4, the last one that disp_valid can show.
      - unaffected
 
 Stamps accepted before r+4 are flushed and never sent. After the reset, tile
-updates are dropped for R_MAX cycles. A ring reset alone leaves the clk ports
+updates are dropped for at least R_MAX cycles. A ring reset alone leaves the clk ports
 unaffected, and ring bytes sampled while it lasts are lost.
 
 Requests that meet

@@ -81,8 +81,7 @@ module adige_hsr_tb;
   function automatic void report();
     $display("run %s seed %0d: %0d cycles, %0d advances, %0d quads received, %0d ring bytes checked",
              test, seed, env.cycle, env.model.advances, env.receiver.received, env.ring.bytes_checked);
-    $display("depth buffers compared %0d times over %0d pixels, %0d kills moved off observers",
-             env.oracle.compared, env.oracle.pixels_compared, env.generator.hazards_avoided);
+    $display("depth buffers compared %0d times over %0d pixels", env.oracle.compared, env.oracle.pixels_compared);
     foreach (env.model.events[name]) $display("  %-28s %0d", name, env.model.events[name]);
   endfunction
 
@@ -196,6 +195,20 @@ module adige_hsr_tb;
     while (env.generator.items.size() > 0 || env.offer != null) @(posedge clk);
   endtask
 
+  // Compares what the receiver took, without the model.
+  function automatic void expect_received(StampRecord record, logic [3:0] coverage, string what);
+    logic [31:0] handle;
+    logic [3:0]  got;
+    for (int q = 0; q < 4; q++) begin
+      handle = record.stamp.quad[q].handle;
+      got = env.receiver.coverage_of.exists(handle) ? env.receiver.coverage_of[handle] : 4'b0000;
+      if (got != coverage) begin
+        fail($sformatf("%s: quad %0d of the stamp at (%0d,%0d) arrived with coverage %b, expected %b", what, q,
+                       record.stamp.x, record.stamp.y, got, coverage));
+      end
+    end
+  endfunction
+
   function automatic void require(string name, int minimum);
     if (env.model.seen(name) < minimum) begin
       fail($sformatf("%s: %0d '%s' events, the run needs at least %0d", test, env.model.seen(name), name, minimum));
@@ -295,12 +308,95 @@ module adige_hsr_tb;
     env.generator.filler(6);
   endtask
 
+  // RELEASES (DR-12)
+  // An older killer O keeps the pixels that a blended quad with depth writes,
+  // or a stencil quad failing against O, covers before a nearer killer N.
+  task automatic release_cases(int x, int y, logic [3:0] coverage, int gap, ref StampRecord older [$],
+                               ref logic [3:0] kept [$]);
+    StampRecord owner;
+    StampRecord middle;
+
+    owner = stamp(x, y, KIND_KILLER, 24'h50_0000);
+    env.generator.push(owner);
+    env.generator.filler(gap);
+    env.generator.push(stamp(x, y, KIND_BLEND, 24'h20_0000, coverage));
+    env.generator.filler(gap / 2);
+    env.generator.push(stamp(x, y, KIND_KILLER, 24'h30_0000));
+    older.push_back(owner);
+    kept.push_back(coverage);
+
+    owner = stamp(x + 1, y, KIND_KILLER, 24'h40_0000);
+    env.generator.push(owner);
+    env.generator.filler(gap / 2);
+    middle = stamp(x + 1, y, KIND_ZFAIL, 24'h60_0000, coverage);
+    env.generator.push(middle);
+    env.generator.filler(gap);
+    env.generator.push(stamp(x + 1, y, KIND_KILLER, 24'h20_0000));
+    older.push_back(owner);
+    kept.push_back(coverage);
+    older.push_back(middle);
+    kept.push_back(coverage);
+  endtask
+
+  // Releases with the kill enable clear. The receiver returns credits late,
+  // so advances are slow enough for a ring write to set the kill enable
+  // between the middle quads and N, well inside the window.
+  task automatic release_without_kill_enable(ref StampRecord older [$], ref logic [3:0] kept [$]);
+    StampRecord owner [2];
+    StampRecord middle [2];
+    int         distance;
+
+    set_enables(1, 4'b0000);
+    env.receiver.delay_low = 90;
+    env.receiver.delay_high = 90;
+    for (int k = 0; k < 170; k++) begin
+      env.generator.push(stamp(800 + k % 64, 900 + k / 64, KIND_UNTESTED, 24'h50_0000));
+    end
+    owner[0] = stamp(150, 50, KIND_KILLER, 24'h50_0000);
+    middle[0] = stamp(150, 50, KIND_BLEND, 24'h20_0000, 4'b0111);
+    owner[1] = stamp(151, 50, KIND_KILLER, 24'h40_0000);
+    middle[1] = stamp(151, 50, KIND_ZFAIL, 24'h60_0000, 4'b1010);
+    for (int k = 0; k < 2; k++) begin
+      env.generator.push(owner[k]);
+      env.generator.push(middle[k]);
+      older.push_back(owner[k]);
+      kept.push_back(middle[k].stamp.quad[0].coverage);
+    end
+    wait_items();
+    while (env.model.advances < middle[1].accepted + 12) @(posedge clk);
+    for (int s = 0; s < 4; s++) env.ring.write(2 + s, 0, 32'h0000_0001);
+    ring_wait();
+    cycles(8);
+    distance = env.model.advances - owner[0].accepted;
+    $display("%s: kill enable set %0d advances after the older killer", test, distance);
+    if (distance > WINDOW - 20) fail($sformatf("%s: kill enable set too late (%0d advances)", test, distance));
+    env.generator.push(stamp(150, 50, KIND_KILLER, 24'h30_0000));
+    env.generator.push(stamp(151, 50, KIND_KILLER, 24'h20_0000));
+    wait_items();
+    env.receiver.delay_low = 0;
+    env.receiver.delay_high = 0;
+    settle();
+  endtask
+
   task automatic test_depth_state();
+    StampRecord older [$];
+    logic [3:0] kept [$];
+
     depth_cases(100, 50, 4'hf);
     depth_cases(110, 50, 4'b0110);
     depth_cases(120, 50, 4'b1001);
     depth_cases(130, 50, 4'b0001);
-    wait_items();
+    release_cases(105, 50, 4'hf, 0, older, kept);
+    release_cases(115, 50, 4'b0110, 2, older, kept);
+    release_cases(125, 50, 4'b1001, 5, older, kept);
+    release_cases(135, 50, 4'b0001, 1, older, kept);
+    settle();
+    release_without_kill_enable(older, kept);
+    for (int k = 0; k < older.size(); k++) expect_received(older[k], kept[k], "depth_state release");
+    require("release", 30);
+    require("kill_after_release", 20);
+
+    // random stamps over the same positions
     region(100, 50, 3, 2);
     env.generator.hot_x = '{100, 101, 110, 111};
     env.generator.hot_y = '{50, 50, 50, 50};
@@ -364,7 +460,7 @@ module adige_hsr_tb;
     require("kill", 20);
   endtask
 
-  // TILE UPDATES (DR-8)
+  // TILE UPDATES (DR-8, DR-13)
   task automatic test_tile_updates();
     StampRecord probe;
     StampRecord marker;
@@ -387,15 +483,15 @@ module adige_hsr_tb;
     mix(60, 8, 6, 6, 10, 4, 0, 0);
     env.generator.offer_percent = 60;
     env.generator.random_on = 1;
-    guard_end = env.reset_end + 4 + R_MAX;
-    while (env.cycle < guard_end - 80) @(posedge clk);
+    while (env.model.guard > 120) @(posedge clk);
     env.generator.random_on = 0;
     wait_items();
 
-    // the last dropped and the first written update
+    // the last dropped and the first written update, with an advance every cycle
     phase("guard boundary");
-    env.update_at[guard_end - 3] = truthful(10, 2);
-    env.update_at[guard_end - 2] = truthful(11, 2);
+    guard_end = env.cycle + env.model.guard;
+    env.update_at[guard_end - 2] = truthful(10, 2);
+    env.update_at[guard_end - 1] = truthful(11, 2);
     while (env.cycle < guard_end + 4) @(posedge clk);
     env.generator.push(stamp(40, 8, KIND_KILLER, 24'h80_0000));
     env.generator.push(stamp(44, 8, KIND_KILLER, 24'h80_0000));
@@ -466,6 +562,16 @@ module adige_hsr_tb;
     env.generator.push(stamp(64, 8, KIND_KILLER, 24'h80_0000));
     env.generator.push(stamp(68, 8, KIND_KILLER, 24'h80_0000));
     env.generator.push(stamp(40, 12, KIND_KILLER, 24'h80_0000));
+    wait_items();
+    cycles(4);
+
+    // an update to the clear's own bank and word at its read edge
+    marker = stamp(52, 12, KIND_CLEAR, 24'h80_0000);
+    env.generator.attach(marker, 0, tile_update(13, 19, 24'h10_0000, epoch + 1));
+    env.generator.push(marker);
+    env.generator.bubbles(3);
+    env.generator.push(stamp(52, 76, KIND_KILLER, 24'h80_0000));
+    read_counters(0, 1, 0);
 
     // a poisoning stamp's guard
     phase("poisoning guard");
@@ -490,6 +596,41 @@ module adige_hsr_tb;
     env.generator.push(stamp(77, 9, KIND_KILLER, 24'h80_0000));
     read_counters(0, 1, 0);
 
+    // DR-13: lane 0 is held after a poisoning stamp until more than the
+    // guard's load in cycles has passed, and updates must still be dropped
+    phase("poisoning guard across a stall");
+    fill_tile(22, 2, 24'h30_0000);
+    fill_tile(23, 2, 24'h30_0000);
+    wait_items();
+    cycles(160);
+    marker = stamp(320, 300, KIND_POISON, 24'h90_0000);
+    env.generator.push(marker);
+    env.receiver.lane[0].hold_until = 1 << 30;
+    for (int k = 0; k < CAPACITY + 4; k++) begin
+      env.generator.push(stamp(330 + k % 16, 300 + k / 16, KIND_UNTESTED, 24'h50_0000));
+    end
+    wait_items();
+    while (env.cycle < marker.accept_cycle + GUARD_LOAD + 60) @(posedge clk);
+    phase($sformatf("%0d cycles and %0d advances after the poisoning stamp", env.cycle - marker.accept_cycle,
+                    env.model.advances - marker.accepted));
+    if (env.model.guard == 0) fail("tile_updates: the stall did not hold the guard");
+    for (int k = 0; k < 6; k++) env.update_at[env.cycle + 2 + 3 * k] = truthful(22 + k % 2, 2);
+    cycles(24);
+    env.receiver.lane[0].hold_until = env.cycle;
+    env.generator.push(stamp(88, 8, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(92, 8, KIND_KILLER, 24'h80_0000));
+    wait_items();
+
+    // and written once the guard has counted its advances
+    while (env.model.guard > 120) @(posedge clk);
+    guard_end = env.cycle + env.model.guard;
+    env.update_at[guard_end - 2] = truthful(22, 2);
+    env.update_at[guard_end - 1] = truthful(23, 2);
+    while (env.cycle < guard_end + 4) @(posedge clk);
+    env.generator.push(stamp(89, 9, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(93, 9, KIND_KILLER, 24'h80_0000));
+    read_counters(0, 1, 0);
+
     // DR-8: a reset, a clear and a stale update whose epoch matches
     phase("reset, clear and stale update");
     core_reset(8);
@@ -510,10 +651,14 @@ module adige_hsr_tb;
     env.generator.push(stamp(85, 9, KIND_KILLER, 24'h80_0000));
     wait_items();
     read_counters(1, 1, 0);
-    require("update_written", 6);
+    require("update_written", 7);
     require("update_guarded", 10);
+    require("update_guard_last", 2);
+    require("update_guard_first", 2);
+    require("update_guarded_past_cycles", 6);
     require("update_stale_epoch", 3);
-    require("update_lost_to_invalidation", 1);
+    require("update_lost_to_invalidation", 3);
+    require("invalidation_conflict", 4);
     require("conflict", 4);
     require("conflict_other_half", 1);
     require("cull", 8);
@@ -581,6 +726,12 @@ module adige_hsr_tb;
   endtask
 
   // CORE RESET (DR-6, DR-7)
+  function automatic bit quad_leaving(int edges);
+    int key;
+    key = env.model.advances + edges - (LATENCY - 1);
+    return env.model.in_flight.exists(key) && env.model.in_flight[key].remaining != 0;
+  endfunction
+
   task automatic test_core_reset();
     int start;
     int reset_edge;
@@ -624,13 +775,16 @@ module adige_hsr_tb;
     env.generator.hot_percent = 20;
     cycles(500);
 
-    // the shortest reset in mid-traffic
-    core_reset(4);
+    // the shortest reset in mid-traffic, started so that a quad is sampled at r+4
+    start = env.cycle;
+    while (!quad_leaving(4) && env.cycle < start + 200) @(posedge clk);
+    core_reset(8);
     cycles(400);
     env.ring.read(3, 0);
     read_counters();
     if (env.receiver.noise_pulses == 0) fail("core_reset: no credit returns during the reset");
     require("kill", 5);
+    require("transfer_at_reset", 1);
   endtask
 
   // RING RESET
@@ -700,7 +854,8 @@ module adige_hsr_tb;
     ring_wait();
 
     // culling and killing off past the reset guard, then on again
-    while (env.cycle < env.reset_end + R_MAX + 200) @(posedge clk);
+    while (env.model.guard > 0) @(posedge clk);
+    cycles(200);
     set_enables(1, 4'b1111);
     env.update_percent = 10;
     env.generator.random_on = 1;
@@ -716,12 +871,13 @@ module adige_hsr_tb;
     require("kill", 5);
   endtask
 
-  // STALLS FROM AN EMPTY LANE (DR-2)
+  // STALLS FROM AN EMPTY LANE (DR-2, DR-13)
   task automatic test_stall_repeat();
     region(50, 40, 12, 12);
     mix(50, 8, 6, 6, 20, 4, 0, 1);
     env.generator.offer_percent = 100;
     env.receiver.delay_high = 2;
+    env.update_percent = 10;
     for (int l = 0; l < 4; l++) begin
       env.generator.random_on = 0;
       wait_items();
@@ -733,8 +889,15 @@ module adige_hsr_tb;
       env.generator.lane_mask = 4'hf;
       cycles(60);
     end
-    settle();
+
+    // DR-13: more cycles than the guard's load since the reset, fewer advances
+    mix(50, 8, 6, 6, 20, 4, 0, 0);
+    env.update_percent = 20;
+    while (env.cycle < env.reset_end + GUARD_LOAD + 300) @(posedge clk);
+    phase($sformatf("%0d advances since the reset, guard at %0d", env.model.advances, env.model.guard));
+    read_counters();
     require("stall", 1000);
+    require("update_guarded_past_cycles", 10);
   endtask
 
   // RANDOM
@@ -755,7 +918,7 @@ module adige_hsr_tb;
     env.stale_percent = 2;
     env.generator.random_on = 1;
     cycles(800);
-    core_reset(5);
+    core_reset(8);
     mix(500, 80, 60, 60, 80, 50, 0, 2);
     cycles(400);
     set_enables(0, 4'b0010);
@@ -801,7 +964,7 @@ module adige_hsr_tb;
     void'($value$plusargs("test=%s", test));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    cycle_limit = 9000;
+    cycle_limit = 16000;
     env = new(seed);
     env.reset_left = 80;
     env.ring.reset_left = 5;

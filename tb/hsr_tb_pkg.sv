@@ -9,6 +9,7 @@ package hsr_tb_pkg;
   localparam int SB_ENTRIES = 128;
   localparam int TILES      = 1024;
   localparam int R_MAX      = 2048;
+  localparam int GUARD_LOAD = R_MAX + 136;    // tile-update guard, in advances
   localparam int CAPACITY   = 16;
   localparam int CLEARS_MAX = 48;             // per R_MAX cycles, below the interface's 64
   localparam logic [23:0] FAR = 24'hff_ffff;
@@ -67,7 +68,7 @@ package hsr_tb_pkg;
     logic [7:0] data;
   } ring_byte_t;
 
-  typedef enum int {UNTESTED, KILLABLE, KILLER} quad_class_e;
+  typedef enum int {UNTESTED, KILLABLE, KILLER, OBSERVER} quad_class_e;
 
   typedef enum int {
     KIND_KILLER, KIND_BLEND, KIND_DISCARD, KIND_NOWRITE, KIND_UNTESTED, KIND_ZFAIL, KIND_POISON, KIND_CLEAR
@@ -85,7 +86,8 @@ package hsr_tb_pkg;
 
   // CLASSES AND ADDRESSES
   function automatic quad_class_e quad_class(stamp_t stamp, int q);
-    if (!stamp.ztest || stamp.zfail_effects) return UNTESTED;
+    if (!stamp.ztest) return UNTESTED;
+    if (stamp.zfail_effects) return OBSERVER;
     if (stamp.zwrite && !stamp.quad[q].blend && !stamp.quad[q].discard) return KILLER;
     return KILLABLE;
   endfunction
@@ -96,14 +98,6 @@ package hsr_tb_pkg;
 
   function automatic bit invalidates(stamp_t stamp);
     return stamp.clear || poisons(stamp);
-  endfunction
-
-  // A kill of an older quad is only safe when no quad between the two
-  // observes the older quad's depth or colour. Zfail stencil effects and
-  // blending with depth writes do, so such quads are tracked as observers.
-  function automatic bit observes(stamp_t stamp, int q);
-    if (stamp.ztest && stamp.zfail_effects) return 1;
-    return quad_class(stamp, q) == KILLABLE && stamp.zwrite && stamp.quad[q].blend;
   endfunction
 
   function automatic logic [9:0] tile_index(logic [7:0] tile_x, logic [7:0] tile_y);
@@ -191,10 +185,10 @@ package hsr_tb_pkg;
     int              seq;
     int              accepted;               // advance count of the accept edge
     int              accept_cycle;
-    int              read_cycle;
     logic [5:0]      epoch;
     logic [3:0][3:0] entered;                // coverage after the coarse unit
     logic [3:0][3:0] remaining;              // coverage after losses and kills
+    logic [3:0][3:0] released;               // pixels that can no longer be killed
     tile_update_t    updates [$];            // driven at the accept edge plus an offset
     int              update_offsets [$];
 
@@ -205,10 +199,10 @@ package hsr_tb_pkg;
       seq = 0;
       accepted = -1;
       accept_cycle = -1;
-      read_cycle = -1;
       epoch = '0;
       entered = '0;
       remaining = '0;
+      released = '0;
     endfunction
   endclass
 
@@ -232,6 +226,8 @@ package hsr_tb_pkg;
     logic [23:0] tile_zfar [TILES];
     logic [5:0]  epoch;
     int          guard;
+    int          guard_loaded;               // cycle of the last load
+    int          guard_expired;              // cycle at which it last reached zero
     bit          update_live [2];
     tile_update_t update_data [2];
     bit          cull_enable;
@@ -246,8 +242,6 @@ package hsr_tb_pkg;
 
     // stamps between acceptance and the lane register
     StampRecord  in_flight [int];
-    int          poison_read [$];
-    int          poison_done [$];
 
     // lane register, checked at the next edge
     bit          expect_valid [4];
@@ -261,7 +255,6 @@ package hsr_tb_pkg;
     longint      quads_conflicted;
     longint      pixels_killed [4];
     longint      quads_dropped [4];
-    bit          coarse_counts_open;         // a clear stamp's own tested quads were counted
 
     int          events [string];
 
@@ -300,7 +293,9 @@ package hsr_tb_pkg;
         tile_zfar[t] = '0;
       end
       epoch = '0;
-      guard = R_MAX;
+      guard = GUARD_LOAD;
+      guard_loaded = cycle;
+      guard_expired = -1;
       update_live[0] = 0;
       update_live[1] = 0;
       update_data[0] = '0;
@@ -317,31 +312,17 @@ package hsr_tb_pkg;
         quads_dropped[s] = 0;
       end
       in_flight.delete();
-      poison_read.delete();
-      poison_done.delete();
       stamps_accepted = 0;
       quads_sent = 0;
       quads_culled = 0;
       quads_missed = 0;
       quads_conflicted = 0;
-      coarse_counts_open = 0;
     endfunction
 
     function bit busy();
       bit lanes;
       lanes = expect_valid[0] | expect_valid[1] | expect_valid[2] | expect_valid[3];
       return in_flight.size() > 0 || lanes;
-    endfunction
-
-    // An update written at edge cycle + 2 must not carry depth from before a
-    // poisoning stamp that is still in flight once its guard has run out.
-    function bit poison_overdue(int write_cycle);
-      for (int k = 0; k < poison_read.size(); k++) begin
-        if (poison_done[k] < 0 || poison_done[k] + 4 > cycle) begin
-          if (write_cycle - poison_read[k] >= R_MAX - 16) return 1;
-        end
-      end
-      return 0;
     endfunction
 
     // CLK EDGE
@@ -397,8 +378,15 @@ package hsr_tb_pkg;
       // COARSE UNIT AND SLICES
       write_ok = update_live[1] && update_data[1].epoch == epoch && guard == 0 && !reset_edge;
       if (update_live[1]) begin
-        if (update_data[1].epoch != epoch) note("update_stale_epoch");
-        else if (guard != 0) note("update_guarded");
+        if (update_data[1].epoch != epoch) begin
+          note("update_stale_epoch");
+        end else if (guard != 0) begin
+          note("update_guarded");
+          if (guard == 1) note("update_guard_last");
+          if (cycle - guard_loaded > GUARD_LOAD + 2) note("update_guarded_past_cycles");
+        end else if (guard_expired == cycle - 1 && !reset_edge) begin
+          note("update_guard_first");
+        end
       end
       if (reading != null) read_stamp(reading, write_ok);
       invalidate = reading != null && invalidates(reading.stamp);
@@ -409,12 +397,11 @@ package hsr_tb_pkg;
       end
       if (reading != null && reading.stamp.clear) epoch = epoch + 1;
       if (reading != null && poisons(reading.stamp)) begin
-        guard = R_MAX;
-        poison_read.push_back(cycle);
-        poison_done.push_back(-1);
-        reading.read_cycle = cycle;
-      end else if (guard > 0) begin
+        guard = GUARD_LOAD;
+        guard_loaded = cycle;
+      end else if (ready && guard > 0) begin
         guard--;
+        if (guard == 0) guard_expired = cycle;
       end
 
       // LANE REGISTER
@@ -435,17 +422,8 @@ package hsr_tb_pkg;
           for (int l = 0; l < 4; l++) begin
             if (leaving.entered[l] != 0 && leaving.remaining[l] == 0) quads_dropped[l]++;
           end
-          if (poisons(leaving.stamp)) begin
-            for (int k = 0; k < poison_read.size(); k++) begin
-              if (poison_read[k] == leaving.read_cycle && poison_done[k] < 0) poison_done[k] = cycle;
-            end
-          end
           in_flight.delete(leaving.accepted);
         end
-      end
-      while (poison_read.size() > 0 && poison_done[0] >= 0 && poison_done[0] + 8 < cycle) begin
-        void'(poison_read.pop_front());
-        void'(poison_done.pop_front());
       end
 
       // CREDIT UNIT
@@ -507,7 +485,6 @@ package hsr_tb_pkg;
       written = tile_index(update_data[1].tile_x, update_data[1].tile_y);
       conflict = write_ok && written[1:0] == index[1:0] && written[8:2] == index[8:2];
       hit = tile_valid[index] && tile_tag_of[index] == tag;
-      if (record.read_cycle < 0) record.read_cycle = cycle;
       record.epoch = stamp.clear ? epoch + 6'd1 : epoch;
       if (conflict && written != index) note("conflict_other_half");
       if (update_live[1] && !write_ok && written[1:0] == index[1:0] && written[8:2] == index[8:2]) begin
@@ -516,9 +493,15 @@ package hsr_tb_pkg;
 
       for (int q = 0; q < 4; q++) begin
         coverage = stamp.quad[q].coverage;
-        if (quad_class(stamp, q) != UNTESTED && coverage != 0) begin
+        if ((quad_class(stamp, q) == KILLER || quad_class(stamp, q) == KILLABLE) && coverage != 0) begin
           if (invalidates(stamp)) begin
-            if (stamp.clear) coarse_counts_open = 1;
+            if (conflict) begin
+              quads_conflicted++;
+              note("invalidation_conflict");
+            end else begin
+              quads_missed++;
+              note("invalidation_miss");
+            end
             if (hit && nearest_depth(stamp.quad[q]) > tile_zfar[index]) note("invalidation_behind_tile");
           end else if (conflict) begin
             quads_conflicted++;
@@ -533,6 +516,10 @@ package hsr_tb_pkg;
           end else begin
             note("hit");
           end
+        end
+        if (quad_class(stamp, q) == OBSERVER && coverage != 0 && hit && !conflict && !invalidates(stamp)
+            && nearest_depth(stamp.quad[q]) > tile_zfar[index]) begin
+          note("observer_behind_tile");
         end
         record.entered[q] = coverage;
         record.remaining[q] = coverage;
@@ -581,12 +568,15 @@ package hsr_tb_pkg;
 
       for (int p = 0; p < 4; p++) begin
         if (coverage[p]) begin
+          if (sb_pixel_valid[s][i][p] && kind != KILLER) release_pixel(s, sb_owner[s][i][p], p, record.accepted);
           if (!sb_pixel_valid[s][i][p]) begin
             if (kind == KILLER) begin
               sb_pixel_valid[s][i][p] = 1;
               sb_depth[s][i][p] = quad.depth[p];
               sb_owner[s][i][p] = record.accepted;
             end
+          end else if (kind == OBSERVER) begin
+            note("observer_over_owner");
           end else if (sb_depth[s][i][p] < quad.depth[p]) begin
             if (kill_enable[s]) begin
               coverage[p] = 0;
@@ -608,6 +598,20 @@ package hsr_tb_pkg;
       record.remaining[s] = coverage;
     endfunction
 
+    // A release takes the kill path with the same checks and only clears the
+    // owner's own bit, so the owner keeps its coverage.
+    function void release_pixel(int s, int owner, int p, int releaser);
+      int distance;
+      distance = releaser - owner;
+      if (distance < 1 || distance >= WINDOW) return;
+      if (!in_flight.exists(owner)) begin
+        fail($sformatf("cycle %0d: model lost the owner of a release (slice %0d)", cycle, s));
+        return;
+      end
+      if (!in_flight[owner].released[s][p]) note("release");
+      in_flight[owner].released[s][p] = 1;
+    endfunction
+
     function void kill(int s, int owner, int p, int killer);
       int         distance;
       StampRecord victim;
@@ -620,7 +624,9 @@ package hsr_tb_pkg;
         return;
       end
       victim = in_flight[owner];
-      if (victim.remaining[s][p]) begin
+      if (victim.released[s][p]) begin
+        note("kill_after_release");
+      end else if (victim.remaining[s][p]) begin
         victim.remaining[s][p] = 0;
         pixels_killed[s]++;
         note("kill");
@@ -835,7 +841,7 @@ package hsr_tb_pkg;
     int          long_percent;
     int          long_high;
     bit          noise;                      // pulse credit_return while returns are ignored
-    bit          seen [logic [31:0]];
+    logic [3:0]  coverage_of [logic [31:0]];
     int          received;
     int          noise_pulses;
 
@@ -890,12 +896,11 @@ package hsr_tb_pkg;
     endfunction
 
     // Quads sampled up to edge r+4 were loaded before the reset reached the
-    // lane register. After the shortest reset r+4 is also edge h, where rst_n
-    // is already high, so they are dropped on the delayed reset.
+    // lane register, and are dropped because the receiver is in reset too.
     function void receive(int cycle, int l, lane_t quad, logic [7:0] reset_history);
       int delay;
       int free;
-      if (reset_history[4:0] != 0) return;
+      if (reset_history[0]) return;
       received++;
       if (lane[l].granted == 0) begin
         fail($sformatf("cycle %0d lane %0d: transfer without credit (receiver holds %0d of %0d buffers)",
@@ -903,10 +908,10 @@ package hsr_tb_pkg;
       end else begin
         lane[l].granted--;
       end
-      if (seen.exists(quad.quad.handle)) begin
+      if (coverage_of.exists(quad.quad.handle)) begin
         fail($sformatf("cycle %0d lane %0d: second transfer of %s", cycle, l, lane_text(quad)));
       end
-      seen[quad.quad.handle] = 1;
+      coverage_of[quad.quad.handle] = quad.quad.coverage;
       delay = rng.range(delay_low, delay_high);
       if (long_percent > 0 && rng.chance(long_percent)) delay = rng.range(delay_high, long_high);
       free = cycle + 1 + delay;
@@ -948,10 +953,6 @@ package hsr_tb_pkg;
     logic [3:0]  lane_full;
     int          clear_cycles [$];
 
-    int          last_killer [int];
-    int          killer_before_observer [int];
-    int          hazards_avoided;
-
     function new(Rng source);
       rng = source;
       seq = 0;
@@ -977,7 +978,6 @@ package hsr_tb_pkg;
       clear_ztest = 1;
       lane_mask = 4'hf;
       lane_full = 4'h0;
-      hazards_avoided = 0;
     endfunction
 
     function logic [31:0] handle_of(int number, int q);
@@ -1060,7 +1060,7 @@ package hsr_tb_pkg;
       return KIND_KILLER;
     endfunction
 
-    function StampRecord random_stamp(int advances, int cycle);
+    function StampRecord random_stamp(int cycle);
       stamp_kind_e kind;
       StampRecord  record;
       int          roll;
@@ -1114,48 +1114,7 @@ package hsr_tb_pkg;
           record.stamp.quad[q].discard = rng.chance(quad_discard_percent);
         end
       end
-      avoid_hazards(record, advances);
       return record;
-    endfunction
-
-    // HAZARD TRACKING
-    function bit hazard(StampRecord record, int q, int advances);
-      int key;
-      key = position_key(record.stamp.x, record.stamp.y, q);
-      if (invalidates(record.stamp)) return 0;
-      if (quad_class(record.stamp, q) != KILLER || record.stamp.quad[q].coverage == 0) return 0;
-      return killer_before_observer.exists(key) && killer_before_observer[key] >= advances - WINDOW - 2;
-    endfunction
-
-    function void avoid_hazards(StampRecord record, int advances);
-      for (int q = 0; q < 4; q++) begin
-        if (hazard(record, q, advances)) begin
-          record.stamp.quad[q].discard = 1;
-          hazards_avoided++;
-        end
-      end
-    endfunction
-
-    function void on_accept(StampRecord record);
-      int key;
-      if (invalidates(record.stamp)) begin
-        last_killer.delete();
-        killer_before_observer.delete();
-      end
-      for (int q = 0; q < 4; q++) begin
-        if (record.stamp.quad[q].coverage != 0) begin
-          key = position_key(record.stamp.x, record.stamp.y, q);
-          if (observes(record.stamp, q)) begin
-            killer_before_observer[key] = last_killer.exists(key) ? last_killer[key] : -1000000;
-          end
-          if (quad_class(record.stamp, q) == KILLER) last_killer[key] = record.accepted;
-        end
-      end
-    endfunction
-
-    function void on_reset();
-      last_killer.delete();
-      killer_before_observer.delete();
     endfunction
   endclass
 
@@ -1170,6 +1129,7 @@ package hsr_tb_pkg;
     int          reset_end;
     ring_byte_t  outbox [$];
     ring_byte_t  expected [int];
+    string       expected_from [int];        // packet of each expected byte
     int          position;
     logic [1:0]  op;
     logic [2:0]  node;
@@ -1238,7 +1198,6 @@ package hsr_tb_pkg;
              default: return '0;
            endcase
         1: begin
-             if (index >= 1 && index <= 3 && model.coarse_counts_open) care = 0;
              case (index)
                0: return {31'd0, enable[1]};
                1: return model.quads_culled[31:0];
@@ -1314,9 +1273,10 @@ package hsr_tb_pkg;
           expected.delete(cycle);
           bytes_checked++;
           if (!out_valid || (want.care && out_data != want.data)) begin
-            fail($sformatf("ring cycle %0d: ring_out %0b %02h, expected %02h", cycle, out_valid, out_data,
-                           want.data));
+            fail($sformatf("ring cycle %0d: ring_out %0b %02h, expected %02h (%s)", cycle, out_valid, out_data,
+                           want.data, expected_from[cycle]));
           end
+          expected_from.delete(cycle);
         end else if (out_valid) begin
           fail($sformatf("ring cycle %0d: unexpected ring_out byte %02h", cycle, out_data));
         end
@@ -1330,12 +1290,17 @@ package hsr_tb_pkg;
         in_valid = entry.valid;
         if (entry.valid) in_data = entry.data;
       end
-      if (in_valid) expected[cycle + 8] = transform(in_data);
+      if (in_valid) begin
+        expected[cycle + 8] = transform(in_data);
+        expected_from[cycle + 8] = $sformatf("op %0d node %0d register %0d byte %0d", op, node, register,
+                                             position == 0 ? 4 : position - 1);
+      end
       else position = 0;
 
       // RESET
       if (reset_history[4]) begin
         expected.delete();
+        expected_from.delete();
         position = 0;
         for (int k = 0; k < 6; k++) enable[k] = 1;
         model.cull_enable = 1;
@@ -1426,7 +1391,6 @@ package hsr_tb_pkg;
       int key;
       update = '0;
       if (recent_tiles.size() == 0) return 0;
-      if (model.poison_overdue(cycle + 2)) return 0;
       key = recent_tiles[rng.below(recent_tiles.size())];
       update.tile_x = 8'(key & 255);
       update.tile_y = 8'(key >> 8);
@@ -1487,14 +1451,9 @@ package hsr_tb_pkg;
             end
           end else begin
             offer = generator.items.pop_front();
-            for (int q = 0; q < 4; q++) begin
-              if (generator.hazard(offer, q, model.advances)) begin
-                fail($sformatf("test sequence kills across an observing quad (stamp %0d quad %0d)", offer.seq, q));
-              end
-            end
           end
         end else if (generator.random_on && rng.chance(generator.offer_percent)) begin
-          offer = generator.random_stamp(model.advances, cycle);
+          offer = generator.random_stamp(cycle);
         end
       end
       stamp_valid = offer != null;
@@ -1548,6 +1507,7 @@ package hsr_tb_pkg;
       model.step(rst_n, ready, accepted, credit_return, update_valid, update, disp_valid, lanes);
 
       if (model.checking) begin
+        if (reset_history[4] && !reset_history[5] && disp_valid != 0) model.note("transfer_at_reset");
         for (int l = 0; l < 4; l++) begin
           if (disp_valid[l]) begin
             receiver.receive(cycle, l, lanes[l], reset_history);
@@ -1559,14 +1519,12 @@ package hsr_tb_pkg;
 
       if (accepted != null) begin
         oracle.accept(accepted);
-        generator.on_accept(accepted);
         if (cycle >= window_start && window_start >= 0 && (window_end < 0 || cycle < window_end)) window_accepted++;
         offer = null;
       end
 
       if (reset_history[4]) begin
         oracle.reset();
-        generator.on_reset();
         recent_tiles.delete();
       end
     endfunction
