@@ -1,0 +1,363 @@
+Floorplan and placement
+=======================
+
+Adige-HSR is built as a top with five hardened partitions: one hsr_coarse
+and four copies of hsr_slice. Quads flow west to east through abutted
+partition edges, so the top routes no data between hsr_coarse and the west
+slices, or between the slices of a row. The top's own logic sits in four
+narrow channels around the partitions. Sizes below are in um, and every
+level is built with the flow in flow/ (``make place-<level>``).
+
+Sizes
+-----
+
+Each partition is sized for 52% utilization, counted as standard cells and
+SRAMs over the core, from the synthesized cell area and the area that the
+scan swap adds. An SDFHx1 is 0.0729 um2 larger than the DFFHQNx1 it
+replaces. Each fakeregfile_128x64 is 8.36 x 33.6 (280.9 um2). The figures
+come from the RTL as synthesized by flow/synth.tcl at the time of writing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Logic (um2)
+     - Scan (um2)
+     - SRAMs (um2)
+     - Core at 52% (um2)
+   * - hsr_slice
+     - 21,169
+     - 5,104
+     - 3,020
+     - 372
+     - 1,405
+     - 9,225
+   * - hsr_coarse
+     - 12,428
+     - 3,395
+     - 1,808
+     - 248
+     - 1,124
+     - 6,114
+
+The core of a partition is its outline less one row (0.27) at the north and
+south edges, where the outer rails take their vias. The heights follow from
+the SRAMs and from the abutment (below), and the widths from the area:
+
+- hsr_slice keeps the planned 72 of height as 72.36 (268 rows), the nearest
+  height of the form 2.16 k + 1.08 that a mirrored slice needs to keep its
+  rails and M4 pins on the top's grid. The SRAM row takes 33.6 of it and the
+  pin bands and logic below it the rest. Its core is 71.82 high and
+  9,225 / 71.82 = 128.4 wide. We keep 127.44 from the first synthesis, one
+  percent smaller, which gives 52.4%.
+- The middle channel is 7.56, the value nearest 8 that brings the north row
+  back onto the 2.16 grid. hsr_coarse spans both slice rows and the middle
+  channel, 2 x 72.36 + 7.56 = 152.28 high. Its core of 151.74 gives 40.3. The SRAM column with its
+  halos must leave rows of at least 14 on both sides, which needs
+  2 x 14 + 2 x 2 + 8.36 = 40.36, so we use 40.608 (51.6%).
+
+Widths are multiples of 0.432 and block positions in the top multiples of
+0.432 in x and 2.16 in y, which keeps sites, rows and the M1 to M5 tracks of
+all levels aligned. The top is then 6.048 + 40.608 + 2 x 127.44 + 12.096 =
+313.632 wide and 152.28 + 8.1 = 160.38 high, slightly under the 320 x 162 of
+the first estimate.
+
+hsr_slice
+---------
+
+The five SRAMs sit in one row along the north edge, flush with it, each
+with a 2 um halo. Their signal pins face the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - x
+     - Orientation
+     - Pins face
+   * - scoreboard 0
+     - 0
+     - R180
+     - east, into a 20 um channel
+   * - scoreboard 1
+     - 28.36
+     - MX
+     - west, into the same channel
+   * - FIFO 0
+     - 82.36
+     - MX
+     - west, into the kill array
+   * - FIFO 1
+     - 90.72
+     - R180
+     - east, into a 20 um channel
+   * - FIFO 2
+     - 119.08
+     - MX
+     - west, into the same channel
+
+The scoreboard logic fills the west channel and the band under it, the
+kill array the area between the scoreboard and the FIFO macros, and the
+FIFO read path the east channel. The flips are MX and R180 rather than R0
+and MY because a macro flush against the north edge starts at 38.76, which
+puts R0 pins half a track off the M4 grid.
+
+Data pins are on M4 in two bands in the south half of the west and east
+edges, one pin every 0.096:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (y)
+     - West
+     - East
+   * - 2.0 to 17.3
+     - through_in[159:0]
+     - quad_out[159:0]
+   * - 18.4 to 33.9
+     - quad_in[162:0]
+     - through_out[162:0]
+
+Each east pin is level with the west pin that it feeds in the next slice, so
+the slices of a row abut without top wiring. through_in[162:160] carry the
+class bits, which the east slice of each row gets tied off at the top. They
+sit on the south edge with the clock, reset, advance, ring, scan and
+slice_id pins (M5), which all face the middle channel once the south row is
+mirrored. The clock pins are in the middle of the edge, ring and scan inputs
+at the west end and the outputs at the east end.
+
+An abutted output has 30% of the cycle from its register to the pin. The
+registers that drive east-edge outputs (the exit register and the through
+lane), with their QN inverters and port buffers, are therefore fenced into
+a 10 um strip along the east edge. The through lane runs along the south half
+of the slice, from its input band in the west to this strip.
+
+hsr_coarse
+----------
+
+The four SRAMs stand in one column at x = 16.128, banks 0 and 1 flush with
+the north edge (MX) and banks 2 and 3 flush with the south edge (R0). Their
+pins face west, toward the lookup and tile-update logic. The 17.9 um gap
+between the pairs lies level with the middle channel and carries the quads
+across on M2 and M4. Rows on either side of the column are just over 14
+wide. The output registers are fenced into an 8 um strip along the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west (M4)
+     - stamp_in, stamp_in_valid, one every 0.24, from north to south quad 0,
+       quad 1, header and valid, quad 3, quad 2
+   * - east (M4)
+     - quad_out, each level with the slice pin that it feeds: quads 0 and 1
+       with u_slice0 above the middle channel, quads 2 and 3 with the
+       mirrored u_slice2 below it, and the class bits of quads 1 and 3 inside
+       the middle channel
+   * - north (M5)
+     - clock, reset, advance, ring and scan west of the SRAM column,
+       tile_upd_in and tile_upd_in_valid east of it
+
+The control pins face the north channel, which carries the clock, reset,
+advance and tile-update bus from the top.
+
+adige_hsr
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Holds
+   * - west strip
+     - 0 to 6.048
+     - full height
+     - stamp port registers, stamp_ready
+   * - u_coarse (R0)
+     - 6.048
+     - 0
+     -
+   * - u_slice2, u_slice3 (MX)
+     - 46.656, 174.096
+     - 0
+     - south row
+   * - middle channel
+     - 46.656 to 301.536
+     - 72.36 to 79.92
+     - clock trunk, advance and reset fanout, ring, class bits of quads 1 and 3
+   * - u_slice0, u_slice1 (R0)
+     - 46.656, 174.096
+     - 79.92
+     - north row
+   * - north channel
+     - full width
+     - 152.28 to 160.38
+     - clock entry, advance, reset, scan, ring, tile-update bus westward
+   * - east strip
+     - 301.536 to 313.632
+     - full height
+     - dispatcher, credit unit, lane registers
+
+Mirroring the south row keeps its rails and its M4 pins on the top's grid,
+because the slice is an even number of rows high and 72.36 lies half an M4
+pitch off the 0.048 grid. Stamp pins are level with the hsr_coarse stamp pins
+across the west strip, and each dispatch lane leaves level with the slice
+pins that feed it. tile_upd_* use the north end of the east edge, with
+their port registers at the top of the east strip. A placement blockage
+keeps the 30 um of the north channel beside them free for the later
+revision, whose tile-update pins move to the east half of the north edge. clk and rst_n enter in the middle of the north edge, scan to
+the west of them and the ring to the east.
+
+Power
+-----
+
+Every level has M1 and M2 followpins, 0.12 M5 straps and 0.288 M6 straps at a
+5.4 pitch. A partition's M6 straps are its supply pins. The SRAM rails are
+horizontal on M4 and take vias from every M5 strap that crosses them. The
+top adds 0.544 M7 straps at a 10.8 pitch over the whole die, which drop onto
+the partitions' M6 pins. The top's M5 and M6 straps stop at the partitions'
+obstructions and serve the channels. The M6 to M7 cuts are pitched at 0.34
+to keep the deck's via spacing. Every cell, SRAM and partition is tied to
+VDD and VSS by global_connect after each stage that adds cells.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Writes
+   * - floorplan and scan swap
+     - flow/floorplan.tcl, flow/scan_swap.tcl
+     - 2_floorplan.odb, scan_swap.rpt
+   * - power grid
+     - flow/pdn.tcl
+     - 3_pdn.odb
+   * - placement
+     - flow/place.tcl
+     - 3_5_gpl.odb, 4_place.odb, reports/
+   * - partition views
+     - flow/views.tcl
+     - views/<level>.lef, <level>_ss.lib, <level>_ff.lib
+
+Each stage reads the previous checkpoint under build/<level>/ and reruns
+when the content of one of its inputs changes (scripts, level settings,
+netlist, SDC, partition views). Kit files are read where they lie. Every
+OpenROAD session runs four threads, so two levels can run side by side
+within the eight that we use.
+
+The scan swap replaces every DFFHQNx1 with an SDFHx1 of the same name, with
+SE on scan_en and SI on a tie-low net until the chains are stitched after
+global placement. Placement is timing driven at SS with the SS and FF
+Liberty loaded. Synthesis buffers are removed, every port gets a buffer,
+and repair_design, then repair_timing for setup and then for hold (10 ps of
+margin) run before the final legalization. Scan flops may be sized up and
+any cell may move between RVT, LVT and SLVT. Tie cells are spread with at
+most 16 loads each.
+
+Views are written from the placed database, one corner a session, from the
+SDC with ``::timing_view`` set, which leaves the driving cell off the clock
+ports.
+
+Checks
+------
+
+``make ci-flow-check`` places hsr_slice globally and runs two scripts on
+3_5_gpl.odb. scripts/ci_flow_check.tcl fails on any STA message while the
+SDC is read (an object that matches nothing above all), on a check_setup
+finding, on an output or data input in the unconstrained path group, on a
+macro that is unplaced, outside the die, off the manufacturing grid,
+rotated, overlapping another macro or over a row, on a supply pin that is off
+VDD or VSS, on an SRAM rail without a grid via, and on check_power_grid.
+
+scripts/check_floorplan.tcl holds a database and the level's settings to
+targets of its own: the settings' top layer and the database's routing
+layer (M6 in partitions, M7 at the top), pins and supply shapes below it,
+every port on its interface's edge, macros fixed and unrotated, SRAM pins
+facing a free strip of the core and on the M4 tracks, a halo on every SRAM
+with no row in it (and no cell, once legalized), utilization within 3 points
+of 52% before timing repair and at most 62% after, every flop an SDFH and
+every SE fed from scan_en. ``make check-floorplan-<level>`` runs it on
+4_place.odb.
+
+Both scripts end with a line 'N passed, N failed' and exit non-zero on a
+failure, a missing file or a Tcl error. ``make ci-flow-check`` then writes
+faulty copies of its inputs with scripts/ci_bad_inputs.tcl (scoreboard 0
+flipped to face the die edge, FIFO 2 pushed 2 um onto FIFO 1 with its VDD
+pin taken off the net, an SDC with a constraint on a missing port, an
+output without a delay and ring_clk deleted, and a settings file with M7 as
+the slice's top layer) and requires each check to fail on them with the
+expected findings.
+
+Results
+-------
+
+After placement, with ideal clocks, the SDC's uncertainty and derates, and
+the scan flops and clock gates in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Utilization
+     - Cells
+     - WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - hsr_slice
+     - 127.44 x 72.36
+     - 55.6%
+     - 26,182
+     - +7.0 / 0
+     - +9.8
+   * - hsr_coarse
+     - 40.608 x 152.28
+     - 56.6%
+     - 16,907
+     - -8.4 / -32.0
+     - +10.4
+   * - adige_hsr
+     - 313.632 x 160.38
+     - 19.5% of the channels
+     - 8,957
+     - +7.2 / 0
+     - +9.9
+
+Cells count everything but taps and macros, including about 320 tie cells
+for SI in the slice and 210 in hsr_coarse. The worst hsr_coarse path starts
+at the read data of bank 0, whose pins at the north end of the column are
+60 um from the bank multiplexer, and runs through the tag and depth compare
+to c3_coverage. The first slice placement missed by 53 ps on the east-edge
+outputs, whose registers the placer had left in the west, where their
+clock gates are. The port register fence brought them to +7.
+
+Open items
+----------
+
+- Sizes come from the RTL of this writing. The utilization check flags a
+  level that drifts more than 3 points from 52%.
+- SI is tied low and shift mode is not yet timed. After stitching, hold is to
+  be repaired with scan_en free.
+- Clocks are ideal. Partition views written now carry ideal latencies and
+  serve only for the top's trial placement.
+- The kit's FF Liberty for RVT SIMPLE cells has other timing groups on the
+  XOR, XNOR and half-adder cells than the SS one (STA-1111), so hold on those
+  arcs at FF is to be read with care.
+- 43 M4 rails of the slice SRAMs get no via from the M5 strap nearest their
+  pin edge (PDN-0110). Every rail takes vias from the other straps, but the
+  static drop is not yet analyzed.
+- Abutted pins are joined by touching. Routing has yet to show that the top
+  sees them connected.
+- On the top, scripts/ci_flow_check.tcl reports the partitions' scan_in pins
+  as unconstrained, since the unstitched chains leave no arc in the views,
+  and rst_n and ring_rst_n without an input delay, since the SDC bounds them
+  by set_max_delay. CI runs the script on hsr_slice only.
+- Placed views and the final views of the back end share
+  build/<level>/views/. The top must be placed again from the final ones.

@@ -1,0 +1,121 @@
+# RUN SETTINGS
+set level   $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+suppress_message STA 1212
+
+# KIT FILES
+set kit_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set lib_dir $kit_dir/lib/NLDM
+
+# Every threshold flavour is read, so that a netlist mixing them links and the
+# resizer may trade Vt for speed. The first flavour gives taps and ties.
+set vt_flavours [expr {[info exists ::env(VT_FLAVOURS)] ? $::env(VT_FLAVOURS) : {R L SL}}]
+set primary_vt  [lindex $vt_flavours 0]
+
+set tech_lef  $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_master fakeregfile_128x64
+set sram_lef    $kit_dir/lef/$sram_master.lef
+set sram_lib    $lib_dir/$sram_master.lib
+
+proc kit_libs {corner} {
+  global lib_dir vt_flavours
+  set tag [dict get {ss SS ff FF} $corner]
+  set files {}
+  foreach vt $vt_flavours {
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  return $files
+}
+
+set tap_master  TAPCELL_ASAP7_75t_$primary_vt
+set tielo_cell  TIELOx1_ASAP7_75t_$primary_vt
+set site_name   asap7sc7p5t
+set row_height  0.27
+
+# Cells the resizer must not pick: the platform's thin cells, flops without
+# a scan twin and the falling-edge scan flops. Scan flops may be sized up.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFHQN*x2* DFFHQN*x3* SDFL* ICG* DHL* DLL*}
+
+# LIBRARIES
+# SS is the setup corner and FF the hold corner. The SRAM has a typical view
+# only, which both corners read; its OCV is taken in the SDC.
+proc read_kit {args} {
+  global tech_lef cell_lefs sram_lef
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  read_lef $sram_lef
+  foreach lef $args { read_lef $lef }
+}
+
+proc read_corners {{corners {ss ff}} {extra {}}} {
+  global sram_lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [kit_libs $corner] [list $sram_lib]] {
+      read_liberty -corner $corner $lib
+    }
+    if {[dict exists $extra $corner]} {
+      foreach lib [dict get $extra $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+}
+
+# The extra dict carries the partition views of the top, one list a corner.
+proc partition_libs {} {
+  set extra [dict create ss {} ff {}]
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    foreach dir $::env(PARTITION_VIEWS) {
+      set name [file tail [file dirname $dir]]
+      foreach corner {ss ff} {
+        dict lappend extra $corner $dir/${name}_$corner.lib
+      }
+    }
+  }
+  return $extra
+}
+
+proc partition_lefs {} {
+  set lefs {}
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    foreach dir $::env(PARTITION_VIEWS) {
+      lappend lefs $dir/[file tail [file dirname $dir]].lef
+    }
+  }
+  return $lefs
+}
+
+# PARASITICS
+# The kit's layer values, with the clock estimated on M5 as the tree will be
+# built there, not at the platform's 51 ohm/um average.
+proc set_parasitics {} {
+  global kit_dir
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# HELPERS
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set stage_start [clock seconds]
+proc stage_log {message} {
+  puts [format "STAGE %s %s: %d s" $::level $message [expr {[clock seconds] - $::stage_start}]]
+}

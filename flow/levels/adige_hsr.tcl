@@ -1,0 +1,122 @@
+source [file dirname [info script]]/hsr_slice.tcl
+source [file dirname [info script]]/hsr_coarse.tcl
+
+namespace eval adige_hsr {
+
+  # OUTLINE
+  # West to east: the stamp strip, hsr_coarse, two slice columns and the
+  # dispatch strip. South to north: the mirrored slice row, the middle
+  # channel, the upright row and the north channel. Blocks sit on a 0.432 by
+  # 2.16 um grid, which keeps sites, rows and the M1 to M5 tracks aligned.
+  variable west_strip 6.048
+  variable east_strip 12.096
+  variable north_channel 8.1
+  variable coarse_x $west_strip
+  variable slice_x0 [expr {$west_strip + $::hsr_coarse::width}]
+  variable slice_x1 [expr {$slice_x0 + $::hsr_slice::width}]
+  variable north_row [expr {$::hsr_slice::height + $::hsr_coarse::middle_channel}]
+  variable width  [expr {$slice_x1 + $::hsr_slice::width + $east_strip}]
+  variable height [expr {$::hsr_coarse::height + $north_channel}]
+  variable top_layer M7
+  variable place_density 0.55
+  variable port_strips {}
+  variable halo 0.54
+
+  proc macro_slots {} {
+    variable coarse_x
+    variable slice_x0
+    variable slice_x1
+    variable north_row
+    return [list \
+      coarse 0 $coarse_x 0.0 R0 \
+      slice0 0 $slice_x0 $north_row R0 \
+      slice1 0 $slice_x1 $north_row R0 \
+      slice2 0 $slice_x0 0.0 MX \
+      slice3 0 $slice_x1 0.0 MX]
+  }
+
+  variable macro_classes {
+    coarse {^u_coarse$}
+    slice0 {^u_slice0$}
+    slice1 {^u_slice1$}
+    slice2 {^u_slice2$}
+    slice3 {^u_slice3$}
+  }
+
+  # Room in the north channel beside the tile-update port registers, so
+  # that their pins can move to the east half of the north edge in a later
+  # revision. The registers themselves stay free at the east strip's top.
+  proc reserved_areas {} {
+    variable width
+    variable height
+    variable east_strip
+    variable north_channel
+    set east [expr {$width - $east_strip}]
+    return [list [expr {$east - 30.0}] [expr {$height - $north_channel}] $east $height]
+  }
+
+  # PINS
+  # Stamp pins face the coarse unit's west pins across the stamp strip, and
+  # the lanes leave at the height of the slice pins that feed them.
+  variable data_pitch 0.096
+  variable control_pitch 0.48
+
+  proc pin_plan {} {
+    variable width
+    variable height
+    variable north_row
+    variable control_pitch
+    set slice_height $::hsr_slice::height
+    set plan {}
+
+    # west: stamp bits level with their coarse pins
+    foreach {name side layer offset} [::hsr_coarse::pin_plan] {
+      if {$side ne "W"} { continue }
+      regsub {^stamp_in} $name stamp_data name
+      regsub {^stamp_data_valid$} $name stamp_valid name
+      lappend plan $name W M4 $offset
+    }
+    lappend plan stamp_ready W M4 [expr {$height - 4.0}]
+
+    # east: lanes 0 and 1 from u_slice1, lanes 2 and 3 from u_slice3
+    set slice_east {}
+    foreach {name side layer offset} [::hsr_slice::pin_plan] {
+      if {$side eq "E"} { dict set slice_east $name $offset }
+    }
+    foreach lane {0 1 2 3} source {through_out quad_out through_out quad_out} {
+      for {set bit 0} {$bit < 160} {incr bit} {
+        set offset [dict get $slice_east "$source\[$bit\]"]
+        set y [expr {$lane < 2 ? $north_row + $offset : $slice_height - $offset}]
+        lappend plan "disp_quad\[[expr {160 * $lane + $bit}]\]" E M4 $y
+      }
+    }
+    set y [expr {$slice_height + 0.8}]
+    foreach pin [concat [::hsr_slice::bus disp_valid 0 3] [::hsr_slice::bus credit_return 0 3]] {
+      lappend plan $pin E M4 $y
+      set y [expr {$y + $control_pitch}]
+    }
+
+    # east, north end: tile update
+    set y [expr {$height - 2.0}]
+    foreach pin [concat tile_upd_valid [::hsr_slice::bus tile_upd_data 0 45]] {
+      lappend plan $pin E M4 $y
+      set y [expr {$y - $control_pitch}]
+    }
+
+    # north: clock and reset in the middle, scan to the west, ring to the east
+    set middle [expr {$width / 2}]
+    lappend plan clk N M5 $middle rst_n N M5 [expr {$middle + $control_pitch}]
+    set x [expr {$middle - 4.0 - 25 * $control_pitch}]
+    foreach pin [concat scan_en [::hsr_slice::bus scan_in 0 11] [::hsr_slice::bus scan_out 0 11]] {
+      lappend plan $pin N M5 $x
+      set x [expr {$x + $control_pitch}]
+    }
+    set x [expr {$middle + 4.0}]
+    foreach pin [concat ring_clk ring_rst_n ring_in_valid [::hsr_slice::bus ring_in_data 0 7] \
+                   ring_out_valid [::hsr_slice::bus ring_out_data 0 7]] {
+      lappend plan $pin N M5 $x
+      set x [expr {$x + $control_pitch}]
+    }
+    return $plan
+  }
+}
