@@ -551,5 +551,39 @@ Size
 ----
 
 The planned sizes are 20,000 cells a slice, 18,000 for hsr_coarse and 10,000
-for the top's own logic. The trial synthesis figures are kept in the run table
-(runs/runs.rst).
+for the top's own logic. SB_ENTRIES was set from the first synthesis of the
+slice. A mapping to RVT cells alone gave 16,973 cells with 128 entries and
+14,400 with 64, so the 64 fewer entries save about 2,570 cells, or about 3,200
+in the project's flow, which adds buffers and faster cells. With 128 entries
+the flow gives 21,169 cells (6% over the estimate) and with 64 it would give
+about 18,000 (10% under), so we keep 128. Throughput does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Flops
+     - Area with SRAMs (um2)
+   * - hsr_slice
+     - 20,000
+     - 21,169
+     - 5,094
+     - 4,396
+   * - hsr_coarse
+     - 18,000
+     - 12,428
+     - 3,395
+     - 2,909
+   * - adige_hsr (own logic)
+     - 10,000
+     - 5,664
+     - 2,196
+     - 861
+
+hsr_coarse and the top's own logic come out well under their estimates. Their
+function is complete, since the tile store is in SRAM and the top holds only
+port registers, the dispatcher, the credit unit and the ring master. The
+design places 102,768 synthesized cells in all, against 108,000 estimated.
+The figures are those of the run recorded in runs/runs.rst.

@@ -172,6 +172,20 @@ module adige_hsr_tb;
     end
   endfunction
 
+  // Quads 0 and 2 reach exactly zfar and must pass, quads 1 and 3 reach zfar + 1
+  // and must be culled, so a wrong zfar bit in either direction flips one of
+  // them. A killer with the same scoreboard index and another tag goes first,
+  // because the fill's own entry would otherwise drop quads 1 and 3 anyway.
+  function automatic void zfar_probe(int tile_x, int tile_y, logic [23:0] zfar);
+    StampRecord record;
+    env.generator.push(stamp((tile_x * 4 + 1) ^ 'h81, tile_y * 4 + 2, KIND_KILLER, 24'h60_0000));
+    record = stamp(tile_x * 4 + 1, tile_y * 4 + 2, KIND_KILLER, zfar + 24'd1);
+    record.stamp.quad[0].depth = {4{zfar}};
+    record.stamp.quad[2].depth[1] = zfar;
+    record.stamp.quad[3].depth[2] = zfar + 24'd9;
+    env.generator.push(record);
+  endfunction
+
   function automatic void mix(int killer, int blend, int discard, int nowrite, int untested, int zfail,
                               int poison, int clear);
     env.generator.weight[KIND_KILLER] = killer;
@@ -631,6 +645,45 @@ module adige_hsr_tb;
     env.generator.push(stamp(93, 9, KIND_KILLER, 24'h80_0000));
     read_counters(0, 1, 0);
 
+    // zfar at the probe depths, with low bits of both polarities
+    phase("zfar edges");
+    fill_tile(8, 1, 24'h3a_5a5a);
+    fill_tile(9, 1, 24'h25_a5a5);
+    wait_items();
+    cycles(160);
+    env.update_at[env.cycle + 2] = truthful(8, 1);
+    env.update_at[env.cycle + 3] = truthful(9, 1);
+    cycles(6);
+    zfar_probe(8, 1, 24'h3a_5a5a);
+    zfar_probe(9, 1, 24'h25_a5a5);
+    wait_items();
+    cycles(4);
+
+    // After a clear, updates to other rows of the same valid-flag columns must
+    // leave tiles (8,1) and (9,1) invalid, although their SRAM entries still
+    // hold a matching tag and a near zfar.
+    phase("valid flags after a clear");
+    marker = stamp(320, 300, KIND_CLEAR, 24'h10_0000);
+    marker.stamp.ztest = 0;
+    marker.stamp.zwrite = 0;
+    env.generator.push(marker);
+    fill_tile(8, 5, 24'h40_0000);
+    fill_tile(9, 30, 24'h40_0000);
+    wait_items();
+    cycles(160);
+    env.update_at[env.cycle + 2] = truthful(8, 5);
+    env.update_at[env.cycle + 3] = truthful(9, 30);
+    cycles(6);
+    probe = stamp(33, 5, KIND_KILLER, 24'h80_0000);
+    env.generator.push(probe);
+    marker = stamp(37, 6, KIND_KILLER, 24'h80_0000);
+    env.generator.push(marker);
+    env.generator.push(stamp(33, 21, KIND_KILLER, 24'h80_0000));
+    env.generator.push(stamp(37, 122, KIND_KILLER, 24'h80_0000));
+    read_counters(0, 1, 0);
+    expect_received(probe, 4'hf, "tile_updates valid flag");
+    expect_received(marker, 4'hf, "tile_updates valid flag");
+
     // DR-8: a reset, a clear and a stale update whose epoch matches
     phase("reset, clear and stale update");
     core_reset(8);
@@ -866,6 +919,15 @@ module adige_hsr_tb;
     env.ring.write(0, 1, 32'h1234_5678);
     env.ring.write(1, 2, 32'hffff_ffff);
     env.ring.write(5, 1, 32'h0000_0000);
+    read_counters();
+
+    // every counter again, after more than 8,192 stamps
+    phase("long count");
+    mix(70, 4, 4, 6, 10, 4, 0, 0);
+    env.generator.offer_percent = 100;
+    env.update_percent = 10;
+    env.generator.random_on = 1;
+    while (env.model.stamps_accepted < 8400) @(posedge clk);
     read_counters();
     require("cull", 5);
     require("kill", 5);

@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run below was made with the flow in this repository at the commit
+given. Slack is at SS (setup) and FF (hold) with ideal clocks, OCV derates
+and uncertainty, as flow/place.tcl reports it. Area is standard-cell area
+without SRAMs. No run has been routed yet, so overflow and DRC count are
+empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - hsr_slice
+     - placement
+     - -53.3
+     - -328.6
+     - 8.0
+     -
+     -
+     - 3,713
+     - placement_slice.rst
+   * - P2
+     - hsr_slice
+     - placement
+     - 4.4
+     - 0
+     - 9.5
+     -
+     -
+     - 3,701
+     - placement_slice.rst
+   * - P3
+     - hsr_coarse
+     - placement
+     - -0.3
+     - -0.3
+     - 10.4
+     -
+     -
+     - 2,345
+     - placement_coarse.rst
+   * - P4
+     - hsr_slice
+     - placement
+     - 7.0
+     - 0
+     - 9.8
+     -
+     -
+     - 3,638
+     - trial_netlist.rst
+   * - P4
+     - hsr_coarse
+     - placement
+     - -8.4
+     - -32.0
+     - 10.4
+     -
+     -
+     - 2,302
+     - trial_netlist.rst
+   * - P4
+     - adige_hsr
+     - placement
+     - 7.2
+     - 0
+     - 9.9
+     -
+     -
+     - 1,200
+     - trial_netlist.rst
+
+P1 to P3 ran on netlists of the RTL before the release change (commit
+eedf91f). P4 is a rebuild of every level from a clean checkout of commit
+594b80e with ``make place-hsr_slice place-hsr_coarse views place-adige_hsr``
+at four threads, and its figures repeat exactly those of the run before it
+at the same thread count.
