@@ -60,8 +60,8 @@ the SRAMs and from the abutment (below), and the widths from the area:
 
 Widths are multiples of 0.432 and block positions in the top multiples of
 0.432 in x and 2.16 in y, which keeps sites, rows and the M1 to M5 tracks of
-all levels aligned. The top is then 6.048 + 40.608 + 2 x 127.44 + 12.096 =
-313.632 wide and 152.28 + 8.1 = 160.38 high, slightly under the 320 x 162 of
+all levels aligned. The top is then 6.048 + 40.608 + 2 x 127.44 + 11.664 =
+313.2 wide and 152.28 + 8.1 = 160.38 high, slightly under the 320 x 162 of
 the first estimate.
 
 hsr_slice
@@ -199,7 +199,7 @@ adige_hsr
      - 152.28 to 160.38
      - clock entry, advance, reset, scan, ring, tile-update bus westward
    * - east strip
-     - 301.536 to 313.632
+     - 301.536 to 313.2
      - full height
      - dispatcher, credit unit, lane registers
 
@@ -324,7 +324,7 @@ the scan flops and clock gates in:
      - -8.4 / -32.0
      - +10.4
    * - adige_hsr
-     - 313.632 x 160.38
+     - 313.2 x 160.38
      - 19.5% of the channels
      - 8,957
      - +7.2 / 0

@@ -9,7 +9,7 @@ namespace eval adige_hsr {
   # channel, the upright row and the north channel. Blocks sit on a 0.432 by
   # 2.16 um grid, which keeps sites, rows and the M1 to M5 tracks aligned.
   variable west_strip 6.048
-  variable east_strip 12.096
+  variable east_strip 11.664
   variable north_channel 8.1
   variable coarse_x $west_strip
   variable slice_x0 [expr {$west_strip + $::hsr_coarse::width}]
