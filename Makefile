@@ -6,6 +6,7 @@ all: place
 include flow/make/synth.mk
 include flow/make/pnr.mk
 -include flow/make/backend.mk
+include flow/make/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The test command: signoff's bench, coverage and mutants, synthesis of every

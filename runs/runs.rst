@@ -73,16 +73,17 @@ empty.
    * - P4
      - adige_hsr
      - placement
-     - 7.2
+     - 2.4
      - 0
-     - 9.9
+     - 9.8
      -
      -
-     - 1,200
+     - 1,197
      - trial_netlist.rst
 
 P1 to P3 ran on netlists of the RTL before the release change (commit
 eedf91f). P4 is a rebuild of every level from a clean checkout of commit
-594b80e with ``make place-hsr_slice place-hsr_coarse views place-adige_hsr``
-at four threads, and its figures repeat exactly those of the run before it
-at the same thread count.
+6e69345 with ``make place-hsr_slice place-hsr_coarse views place-adige_hsr``
+at four threads. Its partition figures repeat exactly those of the same flow
+run before it at the same thread count. That earlier run had the top's east
+strip at 12.096 um, over the 12 um channel limit, and gave +7.2 ps there.

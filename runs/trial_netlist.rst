@@ -1,7 +1,7 @@
 Trial netlist, run P4
 =====================
 
-P4 rebuilt every level from a clean checkout of commit 594b80e: synthesis,
+P4 rebuilt every level from a clean checkout of commit 6e69345: synthesis,
 floorplan with the scan swap, power grid, placement and repair for both
 partitions, their placed views (LEF, Liberty at SS and FF), then the top with
 the partitions as blocks. Every stage ran at four threads, and the figures
@@ -35,13 +35,13 @@ equal those of the same flow run before it in the working tree.
      - 10.4
      - 5.2%
    * - adige_hsr
-     - 313.632 x 160.38
+     - 313.2 x 160.38
      - 5,664
-     - 8,957
-     - 19.5% of its channels
-     - 7.2 / 0
-     - 9.9
-     - 1.5%
+     - 8,906
+     - 19.7% of its channels
+     - 2.4 / 0
+     - 9.8
+     - 1.7%
 
 Each level is within 45 ps (5%) of the period. The worst path of hsr_coarse
 starts at bank 0's read data::
@@ -52,7 +52,7 @@ starts at bank 0's read data::
   library setup time                                              -42.1
   slack (VIOLATED)                                                 -8.4
 
-The top's worst path is the credit counter's increment (+7.2 ps). The
+The top's worst path is +2.4 ps. The
 floorplan check passed 15 of 15 items on each level, among them pin sides,
 SRAM orientation and halos, routing layers (M6 in the partitions, M7 at the
 top) and every flop a scan flop::
@@ -61,7 +61,7 @@ top) and every flop a scan flop::
   PASS scan_flops: 5104 scan flops, 0 others
   check_floorplan: 15 passed, 0 failed
 
-Top channels are 6.05 um (west), 12.10 um (east), 7.56 um (middle) and
+Top channels are 6.05 um (west), 11.66 um (east), 7.56 um (middle) and
 8.10 um (north), all within 12 um. Clocks are ideal in this run, and the
 partition views carry no clock tree, so the top's slack leaves out paths
 inside the partitions. Clock tree, routing, IR drop and skew were not part of

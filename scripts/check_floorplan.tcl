@@ -7,6 +7,7 @@ set targets {
   hsr_slice {
     top_layer M6
     utilization 52
+    channels {}
     sides {
       {^through_in\[16[0-2]\]$} S
       {^quad_in\[}              W
@@ -19,6 +20,7 @@ set targets {
   hsr_coarse {
     top_layer M6
     utilization 52
+    channels {}
     sides {
       {^stamp_in}    W
       {^quad_out\[}  E
@@ -29,6 +31,7 @@ set targets {
   adige_hsr {
     top_layer M7
     utilization {}
+    channels 12.0
     sides {
       {^stamp_}    W
       {^disp_}     E
@@ -174,6 +177,63 @@ foreach inst $macros {
   if {[$inst getOrient] ni {R0 MX MY R180}} { lappend bad_orient "[$inst getName] [$inst getOrient]" }
 }
 verdict macro_orientation [expr {[llength $bad_orient] == 0}] "[llength $bad_orient] macros turned off their pin layer's direction $bad_orient"
+
+# CHANNELS
+# Each side of a partition faces the nearest partition that overlaps it
+# along that side, or else the die edge. Abutted and flush sides are no
+# channel. A channel between two partitions is listed once.
+set channel_limit [dict get $target channels]
+if {$channel_limit ne ""} {
+  set partitions {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $sram_master} { lappend partitions $inst }
+  }
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set channels [dict create]
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    set own [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach side {W E S N} {
+      set axis [expr {$side in {W E} ? 0 : 1}]
+      set across [expr {1 - $axis}]
+      set outward [expr {$side in {W S} ? -1 : 1}]
+      set face [lindex $own [expr {$outward < 0 ? $axis : $axis + 2}]]
+      set edge [lindex $die_box [expr {$outward < 0 ? $axis : $axis + 2}]]
+      set nearest "die"
+      set gap [expr {$outward * ($edge - $face)}]
+      foreach other $partitions {
+        if {$other eq $inst} { continue }
+        set obox [$other getBBox]
+        set theirs [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+        if {[lindex $theirs $across] >= [lindex $own [expr {$across + 2}]] ||
+            [lindex $theirs [expr {$across + 2}]] <= [lindex $own $across]} { continue }
+        set other_face [lindex $theirs [expr {$outward < 0 ? $axis + 2 : $axis}]]
+        set distance [expr {$outward * ($other_face - $face)}]
+        if {$distance >= 0 && $distance < $gap} {
+          set gap $distance
+          set nearest [$other getName]
+        }
+      }
+      if {$gap <= 0} { continue }
+      if {$nearest eq "die"} {
+        set key [list [$inst getName] die_$side]
+      } else {
+        set key [lsort [list [$inst getName] $nearest]]
+      }
+      dict set channels $key [um $gap]
+    }
+  }
+  set widest 0.0
+  set over {}
+  dict for {key width} $channels {
+    puts [format "channel %s %.3f" $key $width]
+    set widest [expr {max($widest, $width)}]
+    if {$width > $channel_limit + 1e-6} { lappend over [format "%s %.3f" $key $width] }
+  }
+  verdict channel_width [expr {[llength $partitions] > 0 && [dict size $channels] > 0 && [llength $over] == 0}] \
+    [format "%d partitions, %d channels, widest %.3f um, limit %.1f um %s" \
+       [llength $partitions] [dict size $channels] $widest $channel_limit $over]
+}
 
 # The pins of an SRAM face its logic: the strip beside its pin edge lies in
 # the core, and no other macro stands in it.

@@ -1,0 +1,192 @@
+Project checks
+==============
+
+Adige-HSR has a few layout and reset targets that the sign-off run does not
+measure: the width of the top's channels, the share of SLVT cells, the
+utilization of each partition, clock skew across the hierarchy, and known
+control outputs after reset. We hold the design to them with our own scripts.
+The layout checks read the databases that the flow has already written and
+never start a layout stage, so a missing database fails rather than being
+rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Script
+     - Make target
+   * - Top channels
+     - at most 12.0 um
+     - scripts/check_floorplan.tcl
+     - ``check-floorplan-adige_hsr``, ``check-channels-bad``
+   * - SLVT share
+     - at most 32% of cells
+     - scripts/check_targets.tcl
+     - ``check-targets-<level>``
+   * - Partition utilization
+     - 49 to 55% (52% at RTL freeze)
+     - scripts/check_targets.tcl
+     - ``check-targets-<level>``
+   * - Clock skew at SS
+     - at most 100 ps
+     - scripts/check_targets.tcl
+     - ``check-targets-<level>``
+   * - Control outputs after reset
+     - never x or z
+     - scripts/four_state_sim.sh, tb/four_state_tb.v
+     - ``four-state-sim``
+
+Every script prints one PASS or FAIL line for each verdict and ends with a
+line 'N passed, N failed'. A missing tool, database or netlist, a Tcl error,
+a crash or a time-out exits non-zero, and a run that passes nothing fails.
+
+Top channels
+------------
+
+For each partition block of the top, each of its four sides is measured to
+the nearest partition that overlaps it along that side, or else to the die
+edge. Abutted and flush sides are not channels, and a channel between two
+partitions is listed once. Each channel is printed as
+``channel <block> <block or die_side> <um>``, and the check fails if any is
+wider than 12.0 um or if no partition is found. It runs on adige_hsr only.
+
+``make check-channels-bad`` floorplans the top from a copy of the flow whose
+east strip is 12.528 um (one 0.432 um step over the limit) in
+build/checks/adige_hsr/wide_east/, and requires channel_width to fail.
+
+Vt mix and utilization
+----------------------
+
+The SLVT share counts the cells whose master ends in ``_SL`` over all logic
+cells. Taps, end caps, fill and decaps carry no logic and are left out.
+Utilization counts standard cells, taps and SRAMs over the core area, as the
+partitions were sized, with fill and decaps left out so that a finished
+database reads the same. A partition fails outside 49 to 55%. The top is
+judged by its partitions and only reports the utilization of its channels
+(cells over the rows).
+
+Clock skew
+----------
+
+Skew is measured on a clock-tree database (5_2_cts.odb or later). At SS with
+propagated clocks and wires estimated from placement, the script takes the
+latest clock arrival of every register clock pin and every SRAM clock pin
+(wclk, rclk) and groups them by clock. Insertion delay is reported as the
+earliest, mean and latest arrival, and skew as the latest less the earliest.
+The back end's own reports leave the SRAM pins out, so the figures for
+registers and SRAMs alone are given as well. The verdict applies the 100 ps
+limit to all pins of each clock.
+
+``make check-targets-<level>`` runs the script on 4_place.odb, then on the
+furthest of 5_2_cts, 5_3_grt, 5_4_route and 6_final that is not older than
+the stage before it. A later stage left over from an earlier run is
+therefore not read. Every figure is printed on a line of its own:
+
+::
+
+  figure hsr_slice 5_3_grt clk_skew_ps 280.9
+
+Four-state simulation
+---------------------
+
+Icarus Verilog cannot elaborate the RTL, because it rejects variable indices
+in hsr_coarse, hsr_slice_scoreboard and hsr_dispatcher. The check therefore
+simulates the synthesized netlists of the top and both partitions
+(build/<level>/synth/netlist.v) with the kit's behavioural cell models and
+tb/sim_models/fakeregfile_128x64.sv. The kit has models for RVT only, so the
+simulated copies of the netlists name the RVT twin of every LVT and SLVT
+cell. Timing checks are not compiled.
+
+The bench holds rst_n and ring_rst_n low for 64 clk cycles (about six
+ring_clk cycles) with every other input at 0. ring_clk runs 11 times slower
+than clk. After release the receiver returns eight credits on each lane,
+stamps of random content are offered for 100 cycles, every quad's credit
+comes back four cycles after it leaves, and one ring read passes through
+the ring. stamp_ready, disp_valid, ring_out_valid and scan_out are sampled
+at every falling edge of clk and on every change from the release of the
+resets to the end of the run, about 400 cycles. Any x or z fails. An output
+must also be unknown before reset, which shows that the run is four-state.
+
+``make four-state-sim`` then runs the same netlists with the core_rst pin
+of u_slice2 left open and requires an unknown output to be found.
+
+Results
+-------
+
+From the databases in build/ at the time of writing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - SLVT share
+     - Utilization
+     - clk insertion (ps)
+     - clk skew (ps)
+     - ring_clk skew (ps)
+   * - hsr_slice
+     - 4_place
+     - 3.1%
+     - 55.6%
+     -
+     -
+     -
+   * - hsr_slice
+     - 5_3_grt
+     - 3.2%
+     - 60.0%
+     - 326.0 to 606.9
+     - 280.9 (95.2 registers only)
+     - 4.6
+   * - hsr_coarse
+     - 4_place
+     - 5.2%
+     - 56.6%
+     -
+     -
+     -
+   * - hsr_coarse
+     - 5_3_grt
+     - 3.9%
+     - 58.9%
+     - 237.2 to 401.9
+     - 164.7 (74.3 registers only)
+     - 3.4
+   * - adige_hsr
+     - 4_place
+     - 1.5%
+     - 19.5% of its channels
+     -
+     -
+     -
+
+- Both partitions fail utilization after timing repair, and grow further
+  with the clock tree and hold buffers.
+- In hsr_slice the SRAM clock pins span 326 to 607 ps against 384 to 479 ps
+  for the registers. In hsr_coarse they arrive at 237 to 332 ps against 328
+  to 402 ps. The SRAM clock targets of the back end set these offsets, so
+  clk fails the 100 ps limit in both partitions while the registers alone
+  meet it.
+- The top's 4_place.odb in build/ has east channels of 12.096 um and fails
+  channel_width. A floorplan from the current level settings gives west
+  6.048, middle 7.560, north 8.100 and east 11.664 um and passes.
+- The four-state simulation of the current RTL passes with 418 samples after
+  reset. 101 stamps were accepted, 92 to 97 quads left on each lane and the
+  ring read came back. With u_slice2's core reset cut, disp_valid[2] is
+  unknown 14 cycles after release, and stamp_ready and the other lanes
+  follow within five cycles.
+
+Open items
+----------
+
+- The top has no clock tree yet. Skew across the hierarchy needs the
+  partitions' insertion delays added to the top's arrival at their clk pins,
+  which the script does not do.
+- Wires of the clock are estimated from placement at every stage, as in the
+  back end's reports. Routed databases are not read with extracted
+  parasitics.
+- The simulation covers zero-delay function after reset only, and scan_out
+  is constant until the chains are stitched into a netlist that the bench
+  reads.

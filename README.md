@@ -19,24 +19,25 @@ the next work, and signoff/pending lists every open item.
 ## Targets and results
 
 Layout figures come from run P4 (runs/trial_netlist.rst), which rebuilt
-every level from a clean checkout of the commit that adds this file. The
-function figures come from `make ci` on the same commit.
+every level from a clean checkout of commit 6e69345. The function figures
+come from `make ci` on the same commit, and the mutant count from signoff's
+mutant check on commit d73ad53.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | placed WNS +7.0 ps (hsr_slice), -8.4 ps (hsr_coarse), +7.2 ps (top), ideal clocks | P4 | placed only |
+| Core clock | 909 ps at SS | placed WNS +7.0 ps (hsr_slice), -8.4 ps (hsr_coarse), +2.4 ps (top), ideal clocks | P4 | placed only |
 | Ring clock, shift mode | 10 ns | constrained in both modes, early sign-off passes | CI | not timed after layout |
 | Uncertainty | 27 ps setup, 8 ps hold | in every SDC | CI early run | met in SDC |
 | Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst | CI early run | met in SDC |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
 | Skew | 100 ps across the hierarchy | not measured, no clock tree | | open |
-| Vt mix | SLVT at most 32% of cells | 3.1% (hsr_slice), 5.2% (hsr_coarse), 1.5% (top) | P4 | met at placement |
+| Vt mix | SLVT at most 32% of cells | 3.1% (hsr_slice), 5.2% (hsr_coarse), 1.7% (top) | P4 | met at placement |
 | Utilization | 52% per partition at freeze | 52.4% and 51.6% before repair, 55.6% and 56.6% after | P4 | RTL not frozen |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66 | P4 | met |
 | Layers | partitions M1 to M6, top M7 | held by scripts/check_floorplan.tcl | P4 | met at placement |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | not measured | | open |
-| Cells | about 108,000 placed | 102,768 synthesized, 130,592 placed with buffers, taps and ties | P4 | recorded |
+| Cells | about 108,000 placed | 102,768 synthesized, 130,541 placed with buffers, taps and ties | P4 | recorded |
 | Function | bench, coverage, mutants | 12 of 12 runs pass; coverage passes; mutants 30 of 30 and 19 of 20 | CI | met |
 | DRC, LVS, routing, antenna | clean | not routed yet | | open |
 | ECO revision | second revision with tighter budgets | not built | | open |
