@@ -397,8 +397,9 @@ Back-to-back quads at one index must see each other's update. The SRAM read of
 a quad happens at the advance edge that moves it into R2, and the write of a
 quad at the edge that moves it out of R3. In R2 the quad therefore takes, for
 each pixel and for tag and valid, the write of the quad in R3 if it matches its
-index, else the write made at the edge that started this cycle, else the SRAM
-and flops. An SRAM read and write of one word at one edge returns the old word.
+index, else the write made at the last advance edge (W4), else the SRAM and
+flops. W4 holds its write through cycles without advance. An SRAM read and
+write of one word at one edge returns the old word.
 
 A clear or poisoning quad C invalidates every entry at the edge that moves it
 into R2, before its own test. The writes of the quads then in R2 and R3 are
