@@ -229,6 +229,94 @@ module adige_hsr_tb;
     end
   endfunction
 
+  // MODEL TRACES
+  // Depths 0, 1 and 2 of the protocol model traces
+  localparam logic [23:0] DEPTH0 = 24'h10_0000;
+  localparam logic [23:0] DEPTH1 = 24'h20_0000;
+  localparam logic [23:0] DEPTH2 = 24'h30_0000;
+
+  // Only quad 0 (slice 0, lane 0) has coverage, and late depth uses LESS.
+  function automatic StampRecord trace_stamp(int x, int y, stamp_kind_e kind, logic [23:0] depth,
+                                             logic [3:0] coverage);
+    StampRecord record;
+    record = stamp(x, y, kind, depth, coverage);
+    record.less_equal = 0;
+    for (int q = 1; q < 4; q++) record.stamp.quad[q].coverage = '0;
+    return record;
+  endfunction
+
+  function automatic void expect_fresh_entry(StampRecord record, string what);
+    logic [6:0] index;
+    index = entry_index(record.stamp.x, record.stamp.y);
+    if (env.model.sb_valid[0][index]) begin
+      fail($sformatf("%s: entry %0d of slice 0 is in use before the trace", what, index));
+    end
+  endfunction
+
+  // Stamp k goes in at advance at[k] of the trace, with bubbles between.
+  task automatic drive_trace(string name, StampRecord rows [$], int at [$]);
+    settle();
+    expect_fresh_entry(rows[0], name);
+    for (int k = 0; k < rows.size(); k++) begin
+      if (k > 0) env.generator.bubbles(at[k] - at[k-1] - 1);
+      env.generator.push(rows[k]);
+    end
+    wait_items();
+    settle();
+    for (int k = 1; k < rows.size(); k++) begin
+      if (rows[k].accepted - rows[0].accepted != at[k]) begin
+        fail($sformatf("%s: stamp %0d went in at advance %0d of the trace, not %0d", name, k,
+                       rows[k].accepted - rows[0].accepted, at[k]));
+      end
+    end
+  endtask
+
+  function automatic void expect_quad0(StampRecord record, logic [3:0] coverage, string what);
+    logic [31:0] handle;
+    logic [3:0]  got;
+    for (int q = 0; q < 4; q++) begin
+      handle = record.stamp.quad[q].handle;
+      got = env.receiver.coverage_of.exists(handle) ? env.receiver.coverage_of[handle] : 4'b0000;
+      if (got != (q == 0 ? coverage : 4'b0000)) begin
+        fail($sformatf("%s: quad %0d of the stamp at advance %0d arrived with coverage %b, expected %b", what, q,
+                       record.accepted, got, q == 0 ? coverage : 4'b0000));
+      end
+    end
+  endfunction
+
+  function automatic void expect_events(string what, string name, int baseline, int count);
+    if (env.model.seen(name) - baseline != count) begin
+      fail($sformatf("%s: %0d '%s' events, expected %0d", what, env.model.seen(name) - baseline, name, count));
+    end
+  endfunction
+
+  // Holds lane l until its counter runs out, so a credit that was lost or
+  // given back twice shows up as a stamp_ready mismatch.
+  task automatic audit_credit(int l, string what);
+    StampRecord record;
+    int         start;
+    settle();
+    env.receiver.lane[l].hold_until = 1 << 30;
+    for (int k = 0; k < CAPACITY + 2; k++) begin
+      record = stamp(800 + k % 64, 900 + k / 64, KIND_UNTESTED, 24'h50_0000);
+      for (int q = 0; q < 4; q++) begin
+        if (q != l) record.stamp.quad[q].coverage = '0;
+      end
+      env.generator.push(record);
+    end
+    start = env.cycle;
+    while (env.model.credit[l] != 0 || env.receiver.occupancy(l) != CAPACITY) begin
+      if (env.cycle > start + 800) begin
+        fail($sformatf("%s: lane %0d never ran out of credit", what, l));
+        break;
+      end
+      @(posedge clk);
+    end
+    cycles(20);
+    env.receiver.lane[l].hold_until = env.cycle;
+    settle();
+  endtask
+
   // WORKLOAD
   // Scan-order layers over 8 x 4 tiles with sprites on top, one clear, and
   // late-depth tile updates, which pass once the reset guard has run out.
@@ -392,9 +480,40 @@ module adige_hsr_tb;
     settle();
   endtask
 
+  // A kill through a nearer blended depth write, and a kill across a failing
+  // zfail-effects quad, each with the killer 2 advances younger (a slot kill)
+  // and 127 advances younger (the exit path, as in the three-slot model).
+  task automatic release_traces();
+    StampRecord rows [$];
+    int         baseline;
+    int         last [2] = '{2, 127};
+
+    for (int v = 0; v < 2; v++) begin
+      baseline = env.model.seen("kill_after_release");
+      rows = '{trace_stamp(v, 0, KIND_KILLER, DEPTH1, 4'b0001), trace_stamp(v, 0, KIND_BLEND, DEPTH0, 4'b0001),
+               trace_stamp(v, 0, KIND_KILLER, DEPTH0, 4'b0001)};
+      drive_trace("blended depth write trace", rows, '{0, 1, last[v]});
+      foreach (rows[k]) expect_quad0(rows[k], 4'b0001, "blended depth write trace");
+      expect_events("blended depth write trace", "kill_after_release", baseline, 1);
+
+      // The slot-kill variant uses the flags of the trace table, the exit
+      // variant those of the model's ZFAIL class.
+      baseline = env.model.seen("kill_after_release");
+      rows = '{trace_stamp(2 + v, 0, KIND_KILLER, DEPTH1, 4'b0001), trace_stamp(2 + v, 0, KIND_ZFAIL, DEPTH2, 4'b0001),
+               trace_stamp(2 + v, 0, KIND_KILLER, DEPTH0, 4'b0001)};
+      rows[1].stamp.zwrite = v;
+      rows[1].stamp.quad[0].blend = v;
+      drive_trace("zfail-effects trace", rows, '{0, 1, last[v]});
+      foreach (rows[k]) expect_quad0(rows[k], 4'b0001, "zfail-effects trace");
+      expect_events("zfail-effects trace", "kill_after_release", baseline, 1);
+    end
+  endtask
+
   task automatic test_depth_state();
     StampRecord older [$];
     logic [3:0] kept [$];
+
+    release_traces();
 
     depth_cases(100, 50, 4'hf);
     depth_cases(110, 50, 4'b0110);
@@ -428,10 +547,26 @@ module adige_hsr_tb;
   endtask
 
   // CLEARS IN FLIGHT (DR-9)
+  // The kill of advance 1 is applied after the clear at advance 3 has
+  // invalidated the scoreboard and dropped the write of advance 1.
+  task automatic clear_trace();
+    StampRecord rows [$];
+    int         baseline;
+    baseline = env.model.seen("kill");
+    rows = '{trace_stamp(0, 0, KIND_KILLER, DEPTH1, 4'b0001), trace_stamp(0, 0, KIND_KILLER, DEPTH0, 4'b0001),
+             trace_stamp(0, 0, KIND_CLEAR, DEPTH0, 4'b0000)};
+    drive_trace("kill behind a clear trace", rows, '{0, 1, 3});
+    expect_quad0(rows[0], 4'b0000, "kill behind a clear trace");
+    expect_quad0(rows[1], 4'b0001, "kill behind a clear trace");
+    expect_events("kill behind a clear trace", "kill", baseline, 1);
+  endtask
+
   task automatic test_clear_in_flight();
     int gaps [5] = '{0, 1, 2, 3, 5};
     int x;
     StampRecord middle;
+
+    clear_trace();
     for (int kind = 0; kind < 2; kind++) begin
       for (int g = 0; g < 5; g++) begin
         for (int here = 0; here < 2; here++) begin
@@ -737,7 +872,33 @@ module adige_hsr_tb;
     env.generator.filler(6);
   endtask
 
+  // A kill on the exit path (distance 127) and one that hits the killer's
+  // own slot (distance 128). The dropped quad's credit is audited on lane 0.
+  task automatic window_edge_traces();
+    StampRecord rows [$];
+    int         baseline;
+    longint     dropped;
+
+    baseline = env.model.seen("kill_exit_127");
+    dropped = env.model.quads_dropped[0];
+    rows = '{trace_stamp(0, 0, KIND_KILLER, DEPTH1, 4'b0001), trace_stamp(0, 0, KIND_KILLER, DEPTH0, 4'b0001)};
+    drive_trace("exit path trace", rows, '{0, 127});
+    expect_quad0(rows[0], 4'b0000, "exit path trace");
+    expect_quad0(rows[1], 4'b0001, "exit path trace");
+    expect_events("exit path trace", "kill_exit_127", baseline, 1);
+    if (env.model.quads_dropped[0] != dropped + 1) fail("exit path trace: advance 0 was not dropped");
+    audit_credit(0, "exit path trace");
+
+    baseline = env.model.seen("kill_own_slot_skipped");
+    rows = '{trace_stamp(1, 0, KIND_KILLER, DEPTH1, 4'b0001), trace_stamp(1, 0, KIND_KILLER, DEPTH0, 4'b0001)};
+    drive_trace("own slot trace", rows, '{0, 128});
+    expect_quad0(rows[0], 4'b0001, "own slot trace");
+    expect_quad0(rows[1], 4'b0001, "own slot trace");
+    expect_events("own slot trace", "kill_own_slot_skipped", baseline, 1);
+  endtask
+
   task automatic test_revisit();
+    window_edge_traces();
     revisit_round(300, 4'hf, 4'hf, 24'h50_0000, 24'h30_0000);
     revisit_round(310, 4'b0110, 4'b0011, 24'h50_0000, 24'h30_0000);
     revisit_round(320, 4'hf, 4'hf, 24'h30_0000, 24'h50_0000);
@@ -756,7 +917,81 @@ module adige_hsr_tb;
   endtask
 
   // SAME POSITION
+  // W4 after a stall. With 12 lane 1 quads held by the receiver, four credits
+  // circulate on lane 1 and the counter sits at one at full rate. Another
+  // lane 1 quad leaves at advance 4 of the trace, and one held buffer is
+  // returned in the same cycle. This costs exactly one decision, so the cycle
+  // after advance 7 (the edge that moves advance 2 into R2 and writes
+  // advance 0) has no advance.
+  function automatic StampRecord lane1_stamp(int k);
+    StampRecord record;
+    record = stamp(800 + k % 64, 900 + k / 64, KIND_UNTESTED, 24'h50_0000);
+    for (int q = 0; q < 4; q++) begin
+      if (q != 1) record.stamp.quad[q].coverage = '0;
+    end
+    return record;
+  endfunction
+
+  task automatic w4_trace();
+    StampRecord older;
+    StampRecord newer;
+    int         first;
+
+    older = trace_stamp(1, 0, KIND_KILLER, DEPTH0, 4'b0001);
+    newer = trace_stamp(1, 0, KIND_KILLER, DEPTH1, 4'b0001);
+    settle();
+    expect_fresh_entry(older, "W4 trace");
+    env.receiver.lane[1].hold_until = 1 << 30;
+    for (int k = 0; k < CAPACITY - 4; k++) env.generator.push(lane1_stamp(k));
+    env.generator.bubbles(8);
+    env.generator.push(lane1_stamp(CAPACITY - 4));
+    env.generator.bubbles(LATENCY - 1 - 4 - 1);
+    env.generator.push(older);
+    env.generator.bubbles(1);
+    env.generator.push(newer);
+    env.generator.bubbles(12);
+
+    while (older.accepted < 0) @(posedge clk);
+    first = older.accepted;
+    while (env.model.advances < first + 3) @(posedge clk);
+    if (env.model.advances != first + 3 || !env.model.ready_next) begin
+      fail("W4 trace: advances 0 to 4 are not back to back");
+    end
+    env.receiver.lane[1].release_at = env.cycle + 1;
+    wait_items();
+    while (env.model.advances < first + 10) @(posedge clk);
+    env.receiver.lane[1].hold_until = env.cycle;
+    settle();
+
+    for (int k = 1; k <= 8; k++) begin
+      if (env.model.advance_cycle[first + k] - env.model.advance_cycle[first + k - 1] != (k == 8 ? 2 : 1)) begin
+        fail($sformatf("W4 trace: advance %0d came %0d cycles after advance %0d", k,
+                       env.model.advance_cycle[first + k] - env.model.advance_cycle[first + k - 1], k - 1));
+      end
+    end
+    if (newer.accepted - first != 2) fail("W4 trace: the second killer missed advance 2");
+    expect_quad0(older, 4'b0001, "W4 trace");
+    expect_quad0(newer, 4'b0000, "W4 trace");
+  endtask
+
+  // Advance 3 takes pixel 0 from the R3 bypass and pixel 1 from W4.
+  task automatic bypass_trace();
+    StampRecord rows [$];
+    int         baseline;
+    baseline = env.model.seen("kill");
+    rows = '{trace_stamp(0, 0, KIND_KILLER, DEPTH1, 4'b0001), trace_stamp(0, 0, KIND_KILLER, DEPTH1, 4'b0010),
+             trace_stamp(0, 0, KIND_KILLER, DEPTH0, 4'b0001), trace_stamp(0, 0, KIND_KILLER, DEPTH0, 4'b0011)};
+    drive_trace("bypass trace", rows, '{0, 1, 2, 3});
+    expect_quad0(rows[0], 4'b0000, "bypass trace");
+    expect_quad0(rows[1], 4'b0000, "bypass trace");
+    expect_quad0(rows[2], 4'b0001, "bypass trace");
+    expect_quad0(rows[3], 4'b0011, "bypass trace");
+    expect_events("bypass trace", "kill", baseline, 2);
+  endtask
+
   task automatic test_same_position();
+    bypass_trace();
+    w4_trace();
     region(400, 100, 2, 2);
     // index collisions: x ^ 0x81 keeps bits 0 and 7 paired, and y ^ 16 with x ^ 1
     env.generator.hot_x = '{400, 400, 400 ^ 'h81, 401 ^ 'h001, 401, 400 ^ 'h102};

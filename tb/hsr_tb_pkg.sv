@@ -210,6 +210,7 @@ package hsr_tb_pkg;
   class HsrModel;
     int          cycle;
     int          advances;
+    int          advance_cycle [int];        // cycle of each advance edge
     logic [7:0]  reset_history;              // bit n: rst_n low at the edge n cycles back
     bit          checking;
 
@@ -364,6 +365,7 @@ package hsr_tb_pkg;
       reading = null;
       if (ready) begin
         advances++;
+        advance_cycle[advances] = cycle;
         if (accepted_record != null) begin
           accepted_record.accepted = advances;
           accepted_record.accept_cycle = cycle;
@@ -831,6 +833,7 @@ package hsr_tb_pkg;
     int free_at [$];                         // cycles from which a freed buffer may be returned
     int granted;                             // credits returned and not yet used
     int hold_until;
+    int release_at;                          // cycle of one return despite the hold
   endclass
 
   class Receiver;
@@ -851,6 +854,7 @@ package hsr_tb_pkg;
         lane[l] = new();
         lane[l].granted = 0;
         lane[l].hold_until = 0;
+        lane[l].release_at = -1;
       end
       delay_low = 0;
       delay_high = 0;
@@ -882,7 +886,8 @@ package hsr_tb_pkg;
         end
       end
       for (int l = 0; l < 4; l++) begin
-        if (!reset_history[0] && cycle >= lane[l].hold_until && lane[l].free_at.size() > 0
+        if (!reset_history[0] && (cycle >= lane[l].hold_until || cycle == lane[l].release_at)
+            && lane[l].free_at.size() > 0
             && lane[l].free_at[0] <= cycle) begin
           void'(lane[l].free_at.pop_front());
           lane[l].granted++;
