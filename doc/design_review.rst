@@ -103,9 +103,11 @@ run (a plusargs entry of design.json), model or script that covers it.
      - scripts/check_floorplan, and skew at the port registers after the
        clock tree
 
-Two further faults were found while the testbench was written from the
-specification, by working the bench's independent depth buffer against the
-kill rules. They are fixed in the specification in the same way.
+Two further faults were found after the review, while the testbench was
+written from the specification and its independent depth buffer was worked
+against the kill rules. The ownership model found DR-12 on its own as well
+(doc/protocol_models.rst). Both are fixed in the specification in the same
+way.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +128,8 @@ kill rules. They are fixed in the specification in the same way.
      - Killable and observer quads (ztest with zfail_effects) release every
        valid pixel that they cover: the owner keeps its coverage and can no
        longer be killed there.
-     - test=depth_state, and the depth-buffer oracle in every run
+     - test=depth_state, the depth-buffer oracle in every run, and both
+       Murphi models
    * - DR-13
      - A poisoning stamp's quads are dispatched 136 advances after its read
        edge. Credit stalls can stretch that past R_MAX cycles, so a guard that

@@ -9,6 +9,9 @@ The pipeline model (model/hsr_pipeline.m) follows the scoreboard pipeline of
 one slice clock by clock, with R2, R3, W4, K and the exit path, and compares
 every test result and every exit coverage with in-order processing of the
 same quads. Both models run at the smallest size at which requests collide.
+They are written from the specification (doc/spec.rst) and are not linked to
+the RTL in rtl/, so a difference between the two is found only by the
+testbench.
 
 ``make -C model`` (called by ``make model``) generates C into build/model/,
 compiles it with ``cc -O2 -mcx16 -pthread``, runs each checker with two
@@ -74,12 +77,12 @@ The models use these quad classes. Every tested quad uses LESS at late depth.
    * - KILLABLE
      - ztest, blend
      - killable
-   * - BLENDZ (RELEASER in the pipeline model)
+   * - BLENDZ (ownership model only)
      - ztest, zwrite, blend
      - killable
-   * - ZFAIL
-     - ztest, zwrite, blend, zfail_effects
-     - untested
+   * - OBSERVER
+     - ztest, zfail_effects, no zwrite
+     - observer
    * - POISON
      - zwrite without ztest, no coverage in the slice
      - untested, invalidates
@@ -92,12 +95,22 @@ Ownership model
 
 Every rule of the window part is one advance. The quad accepted on that
 advance is tested at once against the scoreboard in order, produces its take,
-lose and kill messages, and is written to its slot. The kill register is
-applied at the next advance with the specification's filter (index, own bit,
-not the killer's own slot), to the slot or, for the slot overwritten at that
-advance, on the exit path. Replacing, clearing and poisoning quads clear own
-bits at their slot write as specified. Nothing in the window moves without
-advance, so stalls are left out of this part.
+lose, kill and release messages, and is written to its slot. The kill
+register is applied at the next advance with the specification's filter
+(index, own bit, not the killer's own slot), to the slot or, for the slot
+overwritten at that advance, on the exit path. Replacing, clearing and
+poisoning quads clear own bits at their slot write as specified. Nothing in
+the window moves without advance, so stalls are left out of this part.
+
+The release is checked as the specification states it. A killable or
+observer quad that covers a valid pixel of a matching valid entry loads the
+pixel's owner into the kill register as a release, whatever the depths. At
+the next advance the release passes the same filter as a kill and clears
+only the owner's own bit. It is dropped for the slot overwritten at that
+advance. The scoreboard pixel keeps its depth and owner field, so a later
+killable still loses against that depth, and a later nearer killer takes the
+pixel and issues a kill that the own-bit filter drops. A killable also
+follows the depth rules, and an observer never loses a pixel.
 
 A reference late-depth unit draws every quad in acceptance order with all of
 its pixels. Each owned pixel carries its late-depth state: hidden (it failed,
@@ -110,7 +123,8 @@ zfail-effects quad tested against it). The checks are:
   pending kill,
 - every owned pixel is named by its entry (valid, same tag, pixel valid,
   owner is the slot), apart from the target of the pending kill, so no
-  ownership outlives its quad's stay in the window,
+  ownership outlives its quad's stay in the window. A pending release is no
+  exception to either check,
 - quads leave in acceptance order, which holds by construction because the
   slot is the advance count modulo WINDOW.
 
@@ -146,12 +160,13 @@ advance, so an edge without advance changes nothing, except in the W4
 variant under Findings. At an advance edge, in this order and from the
 values before the edge:
 
-- K applies the kills of the quad written at the last advance.
+- K applies the kills and releases of the quad written at the last advance.
+  A release to the slot overwritten at this edge is dropped.
 - The slot overwritten at this edge leaves, and its coverage is compared
   with in-order processing.
-- R3 writes its quad to the slot, clears own bits for a replace, a release
-  or a clear, and makes the scoreboard write, unless a clear enters R2 at
-  this edge. K takes the kill targets of R3.
+- R3 writes its quad to the slot, clears own bits for a replace or a
+  clear, and makes the scoreboard write, unless a clear enters R2 at this
+  edge. K takes the kill and release targets of R3.
 - The quad in R2 is tested on its SRAM word with W4 and then the R3 write
   laid over it, per pixel and for tag and valid, and the result goes to R3.
   A clear in R2 takes no bypass.
@@ -162,8 +177,9 @@ values before the edge:
 
 The quad in R1 is chosen at the edge that moves it into R2, since R1 only
 delays it. An in-order scoreboard processes each quad as it leaves R2, and
-its test result (coverage after losses, take mask, kill targets, replace,
-release) must equal the pipeline's. Its kills and own-bit clears are applied
+its test result (coverage after losses, take mask, kill and release
+targets, replace) must equal the pipeline's. Its kills, releases and own-bit
+clears are applied
 at once to in-order copies of the own and coverage bits of each slot. The
 pipeline lags in-order processing, so an own bit that the pipeline drops must
 already be gone in order, with the same coverage left, and a quad must leave
@@ -175,7 +191,10 @@ live until the clear's slot write.
 
 The pipeline model has no late-depth reference. It shows that the pipeline
 gives the in-order result, and the ownership model judges the in-order rules
-against late depth.
+against late depth. One check of DR-12 is kept without late depth: when a
+killable or observer quad covers a pixel of the same position that an older
+slot owns, in order, that slot must not be killed there later ("pixel killed
+after a killable or observer quad covered it").
 
 States and run times
 --------------------
@@ -190,18 +209,14 @@ the times are only a guide.
      - States
      - Rules fired
      - Time
-   * - hsr_ownership, window part
-     - 487,098
-     - 22,062,691 (both parts)
-     - 217 s (both parts)
-   * - hsr_ownership, credit part
-     - 91
-     -
-     -
+   * - hsr_ownership (window and credit parts)
+     - 620,419
+     - 17,728,807
+     - 190 s
    * - hsr_pipeline
-     - 1,076,844
-     - 16,152,660
-     - 185 s
+     - 1,074,276
+     - 15,039,864
+     - 171 s
 
 What the models leave out
 -------------------------
@@ -212,17 +227,19 @@ were cut to what the collisions need:
 - P1 quads are killers covering pixel 0 at one depth, so they only replace
   P0's entry. P2 quads are killers covering pixel 0 (three depths in the
   ownership model, one in the pipeline model).
-- A quad covering both pixels has one depth for both. Killables and, in the
-  pipeline model, releasers cover one pixel. Clears cover both pixels or
-  none.
+- A quad covering both pixels has one depth for both. Killable and
+  observer quads cover pixel 0 only, because the release works pixel by
+  pixel. Clears cover both pixels or none.
+- Observers have no zwrite and a single depth. The scoreboard ignores an
+  observer's depth, and its depth write is the one BLENDZ makes.
 - The pipeline model has two depth values. The ownership model needs three
   (owner, blended writer, killer).
 - POISON has no coverage in the slice. Its depth writes are reached as well
   by a clear followed by blended depth writes.
 - Discarding killables with zwrite, untested quads without ztest, the kill
   enable, LEQUAL, core reset and the four slices are not modeled. A
-  discarding killable with zwrite falls under the proposed rule below like
-  BLENDZ.
+  discarding killable with zwrite acts at the scoreboard like BLENDZ, and the
+  kill enable does not gate the release.
 - The credit part does not check throughput. Receiver capacity is 2.
 - Stalls reach the pipeline model only through W4, because every other
   register of the slice is enabled by advance. The exit register is checked
@@ -263,15 +280,21 @@ Depths 0, 1 and 2 stand for any three rising values (0x100000, 0x200000 and
 0x300000, say). "Advance k" counts advances from the first stamp's
 acceptance, and an advance without a row carries no stamp.
 
-Kill through a nearer blended depth write (fault)
+Kill through a nearer blended depth write (DR-12)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models found the fault of DR-12 in an earlier text of the specification,
+and the two traces below are theirs. Both models carry the constant
+RELEASE_OWNER. Set to true, which is how they are run, killable and observer
+quads release as the specification states. Set to false, they release
+nothing, which is the earlier rule, and both models fail.
 
 A killable quad with zwrite writes depth without updating the scoreboard. A
 later killer that is no nearer than that write but nearer than the stored
 owner kills the owner, and then fails at late depth, so the owner is never
 overwritten. With blend the owner stays visible through the blended quad.
-The ownership model finds it in three advances with RELEASE_ON_DEPTH_WRITE
-set to false ("visible pixel killed").
+With RELEASE_OWNER set to false the ownership model reports "visible pixel
+killed" after 22,178 states on this trace.
 
 .. list-table::
    :header-rows: 1
@@ -305,15 +328,14 @@ Under the specified rules, advance 2 sees stored depth 1 from advance 0,
 takes pixel 0 and kills advance 0, which is then sent without coverage and
 dropped. The correct result sends all three quads.
 
-Kill across a zfail-effects test (fault)
+Kill across a zfail-effects test (DR-12)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A quad with zfail_effects is untested and never touches the scoreboard, but
-its stencil result depends on the depth that an older owner wrote. If a later
-killer removes that owner, the quad's test sees a different depth. With
-blend and zwrite it also gives the fault above. The model marks such owners
-as pinned and reports "pixel killed after a zfail-effects test saw its
-depth".
+The stencil result of a quad with zfail_effects depends on the depth that an
+older owner wrote. If a later killer removes that owner, the quad's test sees
+a different depth. The ownership model marks such owners as pinned. With
+RELEASE_OWNER set to false and BLENDZ left out, it reports "pixel killed
+after a zfail-effects test saw its depth" after 21,239 states on this trace.
 
 .. list-table::
    :header-rows: 1
@@ -346,25 +368,28 @@ depth".
 Advance 2 kills advance 0. Without advance 0's depth, advance 1 passes and
 applies the zpass op instead.
 
-Proposed rule. A killable quad with zwrite, and an untested quad with ztest,
-release every covered pixel that they do not lose: their scoreboard write
-clears pixel valid at their index, and their slot write clears own bit p of
-every slot with that index, as a replace does for all pixels. A later killer
-then takes the pixel without a kill. Untested quads with ztest need a
-scoreboard write for this. Both models carry the rule under
-RELEASE_ON_DEPTH_WRITE (set), and with it the ownership model and the
-pipeline model pass. It is not yet in the specification.
+The specification fixes both traces with the release rule checked here. In
+the first trace advance 1 releases advance 0 at pixel 0, and in the second
+the observer does. Advance 2 still takes pixel 0 and issues its kill, which
+the own-bit filter drops, so advance 0 is sent with pixel 0. With
+RELEASE_OWNER set to true both models pass.
 
-W4 after a stall (wording)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+In the pipeline model the release is part of the in-order processing as
+well, so with RELEASE_OWNER set to false the pipeline still matches it. The
+run fails instead on the DR-12 check of that model after 7,357 states, with
+advance 0 a killer at depth 1, advance 1 a killable at depth 0 and advance 2
+a killer at depth 0, all at P0 pixel 0.
 
-The specification has R2 take "the write made at the edge that started this
-cycle". After a cycle without advance that edge made no write, but the SRAM
-word in R2 was read at the earlier advance edge, when it returned the old
-word, so the write is lost. The pipeline model finds this with W4_ON_ADVANCE
-set to false ("test result differs from in-order processing"). W4 must hold
-the write of the last advance edge, like every other pipeline register, and
-the model is run that way.
+W4 after a stall
+~~~~~~~~~~~~~~~~
+
+An earlier text of the specification had R2 take "the write made at the edge
+that started this cycle". After a cycle without advance that edge made no
+write, but the SRAM word in R2 was read at the earlier advance edge, when it
+returned the old word, so the write is lost. The pipeline model finds this
+with W4_ON_ADVANCE set to false ("test result differs from in-order
+processing"). The specification now has W4 hold the write of the last
+advance edge through cycles without advance, and the model is run that way.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +443,6 @@ The specification leaves these open, and the models take them as follows:
   younger clear has dropped its scoreboard write.
 - A clear in R2 tests against invalid entries, not against the tag and valid
   registered at its read edge.
-- A release clears pixel valid whatever the entry's tag.
 
 Traces for the testbench
 ------------------------
@@ -448,6 +472,11 @@ These traces exercise the collisions that the specification rules on.
      - Advances 0 and 1 are dropped, advance 2 is sent with pixel 0 and
        advance 3 with pixels 0 and 1. Advance 3 takes pixel 0 from R3 and
        pixel 1 from W4.
+   * - Release before a nearer killer
+     - 0: P0 killer pixel 0 depth 1. 1: P0 killable (blend, zwrite) pixel 0
+       depth 0. 2: P0 killer pixel 0 depth 0.
+     - All three are sent with pixel 0. The kill of advance 2 is dropped by
+       the own-bit filter.
 
 Planted faults
 --------------

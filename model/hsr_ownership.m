@@ -7,11 +7,10 @@ const
   LANES:     2;
   CAPACITY:  2;        -- receiver buffers per lane
 
-  -- A killable quad with zwrite, or an untested quad with ztest, releases
-  -- the pixels it covers (scoreboard pixel invalid, own bits cleared by
-  -- index). Without it an older owner can be killed through a nearer blended
-  -- depth write or a zfail-effects test.
-  RELEASE_ON_DEPTH_WRITE: true;
+  -- Set false, killable and observer quads release nothing and an older
+  -- owner is killed through a nearer blended depth write or across a
+  -- zfail-effects test (DR-12).
+  RELEASE_OWNER: true;
 
 type
   slot_t:  0..WINDOW-1;
@@ -30,10 +29,10 @@ type
   -- KILLER       ztest, zwrite, opaque
   -- KILLABLE     ztest, blend
   -- BLENDZ       ztest, zwrite, blend (killable)
-  -- ZFAIL        ztest, zwrite, blend, zfail effects (untested)
+  -- OBSERVER     ztest, zfail effects, no zwrite
   -- POISON       zwrite without ztest, no coverage in this slice
   -- DEPTH_CLEAR  quad of a clear stamp, killer coverage or none
-  kind_t:  enum { KILLER, KILLABLE, BLENDZ, ZFAIL, POISON, DEPTH_CLEAR };
+  kind_t:  enum { KILLER, KILLABLE, BLENDZ, OBSERVER, POISON, DEPTH_CLEAR };
 
   -- late-depth view of an owned pixel: failed or overwritten by an opaque
   -- pass, still visible, or seen by a zfail-effects test while visible
@@ -63,7 +62,8 @@ type
     pending: mask_t;
     target:  array [pixel_t] of slot_t;
     index:   index_t;
-    killer:  slot_t;
+    killer:  slot_t;                       -- slot of the killing or releasing quad
+    release: boolean;                      -- clears own bits only
   end;
 
 var
@@ -143,6 +143,19 @@ end;
 
 -- KILL REGISTER
 
+procedure clear_kills();
+begin
+  for p: pixel_t do
+    kreg.pending[p] := false;
+    undefine kreg.target[p];
+  endfor;
+  undefine kreg.index;
+  undefine kreg.killer;
+  undefine kreg.release;
+end;
+
+-- A release to the slot overwritten at this advance is dropped, as it would
+-- only clear own bits of the leaving quad.
 procedure apply_kills();
 begin
   for p: pixel_t do
@@ -150,20 +163,19 @@ begin
       alias o: kreg.target[p] do
         if slot[o].own[p] & o != kreg.killer then
           if index_of(slot[o].pos) = kreg.index then
-            assert slot[o].sight[p] != SHOWN "visible pixel killed";
-            assert slot[o].sight[p] != PINNED "pixel killed after a zfail-effects test saw its depth";
-            drop_own(o, p);
+            if !kreg.release then
+              assert slot[o].sight[p] != SHOWN "visible pixel killed";
+              assert slot[o].sight[p] != PINNED "pixel killed after a zfail-effects test saw its depth";
+              drop_own(o, p);
+            elsif o != wptr then
+              drop_own(o, p);
+            endif;
           endif;
         endif;
       endalias;
     endif;
   endfor;
-  for p: pixel_t do
-    kreg.pending[p] := false;
-    undefine kreg.target[p];
-  endfor;
-  undefine kreg.index;
-  undefine kreg.killer;
+  clear_kills();
 end;
 
 -- SLOT OVERWRITE
@@ -215,14 +227,8 @@ end;
 -- refers to behaves as a bubble.
 function matters(kind: kind_t; pos: pos_t; cov: cover_t): boolean;
 begin
-  if kind = KILLABLE then
+  if kind = KILLABLE | kind = BLENDZ | kind = OBSERVER then
     return exists p: pixel_t do covers(cov, p) & referenced(pos, p) endexists;
-  elsif kind = BLENDZ | kind = ZFAIL then
-    return exists p: pixel_t do
-      covers(cov, p)
-      & ((sb[index_of(pos)].valid & sb[index_of(pos)].pixel[p].valid)
-         | exists s: slot_t do slot[s].own[p] & index_of(slot[s].pos) = index_of(pos) endexists)
-    endexists;
   endif;
   return true;
 end;
@@ -237,14 +243,15 @@ var
   t: tag_t;
   stored: depth_t;
   pass, take, lose, kill, release: mask_t;
-  killer, tested, replace: boolean;
+  killer, releaser, tested, replace: boolean;
   owner: array [pixel_t] of slot_t;
 begin
   s := wptr;
   i := index_of(pos);
   t := tag_of(pos);
   killer := kind = KILLER | kind = DEPTH_CLEAR;
-  tested := (kind = KILLER | kind = KILLABLE | kind = BLENDZ | kind = DEPTH_CLEAR) & cov != 0;
+  releaser := kind = KILLABLE | kind = BLENDZ | kind = OBSERVER;
+  tested := (killer | releaser) & cov != 0;
   replace := false;
   for p: pixel_t do
     pass[p] := false;
@@ -286,11 +293,8 @@ begin
         if pass[p] then
           zbuf[pos][p] := depth;
         endif;
-      case ZFAIL:
+      case OBSERVER:
         pin(pos, p);
-        if depth < zbuf[pos][p] then
-          zbuf[pos][p] := depth;
-        endif;
       endswitch;
     endif;
   endfor;
@@ -324,7 +328,11 @@ begin
             take[p] := killer;
           else
             stored := sb[i].pixel[p].depth;
-            if stored < depth then
+            if releaser & RELEASE_OWNER then
+              release[p] := true;
+              owner[p] := sb[i].pixel[p].owner;
+            endif;
+            if stored < depth & kind != OBSERVER then
               lose[p] := true;
             elsif stored > depth & killer then
               take[p] := true;
@@ -335,12 +343,6 @@ begin
         endif;
       endfor;
     endif;
-  endif;
-
-  if RELEASE_ON_DEPTH_WRITE & (kind = BLENDZ | kind = ZFAIL) then
-    for p: pixel_t do
-      release[p] := covers(cov, p) & !lose[p];
-    endfor;
   endif;
 
   -- a lost pixel must fail the late depth test
@@ -356,11 +358,6 @@ begin
       drop_index(i, p, s);
     endfor;
   endif;
-  for p: pixel_t do
-    if release[p] then
-      drop_index(i, p, s);
-    endif;
-  endfor;
   for p: pixel_t do
     slot[s].own[p] := take[p];
     if take[p] then
@@ -382,18 +379,17 @@ begin
       sb[i].pixel[p].valid := true;
       sb[i].pixel[p].owner := s;
       sb[i].pixel[p].depth := depth;
-    elsif release[p] & sb[i].valid then
-      invalidate_pixel(i, p);
     endif;
   endfor;
 
   -- kill register
   for p: pixel_t do
-    if kill[p] then
+    if kill[p] | release[p] then
       kreg.pending[p] := true;
       kreg.target[p] := owner[p];
       kreg.index := i;
       kreg.killer := s;
+      kreg.release := release[p];
     endif;
   endfor;
 
@@ -439,12 +435,7 @@ begin
     invalidate_entry(e);
   endfor;
   undefine zbuf;
-  for p: pixel_t do
-    kreg.pending[p] := false;
-    undefine kreg.target[p];
-  endfor;
-  undefine kreg.index;
-  undefine kreg.killer;
+  clear_kills();
   clear_credits();
 end;
 
@@ -495,7 +486,9 @@ ruleset kind: kind_t; pos: pos_t; cov: 1..3; depth: depth_t; guess: zbuf_t do
     & (pos != 1 | (kind = KILLER & cov = 1 & depth = 1))
     & (pos != 2 | (kind = KILLER & cov = 1))
     & (kind != DEPTH_CLEAR | (pos = 0 & cov = 3))
-    & (kind != KILLABLE | cov != 3)
+    & (kind != KILLABLE | cov = 1)
+    & (kind != BLENDZ | cov = 1)
+    & (kind != OBSERVER | (cov = 1 & depth = 0))
     & (guess = FAR | (kind = KILLER & guess <= depth))
     & mode = WINDOW_MODE
     & matters(kind, pos, cov)
@@ -570,7 +563,7 @@ invariant "one owner per scoreboard pixel"
   forall p: pixel_t do forall s1: slot_t do forall s2: slot_t do
     (s1 < s2 & slot[s1].own[p] & slot[s2].own[p]) ->
       (index_of(slot[s1].pos) != index_of(slot[s2].pos)
-       | (kreg.pending[p] & (kreg.target[p] = s1 | kreg.target[p] = s2)
+       | (kreg.pending[p] & !kreg.release & (kreg.target[p] = s1 | kreg.target[p] = s2)
           & kreg.index = index_of(slot[s1].pos)))
   endforall endforall endforall;
 
@@ -578,7 +571,8 @@ invariant "an owned pixel is named by its scoreboard entry"
   mode = CREDIT_MODE |
   forall s: slot_t do forall p: pixel_t do
     slot[s].own[p] ->
-      ((kreg.pending[p] & kreg.target[p] = s & kreg.index = index_of(slot[s].pos))
+      ((kreg.pending[p] & !kreg.release & kreg.target[p] = s
+        & kreg.index = index_of(slot[s].pos))
        | (sb[index_of(slot[s].pos)].valid
           & sb[index_of(slot[s].pos)].tag = tag_of(slot[s].pos)
           & sb[index_of(slot[s].pos)].pixel[p].valid

@@ -4,8 +4,8 @@ const
   PIXELS:    2;
   DEPTHS:    2;
 
-  -- same proposed rule as in the ownership model
-  RELEASE_ON_DEPTH_WRITE: true;
+  -- Set false, killable and observer quads release nothing (DR-12).
+  RELEASE_OWNER: true;
 
   -- W4 holds the write of the last advance edge. A W4 that only holds the
   -- write of the edge that started this cycle is empty after a stall.
@@ -21,10 +21,10 @@ type
   cover_t: 0..3;
 
   -- KILLER        ztest, zwrite, opaque
-  -- KILLABLE      ztest, blend or discard, no zwrite
-  -- RELEASER      killable with zwrite
+  -- KILLABLE      ztest, blend or discard, no zfail effects
+  -- OBSERVER      ztest, zfail effects
   -- DEPTH_CLEAR   quad of a clear or poisoning stamp, killer coverage or none
-  kind_t:  enum { KILLER, KILLABLE, RELEASER, DEPTH_CLEAR };
+  kind_t:  enum { KILLER, KILLABLE, OBSERVER, DEPTH_CLEAR };
 
   mask_t:  array [pixel_t] of boolean;
 
@@ -53,9 +53,9 @@ type
     cov:     mask_t;                       -- coverage after losses
     take:    mask_t;
     kill:    mask_t;
-    target:  array [pixel_t] of slot_t;
-    replace: boolean;
     release: mask_t;
+    target:  array [pixel_t] of slot_t;    -- owner of each kill or release
+    replace: boolean;
   end;
 
   r2_rec: record
@@ -80,13 +80,15 @@ type
     pos:  pos_t;                           -- defined while it owns a pixel
     own:  mask_t;
     ref_own, ref_cov: mask_t;              -- in-order state of the owned pixels
+    covered: mask_t;                       -- a killable or observer quad covered it, in order
   end;
 
   kill_rec: record
     pending: mask_t;
     target:  array [pixel_t] of slot_t;
     index:   index_t;
-    killer:  slot_t;
+    killer:  slot_t;                       -- slot of the killing or releasing quad
+    release: boolean;                      -- clears own bits only
   end;
 
 var
@@ -181,7 +183,7 @@ end;
 procedure test(kind: kind_t; pos: pos_t; cov: cover_t; depth: depth_t; view: entry_rec;
                s: slot_t; var out: outcome_rec);
 var
-  killer: boolean;
+  killer, releaser: boolean;
 begin
   undefine out;
   out.replace := false;
@@ -192,6 +194,7 @@ begin
     out.release[p] := false;
   endfor;
   killer := kind = KILLER | kind = DEPTH_CLEAR;
+  releaser := kind = KILLABLE | kind = OBSERVER;
 
   if cov != 0 then
     if !view.valid | view.tag != tag_of(pos) then
@@ -206,30 +209,29 @@ begin
         if covers(cov, p) then
           if !view.pixel[p].valid then
             out.take[p] := killer;
-          elsif view.pixel[p].depth < depth then
-            out.cov[p] := false;
-          elsif view.pixel[p].depth > depth & killer then
-            out.take[p] := true;
-            out.kill[p] := true;
-            out.target[p] := view.pixel[p].owner;
+          else
+            if releaser & RELEASE_OWNER then
+              out.release[p] := true;
+              out.target[p] := view.pixel[p].owner;
+            endif;
+            if view.pixel[p].depth < depth & kind != OBSERVER then
+              out.cov[p] := false;
+            elsif view.pixel[p].depth > depth & killer then
+              out.take[p] := true;
+              out.kill[p] := true;
+              out.target[p] := view.pixel[p].owner;
+            endif;
           endif;
         endif;
       endfor;
     endif;
-  endif;
-
-  if RELEASE_ON_DEPTH_WRITE & kind = RELEASER then
-    for p: pixel_t do
-      out.release[p] := out.cov[p];
-    endfor;
   endif;
 end;
 
 procedure make_write(pos: pos_t; depth: depth_t; out: outcome_rec; s: slot_t; var w: write_rec);
 begin
   clear_write(w);
-  w.enable := out.replace
-              | (exists p: pixel_t do out.take[p] | out.release[p] endexists);
+  w.enable := out.replace | (exists p: pixel_t do out.take[p] endexists);
   if w.enable then
     w.index := index_of(pos);
     w.entry := out.replace;
@@ -237,7 +239,7 @@ begin
       w.tag := tag_of(pos);
     endif;
     for p: pixel_t do
-      w.mask[p] := out.replace | out.take[p] | out.release[p];
+      w.mask[p] := out.replace | out.take[p];
       if out.take[p] then
         w.pixel[p].valid := true;
         w.pixel[p].owner := s;
@@ -254,7 +256,7 @@ begin
   return forall p: pixel_t do
     a.cov[p] = b.cov[p] & a.take[p] = b.take[p] & a.kill[p] = b.kill[p]
     & a.release[p] = b.release[p]
-    & (!a.kill[p] | a.target[p] = b.target[p])
+    & (!(a.kill[p] | a.release[p]) | a.target[p] = b.target[p])
   endforall & a.replace = b.replace;
 end;
 
@@ -267,7 +269,9 @@ procedure ref_drop(x: slot_t; p: pixel_t; i: index_t; killed: boolean; own_slot:
 begin
   if x != own_slot & slot[x].own[p] then
     if slot[x].ref_own[p] & index_of(slot[x].pos) = i then
+      assert !killed | !slot[x].covered[p] "pixel killed after a killable or observer quad covered it";
       slot[x].ref_own[p] := false;
+      undefine slot[x].covered[p];
       if killed then
         slot[x].ref_cov[p] := false;
       endif;
@@ -292,13 +296,29 @@ begin
     endfor;
   endif;
 
+  -- mark owners that a later killer must not kill, whatever the rule
+  if kind = KILLABLE | kind = OBSERVER then
+    for x: slot_t do
+      for p: pixel_t do
+        if x != s & covers(cov, p) & slot[x].own[p] then
+          if slot[x].ref_own[p] & slot[x].pos = pos then
+            slot[x].covered[p] := true;
+          endif;
+        endif;
+      endfor;
+    endfor;
+  endif;
+
   test(kind, pos, cov, depth, ref_sb[index_of(pos)], s, expect);
 
   for p: pixel_t do
     if expect.kill[p] then
       ref_drop(expect.target[p], p, index_of(pos), true, s);
     endif;
-    if expect.replace | expect.release[p] then
+    if expect.release[p] then
+      ref_drop(expect.target[p], p, index_of(pos), false, s);
+    endif;
+    if expect.replace then
       for x: slot_t do
         ref_drop(x, p, index_of(pos), false, s);
       endfor;
@@ -322,6 +342,7 @@ begin
   slot[x].own[p] := false;
   undefine slot[x].ref_own[p];
   undefine slot[x].ref_cov[p];
+  undefine slot[x].covered[p];
   if !(exists q: pixel_t do slot[x].own[q] endexists) then
     undefine slot[x].pos;
   endif;
@@ -340,14 +361,19 @@ end;
 
 -- ONE ADVANCE EDGE
 
-procedure apply_kills();
+-- A release is not applied on the exit path.
+procedure apply_kills(leaving: slot_t);
 begin
   for p: pixel_t do
     if kreg.pending[p] then
       alias o: kreg.target[p] do
         if slot[o].own[p] & o != kreg.killer then
           if index_of(slot[o].pos) = kreg.index then
-            lose_own(o, p, true);
+            if !kreg.release then
+              lose_own(o, p, true);
+            elsif o != leaving then
+              lose_own(o, p, false);
+            endif;
           endif;
         endif;
       endalias;
@@ -371,8 +397,8 @@ begin
     read := sb[index_of(pos)];
   endif;
 
-  -- K: kills of the quad written at the last advance
-  apply_kills();
+  -- K: kills and releases of the quad written at the last advance
+  apply_kills(w);
 
   -- exit register: the slot overwritten at this edge leaves
   for p: pixel_t do
@@ -385,7 +411,7 @@ begin
   -- R3: slot write, own bits and scoreboard write
   if r3.live then
     for p: pixel_t do
-      if r3.result.replace | r3.result.release[p] then
+      if r3.result.replace then
         drop_own(index_of(r3.pos), p, w);
       endif;
       if invalidates(r3.kind) then
@@ -399,6 +425,7 @@ begin
         slot[w].pos := r3.pos;
         slot[w].ref_own[p] := true;
         slot[w].ref_cov[p] := true;
+        slot[w].covered[p] := false;
       endif;
     endfor;
   endif;
@@ -409,11 +436,12 @@ begin
   clear_kills(kreg);
   if r3.live then
     for p: pixel_t do
-      if r3.result.kill[p] then
+      if r3.result.kill[p] | r3.result.release[p] then
         kreg.pending[p] := true;
         kreg.target[p] := r3.result.target[p];
         kreg.index := index_of(r3.pos);
         kreg.killer := w;
+        kreg.release := r3.result.release[p];
       endif;
     endfor;
   endif;
@@ -525,7 +553,7 @@ ruleset kind: kind_t; pos: pos_t; cov: cover_t; depth: depth_t do
     & (pos != 1 | (kind = KILLER & cov = 1 & depth = 1))
     & (pos != 2 | (kind = KILLER & cov = 1 & depth = 1))
     & (kind != KILLABLE | cov = 1)
-    & (kind != RELEASER | (RELEASE_ON_DEPTH_WRITE & cov = 1))
+    & (kind != OBSERVER | (cov = 1 & depth = 0))
     & (kind != DEPTH_CLEAR | (pos = 0 & depth = 0 & (cov = 0 | cov = 3)))
   ==>
   begin
@@ -539,7 +567,7 @@ invariant "one owner per scoreboard pixel"
   forall p: pixel_t do forall s1: slot_t do forall s2: slot_t do
     (s1 < s2 & slot[s1].own[p] & slot[s2].own[p]) ->
       (index_of(slot[s1].pos) != index_of(slot[s2].pos)
-       | (kreg.pending[p] & (kreg.target[p] = s1 | kreg.target[p] = s2)
+       | (kreg.pending[p] & !kreg.release & (kreg.target[p] = s1 | kreg.target[p] = s2)
           & kreg.index = index_of(slot[s1].pos)))
   endforall endforall endforall;
 
@@ -548,7 +576,8 @@ invariant "an owned pixel is named by its scoreboard entry"
   (r2.live & invalidates(r2.kind)) | (r3.live & invalidates(r3.kind)) |
   forall x: slot_t do forall p: pixel_t do
     slot[x].own[p] ->
-      ((kreg.pending[p] & kreg.target[p] = x & kreg.index = index_of(slot[x].pos))
+      ((kreg.pending[p] & !kreg.release & kreg.target[p] = x
+        & kreg.index = index_of(slot[x].pos))
        | (sb[index_of(slot[x].pos)].valid
           & sb[index_of(slot[x].pos)].tag = tag_of(slot[x].pos)
           & sb[index_of(slot[x].pos)].pixel[p].valid
