@@ -4,8 +4,7 @@ Runs
 Every run below was made with the flow in this repository at the commit
 given. Slack is at SS (setup) and FF (hold) with ideal clocks, OCV derates
 and uncertainty, as flow/place.tcl reports it. Area is standard-cell area
-without SRAMs. No run has been routed yet, so overflow and DRC count are
-empty.
+without SRAMs. No run has been routed in detail yet, so the DRC count is empty.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +79,10 @@ empty.
      -
      - 1,197
      - trial_netlist.rst
+
+Run B1 (backend_trial.rst) took both partitions through scan stitching, the
+clock tree and global routing: hsr_slice +6.3 ps at SS and +4.8 ps hold at FF
+after global routing, hsr_coarse +5.5 ps and +6.7 ps, no overflow on either.
 
 P1 to P3 ran on netlists of the RTL before the release change (commit
 eedf91f). P4 is a rebuild of every level from a clean checkout of commit

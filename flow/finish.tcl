@@ -1,0 +1,210 @@
+source [file dirname [info script]]/common.tcl
+set_thread_count 6
+
+set report_dir $out_dir/backend_logs
+set view_dir $out_dir/views
+file mkdir $report_dir $view_dir
+
+proc report_to {file args} {
+  sta::redirect_file_begin $file
+  uplevel 1 $args
+  sta::redirect_file_end
+}
+
+# Insertion delay and skew over the registers alone, SRAM pins left out.
+proc register_latency {clock property} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set pin [get_pins [$inst getName]/CLK]
+    if {[get_property [get_property $pin clocks] name] ne $clock} { continue }
+    lappend arrivals [get_property $pin $property]
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [format "%.1f %.1f %.1f" [lindex $arrivals 0] $mean [lindex $arrivals end]]
+}
+
+# The TT files carry the same names as SS with the corner tag changed.
+proc corner_libs {corner} {
+  global sram_lib
+  if {$corner eq "tt"} {
+    set files [string map {_SS_ _TT_} [kit_libs ss]]
+  } else {
+    set files [kit_libs $corner]
+  }
+  return [concat $files [list $sram_lib]]
+}
+
+# TIMING VIEWS
+# One corner a session, so that each view keeps its own clock-to-output.
+# The SDC leaves the clock ports without a driving cell when timing_view is
+# set, because write_timing_model would add that delay to every arc.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  read_kit
+  define_corners $corner
+  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+  read_db $out_dir/6_final.odb
+  set ::timing_view 1
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  read_spef $view_dir/$level.spef
+
+  # The view holds the block's own latency, not the source's.
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level \
+    $view_dir/${level}_$corner.lib
+  if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  }
+  stage_log "view $corner"
+  exit
+}
+
+read_kit
+read_corners {ss ff}
+read_db $out_dir/5_4_route.odb
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+
+# FILL
+# Fill and decap close every row. The filler has to match the threshold
+# implant of its neighbours, so every flavour's cells are offered. The taps
+# stay.
+set fill_masters {}
+foreach vt $vt_flavours {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+stage_log "fill"
+
+# FINAL DATABASE
+# Written before any extraction, which drops the router's patches.
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {SIGNAL CLOCK}} { incr signals }
+    }
+    if {$signals == 0} { lappend physical_only [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical_only $view_dir/$level.v
+stage_log "database"
+
+# GDS
+# The DEF is read with the platform's layer map, the kit's cell layouts are
+# merged in and only the design's top cell is kept. The register file has
+# no layout in the kit and stays an empty cell.
+set cell_gds {}
+foreach vt $vt_flavours {
+  lappend cell_gds $kit_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set stream_script {
+import re
+import sys
+import klayout.db as db
+
+tech_file, def_file, gds_file, top_name, allow_empty, lefs, gds_files = sys.argv[1:8]
+tech = db.Technology()
+tech.load(tech_file)
+options = tech.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(top_name).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in gds_files.split():
+    layout.read(gds)
+
+stream = db.Layout()
+stream.dbu = layout.dbu
+stream.create_cell(top_name).copy_tree(layout.cell(top_name))
+errors = 0
+for cell in stream.each_cell():
+    if cell.is_empty() and not re.fullmatch(allow_empty, cell.name):
+        print(f"stream: cell {cell.name} has no layout")
+        errors += 1
+    if cell.name != top_name and cell.parent_cells() == 0:
+        print(f"stream: orphan cell {cell.name}")
+        errors += 1
+stream.write(gds_file)
+print(f"stream: {stream.cells()} cells in {gds_file}")
+sys.exit(1 if errors else 0)
+}
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python - $kit_dir/KLayout/asap7.lyt $out_dir/6_final.def $out_dir/6_final.gds $level \
+  $sram_master [concat [list $tech_lef] $cell_lefs [list $sram_lef]] $cell_gds << $stream_script]
+stage_log "gds"
+
+# PARASITICS
+# Extraction comes after the database and the DEF are written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $view_dir/$level.spef
+file delete -force $level.totCap
+read_spef -corner ss $view_dir/$level.spef
+read_spef -corner ff $view_dir/$level.spef
+stage_log "extraction"
+
+# FINAL TIMING
+# Functional mode, scan_en held at 0, on the extracted parasitics.
+report_to $report_dir/final_setup_ss.rpt report_checks -path_delay max -group_path_count 20 -scenes ss \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_to $report_dir/final_hold_ff.rpt report_checks -path_delay min -group_path_count 20 -scenes ff -digits 1
+report_to $report_dir/final_skew.rpt report_clock_skew -setup -scenes ss -digits 1
+report_to $report_dir/final_latency.rpt report_clock_latency -scenes ss -digits 1
+report_to $report_dir/final_drv.rpt report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set cells 0
+set cell_area 0.0
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] in $fill_masters} { continue }
+  set used_area [expr {$used_area + $area}]
+  if {[$master isBlock] || [$master getName] in $physical_only} { continue }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+set wire 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
+  if {[$net getWire] ne "NULL"} {
+    set wire [expr {$wire + [um [[$net getWire] getLength]]}]
+  }
+}
+
+set summary [open $report_dir/final_summary.rpt w]
+puts $summary "level $level"
+puts $summary [format "setup_wns_ss_ps %.1f" [sta::worst_slack -max -scene ss]]
+puts $summary [format "setup_tns_ss_ps %.1f" [sta::total_negative_slack -max -scene ss]]
+puts $summary [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -scene ff]]
+puts $summary "cells $cells"
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * $used_area / $core_area}]]
+puts $summary [format "wire_length_um %.0f" $wire]
+foreach clock {clk ring_clk} {
+  puts $summary "latency_${clock}_ss_ps [register_latency $clock arrival_max_rise]"
+  puts $summary "latency_${clock}_ff_ps [register_latency $clock arrival_min_rise]"
+}
+close $summary
+puts [exec cat $report_dir/final_summary.rpt]
+stage_log "done"

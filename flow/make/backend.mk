@@ -1,0 +1,96 @@
+# BACK END
+# make backend-hsr_slice runs scan stitching, clock tree, routing, fill,
+# GDS and hand-off views from build/hsr_slice/4_place.odb. Single stages:
+# scan-, cts-, grt-, route-, final-, handoff- and scan-sim-LEVEL.
+# Reads pnr_env and PARTITIONS from pnr.mk.
+
+BACKEND_LEVELS := $(PARTITIONS)
+VIEW_CORNERS := ss tt ff
+export PYTHON_EXE ?= python3
+
+# $(1) level, $(2) script, $(3) log name, $(4) extra environment
+define backend_stage
+	@mkdir -p build/$(1)/backend_logs
+	@echo "$(1): $(3)"
+	@$(call pnr_env,$(1)) $(4) $(OPENROAD) -no_init -no_splash -exit $(2) \
+	  > build/$(1)/backend_logs/$(3).log 2>&1 || { tail -20 build/$(1)/backend_logs/$(3).log; echo "$(1): $(3) failed"; exit 1; }
+	@grep "^STAGE" build/$(1)/backend_logs/$(3).log | tail -1
+endef
+
+# A stage reruns when its script's content changes, not on a touch.
+# $(1) stamp, $(2) files
+define backend_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define backend_level
+build/$(1)/backend_logs/stamps/%.sha: flow/%.tcl pnr-force
+	$$(call backend_stamp,$$@,$$<)
+
+build/$(1)/5_1_scan.odb: build/$(1)/4_place.odb build/$(1)/backend_logs/stamps/scan_stitch.sha
+	$(call backend_stage,$(1),flow/scan_stitch.tcl,5_1_scan)
+
+build/$(1)/5_2_cts.odb: build/$(1)/5_1_scan.odb build/$(1)/backend_logs/stamps/cts.sha
+	$(call backend_stage,$(1),flow/cts.tcl,5_2_cts)
+
+build/$(1)/5_3_grt.odb: build/$(1)/5_2_cts.odb build/$(1)/backend_logs/stamps/route.sha
+	$(call backend_stage,$(1),flow/route.tcl,5_3_grt,ROUTE_STEP=global)
+
+build/$(1)/5_4_route.odb: build/$(1)/5_3_grt.odb build/$(1)/backend_logs/stamps/route.sha
+	$(call backend_stage,$(1),flow/route.tcl,5_4_route,ROUTE_STEP=detail)
+
+build/$(1)/6_final.odb: build/$(1)/5_4_route.odb build/$(1)/backend_logs/stamps/finish.sha
+	$(call backend_stage,$(1),flow/finish.tcl,6_final)
+
+build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: build/$(1)/6_final.odb
+
+# One session a corner; the abstract comes with the SS view.
+build/$(1)/final/views.sha: build/$(1)/6_final.odb
+	$(call backend_stage,$(1),flow/finish.tcl,6_view_ss,VIEW_CORNER=ss)
+	$(call backend_stage,$(1),flow/finish.tcl,6_view_tt,VIEW_CORNER=tt)
+	$(call backend_stage,$(1),flow/finish.tcl,6_view_ff,VIEW_CORNER=ff)
+	@mkdir -p $$(@D)
+	@cd build/$(1) && sha256sum 6_final.odb 6_final.def 6_final.gds views/$(1).v views/$(1).spef \
+	  views/$(1).lef $(foreach corner,$(VIEW_CORNERS),views/$(1)_$(corner).lib) > final/views.sha
+	@cp build/$(1)/backend_logs/*_summary.rpt build/$(1)/backend_logs/scan_chains.rpt build/$(1)/final/
+
+# SCAN SHIFT
+# Every chain of the final netlist is flushed, then checked against a
+# random pattern. The same run on a netlist with one chain cut must fail.
+build/$(1)/final/scan_shift.log: build/$(1)/views/$(1).v scripts/scan_shift_sim.py
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --level $(1) --netlist $$< \
+	  --work build/$(1)/backend_logs/scan_sim > $$@.part 2>&1 || { tail -20 $$@.part; exit 1; }
+	@mv $$@.part $$@
+	@tail -3 $$@
+
+build/$(1)/final/scan_shift_bad.log: build/$(1)/views/$(1).v scripts/scan_shift_sim.py
+	@mkdir -p $$(@D)
+	@echo "$(1): scan shift on a cut chain, must fail"
+	@if $(PYTHON_EXE) scripts/scan_shift_sim.py --level $(1) --netlist $$< --cut 1 \
+	     --work build/$(1)/backend_logs/scan_sim_bad > $$@.part 2>&1; then \
+	  echo "$(1): scan shift passed a cut chain"; exit 1; fi
+	@grep "^FAIL" $$@.part
+	@mv $$@.part $$@
+
+.PHONY: scan-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) handoff-$(1) scan-sim-$(1) backend-$(1) signoff-$(1)
+scan-$(1): build/$(1)/5_1_scan.odb
+cts-$(1): build/$(1)/5_2_cts.odb
+grt-$(1): build/$(1)/5_3_grt.odb
+route-$(1): build/$(1)/5_4_route.odb
+final-$(1): build/$(1)/6_final.odb
+handoff-$(1): build/$(1)/final/views.sha
+scan-sim-$(1): build/$(1)/final/scan_shift.log build/$(1)/final/scan_shift_bad.log
+backend-$(1): handoff-$(1) scan-sim-$(1)
+
+signoff-$(1): backend-$(1)
+	signoff run signoff/$(1).toml --out build/signoff_$(1) -j 6 > build/$(1)/backend_logs/signoff.log 2>&1; \
+	  status=$$$$?; tail -5 build/$(1)/backend_logs/signoff.log; exit $$$$status
+endef
+
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_level,$(level))))
+
+.PHONY: backend
+backend: $(addprefix backend-,$(BACKEND_LEVELS))

@@ -1,0 +1,106 @@
+source [file dirname [info script]]/common.tcl
+source $flow_dir/levels/$level.tcl
+namespace upvar ::$level top_layer top_layer
+set_thread_count 6
+
+set step $::env(ROUTE_STEP)
+set report_dir $out_dir/backend_logs
+file mkdir $report_dir
+
+read_kit
+read_corners {ss ff}
+read_db $out_dir/[dict get {global 5_2_cts detail 5_3_grt} $step].odb
+
+# scan_en stays free, as in the clock tree step.
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_false_path -from [get_ports scan_en]
+set_parasitics
+set_dont_use $dont_use_cells
+
+proc report_to {file args} {
+  sta::redirect_file_begin $file
+  uplevel 1 $args
+  sta::redirect_file_end
+}
+
+if {$step eq "global"} {
+
+  # GLOBAL ROUTE
+  # M2 carries the pin escapes and the rails' via landings, so it gets the
+  # largest reduction. Without -allow_congestion the router stops on any
+  # overflow that its iterations leave.
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3-$top_layer 0.25
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/grt_congestion.rpt
+  stage_log "global route"
+
+  estimate_parasitics -global_routing
+  puts [format "grt before repair: setup_wns_ss_ps %.1f hold_wns_ff_ps %.1f" \
+    [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
+
+  # REPAIR ON ROUTED PARASITICS
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
+  estimate_parasitics -global_routing
+
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+  repair_timing -hold -hold_margin 8 -max_utilization 72 -max_buffer_percent 40
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
+  stage_log "repair"
+
+  # ANTENNAS
+  # The kit's LEF has no antenna rules, so this finds nothing today. It stays
+  # so that a rule added to the LEF is repaired here.
+  if {[check_antennas] > 0} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    check_placement -verbose
+  }
+
+  global_connect
+  estimate_parasitics -global_routing
+  report_to $report_dir/grt_setup_ss.rpt report_checks -path_delay max -group_path_count 20 -scenes ss \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  report_to $report_dir/grt_hold_ff.rpt report_checks -path_delay min -group_path_count 20 -scenes ff -digits 1
+
+  set summary [open $report_dir/grt_summary.rpt w]
+  puts $summary "level $level"
+  puts $summary [format "setup_wns_ss_ps %.1f" [sta::worst_slack -max -scene ss]]
+  puts $summary [format "setup_tns_ss_ps %.1f" [sta::total_negative_slack -max -scene ss]]
+  puts $summary [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -scene ff]]
+  close $summary
+  puts [exec cat $report_dir/grt_summary.rpt]
+  write_db $out_dir/5_3_grt.odb
+  stage_log "done"
+
+} else {
+
+  # DETAILED ROUTE
+  detailed_route -output_drc $report_dir/drt_violations.rpt -verbose 1 \
+    -drc_report_iter_step 5
+  stage_log "detailed route"
+
+  if {[check_antennas -report_file $report_dir/drt_antennas.rpt] > 0} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $report_dir/drt_violations.rpt -verbose 1
+  }
+
+  set markers 0
+  if {[file exists $report_dir/drt_violations.rpt]} {
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $report_dir/drt_violations.rpt]]
+  }
+  set summary [open $report_dir/drt_summary.rpt w]
+  puts $summary "level $level"
+  puts $summary "drc_markers $markers"
+  close $summary
+  puts [exec cat $report_dir/drt_summary.rpt]
+  write_db $out_dir/5_4_route.odb
+  stage_log "done"
+}

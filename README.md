@@ -13,8 +13,11 @@ holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
 The design is **not signed off**. Every level is placed on its floorplan with
 timing within 5% of the period, and the RTL passes its testbench, coverage
-and mutant checks. Clock trees, routing, GDS and the whole `signoff` run are
-the next work, and signoff/pending lists every open item.
+and mutant checks. A first back-end trial (run B1, runs/backend_trial.rst)
+stitched the scan chains and built clock trees and global routes of both
+partitions without overflow and with positive slack. Detailed routing, GDS,
+the top's back end and the whole `signoff` run are the next work, and
+signoff/pending lists every open item.
 
 ## Targets and results
 
@@ -31,7 +34,7 @@ mutant check on commit d73ad53.
 | Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst | CI early run | met in SDC |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | not measured, no clock tree | | open |
+| Skew | 100 ps across the hierarchy | partitions only: 280.9 ps (hsr_slice) and 164.7 ps (hsr_coarse) with SRAM clock pins, 95.2 and 74.3 ps over registers | B1 | open |
 | Vt mix | SLVT at most 32% of cells | 3.1% (hsr_slice), 5.2% (hsr_coarse), 1.7% (top) | P4 | met at placement |
 | Utilization | 52% per partition at freeze | 52.4% and 51.6% before repair, 55.6% and 56.6% after | P4 | RTL not frozen |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66 | P4 | met |
