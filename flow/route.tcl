@@ -27,6 +27,55 @@ proc report_to {file args} {
 
 if {$step eq "global"} {
 
+  # PIN CLEARANCE
+  # The M5 straps nearest the west edge drop a via stack onto every rail,
+  # and its M3 and M4 pads sit 0.06 um past the inner end of the M4 edge
+  # pins. The router cannot lead those pins out past them and leaves M4
+  # shorts to VSS and VDD that no iteration clears. Stacks within 1 um of an
+  # M4 pin along the pin's row are taken out. The straps keep their vias on
+  # the rails outside the pin bands, and the grid is checked after.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set reach [dbu 1.0]
+  set rows [dbu 0.15]
+  set windows {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M4"} { continue }
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows}]]
+      }
+    }
+  }
+  set cleared 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMin] > [$die xMin] + 2 * $reach && [$sbox xMax] < [$die xMax] - 2 * $reach} { continue }
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} { set via [$sbox getTechVia] }
+          if {$via eq "NULL" || ![regexp {^VIA(23|34|45)} [$via getName]]} { continue }
+        } elseif {[[$sbox getTechLayer] getName] ni {M3 M4}} {
+          continue
+        }
+        foreach window $windows {
+          lassign $window x0 y0 x1 y1
+          if {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+            odb::dbSBox_destroy $sbox
+            incr cleared
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "pin clearance: $cleared supply vias and pads removed"
+  foreach name {VDD VSS} {
+    check_power_grid -net $name
+  }
+
   # GLOBAL ROUTE
   # M2 carries the pin escapes and the rails' via landings, so it gets the
   # largest reduction. Without -allow_congestion the router stops on any
@@ -43,7 +92,10 @@ if {$step eq "global"} {
     [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
 
   # REPAIR ON ROUTED PARASITICS
-  repair_design
+  # Slews read from the extracted wires came out up to 12% above the global
+  # route's estimate (a 78-load net in hsr_coarse, 357 ps against the 320 ps
+  # limit), so the repair keeps 20% of margin.
+  repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt

@@ -42,6 +42,7 @@ build/$(1)/5_4_route.odb: build/$(1)/5_3_grt.odb build/$(1)/backend_logs/stamps/
 	$(call backend_stage,$(1),flow/route.tcl,5_4_route,ROUTE_STEP=detail)
 
 build/$(1)/6_final.odb: build/$(1)/5_4_route.odb build/$(1)/backend_logs/stamps/finish.sha
+	$(call backend_stage,$(1),flow/finish.tcl,6_hold_check,FINISH_STEP=hold)
 	$(call backend_stage,$(1),flow/finish.tcl,6_final)
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: build/$(1)/6_final.odb
