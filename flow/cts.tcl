@@ -133,108 +133,6 @@ proc register_arrivals {clock} {
   return [list $arrivals $mean $free_offset]
 }
 
-# SRAM BRANCHES
-# Each SRAM gets a chain of BUFx12 of its own from the clock port, laid on
-# the line from the pin to its clock pins. A tap on a net of the tree would
-# slow every register below that net: in hsr_coarse such taps left the free
-# registers 40 ps late. The target first is the registers' mean arrival at
-# SS. It then moves earlier by half the difference between the SRAM's write
-# and read setup slack, because the read paths are the longest in both
-# partitions, and never later than the mean, since every ps later costs a
-# ps of hold buffering on some 200 inputs. A buffer is taken as 30 ps, and
-# so is the clock port's own input slope.
-proc port_center_of {name} {
-  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set stage_delay 30.0
-set chain_master [[ord::get_db] findMaster $clock_buffer]
-set root_net [$block findNet $sram_root]
-lassign [port_center_of $sram_root] root_x root_y
-
-proc sram_slack {inst direction} {
-  global sram_clock_pins
-  set worst ""
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == $direction"] {
-    if {[lindex [split [get_full_name $pin] /] end] in $sram_clock_pins} { continue }
-    set slack [get_property $pin slack_max]
-    if {$slack eq "" || abs($slack) > 1e6} { continue }
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-
-# Rebuilds the chain of one SRAM with the given number of buffers.
-proc sram_chain {inst length} {
-  global block chain_master root_net root_x root_y sram_clock_pins chains chain_count
-  set name [$inst getName]
-  if {[dict exists $chains $name]} {
-    foreach buffer [dict get $chains $name] {
-      set net [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-      if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
-    }
-  }
-  foreach pin $sram_clock_pins { [$inst findITerm $pin] disconnect }
-  set box [[$inst findITerm [lindex $sram_clock_pins 0]] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set net $root_net
-  set buffers {}
-  for {set stage 1} {$stage <= $length} {incr stage} {
-    set index [incr chain_count]
-    set buffer [odb::dbInst_create $block $chain_master sram_clock_${index}]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block sram_clock_${index}]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    set share [expr {double($stage) / $length}]
-    $buffer setLocation [expr {round($root_x + $share * ($x - $root_x))}] [expr {round($root_y + $share * ($y - $root_y))}]
-    $buffer setPlacementStatus PLACED
-    lappend buffers $buffer
-  }
-  foreach pin $sram_clock_pins { [$inst findITerm $pin] connect $net }
-  dict set chains $name $buffers
-}
-
-lassign [register_arrivals $sram_root] arrivals target free_offset
-set root_arrival 30.0
-set chains {}
-set chain_count 0
-foreach inst $srams {
-  sram_chain $inst [expr {max(1, round(($target - $root_arrival) / $stage_delay))}]
-}
-detailed_placement
-estimate_parasitics -placement
-
-# Own targets, then two rounds of correction from the measured arrivals.
-foreach inst $srams {
-  set pin [$inst findITerm [lindex $sram_clock_pins 0]]
-  set read [sram_slack $inst output]
-  set write [sram_slack $inst input]
-  set own_target $target
-  if {$read ne "" && $write ne ""} {
-    set own_target [expr {min($target, [pin_arrival $pin] - min(200.0, ($write - $read) / 2.0))}]
-  }
-  dict set targets [$inst getName] $own_target
-  puts [format "sram clock: %s read slack %.1f, write slack %.1f, target %.1f ps" [$inst getName] $read $write $own_target]
-}
-for {set round 0} {$round < 2} {incr round} {
-  foreach inst $srams {
-    set error [expr {[dict get $targets [$inst getName]] - [pin_arrival [$inst findITerm [lindex $sram_clock_pins 0]]]}]
-    set length [llength [dict get $chains [$inst getName]]]
-    set change [expr {round($error / $stage_delay)}]
-    if {$change != 0} { sram_chain $inst [expr {max(1, $length + $change)}] }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-foreach inst $srams {
-  puts [format "sram clock: %s at %.1f ps through %d buffers" [$inst getName] \
-    [pin_arrival [$inst findITerm [lindex $sram_clock_pins 0]]] [llength [dict get $chains [$inst getName]]]]
-}
-
 # BRANCH BALANCE
 # The builder balances gated branches coarsely. In hsr_coarse it left one
 # net of registers behind a gate 55 ps before the mean, where a port
@@ -242,6 +140,7 @@ foreach inst $srams {
 # free registers alone come out while those stay more than 25 ps late, and
 # the registers of a net that are more than 25 ps early move behind buffers.
 set balance_limit 25.0
+set stage_delay 30.0
 
 lassign [register_arrivals $sram_root] arrivals mean free_offset
 puts [format "balance: free registers %+.1f ps from the mean of %.1f ps" $free_offset $mean]
@@ -315,6 +214,114 @@ estimate_parasitics -placement
 lassign [register_arrivals $sram_root] arrivals mean free_offset
 puts [format "balance: %d trunk buffers out, %d nets padded with %d buffers, free registers %+.1f ps from %.1f ps" \
   $removed $padded $pads $free_offset $mean]
+
+# SRAM BRANCHES
+# They follow the balance step, which moved the registers' mean 25 ps later
+# in the slice, so that the targets start from the final mean.
+# Each SRAM gets a chain of BUFx12 of its own from the clock port, laid on
+# the line from the pin to its clock pins. A tap on a net of the tree would
+# slow every register below that net: in hsr_coarse such taps left the free
+# registers 40 ps late. The target first is the registers' mean arrival at
+# SS. It then moves earlier by half the difference between the SRAM's write
+# and read setup slack, because the read paths are the longest in both
+# partitions, and never later than the mean, since every ps later costs a
+# ps of hold buffering on some 200 inputs. It is never earlier than 30 ps
+# before the mean either, because the SRAM pins count in the 100 ps of skew
+# across the hierarchy. The slacks read here come before timing repair, which
+# takes most of the read paths' miss. A buffer is taken as 30 ps, and so is
+# the clock port's own input slope.
+proc port_center_of {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set sram_early_limit 30.0
+set chain_master [[ord::get_db] findMaster $clock_buffer]
+set root_net [$block findNet $sram_root]
+lassign [port_center_of $sram_root] root_x root_y
+
+proc sram_slack {inst direction} {
+  global sram_clock_pins
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == $direction"] {
+    if {[lindex [split [get_full_name $pin] /] end] in $sram_clock_pins} { continue }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || abs($slack) > 1e6} { continue }
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Rebuilds the chain of one SRAM with the given number of buffers.
+proc sram_chain {inst length} {
+  global block chain_master root_net root_x root_y sram_clock_pins chains chain_count
+  set name [$inst getName]
+  if {[dict exists $chains $name]} {
+    foreach buffer [dict get $chains $name] {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+    }
+  }
+  foreach pin $sram_clock_pins { [$inst findITerm $pin] disconnect }
+  set box [[$inst findITerm [lindex $sram_clock_pins 0]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net $root_net
+  set buffers {}
+  for {set stage 1} {$stage <= $length} {incr stage} {
+    set index [incr chain_count]
+    set buffer [odb::dbInst_create $block $chain_master sram_clock_${index}]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block sram_clock_${index}]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set share [expr {double($stage) / $length}]
+    $buffer setLocation [expr {round($root_x + $share * ($x - $root_x))}] [expr {round($root_y + $share * ($y - $root_y))}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+  }
+  foreach pin $sram_clock_pins { [$inst findITerm $pin] connect $net }
+  dict set chains $name $buffers
+}
+
+lassign [register_arrivals $sram_root] arrivals target free_offset
+set root_arrival 30.0
+set chains {}
+set chain_count 0
+foreach inst $srams {
+  sram_chain $inst [expr {max(1, round(($target - $root_arrival) / $stage_delay))}]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Own targets, then two rounds of correction from the measured arrivals.
+foreach inst $srams {
+  set pin [$inst findITerm [lindex $sram_clock_pins 0]]
+  set read [sram_slack $inst output]
+  set write [sram_slack $inst input]
+  set own_target $target
+  if {$read ne "" && $write ne ""} {
+    set own_target [expr {min($target, [pin_arrival $pin] - min(200.0, ($write - $read) / 2.0))}]
+  }
+  set own_target [expr {max($own_target, $target - $sram_early_limit)}]
+  dict set targets [$inst getName] $own_target
+  puts [format "sram clock: %s read slack %.1f, write slack %.1f, target %.1f ps" [$inst getName] $read $write $own_target]
+}
+for {set round 0} {$round < 2} {incr round} {
+  foreach inst $srams {
+    set error [expr {[dict get $targets [$inst getName]] - [pin_arrival [$inst findITerm [lindex $sram_clock_pins 0]]]}]
+    set length [llength [dict get $chains [$inst getName]]]
+    set change [expr {round($error / $stage_delay)}]
+    if {$change != 0} { sram_chain $inst [expr {max(1, $length + $change)}] }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach inst $srams {
+  puts [format "sram clock: %s at %.1f ps through %d buffers" [$inst getName] \
+    [pin_arrival [$inst findITerm [lindex $sram_clock_pins 0]]] [llength [dict get $chains [$inst getName]]]]
+}
 
 write_db $out_dir/5_2_tree.odb
 

@@ -373,31 +373,40 @@ module hsr_coarse
   end
 
   // C2 TAG AND DEPTH TEST
-  logic [31:0] c2_entry;
-  logic        c2_hit;
-  logic        cull_enable;
-  logic [3:0]  c2_tested;
-  logic [3:0]  c2_conflicted;
-  logic [3:0]  c2_missed;
-  logic [3:0]  c2_culled;
+  // Each bank tests its own word beside its pins and only the results are
+  // gathered. The banks span the partition's height, and a gathered 32-bit
+  // entry lost about 120 ps on the wires from the SRAM pins.
+  logic [3:0][31:0] bank_entry;
+  logic [3:0]       bank_match;
+  logic [3:0][3:0]  bank_farther;
+  logic             c2_hit;
+  logic [3:0]       c2_farther;
+  logic             cull_enable;
+  logic [3:0]       c2_tested;
+  logic [3:0]       c2_conflicted;
+  logic [3:0]       c2_missed;
+  logic [3:0]       c2_culled;
 
   always_comb begin
-    c2_entry = '0;
     for (int b = 0; b < 4; b++) begin
-      c2_entry = c2_entry | ({32{c2_select[b]}} & bank_data[b][31:0]) | ({32{c2_select[4 + b]}} & bank_data[b][63:32]);
+      bank_entry[b] = c2_select[4 + b] ? bank_data[b][63:32] : bank_data[b][31:0];
+      bank_match[b] = (c2_select[b] | c2_select[4 + b]) & (bank_entry[b][31:24] == {2'b00, c2_tag});
+      for (int q = 0; q < 4; q++) begin
+        bank_farther[b][q] = bank_match[b] & farther(c2_min_depth[q], bank_entry[b][DEPTH_BITS-1:0]);
+      end
     end
   end
 
-  assign c2_hit = c2_tile_valid & (c2_entry[31:24] == {2'b00, c2_tag});
+  assign c2_hit = c2_tile_valid & (|bank_match);
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
+      c2_farther[q] = bank_farther[0][q] | bank_farther[1][q] | bank_farther[2][q] | bank_farther[3][q];
       c2_tested[q] = (c2_class[q] == CLASS_KILLER || c2_class[q] == CLASS_KILLABLE)
                    & (c2_quad[q][Q_COV +: 4] != 4'd0);
       c2_conflicted[q] = c2_tested[q] & c2_conflict;
       c2_missed[q] = c2_tested[q] & ~c2_conflict & ~c2_hit;
-      c2_culled[q] = c2_tested[q] & ~c2_conflict & c2_hit & cull_enable
-                   & farther(c2_min_depth[q], c2_entry[DEPTH_BITS-1:0]);
+      c2_culled[q] = c2_tested[q] & ~c2_conflict & c2_hit & cull_enable & c2_farther[q];
     end
   end
 

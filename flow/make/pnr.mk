@@ -7,6 +7,9 @@ PARTITIONS := hsr_slice hsr_coarse
 
 OPENROAD ?= openroad
 PNR_THREADS ?= 4
+PNR_THREADS_hsr_slice ?= 8
+PNR_THREADS_hsr_coarse ?= 6
+threads_of = $(or $(PNR_THREADS_$(1)),$(PNR_THREADS))
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export VT_FLAVOURS ?= R L SL
 export QT_QPA_PLATFORM := offscreen
@@ -18,7 +21,7 @@ views_of = $(if $(filter adige_hsr,$(1)),$(foreach part,$(PARTITIONS),build/$(pa
 view_files_of = $(foreach part,$(if $(filter adige_hsr,$(1)),$(PARTITIONS)),\
   build/$(part)/views/$(part).lef build/$(part)/views/$(part)_ss.lib build/$(part)/views/$(part)_ff.lib)
 
-pnr_env = LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(PNR_THREADS) \
+pnr_env = LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(call threads_of,$(1)) \
   NETLIST=$(call netlist_of,$(1)) SDC=$(call sdc_of,$(1)) \
   PARTITION_VIEWS="$(call views_of,$(1))"
 
@@ -55,7 +58,7 @@ build/$(1)/stamps/pdn.sha: pnr-force
 	$(call stamp,$$@,build/$(1)/stamps,flow/pdn.tcl,)
 
 build/$(1)/stamps/place.sha: pnr-force
-	$(call stamp,$$@,build/$(1)/stamps,flow/place.tcl,threads $(PNR_THREADS))
+	$(call stamp,$$@,build/$(1)/stamps,flow/place.tcl,threads $(call threads_of,$(1)))
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.sha $(call netlist_of,$(1)) $(call view_files_of,$(1))
 	$(call run_stage,$(1),flow/floorplan.tcl,2_floorplan)
