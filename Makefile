@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 
-.PHONY: all ci model
+.PHONY: all ci model signoff
 all: place
 
 include flow/make/synth.mk
@@ -16,3 +16,23 @@ ci:
 
 model:
 	$(MAKE) -C model
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each level, partitions first
+# because the top's levels check reads their runs, then the project's own
+# checks. Each step runs even when an earlier one failed, and the target
+# fails at the end if any did.
+SIGNOFF_LEVELS := hsr_slice hsr_coarse adige_hsr
+OWN_CHECKS := $(addprefix check-targets-,$(SIGNOFF_LEVELS)) four-state-sim \
+  $(addprefix scan-sim-,$(SIGNOFF_LEVELS)) flat-timing flat-timing-bad
+
+signoff:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	echo "make signoff: $$([ $$status = 0 ] && echo passed || echo failed)"; \
+	exit $$status

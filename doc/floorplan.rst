@@ -11,58 +11,67 @@ level is built with the flow in flow/ (``make place-<level>``).
 Sizes
 -----
 
-Each partition is sized for 52% utilization, counted as standard cells and
-SRAMs over the core, from the synthesized cell area and the area that the
-scan swap adds. An SDFHx1 is 0.0729 um2 larger than the DFFHQNx1 it
-replaces. Each fakeregfile_128x64 is 8.36 x 33.6 (280.9 um2). The figures
-come from the RTL as synthesized by flow/synth.tcl at the time of writing.
+Each partition is sized for 52% utilization, counted as standard cells,
+taps and SRAMs over the core of the placed database, after placement repair
+(port buffers, tie cells, setup and hold repair) and before the clock tree.
+Each fakeregfile_128x64 is 8.36 x 33.6 (280.9 um2).
+
+The first outlines came from the synthesized cell area and the area that the
+scan swap adds (an SDFHx1 is 0.0729 um2 larger than the DFFHQNx1 it
+replaces), which gave 52.4% and 51.6%. Placement repair then added about 7%
+of cell area, so run P4 placed the slice at 55.6% and hsr_coarse at 56.6%.
+At RTL freeze the widths were scaled by those figures over 52% and rounded
+to the 0.432 grid, with the heights kept. hsr_coarse grew by 1,418 cells at
+freeze, when each tile bank got its own tag and depth test, and was widened
+once more for them:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells
-     - Flops
-     - Logic (um2)
-     - Scan (um2)
+     - Synthesized cells
+     - Placed cells
+     - Cell area (um2)
      - SRAMs (um2)
-     - Core at 52% (um2)
+     - First outline
+     - Outline at freeze
+     - Utilization at freeze
    * - hsr_slice
      - 21,169
-     - 5,104
-     - 3,020
-     - 372
+     - 26,020
+     - 3,623
      - 1,405
-     - 9,225
+     - 127.44 x 72.36 (55.6%)
+     - 136.512 x 72.36
+     - 51.7%
    * - hsr_coarse
-     - 12,428
-     - 3,395
-     - 1,808
-     - 248
+     - 13,846
+     - 18,298
+     - 2,430
      - 1,124
-     - 6,114
+     - 40.608 x 152.28 (56.6%)
+     - 45.792 x 152.28
+     - 52.1%
 
-The core of a partition is its outline less one row (0.27) at the north and
-south edges, where the outer rails take their vias. The heights follow from
-the SRAMs and from the abutment (below), and the widths from the area:
+The freeze figures come from run F1 (runs/full_pass.rst), the first
+placement at the new outlines. The core of a partition is its outline less
+one row (0.27) at the north and south edges, where the outer rails take
+their vias. The heights follow from the SRAMs and from the abutment:
 
-- hsr_slice keeps the planned 72 of height as 72.36 (268 rows), the nearest
-  height of the form 2.16 k + 1.08 that a mirrored slice needs to keep its
+- hsr_slice is 72.36 high (268 rows), the nearest height of the form
+  2.16 k + 1.08 to the planned 72 that a mirrored slice needs to keep its
   rails and M4 pins on the top's grid. The SRAM row takes 33.6 of it and the
-  pin bands and logic below it the rest. Its core is 71.82 high and
-  9,225 / 71.82 = 128.4 wide. We keep 127.44 from the first synthesis, one
-  percent smaller, which gives 52.4%.
+  pin bands and logic below it the rest.
 - The middle channel is 7.56, the value nearest 8 that brings the north row
   back onto the 2.16 grid. hsr_coarse spans both slice rows and the middle
-  channel, 2 x 72.36 + 7.56 = 152.28 high. Its core of 151.74 gives 40.3. The SRAM column with its
-  halos must leave rows of at least 14 on both sides, which needs
-  2 x 14 + 2 x 2 + 8.36 = 40.36, so we use 40.608 (51.6%).
+  channel, 2 x 72.36 + 7.56 = 152.28 high. The SRAM column with its halos
+  must leave rows of at least 14 on both sides, which needs at least
+  2 x 14 + 2 x 2 + 8.36 = 40.36 of width.
 
 Widths are multiples of 0.432 and block positions in the top multiples of
 0.432 in x and 2.16 in y, which keeps sites, rows and the M1 to M5 tracks of
-all levels aligned. The top is then 6.048 + 40.608 + 2 x 127.44 + 11.664 =
-313.2 wide and 152.28 + 8.1 = 160.38 high, slightly under the 320 x 162 of
-the first estimate.
+all levels aligned. The top is then 6.048 + 45.792 + 2 x 136.512 + 11.664 =
+336.528 wide and 152.28 + 8.1 = 160.38 high, 2.10 to 1.
 
 hsr_slice
 ---------
@@ -86,15 +95,15 @@ with a 2 um halo. Their signal pins face the logic:
      - MX
      - west, into the same channel
    * - FIFO 0
-     - 82.36
+     - 91.432
      - MX
      - west, into the kill array
    * - FIFO 1
-     - 90.72
+     - 99.792
      - R180
      - east, into a 20 um channel
    * - FIFO 2
-     - 119.08
+     - 128.152
      - MX
      - west, into the same channel
 
@@ -141,8 +150,8 @@ The four SRAMs stand in one column at x = 16.128, banks 0 and 1 flush with
 the north edge (MX) and banks 2 and 3 flush with the south edge (R0). Their
 pins face west, toward the lookup and tile-update logic. The 17.9 um gap
 between the pairs lies level with the middle channel and carries the quads
-across on M2 and M4. Rows on either side of the column are just over 14
-wide. The output registers are fenced into an 8 um strip along the east edge.
+across on M2 and M4. Rows are 14.1 wide west of the column and 19.3 wide
+east of it. The output registers are fenced into an 8 um strip along the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -183,15 +192,15 @@ adige_hsr
      - 0
      -
    * - u_slice2, u_slice3 (MX)
-     - 46.656, 174.096
+     - 51.84, 188.352
      - 0
      - south row
    * - middle channel
-     - 46.656 to 301.536
+     - 51.84 to 324.864
      - 72.36 to 79.92
      - clock trunk, advance and reset fanout, ring, class bits of quads 1 and 3
    * - u_slice0, u_slice1 (R0)
-     - 46.656, 174.096
+     - 51.84, 188.352
      - 79.92
      - north row
    * - north channel
@@ -199,7 +208,7 @@ adige_hsr
      - 152.28 to 160.38
      - clock entry, advance, reset, scan, ring, tile-update bus westward
    * - east strip
-     - 301.536 to 313.2
+     - 324.864 to 336.528
      - full height
      - dispatcher, credit unit, lane registers
 

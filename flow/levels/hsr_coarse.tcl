@@ -6,7 +6,7 @@ namespace eval hsr_coarse {
   # The coarse unit spans both slice rows and the middle channel between
   # them, so its east edge meets the west edges of u_slice0 and u_slice2.
   variable middle_channel 7.56
-  variable width  40.608
+  variable width  45.792
   variable height [expr {2 * $::hsr_slice::height + $middle_channel}]
   variable top_layer M6
   variable place_density 0.62

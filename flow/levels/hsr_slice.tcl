@@ -3,7 +3,7 @@ namespace eval hsr_slice {
   # OUTLINE
   # The height is 268 rows, which keeps the rails and the M4 pin tracks in
   # place when the south row of the top mirrors the slice (MX).
-  variable width  127.44
+  variable width  136.512
   variable height 72.36
   variable top_layer M6
   variable place_density 0.62

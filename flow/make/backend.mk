@@ -86,8 +86,10 @@ handoff-$(1): build/$(1)/final/views.sha
 scan-sim-$(1): build/$(1)/final/scan_shift.log build/$(1)/final/scan_shift_bad.log
 backend-$(1): handoff-$(1) scan-sim-$(1)
 
+# A whole run writes to build/signoff/<level>, where the top's levels check
+# reads the partitions' runs.
 signoff-$(1): backend-$(1)
-	signoff run signoff/$(1).toml --out build/signoff_$(1) -j 6 > build/$(1)/backend_logs/signoff.log 2>&1; \
+	signoff run signoff/$(1).toml > build/$(1)/backend_logs/signoff.log 2>&1; \
 	  status=$$$$?; tail -5 build/$(1)/backend_logs/signoff.log; exit $$$$status
 endef
 
