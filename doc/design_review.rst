@@ -128,17 +128,72 @@ way.
      - Killable and observer quads (ztest with zfail_effects) release every
        valid pixel that they cover: the owner keeps its coverage and can no
        longer be killed there.
-     - test=depth_state, the depth-buffer oracle in every run, and both
-       Murphi models
+     - test=depth_state (every spacing of one to four advances between O, the
+       releasing quad and N, at full rate and with stalls), the depth-buffer
+       oracle in every run, and both Murphi models
    * - DR-13
      - A poisoning stamp's quads are dispatched 136 advances after its read
        edge. Credit stalls can stretch that past R_MAX cycles, so a guard that
        counts cycles from the read edge ends while stale updates can still
        arrive.
      - high
-     - The guard is loaded with R_MAX + 136 and counts advances, never cycles,
-       at a poisoning stamp and after a reset.
+     - The guard counts advances, never cycles, at a poisoning stamp and after
+       a reset. It was loaded with R_MAX + 136, and with R_MAX + 139 since
+       DR-16.
      - test=tile_updates, test=stall_repeat
+
+Three more faults were found later by working cases against the
+specification and the testbench's depth buffer, which now renders colour and
+stencil as well as depth. DR-14 and DR-15 are fixed in the specification
+and DR-16 in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - zfail_effects was set only when a failing depth test had an effect. A
+       quad that replaces stencil on pass was then a killer, and a nearer
+       killer removed it, so its stencil write was lost. A quad with a stencil
+       test and only keep operations killed an older pixel and then failed its
+       own stencil test, which left a hole.
+     - high
+     - zfail_effects is set whenever the stencil test or any stencil write is
+       on. Such quads are observers, which are never culled or killed and
+       never kill or record depth. The stamp stays 560 bits.
+     - test=depth_state (stencil cases at one to four advances), and the
+       stencil state of the depth buffer in every run
+   * - DR-15
+     - The receiver leaves reset through its own synchronizer, and the first
+       return was given only as edge h+4 of ours. A rise of rst_n close to an
+       edge can reach the two synchronizers one edge apart, so a receiver that
+       returns at its own h+4 can be sampled at our h+3 and lose one credit a
+       lane until the next reset.
+     - high
+     - The first return is sampled no earlier than the sixth rising edge of
+       clk after rst_n rises, which is h+4 with one edge of margin.
+     - test=core_reset (capacity 63 returned one a cycle from h+4, full rate
+       and every buffer in use when the lanes are held). With +first_return=3
+       the same run fails with one credit a lane lost.
+   * - DR-16
+     - A poisoning stamp's quads are loaded into the lane register 136
+       advances after its read edge, and an update that misses their depth
+       can still arrive R_MAX cycles later. The guard runs out R_MAX + 136
+       advances after the read edge, but an update is written two edges after
+       it is sampled, so updates sampled R_MAX - 1 and R_MAX cycles after the
+       dispatch are written. A stamp between the stale zfar and the poisoning
+       depth is then culled although it is visible.
+     - high
+     - The guard is loaded with R_MAX + 139, which covers updates up to R_MAX
+       cycles after the receiver samples the quads (R_MAX + 138 would cover
+       only the lane register's load).
+     - test=guard_boundary, an extra bench run of the sign-off configuration;
+       it failed with the load of R_MAX + 136
 
 The specification changes one figure of the plan's stage table: the
 coarse-depth unit takes three register stages (input, read and test, output)

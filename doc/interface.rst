@@ -156,8 +156,13 @@ disp_quad lane l is only meaningful in that cycle. There is no ready: the
 receiver must have a free buffer for every quad, which the credits guarantee.
 The receiver pulses credit_return[l] for one cycle for each buffer of lane l
 that it frees, at most once a cycle a lane. After each core reset it returns
-its full capacity, at most 63 a lane, and it must hold these returns until the
-core reset has ended (edge h+4, see Resets).
+its full capacity, at most 63 a lane. The first of these returns must be
+sampled no earlier than the sixth rising edge of clk after rst_n rises, and
+never before edge h+4 (Resets). The core leaves reset through two synchronizer
+flops and two reset registers, so a return sampled at h+3 or earlier is ignored
+and its credit is lost until the next core reset. The sixth edge leaves one
+edge for a rise of rst_n that our synchronizer takes one edge later than the
+receiver's.
 
 Tile updates
 ------------

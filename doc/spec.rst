@@ -82,7 +82,7 @@ and each of the four quads is 134 bits.
      - depth writes are on
    * - zfail_effects
      - [23]
-     - a failing depth test has effects (stencil)
+     - the stencil test or a stencil write is on
    * - quad q
      - [24+134q +: 134]
      - quad q, q = 0 to 3
@@ -171,12 +171,23 @@ Each quad falls in one class, from the stamp header and its own flags.
      - no
      - no
 
+The rasterizer sets zfail_effects for every stamp whose draw has the stencil
+test on or any stencil operation other than keep, whether for a failing stencil
+test, a failing depth test or a pass. The field keeps its name.
+A killer therefore has no stencil test and writes no stencil, so once it passes
+the depth test it writes its depth and colour for certain, and an older pixel
+that it removes leaves no stencil result behind. A tested quad with stencil
+state is an observer. It is never culled or killed, because its stencil writes
+count even where it is hidden, and it never kills or records depth, because it
+can fail its own stencil test (DR-14).
+
 A killable or observer quad can make an older pixel's depth count in the
 result, through a depth write that a later killer then fails against, or
-through a stencil effect of a failing test. A killer that comes after it must
-therefore not kill the older pixel. Such a quad releases every valid pixel of a
-matching scoreboard entry that it covers: the owner keeps its coverage but can
-no longer be killed at that pixel (DR-12).
+through a stencil result that depends on whether its own depth test passes. A
+killer that comes after it must therefore not kill the older pixel. Such a
+quad releases every valid pixel of a matching scoreboard entry that it covers:
+the owner keeps its coverage but can no longer be killed at that pixel
+(DR-12).
 
 In a slice input quad the class is coded in bits [161:160]: 0 untested,
 1 killable, 2 killer, 3 observer.
@@ -255,9 +266,12 @@ adds one, one cycle after the pulse is sampled. All three can meet in one
 cycle and add up.
 
 After reset the counters are zero and no stamp is accepted. The receiver is
-reset by the same rst_n and returns its full capacity after the core reset ends
-(`Resets`_). Returns sampled during the core reset are ignored. The capacity
-must not exceed 63. A credit reserved by the decision in cycle m is used by
+reset by the same rst_n and returns its full capacity, at most one a cycle on
+each lane. Its first return must be sampled no earlier than the sixth rising
+edge of clk after rst_n rises, which is never before edge h+4 (`Resets`_). A
+return sampled before h+4 is ignored, and that credit stays lost until the
+next core reset, so the block then holds fewer credits than the receiver has
+buffers. The capacity must not exceed 63. A credit reserved by the decision in cycle m is used by
 the transfer that disp_valid shows in cycle m+4. A receiver that returns it in
 the next cycle (m+5) has it sampled at edge m+6 and counted at edge m+7, in
 time for the decision in cycle m+7. Full throughput therefore needs a capacity
@@ -308,14 +322,16 @@ valid and writes {tag, zfar} by the half-word mask. An invalidation at the same
 edge wins. A stamp sees an update written before its read edge, and never one
 written at or after it.
 
-The guard counter is loaded with R_MAX + 136 (2,184) at every core reset edge
+The guard counter is loaded with R_MAX + 139 (2,187) at every core reset edge
 and at a poisoning stamp's read edge, and counts down by one in every cycle with
-advance. A poisoning stamp's quads are dispatched 136 advances after its read
-edge, and the late-depth unit sends no update that misses a dispatched quad's
-depth more than R_MAX cycles after that quad's dispatch. Advances never
+advance. The receiver samples a poisoning stamp's quads 137 advances after its
+read edge, and the late-depth unit sends no update that misses a dispatched
+quad's depth more than R_MAX cycles after the receiver sampled that quad. An
+update sampled at edge u is written at u+2 only if the guard is zero after
+edge u+1, which takes the last two advances of the load. Advances never
 outnumber cycles, so the guard drops tile updates until at least R_MAX cycles
 after the poisoning stamp's quads have left, however long the pipeline stalls,
-and for at least R_MAX cycles after a reset (DR-8, DR-13).
+and for at least R_MAX cycles after a reset (DR-8, DR-13, DR-16).
 The interface allows fewer than 64 clears within R_MAX cycles, so a late update
 of an earlier frame cannot meet a reused epoch.
 
@@ -478,6 +494,18 @@ consecutive rising edges of clk, and ring_rst_n low at four consecutive rising
 edges of ring_clk. A receiver reset by the same rst_n is therefore still in
 reset at edge r+4, the last edge at which disp_valid can be high, and drops
 that transfer.
+
+The credit unit counts returns from edge h+4. rst_n reaches it through the two
+synchronizer flops (edges h and h+1), rst_q (h+2) and rst_l (h+3), and its
+return register and counters are reset at every edge up to h+3. The return
+register samples credit_return from h+4 on, and the counter adds a return at
+the next edge. Because rst_n is asynchronous, a rise within the setup and hold
+window of an edge can be taken at that edge or one edge later, and the
+receiver's synchronizer can resolve it differently from ours. h is therefore
+the first or the second rising edge after the rise, and h+4 is at the latest
+the sixth, which is the receiver's limit in `Credits`_. A receiver that counts
+from the first edge at which it samples rst_n high itself has its first return
+sampled five or more edges after that edge.
 
 A core reset alone flushes the pipeline and zeroes credits, epoch and
 counters, and loads the guard counter, so tile updates are dropped for at

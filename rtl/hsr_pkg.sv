@@ -10,7 +10,7 @@ package hsr_pkg;
   localparam int WINDOW      = 128;              // window slots per slice
   localparam int SLOT_BITS   = 7;
   localparam int R_MAX       = 2048;             // late-depth round trip, clk cycles
-  localparam int GUARD_LOAD  = R_MAX + 136;      // advances, 136 from a stamp's read edge to its dispatch
+  localparam int GUARD_LOAD  = R_MAX + 139;      // advances, 137 from a stamp's read edge to the receiver, 2 from an update to its write
   localparam int GUARD_BITS  = $clog2(GUARD_LOAD + 1);
   localparam int EPOCH_BITS  = 6;
   localparam int CREDIT_BITS = 6;

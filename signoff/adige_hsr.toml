@@ -14,6 +14,14 @@ sdc = ["flow/sdc/adige_hsr_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/adige_hsr_shift.sdc"]
 
+# BENCH
+# design.json holds the twelve runs that the bench allows. guard_boundary
+# fails on the current RTL (DR-16).
+[[extra_bench]]
+top = "adige_hsr_tb"
+files = ["tb/hsr_tb_pkg.sv", "tb/adige_hsr_tb.sv"]
+plusargs = ["+test=guard_boundary"]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

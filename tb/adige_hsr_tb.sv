@@ -50,6 +50,7 @@ module adige_hsr_tb;
   Env    env;
   string test;
   int    seed;
+  int    first_return;
   real   period_ns;
   int    cycle_limit;
 
@@ -297,7 +298,7 @@ module adige_hsr_tb;
     int         start;
     settle();
     env.receiver.lane[l].hold_until = 1 << 30;
-    for (int k = 0; k < CAPACITY + 2; k++) begin
+    for (int k = 0; k < env.receiver.capacity + 2; k++) begin
       record = stamp(800 + k % 64, 900 + k / 64, KIND_UNTESTED, 24'h50_0000);
       for (int q = 0; q < 4; q++) begin
         if (q != l) record.stamp.quad[q].coverage = '0;
@@ -305,7 +306,7 @@ module adige_hsr_tb;
       env.generator.push(record);
     end
     start = env.cycle;
-    while (env.model.credit[l] != 0 || env.receiver.occupancy(l) != CAPACITY) begin
+    while (env.model.credit[l] != 0 || env.receiver.occupancy(l) != env.receiver.capacity) begin
       if (env.cycle > start + 800) begin
         fail($sformatf("%s: lane %0d never ran out of credit", what, l));
         break;
@@ -314,6 +315,38 @@ module adige_hsr_tb;
     end
     cycles(20);
     env.receiver.lane[l].hold_until = env.cycle;
+    settle();
+  endtask
+
+  // Holds every lane and offers more quads than the receiver can take. The
+  // block must stop with every buffer of every lane in use, which counts its
+  // credits from the ports alone.
+  task automatic audit_all_credits(string what);
+    int idle;
+    int start;
+    settle();
+    for (int l = 0; l < 4; l++) env.receiver.lane[l].hold_until = 1 << 30;
+    for (int k = 0; k < env.receiver.capacity + 2; k++) begin
+      env.generator.push(stamp(800 + k % 64, 900 + k / 64, KIND_UNTESTED, 24'h50_0000));
+    end
+    idle = 0;
+    start = env.cycle;
+    while (idle < 40) begin
+      if (env.cycle > start + 1200) begin
+        fail($sformatf("%s: the block never stopped with every lane held", what));
+        break;
+      end
+      @(posedge clk);
+      idle = stamp_ready ? 0 : idle + 1;
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (env.receiver.occupancy(l) != env.receiver.capacity) begin
+        fail($sformatf("%s: lane %0d stopped with %0d of %0d buffers in use", what, l, env.receiver.occupancy(l),
+                       env.receiver.capacity));
+      end
+    end
+    if (errors == 0) $display("%s: every lane stopped with all %0d buffers in use", test, env.receiver.capacity);
+    for (int l = 0; l < 4; l++) env.receiver.lane[l].hold_until = env.cycle;
     settle();
   endtask
 
@@ -509,11 +542,192 @@ module adige_hsr_tb;
     end
   endtask
 
+  // RELEASE SPACING (DR-12)
+  // One stamp position with background G (200), killer O (100), a releasing
+  // stamp B and a nearer killer N (70), with one to four advances from O to B
+  // and from B to N. B blends with depth writes (50), or has zfail effects
+  // behind O (150), or blends in quads 0 and 3 and is opaque in quads 1 and 2
+  // while N blends in quad 1.
+  typedef enum int {MIDDLE_BLEND, MIDDLE_ZFAIL, MIDDLE_MIXED} middle_e;
+
+  StampRecord spacing_rows [$];
+  logic [3:0][3:0] spacing_kept [$];
+
+  function automatic void release_spacing(int x, int y, middle_e middle, int to_middle, int to_killer);
+    StampRecord background;
+    StampRecord owner;
+    StampRecord between;
+    StampRecord killer;
+    stencil_t   counting;
+    logic [3:0] releasing;
+    logic [3:0][3:0] kept;
+
+    background = stamp(x, y, KIND_KILLER, 24'd200);
+    owner = stamp(x, y, KIND_KILLER, 24'd100);
+    killer = stamp(x, y, KIND_KILLER, 24'd70);
+    case (middle)
+      MIDDLE_BLEND: between = stamp(x, y, KIND_BLEND, 24'd50);
+      MIDDLE_ZFAIL: begin
+        between = stamp(x, y, KIND_ZFAIL, 24'd150);
+        between.stamp.zwrite = 0;
+        counting = '0;
+        counting.zfail_op = INCREMENT;
+        env.generator.set_stencil(between, counting);
+      end
+      default: begin
+        between = stamp(x, y, KIND_KILLER, 24'd50);
+        between.stamp.quad[0].blend = 1;
+        between.stamp.quad[3].blend = 1;
+        killer.stamp.quad[1].blend = 1;
+      end
+    endcase
+    releasing = middle == MIDDLE_MIXED ? 4'b1001 : 4'b1111;
+    for (int q = 0; q < 4; q++) kept[q] = releasing[q] ? 4'hf : 4'h0;
+
+    env.generator.push(background);
+    env.generator.bubbles(3);
+    env.generator.push(owner);
+    env.generator.bubbles(to_middle - 1);
+    env.generator.push(between);
+    env.generator.bubbles(to_killer - 1);
+    env.generator.push(killer);
+    env.generator.bubbles(2);
+
+    spacing_rows.push_back(background);
+    spacing_kept.push_back('0);
+    spacing_rows.push_back(owner);
+    spacing_kept.push_back(kept);
+    spacing_rows.push_back(between);
+    spacing_kept.push_back({4{4'hf}});
+    spacing_rows.push_back(killer);
+    spacing_kept.push_back(kept);
+  endfunction
+
+  function automatic void expect_quads(StampRecord record, logic [3:0][3:0] coverage, string what);
+    logic [31:0] handle;
+    logic [3:0]  got;
+    for (int q = 0; q < 4; q++) begin
+      handle = record.stamp.quad[q].handle;
+      got = env.receiver.coverage_of.exists(handle) ? env.receiver.coverage_of[handle] : 4'b0000;
+      if (got != coverage[q]) begin
+        fail($sformatf("%s: quad %0d of the stamp at (%0d,%0d), advance %0d, arrived with coverage %b, expected %b", what,
+                       q, record.stamp.x, record.stamp.y, record.accepted, got, coverage[q]));
+      end
+    end
+  endfunction
+
+  // Every spacing for the three kinds of B, once at full rate and once with
+  // credit stalls between the stamps. Each blocked kill is one pixel of O
+  // that N would have removed.
+  task automatic release_spacing_grid(int y, string what);
+    int baseline;
+    int stalls;
+    int stalled_rows;
+    int x;
+
+    settle();
+    spacing_rows.delete();
+    spacing_kept.delete();
+    baseline = env.model.seen("kill_after_release");
+    stalls = env.model.seen("stall");
+    x = 160;
+    for (int middle = 0; middle < 3; middle++) begin
+      for (int to_middle = 1; to_middle <= 4; to_middle++) begin
+        for (int to_killer = 1; to_killer <= 4; to_killer++) begin
+          release_spacing(x, y, middle_e'(middle), to_middle, to_killer);
+          x++;
+        end
+      end
+    end
+    wait_items();
+    settle();
+
+    for (int k = 0; k < spacing_rows.size(); k += 4) begin
+      if (spacing_rows[k + 2].accepted - spacing_rows[k + 1].accepted != 1 + (k / 16) % 4
+          || spacing_rows[k + 3].accepted - spacing_rows[k + 2].accepted != 1 + (k / 4) % 4) begin
+        fail($sformatf("%s: O, B and N at (%0d,%0d) went in at advances %0d, %0d and %0d", what,
+                       spacing_rows[k].stamp.x, y, spacing_rows[k + 1].accepted, spacing_rows[k + 2].accepted,
+                       spacing_rows[k + 3].accepted));
+      end
+    end
+    foreach (spacing_rows[k]) expect_quads(spacing_rows[k], spacing_kept[k], what);
+    expect_events(what, "kill_after_release", baseline, 16 * (16 + 16 + 8));
+
+    // positions with a stall between O and N
+    stalled_rows = 0;
+    for (int k = 0; k < spacing_rows.size(); k += 4) begin
+      if (spacing_rows[k + 3].accept_cycle - spacing_rows[k + 1].accept_cycle
+          != spacing_rows[k + 3].accepted - spacing_rows[k + 1].accepted) begin
+        stalled_rows++;
+      end
+    end
+    stalls = env.model.seen("stall") - stalls;
+    $display("%s: %0d stall cycles, %0d of %0d positions stalled between O and N", what, stalls, stalled_rows,
+             spacing_rows.size() / 4);
+    if (env.receiver.delay_low > 0 && stalled_rows < 16) fail($sformatf("%s: too few stalls between O and N", what));
+  endtask
+
+  // STENCIL STATE (DR-14)
+  // A stamp with a stencil write on depth pass, or with a stencil test, has
+  // zfail_effects set. It is never killed, and never kills or records depth.
+  task automatic stencil_cases(int x, int y, int gap);
+    StampRecord rows [$];
+    stencil_t   written;
+    stencil_t   tested;
+    StampRecord record;
+
+    written = '0;
+    written.reference_value = 8'd1;
+    written.pass_op = REPLACE;
+    tested = '0;
+    tested.test = 1;
+    tested.reference_value = 8'd0;
+
+    // O writes stencil on pass, then a nearer killer N
+    rows.push_back(stamp(x, y, KIND_KILLER, 24'd200));
+    record = stamp(x, y, KIND_KILLER, 24'd100);
+    env.generator.set_stencil(record, written);
+    rows.push_back(record);
+    rows.push_back(stamp(x, y, KIND_KILLER, 24'd50));
+
+    // killer O, then S nearer with a failing stencil test, then K between them
+    rows.push_back(stamp(x + 1, y, KIND_KILLER, 24'd100));
+    record = stamp(x + 1, y, KIND_KILLER, 24'd50);
+    env.generator.set_stencil(record, tested);
+    rows.push_back(record);
+    rows.push_back(stamp(x + 1, y, KIND_KILLER, 24'd70));
+
+    settle();
+    for (int k = 0; k < rows.size(); k++) begin
+      if (k % 3 == 0) env.generator.bubbles(3);
+      else env.generator.bubbles(gap - 1);
+      env.generator.push(rows[k]);
+    end
+    wait_items();
+    settle();
+    for (int k = 0; k < rows.size(); k++) begin
+      if (rows[k].stamp.zfail_effects != (k % 3 == 1)) fail("stencil cases: zfail_effects set wrongly");
+    end
+    expect_received(rows[0], 4'hf, "stencil write on pass, background");
+    expect_received(rows[1], 4'hf, "stencil write on pass, O");
+    expect_received(rows[2], 4'hf, "stencil write on pass, N");
+    expect_received(rows[3], 4'hf, "failing stencil test, O");
+    expect_received(rows[4], 4'hf, "failing stencil test, S");
+    expect_received(rows[5], 4'hf, "failing stencil test, K");
+  endtask
+
   task automatic test_depth_state();
     StampRecord older [$];
     logic [3:0] kept [$];
 
     release_traces();
+    release_spacing_grid(70, "release spacing");
+    env.receiver.delay_low = 60;
+    env.receiver.delay_high = 160;
+    release_spacing_grid(71, "release spacing with stalls");
+    env.receiver.delay_low = 0;
+    env.receiver.delay_high = 0;
+    for (int gap = 1; gap <= 4; gap++) stencil_cases(220 + 2 * gap, 70, gap);
 
     depth_cases(100, 50, 4'hf);
     depth_cases(110, 50, 4'b0110);
@@ -607,6 +821,101 @@ module adige_hsr_tb;
     settle();
     require("sb_invalidate", 100);
     require("kill", 20);
+  endtask
+
+  // POISONING STAMP ON A VALID TILE (DR-13)
+  // Tile (24,2) holds zfar 100 and P writes 200 on its first stamp. A stamp at
+  // 150 there is culled before P and visible after it, so an update that
+  // misses P's depth and is written after P's read edge shows as a hole.
+  localparam int TILE_X = 24;
+  localparam int TILE_Y = 2;
+
+  task automatic valid_tile_at_100();
+    StampRecord probe;
+    fill_tile(TILE_X, TILE_Y, 24'd100);
+    wait_items();
+    cycles(160);
+    env.update_at[env.cycle + 2] = truthful(TILE_X, TILE_Y);
+    cycles(6);
+    probe = stamp(TILE_X * 4 + 1, TILE_Y * 4 + 1, KIND_KILLER, 24'd150);
+    env.generator.push(probe);
+    wait_items();
+    settle();
+    expect_received(probe, 4'h0, "tile at zfar 100");
+  endtask
+
+  // Lane 0 is held from a block of lane 0 quads onward. The block reaches the
+  // lane register about 50 advances after P, so P waits in the window through
+  // a stall of GUARD_LOAD + 100 cycles. Updates at zfar 100 arrive 2,060
+  // cycles after P, R_MAX + 12 cycles into the stall, and GUARD_LOAD + 60
+  // cycles into it, which is after a guard that counted cycles would end.
+  task automatic held_poison_case();
+    StampRecord poison;
+    StampRecord probe;
+    int         guarded;
+    int         last;
+    int         stall_start;
+    int         stalled_at;
+
+    valid_tile_at_100();
+    guarded = env.model.seen("update_guarded");
+    env.receiver.lane[0].hold_until = 1 << 30;
+    for (int k = 0; k < 20; k++) env.generator.push(stamp(330 + k % 16, 310 + k / 16, KIND_UNTESTED, 24'h50_0000));
+    env.generator.bubbles(84);
+    poison = stamp(TILE_X * 4, TILE_Y * 4, KIND_POISON, 24'd200);
+    env.generator.push(poison);
+    wait_items();
+
+    last = env.model.advances;
+    @(posedge clk);
+    while (env.model.advances != last) begin
+      last = env.model.advances;
+      @(posedge clk);
+    end
+    stall_start = env.cycle;
+    stalled_at = env.model.advances - poison.accepted;
+    phase($sformatf("stall from %0d advances after the poisoning stamp", stalled_at));
+    if (stalled_at < 30 || stalled_at > 80) fail("tile_updates: the stall does not hold P in the window");
+    env.update_at[poison.accept_cycle + 2060] = tile_update(TILE_X, TILE_Y, 24'd100, env.oracle.epoch);
+    env.update_at[stall_start + R_MAX + 12] = tile_update(TILE_X, TILE_Y, 24'd100, env.oracle.epoch);
+    env.update_at[stall_start + GUARD_LOAD + 60] = tile_update(TILE_X, TILE_Y, 24'd100, env.oracle.epoch);
+
+    while (env.cycle < stall_start + GUARD_LOAD + 100) @(posedge clk);
+    if (env.model.advances != last) fail("tile_updates: the pipeline moved during the stall");
+    if (env.model.guard == 0) fail("tile_updates: the guard ran out during the stall");
+    expect_events("held poisoning stamp", "update_guarded", guarded, 3);
+    env.receiver.lane[0].hold_until = env.cycle;
+    probe = stamp(TILE_X * 4, TILE_Y * 4, KIND_KILLER, 24'd150);
+    env.generator.push(probe);
+    wait_items();
+    settle();
+    expect_received(probe, 4'hf, "held poisoning stamp, stamp after the stall");
+  endtask
+
+  // GUARD BOUNDARY (DR-16)
+  // Without stalls P's quads are dispatched 138 cycles after it is accepted,
+  // and an update that misses their depth can arrive R_MAX cycles later.
+  task automatic test_guard_boundary();
+    StampRecord poison;
+    StampRecord probe;
+    int         late;
+
+    while (env.model.guard > 0) @(posedge clk);
+    valid_tile_at_100();
+    poison = stamp(TILE_X * 4, TILE_Y * 4, KIND_POISON, 24'd200);
+    env.generator.push(poison);
+    wait_items();
+    late = poison.accept_cycle + LATENCY - 1 + R_MAX;
+    env.update_at[late] = tile_update(TILE_X, TILE_Y, 24'd100, env.oracle.epoch);
+    while (env.cycle < late + 1) @(posedge clk);
+    if (env.model.advances - poison.accepted != env.cycle - poison.accept_cycle) begin
+      fail("guard_boundary: the pipeline stalled");
+    end
+    probe = stamp(TILE_X * 4, TILE_Y * 4, KIND_KILLER, 24'd150);
+    env.generator.push(probe);
+    wait_items();
+    settle();
+    expect_received(probe, 4'hf, "guard boundary, stamp after an update R_MAX cycles after dispatch");
   endtask
 
   // TILE UPDATES (DR-8, DR-13)
@@ -819,6 +1128,9 @@ module adige_hsr_tb;
     expect_received(probe, 4'hf, "tile_updates valid flag");
     expect_received(marker, 4'hf, "tile_updates valid flag");
 
+    phase("poisoning stamp held in the window");
+    held_poison_case();
+
     // DR-8: a reset, a clear and a stale update whose epoch matches
     phase("reset, clear and stale update");
     core_reset(8);
@@ -942,9 +1254,9 @@ module adige_hsr_tb;
     settle();
     expect_fresh_entry(older, "W4 trace");
     env.receiver.lane[1].hold_until = 1 << 30;
-    for (int k = 0; k < CAPACITY - 4; k++) env.generator.push(lane1_stamp(k));
+    for (int k = 0; k < env.receiver.capacity - 4; k++) env.generator.push(lane1_stamp(k));
     env.generator.bubbles(8);
-    env.generator.push(lane1_stamp(CAPACITY - 4));
+    env.generator.push(lane1_stamp(env.receiver.capacity - 4));
     env.generator.bubbles(LATENCY - 1 - 4 - 1);
     env.generator.push(older);
     env.generator.bubbles(1);
@@ -1038,10 +1350,11 @@ module adige_hsr_tb;
     env.generator.offer_percent = 100;
     env.receiver.lane[1].hold_until = 1 << 30;
     start = env.cycle;
-    while (!(env.receiver.occupancy(1) == CAPACITY && env.model.credit[1] == 0) && env.cycle < start + 400) begin
+    while (!(env.receiver.occupancy(1) == env.receiver.capacity && env.model.credit[1] == 0)
+           && env.cycle < start + 400) begin
       @(posedge clk);
     end
-    if (env.receiver.occupancy(1) != CAPACITY) fail("core_reset: lane 1 never ran out of credit");
+    if (env.receiver.occupancy(1) != env.receiver.capacity) fail("core_reset: lane 1 never ran out of credit");
     cycles(60);
 
     // a reset longer than the receiver's drain, with returns, updates and a
@@ -1073,6 +1386,31 @@ module adige_hsr_tb;
     if (env.receiver.noise_pulses == 0) fail("core_reset: no credit returns during the reset");
     require("kill", 5);
     require("transfer_at_reset", 1);
+    largest_capacity();
+  endtask
+
+  // DR-15: a receiver of the largest capacity returns every buffer, one a
+  // cycle on each lane, from edge h + first_return. From h+4 the block must
+  // reach full rate and hold every credit.
+  task automatic largest_capacity();
+    StampRecord rows [$];
+    int         taken;
+
+    phase($sformatf("capacity 63, returns from h+%0d", first_return));
+    settle();
+    env.receiver.capacity = 63;
+    env.receiver.first_return = first_return;
+    env.receiver.delay_low = 0;
+    env.receiver.delay_high = 6;
+    core_reset(8);
+    for (int k = 0; k < 300; k++) begin
+      rows.push_back(stamp(800 + k % 64, 900 + k / 64, KIND_UNTESTED, 24'h50_0000));
+      env.generator.push(rows[k]);
+    end
+    wait_items();
+    taken = rows[rows.size() - 1].accept_cycle - rows[0].accept_cycle + 1;
+    if (taken != rows.size()) fail($sformatf("core_reset: %0d stamps took %0d cycles after the reset", rows.size(), taken));
+    audit_all_credits("core_reset largest capacity");
   endtask
 
   // RING RESET
@@ -1261,6 +1599,8 @@ module adige_hsr_tb;
     void'($value$plusargs("test=%s", test));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    first_return = 4;
+    void'($value$plusargs("first_return=%d", first_return));
     cycle_limit = 16000;
     env = new(seed);
     env.reset_left = 80;
@@ -1290,6 +1630,7 @@ module adige_hsr_tb;
       "ring":            test_ring();
       "stall_repeat":    test_stall_repeat();
       "random":          test_random();
+      "guard_boundary":  test_guard_boundary();
       default:           fail($sformatf("unknown test '%s'", test));
     endcase
 

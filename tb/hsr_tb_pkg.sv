@@ -9,7 +9,7 @@ package hsr_tb_pkg;
   localparam int SB_ENTRIES = 128;
   localparam int TILES      = 1024;
   localparam int R_MAX      = 2048;
-  localparam int GUARD_LOAD = R_MAX + 136;    // tile-update guard, in advances
+  localparam int GUARD_LOAD = R_MAX + 139;    // tile-update guard, in advances
   localparam int CAPACITY   = 16;
   localparam int CLEARS_MAX = 48;             // per R_MAX cycles, below the interface's 64
   localparam logic [23:0] FAR = 24'hff_ffff;
@@ -53,13 +53,23 @@ package hsr_tb_pkg;
     logic [15:0] stencil;
   } pixel_t;
 
+  typedef enum logic [1:0] {KEEP, REPLACE, INCREMENT, INVERT} stencil_op_e;
+
   typedef struct packed {
-    bit ztest;
-    bit zwrite;
-    bit zfail_effects;
-    bit less_equal;
-    int accepted;
-    int accept_cycle;
+    bit          test;                       // passes where stencil[7:0] differs from the reference
+    logic [7:0]  reference_value;
+    stencil_op_e fail_op;
+    stencil_op_e zfail_op;
+    stencil_op_e pass_op;
+  } stencil_t;
+
+  typedef struct packed {
+    bit       ztest;
+    bit       zwrite;
+    bit       less_equal;
+    stencil_t stencil;
+    int       accepted;
+    int       accept_cycle;
   } draw_state_t;
 
   typedef struct packed {
@@ -90,6 +100,21 @@ package hsr_tb_pkg;
     if (stamp.zfail_effects) return OBSERVER;
     if (stamp.zwrite && !stamp.quad[q].blend && !stamp.quad[q].discard) return KILLER;
     return KILLABLE;
+  endfunction
+
+  // The rasterizer sets zfail_effects whenever the stencil test or any
+  // stencil write is on, so that only quads without stencil effects kill.
+  function automatic bit stencil_on(stencil_t stencil);
+    return stencil.test || stencil.fail_op != KEEP || stencil.zfail_op != KEEP || stencil.pass_op != KEEP;
+  endfunction
+
+  function automatic logic [15:0] stencil_result(stencil_op_e op, logic [15:0] value, logic [7:0] reference_value);
+    case (op)
+      REPLACE:   return {8'h00, reference_value};
+      INCREMENT: return value + 16'd1;
+      INVERT:    return ~value;
+      default:   return value;
+    endcase
   endfunction
 
   function automatic bit poisons(stamp_t stamp);
@@ -189,6 +214,7 @@ package hsr_tb_pkg;
     logic [3:0][3:0] entered;                // coverage after the coarse unit
     logic [3:0][3:0] remaining;              // coverage after losses and kills
     logic [3:0][3:0] released;               // pixels that can no longer be killed
+    stencil_t        stencil;
     tile_update_t    updates [$];            // driven at the accept edge plus an offset
     int              update_offsets [$];
 
@@ -203,6 +229,7 @@ package hsr_tb_pkg;
       entered = '0;
       remaining = '0;
       released = '0;
+      stencil = '0;
     endfunction
   endclass
 
@@ -262,7 +289,10 @@ package hsr_tb_pkg;
     function new();
       cycle = 0;
       advances = 0;
-      reset_history = '1;
+      // The history starts clear, so that checking begins only once the
+      // first reset has reached every register (edge r+4). Outputs before
+      // that come from the power-up state.
+      reset_history = '0;
       checking = 0;
       cull_enable = 1;
       for (int s = 0; s < 4; s++) kill_enable[s] = 1;
@@ -680,14 +710,20 @@ package hsr_tb_pkg;
         if (quad.coverage[p] && !(quad.discard && discarded(quad.handle, p))) begin
           key = pixel_key(int'(x) * 4 + 2 * (q % 2) + (p % 2), int'(y) * 4 + 2 * (q / 2) + (p / 2));
           pixel = read(key);
+          if (state.stencil.test && pixel.stencil[7:0] == state.stencil.reference_value) begin
+            pixel.stencil = stencil_result(state.stencil.fail_op, pixel.stencil, state.stencil.reference_value);
+            pixels[key] = pixel;
+            continue;
+          end
           if (!state.ztest) pass = 1;
           else if (state.less_equal) pass = quad.depth[p] <= pixel.depth;
           else pass = quad.depth[p] < pixel.depth;
           if (pass) begin
             if (state.zwrite) pixel.depth = quad.depth[p];
             pixel.colour = quad.blend ? blend_colour(pixel.colour, quad.handle) : quad.handle;
-          end else if (state.zfail_effects) begin
-            pixel.stencil = pixel.stencil + 1;
+            pixel.stencil = stencil_result(state.stencil.pass_op, pixel.stencil, state.stencil.reference_value);
+          end else begin
+            pixel.stencil = stencil_result(state.stencil.zfail_op, pixel.stencil, state.stencil.reference_value);
           end
           pixels[key] = pixel;
         end
@@ -738,8 +774,8 @@ package hsr_tb_pkg;
       draw_state_t state;
       state.ztest = record.stamp.ztest;
       state.zwrite = record.stamp.zwrite;
-      state.zfail_effects = record.stamp.zfail_effects;
       state.less_equal = record.less_equal;
+      state.stencil = record.stencil;
       state.accepted = record.accepted;
       state.accept_cycle = record.accept_cycle;
       if (record.stamp.clear) begin
@@ -844,6 +880,8 @@ package hsr_tb_pkg;
     int          long_percent;
     int          long_high;
     bit          noise;                      // pulse credit_return while returns are ignored
+    int          capacity;                   // buffers of each lane, taken at each reset
+    int          first_return;               // edges from h to the first return
     logic [3:0]  coverage_of [logic [31:0]];
     int          received;
     int          noise_pulses;
@@ -861,12 +899,14 @@ package hsr_tb_pkg;
       long_percent = 0;
       long_high = 0;
       noise = 0;
+      capacity = CAPACITY;
+      first_return = 4;
       received = 0;
       noise_pulses = 0;
     endfunction
 
     function int occupancy(int l);
-      return CAPACITY - lane[l].granted;
+      return capacity - lane[l].granted;
     endfunction
 
     function logic [3:0] drive(int cycle, logic [7:0] reset_history);
@@ -882,7 +922,7 @@ package hsr_tb_pkg;
         end
       end else if (reset_history[1]) begin
         for (int l = 0; l < 4; l++) begin
-          for (int k = 0; k < CAPACITY; k++) lane[l].free_at.push_back(cycle + 4);
+          for (int k = 0; k < capacity; k++) lane[l].free_at.push_back(cycle + first_return);
         end
       end
       for (int l = 0; l < 4; l++) begin
@@ -909,7 +949,7 @@ package hsr_tb_pkg;
       received++;
       if (lane[l].granted == 0) begin
         fail($sformatf("cycle %0d lane %0d: transfer without credit (receiver holds %0d of %0d buffers)",
-                       cycle, l, occupancy(l), CAPACITY));
+                       cycle, l, occupancy(l), capacity));
       end else begin
         lane[l].granted--;
       end
@@ -1003,8 +1043,8 @@ package hsr_tb_pkg;
         KIND_BLEND:    begin record.stamp.ztest = 1; record.stamp.zwrite = 1; end
         KIND_DISCARD:  begin record.stamp.ztest = 1; record.stamp.zwrite = 1; end
         KIND_NOWRITE:  begin record.stamp.ztest = 1; end
-        KIND_UNTESTED: begin record.stamp.zfail_effects = rng.chance(30); end
-        KIND_ZFAIL:    begin record.stamp.ztest = 1; record.stamp.zfail_effects = 1; record.stamp.zwrite = rng.chance(50); end
+        KIND_UNTESTED: begin if (rng.chance(30)) record.stencil = drawn_stencil(seq, 0); end
+        KIND_ZFAIL:    begin record.stamp.ztest = 1; record.stencil = drawn_stencil(seq, 1); record.stamp.zwrite = rng.chance(50); end
         KIND_POISON:   begin record.stamp.zwrite = 1; end
         KIND_CLEAR:    begin record.stamp.clear = 1; record.stamp.ztest = 1; record.stamp.zwrite = 1; end
         default: ;
@@ -1016,7 +1056,29 @@ package hsr_tb_pkg;
         record.stamp.quad[q].discard = kind == KIND_DISCARD;
         for (int p = 0; p < 4; p++) record.stamp.quad[q].depth[p] = depth;
       end
+      record.stamp.zfail_effects = stencil_on(record.stencil);
       return record;
+    endfunction
+
+    function void set_stencil(StampRecord record, stencil_t stencil);
+      record.stencil = stencil;
+      record.stamp.zfail_effects = stencil_on(stencil);
+    endfunction
+
+    // Stencil state of a draw, from a hash of its number so that the random
+    // stream is left as it was. Zfail stamps always count depth failures.
+    function stencil_t drawn_stencil(int number, bit count_zfail);
+      stencil_t    stencil;
+      logic [31:0] hash;
+      hash = 32'(number) * 32'h85eb_ca6b;
+      hash = hash ^ (hash >> 13);
+      stencil.test = hash[20];
+      stencil.reference_value = {6'd0, hash[22:21]};
+      stencil.fail_op = stencil_op_e'(hash[24:23]);
+      stencil.pass_op = stencil_op_e'(hash[26:25]);
+      stencil.zfail_op = count_zfail ? INCREMENT : stencil_op_e'(hash[28:27]);
+      if (!stencil_on(stencil)) stencil.test = 1;
+      return stencil;
     endfunction
 
     function void push(StampRecord record);
@@ -1151,7 +1213,7 @@ package hsr_tb_pkg;
       model = source;
       rng = random;
       cycle = 0;
-      reset_history = '1;
+      reset_history = '0;
       checking = 0;
       reset_left = 0;
       reset_end = -1;
@@ -1351,7 +1413,7 @@ package hsr_tb_pkg;
       generator = new(rng);
       ring = new(model, rng);
       cycle = 0;
-      reset_history = '1;
+      reset_history = '0;
       reset_left = 0;
       reset_start = -1;
       reset_end = -1;
