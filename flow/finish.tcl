@@ -62,72 +62,12 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
-# HOLD CHECK
-# Detailed routing can take a few ps of hold from a scan link that the
-# global routes left at the margin (c1_stamp[78] into count_high[45] of
-# hsr_coarse, -2.4 ps at SS). A flop that launches straight into a D or SI
-# pin that misses hold moves to RVT, which adds clock-to-output without
-# touching the routes, if its own setup slack keeps 20 ps. Extraction drops
-# the router's patches, so the check runs in a session of its own and
-# hands the swaps on in a file.
-if {[info exists ::env(FINISH_STEP)] && $::env(FINISH_STEP) eq "hold"} {
-  read_kit
-  read_corners {ss ff}
-  read_db $out_dir/5_4_route.odb
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-  set block [ord::get_db_block]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $report_dir/routed.spef
-  read_spef -corner ss $report_dir/routed.spef
-  read_spef -corner ff $report_dir/routed.spef
-  set swaps {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
-    foreach pin {D SI} {
-      set slack [get_property [get_pins [$inst getName]/$pin] slack_min]
-      if {$slack eq "" || $slack >= 0} { continue }
-      foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} { continue }
-        set source [$iterm getInst]
-        if {![regexp {^(SDFH.*_ASAP7_75t_)(L|SL)$} [[$source getMaster] getName] -> stem]} { continue }
-        if {[get_property [get_pins [$source getName]/QN] slack_max] < 20.0} { continue }
-        dict set swaps [$source getName] ${stem}R
-      }
-    }
-  }
-  set handle [open $report_dir/hold_swaps.txt w]
-  dict for {name master} $swaps { puts $handle [list $name $master] }
-  close $handle
-  file delete $report_dir/routed.spef $level.totCap
-  puts "hold check: [dict size $swaps] flops to RVT"
-  stage_log "hold check"
-  exit
-}
-
 read_kit
 read_corners {ss ff}
-read_db $out_dir/5_4_route.odb
+read_db $out_dir/5_5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
-
-# HOLD SWAPS
-# The flops chosen by the hold check move to RVT before fill.
-set swap_file $report_dir/hold_swaps.txt
-set swaps 0
-if {[file exists $swap_file]} {
-  set handle [open $swap_file]
-  foreach line [split [read $handle] "\n"] {
-    if {[llength $line] != 2} { continue }
-    lassign $line name master
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-    incr swaps
-  }
-  close $handle
-}
-puts "hold swaps: $swaps flops to RVT"
 
 # FILL
 # Fill and decap close every row. The filler has to match the threshold

@@ -41,8 +41,11 @@ build/$(1)/5_3_grt.odb: build/$(1)/5_2_cts.odb build/$(1)/backend_logs/stamps/ro
 build/$(1)/5_4_route.odb: build/$(1)/5_3_grt.odb build/$(1)/backend_logs/stamps/route.sha
 	$(call backend_stage,$(1),flow/route.tcl,5_4_route,ROUTE_STEP=detail)
 
-build/$(1)/6_final.odb: build/$(1)/5_4_route.odb build/$(1)/backend_logs/stamps/finish.sha
-	$(call backend_stage,$(1),flow/finish.tcl,6_hold_check,FINISH_STEP=hold)
+build/$(1)/5_5_eco.odb: build/$(1)/5_4_route.odb build/$(1)/backend_logs/stamps/eco.sha
+	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco_plan)
+	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco,ECO_STEP=apply)
+
+build/$(1)/6_final.odb: build/$(1)/5_5_eco.odb build/$(1)/backend_logs/stamps/finish.sha
 	$(call backend_stage,$(1),flow/finish.tcl,6_final)
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: build/$(1)/6_final.odb
@@ -76,11 +79,12 @@ build/$(1)/final/scan_shift_bad.log: build/$(1)/views/$(1).v scripts/scan_shift_
 	@grep "^FAIL" $$@.part
 	@mv $$@.part $$@
 
-.PHONY: scan-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) handoff-$(1) scan-sim-$(1) backend-$(1) signoff-$(1)
+.PHONY: scan-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) handoff-$(1) scan-sim-$(1) backend-$(1) signoff-$(1)
 scan-$(1): build/$(1)/5_1_scan.odb
 cts-$(1): build/$(1)/5_2_cts.odb
 grt-$(1): build/$(1)/5_3_grt.odb
 route-$(1): build/$(1)/5_4_route.odb
+eco-$(1): build/$(1)/5_5_eco.odb
 final-$(1): build/$(1)/6_final.odb
 handoff-$(1): build/$(1)/final/views.sha
 scan-sim-$(1): build/$(1)/final/scan_shift.log build/$(1)/final/scan_shift_bad.log
