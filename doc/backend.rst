@@ -5,7 +5,7 @@ The partitions hsr_slice and hsr_coarse are taken from the placed database
 (build/<level>/4_place.odb) to a routed and filled database, a GDS and the
 views that the top reads. Each stage is one OpenROAD session with its own
 checkpoint, run by make (flow/make/backend.mk) with six threads pinned in
-the script, so that reruns repeat.
+the scripts from scan stitching on, so that reruns repeat.
 
 .. list-table::
    :header-rows: 1
@@ -25,6 +25,9 @@ the script, so that reruns repeat.
    * - detailed route
      - flow/route.tcl, ROUTE_STEP=detail
      - 5_4_route.odb
+   * - routed repair
+     - flow/eco.tcl
+     - 5_5_eco.odb
    * - fill, database, GDS, netlist, extraction
      - flow/finish.tcl
      - 6_final.odb, .def, .gds, views/<level>.v, .spef
@@ -84,8 +87,8 @@ Clock tree
 
 The tree is built on the clock estimates of M5 (set_wire_rc -clock) with
 BUFx12 alone, clusters of up to 30 sinks and a cluster diameter of 60 um.
-In the slice the stock clustering left the 141 free (ungated) registers
-38 ps after the gated ones on average, and these settings 18 ps.
+In the slice the stock clustering left the free (ungated) registers 38 ps
+after the gated ones on average, and these settings 18 ps.
 
 The SRAM clock pins (wclk, rclk) are taken off clk before the tree is built,
 because the builder would put them on a macro tree clocked well ahead of the
@@ -96,19 +99,28 @@ register below it. In hsr_coarse that left the free registers 40 ps late.
 
 An SRAM's target arrival starts at the registers' mean at SS. It then moves
 earlier by half the difference between the SRAM's write and read setup
-slack, and never later than the mean. The read paths are the longest paths
-in both partitions (about 520 ps of logic after the SRAM's 218 ps
-clock-to-output), while the write side comes straight from registers. A
+slack, but never more than 30 ps, because the SRAM clock pins count in the
+100 ps of skew across the hierarchy. The read paths are the longest paths
+in both partitions, while the write side comes straight from registers. A
 later SRAM clock would cost a ps of hold buffering on some 200 inputs for
-every ps. Two rounds of correction from the measured arrival set the chain
-length, at about 30 ps a buffer.
+every ps, so the target is never later than the mean either. Two rounds of
+correction from the measured arrival set the chain length, at about 30 ps a
+buffer. The chains are built after the balance step below, which moves the
+registers' mean by up to 25 ps.
+
+With the SRAMs held to 30 ps, the read path of hsr_coarse missed setup by
+46.6 ps after the tree, 120 ps of it on the wires from the far bank's read
+pins to the gathered entry, since the four banks span the partition's
+height. Each bank now tests its own word and only the match and depth
+results are gathered (RTL change at freeze).
 
 The builder balances gated branches coarsely, and a port register may be
 45 ps (5% of the period) off the mean arrival at sign-off. A balance step
 therefore follows. Delay buffers that feed free registers alone come out
 while those stay more than 25 ps late, and the registers of a net that are
 more than 25 ps early move behind BUFx12 pads. In hsr_coarse one net behind
-the c3 gate was 55 ps early and got two pads.
+the c3 gate was 55 ps early and got two pads. In the slice one trunk buffer
+came out and 16 nets got a pad each.
 
 After the tree, ``::clock_tree_built`` is set to 1 and the func SDC is read
 again, so that clocks are propagated and the port budgets count from the
@@ -146,16 +158,45 @@ landings of the rails, and by 25% above. The router stops on any overflow
 that its 50 extra iterations leave. We judge a run at global route: no
 overflow, and setup within a few tens of ps at SS once estimated from the
 global routes. The repair there is followed by incremental global routing
-and legalization. The technology LEF has no antenna rules, so
-check_antennas finds nothing, and repair_antennas runs only if it does.
+and legalization. repair_design keeps 20% of slew margin, because the
+extracted slew of a 78-load net in hsr_coarse came out 12% above the
+estimate (357 ps against the 320 ps limit). The technology LEF has no
+antenna rules, so check_antennas finds nothing, and repair_antennas runs
+only if it does.
+
+The M5 straps nearest the west edge drop a via stack onto every rail, and
+its M3 and M4 pads sit 0.06 um past the inner end of the M4 edge pins. The
+detailed router cannot lead those pins out past the pads. In hsr_coarse it
+kept about 60 M4 shorts between stamp_in pins and VSS through its stubborn
+iterations and used 19 GB doing so. Before global routing, route.tcl
+therefore removes the supply vias and pads within 1 um of an M4 pin along
+the pin's row (about 2,000 shapes in hsr_coarse and 470 in the slice). The
+straps keep their vias on the rails outside the pin bands, and
+check_power_grid must still pass on VDD and VSS.
+
+Routed repair
+-------------
+
+flow/eco.tcl takes the last misses of the routed database
+(5_4_route.odb to 5_5_eco.odb), judged on its own extraction. Setup misses
+are taken by threshold swaps alone, RVT to LVT or LVT to SLVT on the slowest
+stage of each failing path, a round at a time, since a swap keeps the
+footprint and the wires. repair_timing -setup crashed there with the
+extracted wires loaded (signal 11). Hold is repaired with buffers and a
+4 ps margin. Only the nets whose pins were added or moved lose their wires,
+and a new global route gives them guides. The detailed router keeps every
+other net's wires and routes these.
 
 Fill, GDS and extraction
 ------------------------
 
-FILLER, FILLERxp5 and DECAPx1 to DECAPx10 of the first threshold flavour
-fill every row after detailed routing, and global_connect ties their
-supplies. The database and the DEF are written before extraction, which
-drops the router's patches.
+FILLER, FILLERxp5 and DECAPx1 to DECAPx10 fill every row after detailed
+routing, in all three threshold flavours, since a filler must match the
+implant of its neighbours. global_connect then ties their supplies. A net
+that shares its name with an instance (the SRAM chain and pad buffers name
+both alike) gets a suffix, because the SPEF node sram_clock_47:14 would
+otherwise read as pin 14 of the instance. The database and the DEF are
+written before extraction, which drops the router's patches.
 
 The GDS is streamed by KLayout from the DEF with the layer map of the
 platform's technology file. The LEF/DEF reader takes the technology, cell
@@ -225,18 +266,68 @@ low (``--cut``), and that run must fail.
 Results
 -------
 
+Run F1 (runs/full_pass.rst) is the first full pass at the freeze outlines.
 Figures at SS for setup and FF for hold, from each stage's summary in
-build/<level>/backend_logs/. Latency and skew are over the clk registers at
-SS, SRAM pins left out.
+build/<level>/backend_logs/.
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - hsr_coarse
+     - hsr_slice
+   * - clock tree, before repair (setup / hold)
+     - -84.5 / -55.1 ps
+     - -38.6 / -36.1 ps
+   * - clock tree, after repair
+     - +3.6 / +2.6 ps
+     - +9.9 / +2.4 ps
+   * - global route, before repair
+     - -17.5 / -15.2 ps
+     - -32.8 / -33.3 ps
+   * - global route, after repair
+     - +5.1 / +8.0 ps, no overflow
+     - +9.2 / +8.0 ps, no overflow
+   * - detailed route
+     - 0 violations, 39 min
+     - 0 violations, 158 min
+   * - routed repair, before and after
+     - -6.8 / -2.1 ps, then +4.8 / -2.1 ps
+     - +6.1 / -3.0 ps, unchanged
+   * - final, extracted (setup SS / hold FF / hold SS)
+     - +4.8 / -2.1 / +12.2 ps
+     - +6.1 / -3.0 / +7.2 ps
+   * - clk skew with SRAM pins, registers alone (scripts/check_targets.tcl)
+     - 82.7 ps, 66.6 ps
+     - 108.8 ps, 78.2 ps
+   * - cells, cell area, utilization
+     - 17,611, 2,554 um2, 53.8%
+     - 24,613, 3,905 um2, 54.6%
+
+The SRAM chains are built from BUFx12 alone, about 30 ps a stage. In the
+slice, scoreboard 1 came out at 383.9 ps, 26 ps ahead of its target, because
+one more stage would have put it 8 ps past the mean. That stage alone takes
+the slice 8.8 ps over the 100 ps of skew. A last stage of a smaller buffer
+would trim it.
 
 Sign-off
 --------
 
-SIGNOFF_FINDINGS
+The sign-off runs of F1 and their misses are recorded in runs/full_pass.rst
+and listed in signoff/pending. In short, hsr_coarse passes every layout
+check (DRC, LVS, routing, antenna, grid, IR drop) and fails on hold by a few
+ps at two groups of endpoints, on slew at nets of up to 87 loads, and on its
+own mutant draw.
 
 Open items
 ----------
 
-OPEN_ITEMS
+- Hold buffers on a routed database. The routed repair swaps thresholds only,
+  and rerouting the nets of new buffers made the detailed router lay every
+  net again. Hold misses whose drivers are RVT already stay.
+- A fanout limit in repair_design for the slew misses, and a finer last
+  stage for the SRAM clock chains.
+- The pin clearance works around the grid. The M5 straps should start
+  clear of the west pin band instead.
+- The timing views are written in func mode, so they carry no arcs through
+  SI, and the top's shift mode has no scan timing across the partitions.

@@ -21,7 +21,7 @@ scan swap adds (an SDFHx1 is 0.0729 um2 larger than the DFFHQNx1 it
 replaces), which gave 52.4% and 51.6%. Placement repair then added about 7%
 of cell area, so run P4 placed the slice at 55.6% and hsr_coarse at 56.6%.
 At RTL freeze the widths were scaled by those figures over 52% and rounded
-to the 0.432 grid, with the heights kept. hsr_coarse grew by 1,418 cells at
+to the 0.432 grid, with the heights kept. hsr_coarse grew by about 1,400 cells at
 freeze, when each tile bank got its own tag and depth test, and was widened
 once more for them:
 
@@ -37,7 +37,7 @@ once more for them:
      - Outline at freeze
      - Utilization at freeze
    * - hsr_slice
-     - 21,169
+     - 21,174
      - 26,020
      - 3,623
      - 1,405
@@ -45,13 +45,13 @@ once more for them:
      - 136.512 x 72.36
      - 51.7%
    * - hsr_coarse
-     - 13,846
-     - 18,298
-     - 2,430
+     - 13,754
+     - 18,190
+     - 2,426
      - 1,124
      - 40.608 x 152.28 (56.6%)
      - 45.792 x 152.28
-     - 52.1%
+     - 52.0%
 
 The freeze figures come from run F1 (runs/full_pass.rst), the first
 placement at the new outlines. The core of a partition is its outline less

@@ -528,9 +528,9 @@ cells) are swapped in after the floorplan.
 Floorplan
 ---------
 
-Data flows west to east through abutted partitions. The outline is about
-320 x 162 um (W x H), re-derived from the first synthesis and 52% utilization
-in each partition.
+Data flows west to east through abutted partitions. The outline is
+336.528 x 160.38 um (W x H), 2.1 to 1, derived at RTL freeze from 52%
+utilization in each partition (`RTL freeze`_).
 
 .. list-table::
    :header-rows: 1
@@ -539,25 +539,25 @@ in each partition.
      - Size
      - Holds
    * - north channel (top)
-     - 8 um high, full width
+     - 8.1 um high, full width
      - clk entry and trunk, advance, reset and scan westward, north port
        buffers, ring, tile-update bus westward
    * - west strip (top)
-     - 6 um wide
+     - 6.048 um wide
      - stamp port registers, stamp_ready
    * - hsr_coarse
-     - 51 x 150 um
+     - 45.792 x 152.28 um
      - four SRAMs in one column, pins toward the logic, tile-update pins on
        its north edge
    * - slices, 2 x 2
-     - 121 x 72 um each
+     - 136.512 x 72.36 um each
      - u_slice0 north-west, u_slice1 north-east, u_slice2 south-west,
        u_slice3 south-east
    * - middle channel (top)
-     - 8 um
+     - 7.56 um
      - clock trunk, advance and reset fanout to the slices, ring, scan
    * - east strip (top)
-     - 12 um
+     - 11.664 um
      - dispatcher, credit unit, lane output registers
 
 - The north row is placed R0 and the south row MX, so each slice's clock and
@@ -573,8 +573,9 @@ in each partition.
   the top. The 3% static drop is split 1% for the top and 2% for each
   partition. Each SRAM counts 2 mW.
 - Clock: clk enters at the north edge middle. Partition insertion delays are
-  balanced at the top, and SRAM clock pins hang on the register tree. Skew
-  across the hierarchy is at most 100 ps.
+  balanced at the top. Each SRAM clock pin has its own buffer chain from the
+  partition's clock pin, timed no later than the registers' mean arrival and
+  no more than 30 ps before it. Skew across the hierarchy is at most 100 ps.
 
 Size
 ----
@@ -616,3 +617,54 @@ function is complete, since the tile store is in SRAM and the top holds only
 port registers, the dispatcher, the credit unit and the ring master. The
 design places 102,768 synthesized cells in all, against 108,000 estimated.
 The figures are those of the run recorded in runs/runs.rst.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 50d3bc2. The last changes before it came from
+the first full pass: each tile bank of hsr_coarse tests its own word (the
+read path missed setup by 46.6 ps with the SRAM clocks inside the skew
+target), and the guard load became R_MAX + 139 (DR-16, test=guard_boundary).
+A later change to the RTL needs a reason from a report, a review or a failing
+test.
+
+The partitions are sized for 52% utilization of the core by standard cells,
+taps and SRAMs after placement repair. The figures are those of the first
+placement at the freeze outlines (run F1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+     - Cell area (um2)
+     - SRAM area (um2)
+     - Outline (um)
+     - Utilization
+   * - hsr_slice
+     - 21,174
+     - 26,020
+     - 3,623
+     - 1,405
+     - 136.512 x 72.36
+     - 51.7%
+   * - hsr_coarse
+     - 13,754
+     - 18,190
+     - 2,426
+     - 1,124
+     - 45.792 x 152.28
+     - 52.0%
+   * - adige_hsr (own logic)
+     - 5,669
+     -
+     - 861 (synthesized)
+     -
+     - 336.528 x 160.38
+     - channels at most 11.664 wide
+
+The top follows from the partitions and the channels: 6.048 + 45.792 +
+2 x 136.512 + 11.664 = 336.528 wide, and 2 x 72.36 + 7.56 + 8.1 = 160.38
+high. The outlines, SRAM places and pins stay as they are for the ECO
+revision.

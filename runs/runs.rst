@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run below was made with the flow in this repository at the commit
-given. Slack is at SS (setup) and FF (hold) with ideal clocks, OCV derates
-and uncertainty, as flow/place.tcl reports it. Area is standard-cell area
-without SRAMs. No run has been routed in detail yet, so the DRC count is empty.
+given. Slack is at SS (setup) and FF (hold) with OCV derates and uncertainty:
+with ideal clocks at placement, as flow/place.tcl reports it, and from the
+extracted final database for F1 (the top's F1 row is after its clock tree).
+Area is standard-cell area without SRAMs. DRC is the detailed router's
+count.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +81,36 @@ without SRAMs. No run has been routed in detail yet, so the DRC count is empty.
      -
      - 1,197
      - trial_netlist.rst
+   * - F1
+     - hsr_slice
+     - final, extracted
+     - 6.1
+     - 0
+     - -3.0
+     - 0
+     - 0
+     - 3,905
+     - full_pass.rst
+   * - F1
+     - hsr_coarse
+     - final, extracted
+     - 4.8
+     - 0
+     - -2.1
+     - 0
+     - 0
+     - 2,554
+     - full_pass.rst
+   * - F1
+     - adige_hsr
+     - global route (failed)
+     - 8.5
+     - 0
+     - 3.4
+     - 4,603
+     -
+     - 1,200
+     - full_pass.rst
 
 Run B1 (backend_trial.rst) took both partitions through scan stitching, the
 clock tree and global routing: hsr_slice +6.3 ps at SS and +4.8 ps hold at FF

@@ -88,3 +88,17 @@ check-channels-bad:
 	@grep -q "^FAIL channel_width:" $(WIDE_EAST)/check_floorplan.log || \
 	  { tail -20 $(WIDE_EAST)/check_floorplan.log; echo "check-channels-bad: channel_width did not fail"; exit 1; }
 	@grep -E "^channel|^FAIL" $(WIDE_EAST)/check_floorplan.log
+
+# LAYOUT PICTURES
+# The routed layout of a level, for the run records in runs/images/.
+PICTURE_WIDTH ?= 1200
+picture-%:
+	@$(call pnr_env,$*) PICTURE=runs/images/$*_routed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > build/$*/logs/picture.log 2>&1 \
+	  || { tail -20 build/$*/logs/picture.log; exit 1; }
+	@ls -la runs/images/$*_routed.png
+
+readme-picture:
+	@$(call pnr_env,hsr_slice) PICTURE=runs/images/hsr_slice_routed_small.png PICTURE_WIDTH=600 \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > build/hsr_slice/logs/picture.log 2>&1 \
+	  || { tail -20 build/hsr_slice/logs/picture.log; exit 1; }

@@ -9,40 +9,43 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-![Placed top level: hsr_coarse at the west, the four slices, and the top's channels](runs/images/adige_hsr_small.png)
+The design is **not signed off**. The RTL is frozen (commit 50d3bc2, see
+the specification's RTL freeze section). In the first full pass (run F1,
+runs/full_pass.rst) both partitions were routed to GDS at the freeze
+outlines with no routing violation, and the sign-off command ran on each in
+full: every layout check passes (DRC, LVS, routing, antenna, grid, IR drop),
+and each fails on hold by 3 to 4 ps at a few endpoints, on slew at a few
+high-fanout nets and on its own mutant draw. The top is placed with its clock
+tree built, but its global route still ends with overflow, so it has no GDS
+and no whole sign-off run yet. signoff/pending lists every open item.
 
-The design is **not signed off**. Every level is placed on its floorplan with
-timing within 5% of the period, and the RTL passes its testbench, coverage
-and mutant checks. A first back-end trial (run B1, runs/backend_trial.rst)
-stitched the scan chains and built clock trees and global routes of both
-partitions without overflow and with positive slack. Detailed routing, GDS,
-the top's back end and the whole `signoff` run are the next work, and
-signoff/pending lists every open item.
+![Routed hsr_slice, run F1: five SRAMs along the north edge, the through lane along the south half](runs/images/hsr_slice_routed_small.png)
 
 ## Targets and results
 
-Layout figures come from run P4 (runs/trial_netlist.rst), which rebuilt
-every level from a clean checkout of commit 6e69345. The function figures
-come from `make ci` on the same commit, and the mutant count from signoff's
-mutant check on commit d73ad53.
+Layout figures come from run F1 on the freeze outlines. The function figures
+come from signoff's bench, coverage and mutant checks on commit 50d3bc2,
+which `make ci` repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | placed WNS +7.0 ps (hsr_slice), -8.4 ps (hsr_coarse), +2.4 ps (top), ideal clocks | P4 | placed only |
-| Ring clock, shift mode | 10 ns | constrained in both modes, early sign-off passes | CI | not timed after layout |
+| Core clock | 909 ps at SS | routed and extracted: hsr_slice +6.1 ps, hsr_coarse +4.8 ps; top +8.5 ps after its clock tree, not routed | F1 | partitions met; top not routed |
+| Hold | 0 ps at SS and FF, both modes | hsr_slice -3.0 ps at FF (12 SRAM write-data pins), hsr_coarse -3.7 ps at TT (an input port path, bank 2 read address) | F1 | not met |
+| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on the partitions | F1 | met on partitions |
 | Uncertainty | 27 ps setup, 8 ps hold | in every SDC | CI early run | met in SDC |
-| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst | CI early run | met in SDC |
+| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; signoff's clocks check passes port skew on both partitions | F1 | met on partitions |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | partitions only: 280.9 ps (hsr_slice) and 164.7 ps (hsr_coarse) with SRAM clock pins, 95.2 and 74.3 ps over registers | B1 | open |
-| Vt mix | SLVT at most 32% of cells | 3.1% (hsr_slice), 5.2% (hsr_coarse), 1.7% (top) | P4 | met at placement |
-| Utilization | 52% per partition at freeze | 52.4% and 51.6% before repair, 55.6% and 56.6% after | P4 | RTL not frozen |
-| Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66 | P4 | met |
-| Layers | partitions M1 to M6, top M7 | held by scripts/check_floorplan.tcl | P4 | met at placement |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | not measured | | open |
-| Cells | about 108,000 placed | 102,768 synthesized, 130,541 placed with buffers, taps and ties | P4 | recorded |
-| Function | bench, coverage, mutants | 12 of 12 runs pass; coverage passes; mutants 30 of 30 and 19 of 20 | CI | met |
-| DRC, LVS, routing, antenna | clean | not routed yet | | open |
+| Skew | 100 ps across the hierarchy | hsr_coarse 82.7 ps, hsr_slice 108.8 ps with SRAM clock pins (78.2 ps over registers); top estimate 96.7 ps across the levels after the top's tree | F1 | not met (slice) |
+| Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.5% (hsr_coarse), 1.2% (top, placed) | F1 | met |
+| Utilization | 52% per partition at freeze | 51.7% (hsr_slice) and 52.0% (hsr_coarse) after placement repair; 54.6% and 53.8% with the clock tree and repairs | F1 | met at freeze |
+| Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66 | F1 | met |
+| Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | signoff's ir check passes on both partitions at 2% | F1 | met on partitions; top open |
+| Cells | about 108,000 placed | 17,611 + 4 x 24,613 + 8,910 = 124,973 placed with buffers and taps | F1 | recorded |
+| Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; top draw 30 of 30 and 19 of 20; hsr_coarse draw 20 of 30 | 50d3bc2, F1 | top met; partition draws not met |
+| DRC, LVS, routing, antenna | clean | clean on both partitions (no judged DRC marker) | F1 | met on partitions; top open |
+| Flat timing | across the hierarchy | not run on routed data: the top is not routed | | open |
 | ECO revision | second revision with tighter budgets | not built | | open |
 
 ## Test
@@ -71,12 +74,16 @@ Debian's `rumur` for `make model` (the protocol models, run outside CI).
 |---|---|
 | `make synth-<level>` | netlist in build/<level>/synth/ |
 | `make place-<level>` | floorplan with scan swap, power grid, placed database in build/<level>/ |
-| `make views` | the partitions' LEF and Liberty from their placed databases |
+| `make backend-<level>` | scan stitching, clock tree, routing, routed repair, GDS, netlist, SPEF, LEF and Liberty per corner, scan shift simulation |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks (hours) |
+| `make check-targets-<level>` | SLVT share, utilization, insertion delay and skew |
 | `make check-floorplan-<level>` | floorplan and scan targets on the placed level |
+| `make picture-<level>` | routed layout picture in runs/images/ |
 | `make model` | the two Murphi models |
 
-Levels are hsr_slice, hsr_coarse and adige_hsr. The top needs `make views`
-first. A stage is rebuilt when the content of one of its inputs changes.
+Levels are hsr_slice, hsr_coarse and adige_hsr. The top needs the
+partitions' views first (`make backend-<partition>`, or `make views` for
+views of their placed databases). A stage is rebuilt when the content of one of its inputs changes.
 
 ## Contents
 
