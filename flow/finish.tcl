@@ -1,5 +1,7 @@
 source [file dirname [info script]]/common.tcl
-set_thread_count 6
+# Partitions pin six threads so that their reruns repeat. The top takes
+# THREADS from make.
+if {$level ne "adige_hsr"} { set_thread_count 6 }
 
 set report_dir $out_dir/backend_logs
 set view_dir $out_dir/views
@@ -71,8 +73,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
 # the router's patches, so the check runs in a session of its own and
 # hands the swaps on in a file.
 if {[info exists ::env(FINISH_STEP)] && $::env(FINISH_STEP) eq "hold"} {
-  read_kit
-  read_corners {ss ff}
+  read_kit {*}[partition_lefs]
+  read_corners {ss ff} [partition_libs]
   read_db $out_dir/5_4_route.odb
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
@@ -106,8 +108,8 @@ if {[info exists ::env(FINISH_STEP)] && $::env(FINISH_STEP) eq "hold"} {
   exit
 }
 
-read_kit
-read_corners {ss ff}
+read_kit {*}[partition_lefs]
+read_corners {ss ff} [partition_libs]
 read_db $out_dir/5_4_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -178,17 +180,22 @@ stage_log "database"
 # GDS
 # The DEF is read with the platform's layer map, the kit's cell layouts are
 # merged in and only the design's top cell is kept. The register file has
-# no layout in the kit and stays an empty cell.
+# no layout in the kit and stays an empty cell. At the top, each partition's
+# own GDS replaces the abstract that its LEF gave.
 set cell_gds {}
 foreach vt $vt_flavours {
   lappend cell_gds $kit_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set block_gds {}
+foreach dir [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : {}}] {
+  lappend block_gds [file dirname $dir]/6_final.gds
 }
 set stream_script {
 import re
 import sys
 import klayout.db as db
 
-tech_file, def_file, gds_file, top_name, allow_empty, lefs, gds_files = sys.argv[1:8]
+tech_file, def_file, gds_file, top_name, allow_empty, lefs, gds_files, block_files = sys.argv[1:9]
 tech = db.Technology()
 tech.load(tech_file)
 options = tech.load_layout_options
@@ -204,10 +211,28 @@ for cell in layout.each_cell():
 for gds in gds_files.split():
     layout.read(gds)
 
+# A partition's GDS overwrites the cells that it shares with the top, so a
+# shared cell or via must keep the extent that the top gave it.
+errors = 0
+overwrite = db.LoadLayoutOptions()
+overwrite.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in block_files.split():
+    block = db.Layout()
+    block.read(gds)
+    shared = {}
+    for cell in block.each_cell():
+        mine = layout.cell(cell.name)
+        if mine is not None and not mine.is_empty() and cell.name != block.top_cell().name:
+            shared[cell.name] = mine.bbox()
+    layout.read(gds, overwrite)
+    for name, box in shared.items():
+        if layout.cell(name).bbox() != box:
+            print(f"stream: {gds} changes cell {name}")
+            errors += 1
+
 stream = db.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(top_name).copy_tree(layout.cell(top_name))
-errors = 0
 for cell in stream.each_cell():
     if cell.is_empty() and not re.fullmatch(allow_empty, cell.name):
         print(f"stream: cell {cell.name} has no layout")
@@ -221,7 +246,8 @@ sys.exit(1 if errors else 0)
 }
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 puts [exec $python - $kit_dir/KLayout/asap7.lyt $out_dir/6_final.def $out_dir/6_final.gds $level \
-  $sram_master [concat [list $tech_lef] $cell_lefs [list $sram_lef]] $cell_gds << $stream_script]
+  $sram_master [concat [list $tech_lef] $cell_lefs [list $sram_lef] [partition_lefs]] $cell_gds $block_gds \
+  << $stream_script]
 stage_log "gds"
 
 # PARASITICS

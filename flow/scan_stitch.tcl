@@ -1,8 +1,10 @@
 source [file dirname [info script]]/common.tcl
-set_thread_count 6
+# Partitions pin six threads so that their reruns repeat. The top takes
+# THREADS from make.
+if {$level ne "adige_hsr"} { set_thread_count 6 }
 
-read_kit
-read_corners {ss ff}
+read_kit {*}[partition_lefs]
+read_corners {ss ff} [partition_libs]
 read_db $out_dir/4_place.odb
 read_sdc $::env(SDC)
 set_parasitics
