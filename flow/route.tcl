@@ -1,14 +1,16 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/levels/$level.tcl
 namespace upvar ::$level top_layer top_layer
-set_thread_count 6
+# Partitions pin six threads so that their reruns repeat. The top takes
+# THREADS from make.
+if {$level ne "adige_hsr"} { set_thread_count 6 }
 
 set step $::env(ROUTE_STEP)
 set report_dir $out_dir/backend_logs
 file mkdir $report_dir
 
-read_kit
-read_corners {ss ff}
+read_kit {*}[partition_lefs]
+read_corners {ss ff} [partition_libs]
 read_db $out_dir/[dict get {global 5_2_cts detail 5_3_grt} $step].odb
 
 # scan_en stays free, as in the clock tree step.
@@ -102,7 +104,24 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
 
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-  repair_timing -hold -hold_margin 8 -max_utilization 72 -max_buffer_percent 40
+  # At the top the partitions fill most of the core, so the limit there is
+  # 72% of the channels' rows.
+  set hold_utilization 72
+  if {$level eq "adige_hsr"} {
+    set block_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} { set block_area [expr {$block_area + [um [$master getWidth]] * [um [$master getHeight]]}] }
+    }
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+    }
+    set core [$block getCoreArea]
+    set hold_utilization [expr {100.0 * ($block_area + 0.72 * $row_area) / ([um [$core dx]] * [um [$core dy]])}]
+  }
+  repair_timing -hold -hold_margin 8 -max_utilization $hold_utilization -max_buffer_percent 40
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
