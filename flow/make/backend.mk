@@ -95,3 +95,45 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_level,$(level))))
 
 .PHONY: backend
 backend: $(addprefix backend-,$(BACKEND_LEVELS))
+
+# TOP LEVEL
+# make backend-adige_hsr runs scan stitching of the top's own flops, its
+# clock tree against the partitions' insertion delay, routing, fill and
+# a GDS that holds the partitions' own GDS. The partitions' final views,
+# netlists, parasitics and GDS must be in build/<partition>/ first.
+TOP := adige_hsr
+top_gds := $(foreach part,$(PARTITIONS),build/$(part)/6_final.gds)
+top_summaries := $(foreach part,$(PARTITIONS),build/$(part)/final/final_summary.rpt)
+
+# From the tree on, the top's stages read its func SDC itself rather than
+# flow/top_flow.sdc, which the floorplan and placement use.
+top_sdc := SDC=flow/sdc/$(TOP)_func.sdc
+
+build/$(TOP)/backend_logs/stamps/%.sha: flow/%.tcl pnr-force
+	$(call backend_stamp,$@,$<)
+
+build/$(TOP)/5_1_scan.odb: build/$(TOP)/4_place.odb build/$(TOP)/backend_logs/stamps/scan_stitch.sha
+	$(call backend_stage,$(TOP),flow/scan_stitch.tcl,5_1_scan,$(top_sdc))
+
+build/$(TOP)/5_2_cts.odb: build/$(TOP)/5_1_scan.odb build/$(TOP)/backend_logs/stamps/top_clock.sha $(top_summaries)
+	$(call backend_stage,$(TOP),flow/top_clock.tcl,5_2_cts,$(top_sdc))
+
+build/$(TOP)/5_3_grt.odb: build/$(TOP)/5_2_cts.odb build/$(TOP)/backend_logs/stamps/route.sha
+	$(call backend_stage,$(TOP),flow/route.tcl,5_3_grt,$(top_sdc) ROUTE_STEP=global)
+
+build/$(TOP)/5_4_route.odb: build/$(TOP)/5_3_grt.odb build/$(TOP)/backend_logs/stamps/route.sha
+	$(call backend_stage,$(TOP),flow/route.tcl,5_4_route,$(top_sdc) ROUTE_STEP=detail)
+
+build/$(TOP)/6_final.odb: build/$(TOP)/5_4_route.odb build/$(TOP)/backend_logs/stamps/finish.sha $(top_gds)
+	$(call backend_stage,$(TOP),flow/finish.tcl,6_hold_check,$(top_sdc) FINISH_STEP=hold)
+	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc))
+
+build/$(TOP)/6_final.def build/$(TOP)/6_final.gds build/$(TOP)/views/$(TOP).v build/$(TOP)/views/$(TOP).spef: build/$(TOP)/6_final.odb
+
+.PHONY: scan-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) backend-$(TOP)
+scan-$(TOP): build/$(TOP)/5_1_scan.odb
+cts-$(TOP): build/$(TOP)/5_2_cts.odb
+grt-$(TOP): build/$(TOP)/5_3_grt.odb
+route-$(TOP): build/$(TOP)/5_4_route.odb
+final-$(TOP): build/$(TOP)/6_final.odb
+backend-$(TOP): final-$(TOP)

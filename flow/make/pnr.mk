@@ -12,8 +12,11 @@ export VT_FLAVOURS ?= R L SL
 export QT_QPA_PLATFORM := offscreen
 
 netlist_of = $(or $(NETLIST_$(1)),build/$(1)/synth/netlist.v)
-sdc_of = $(or $(SDC_$(1)),flow/sdc/$(1)_func.sdc)
-sdc_files_of = $(call sdc_of,$(1)) $(wildcard flow/sdc/hsr_clocks.sdc flow/sdc/$(1)_ports.sdc)
+# The top is floorplanned and placed with flow/top_flow.sdc, its func SDC
+# less the hold checks from the partitions while the clocks are ideal.
+sdc_of = $(or $(SDC_$(1)),$(if $(filter adige_hsr,$(1)),flow/top_flow.sdc,flow/sdc/$(1)_func.sdc))
+sdc_files_of = $(call sdc_of,$(1)) $(if $(filter adige_hsr,$(1)),flow/sdc/adige_hsr_func.sdc) \
+  $(wildcard flow/sdc/hsr_clocks.sdc flow/sdc/$(1)_ports.sdc)
 views_of = $(if $(filter adige_hsr,$(1)),$(foreach part,$(PARTITIONS),build/$(part)/views))
 view_files_of = $(foreach part,$(if $(filter adige_hsr,$(1)),$(PARTITIONS)),\
   build/$(part)/views/$(part).lef build/$(part)/views/$(part)_ss.lib build/$(part)/views/$(part)_ff.lib)

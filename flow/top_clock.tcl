@@ -1,0 +1,509 @@
+source [file dirname [info script]]/common.tcl
+
+read_kit {*}[partition_lefs]
+read_corners {ss ff} [partition_libs]
+read_db $out_dir/5_1_scan.odb
+
+# scan_en is left free here and in routing, as in the partitions' flow.
+set ::scan_en_free 1
+read_sdc $::env(SDC)
+set_false_path -from [get_ports scan_en]
+set_parasitics
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set report_dir $out_dir/backend_logs
+file mkdir $report_dir
+set clocks {clk ring_clk}
+set clock_buffer BUFx12_ASAP7_75t_$primary_vt
+set chain_master [[ord::get_db] findMaster $clock_buffer]
+
+proc report_to {file args} {
+  sta::redirect_file_begin $file
+  uplevel 1 $args
+  sta::redirect_file_end
+}
+
+# PARTITION LATENCY
+# A partition's own insertion delay over its registers (min, mean, max) at
+# a corner. Its summary measures them with the SDC's BUFx4 on the clock port,
+# about 50 ps more than behind a BUFx12 chain, while the view's
+# max_clock_tree_path is the latest register without a driver. The view's
+# latest register is taken, and the summary's spread below it.
+proc read_file {name} {
+  if {![file readable $name]} { error "top clock: cannot read $name" }
+  set handle [open $name]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc partition_latency {master clock corner} {
+  foreach dir $::env(PARTITION_VIEWS) {
+    if {[file tail [file dirname $dir]] ne $master} { continue }
+    set summary [read_file [file dirname $dir]/final/final_summary.rpt]
+    if {![regexp -line "^latency_${clock}_${corner}_ps (\\S+) (\\S+) (\\S+)$" $summary -> low mean high]} {
+      error "top clock: the summary of $master gives no $clock latency at $corner"
+    }
+    set view [read_file $dir/${master}_$corner.lib]
+    set start [string first "pin(\"$clock\")" $view]
+    set end [string first "pin(" $view [expr {$start + 1}]]
+    if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
+           [string range $view $start $end] -> latest]} {
+      error "top clock: the $corner view of $master has no max_clock_tree_path on $clock"
+    }
+    return [list [expr {$latest - ($high - $low)}] [expr {$latest - ($high - $mean)}] $latest]
+  }
+  error "top clock: no views of $master"
+}
+
+# PARTITION CLOCK PINS
+# The partition clock pins come off their clock before the tree is built, so
+# that the builder clocks the top's registers alone. Each pin gets a buffer
+# chain of its own from the port afterwards.
+set partition_pins {}
+foreach clock $clocks {
+  set net [[$block findBTerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} { continue }
+    lappend partition_pins [list $clock $inst [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+set partition_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { incr partition_count }
+}
+if {[llength $partition_pins] != [llength $clocks] * $partition_count} {
+  error "top clock: [llength $partition_pins] partition clock pins on [join $clocks {, }] for $partition_count partitions"
+}
+
+# TREE
+# The top's registers stand in strips 6 to 12 um wide. Clusters of 60 um, as
+# in the partitions, left leaf wires along the stamp strip 28 ps long at FF,
+# and clusters of 20 um keep the leaves short.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
+  -repair_clock_nets
+stage_log "clock tree"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MEASURES
+proc pin_arrival {inst pin {property arrival_max_rise}} {
+  return [get_property [get_pins [$inst getName]/$pin] $property]
+}
+
+proc register_latency {clock {property arrival_max_rise}} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set pin [get_pins [$inst getName]/CLK]
+    if {[get_property [get_property $pin clocks] name] ne $clock} { continue }
+    lappend arrivals [get_property $pin $property]
+  }
+  if {[llength $arrivals] == 0} { error "top clock: no registers on $clock" }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [lindex $arrivals 0] $mean [lindex $arrivals end]]
+}
+
+# PLACEMENT OF CHAIN BUFFERS
+# The top's rows lie in its channels only. A buffer goes to the row point
+# nearest to where it is wanted, and detailed placement legalizes it.
+proc row_point {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - [dbu 1.0])}]
+    set distance [expr {abs($px - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px [$box yMin]]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+proc port_center {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set chain_count 0
+proc add_buffer {input_net x y} {
+  global block chain_master chain_count
+  set index [incr chain_count]
+  set buffer [odb::dbInst_create $block $chain_master top_clock_$index]
+  [$buffer findITerm A] connect $input_net
+  set net [odb::dbNet_create $block top_clock_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[row_point $x $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc remove_chain {buffers} {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# PARTITION CHAINS
+# A chain starts with a buffer beside the clock port and runs on the line to
+# the partition pin, one buffer every 50 um at least. Delay buffers stack up
+# beside the pin. Its wires cross the partitions on M7 while its buffers
+# stand in the channels.
+set buffer_pitch 50.0
+proc partition_chain {key length} {
+  global block chains buffer_pitch
+  lassign $key clock inst pin
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  if {[dict exists $chains $key]} { remove_chain [dict get $chains $key] }
+  lassign [port_center $clock] x0 y0
+  set box [$iterm getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set span [expr {[um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+  set wire_stages [expr {max(1, int(ceil($span / $buffer_pitch)))}]
+  set length [expr {max($length, $wire_stages + 1)}]
+  set net [[$block findBTerm $clock] getNet]
+  set buffers {}
+  for {set stage 1} {$stage <= $length} {incr stage} {
+    set share [expr {min(1.0, double($stage - 1) / $wire_stages)}]
+    set buffer [add_buffer $net [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+    set net [[$buffer findITerm Y] getNet]
+    lappend buffers $buffer
+  }
+  $iterm connect $net
+  dict set chains $key $buffers
+}
+
+# ROOT CHAIN
+# The top's registers are clocked late by a chain between the clock port and
+# the root of their tree, placed next to the port.
+proc root_chain {clock length} {
+  global block roots
+  if {[dict exists $roots $clock]} {
+    set buffers [dict get $roots $clock]
+    set tail [[[lindex $buffers end] findITerm Y] getNet]
+    set port_net [[$block findBTerm $clock] getNet]
+    set loads {}
+    foreach iterm [$tail getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    remove_chain $buffers
+    dict unset roots $clock
+  }
+  if {$length == 0} { return }
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match top_clock_* $name] && [dict exists $::chain_heads $name]} { continue }
+    lappend loads $iterm
+  }
+  lassign [port_center $clock] x y
+  set net $port_net
+  set buffers {}
+  for {set stage 0} {$stage < $length} {incr stage} {
+    set buffer [add_buffer $net $x $y]
+    set net [[$buffer findITerm Y] getNet]
+    lappend buffers $buffer
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set roots $clock $buffers
+}
+
+proc chain_heads {} {
+  set heads {}
+  dict for {key buffers} $::chains { dict set heads [[lindex $buffers 0] getName] 1 }
+  return $heads
+}
+
+# EARLY BRANCHES
+# Free registers near the root come out well before the top's mean (60 ps
+# for the north channel's in a first run). The registers of a clock net
+# that are more than 20 ps early move behind BUFx12 pads beside them, one
+# pad for every 18 ps.
+set pad_limit 20.0
+set pad_delay 18.0
+set pads 0
+foreach clock $clocks {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set pin [get_pins [$inst getName]/CLK]
+    if {[get_property [get_property $pin clocks] name] ne $clock} { continue }
+    dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+  }
+  set mean [lindex [register_latency $clock] 1]
+  set padded {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set sinks {}
+    set times {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal] || ![dict exists $arrivals $name]} { continue }
+      lappend sinks $iterm
+      lappend times [dict get $arrivals $name]
+    }
+    if {[llength $sinks] == 0} { continue }
+    set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$early > $pad_limit} { lappend padded [list $net $sinks [expr {round($early / $pad_delay)}]] }
+  }
+  foreach entry $padded {
+    lassign $entry net sinks count
+    lassign [[[lindex $sinks 0] getInst] getLocation] x y
+    set chain $net
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set pad [odb::dbInst_create $block $chain_master top_clock_pad_$pads]
+      [$pad findITerm A] connect $chain
+      set chain [odb::dbNet_create $block top_clock_pad_net_$pads]
+      $chain setSigType CLOCK
+      [$pad findITerm Y] connect $chain
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      incr pads
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $chain
+    }
+  }
+  puts [format "early branches %s: %d nets padded" $clock [llength $padded]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+# The mean register arrival of every level is brought to one target at SS:
+# the top's registers as measured, a partition's as its pin arrival plus its
+# own mean latency. The target is the latest mean that any level would have
+# with its shortest chain. Five rounds of correction set the lengths, with
+# the delay of a stage taken from the round before. It starts at 18 ps at
+# the root, where the buffers drive each other, and at 30 ps beside a
+# partition pin, whose load is larger.
+set chains {}
+set roots {}
+set shortest {}
+foreach key $partition_pins {
+  partition_chain $key 0
+  dict set shortest $key [llength [dict get $chains $key]]
+}
+set chain_heads [chain_heads]
+detailed_placement
+estimate_parasitics -placement
+
+proc partition_mean {key} {
+  lassign $key clock inst pin
+  lassign [partition_latency [[$inst getMaster] getName] $clock ss] low mean high
+  return [expr {[pin_arrival $inst $pin] + $mean}]
+}
+
+proc element_mean {element} {
+  if {[lindex $element 0] eq "root"} { return [lindex [register_latency [lindex $element 1]] 1] }
+  return [partition_mean [lrange $element 1 end]]
+}
+
+proc element_length {element} {
+  global roots chains
+  if {[lindex $element 0] eq "root"} {
+    set clock [lindex $element 1]
+    return [expr {[dict exists $roots $clock] ? [llength [dict get $roots $clock]] : 0}]
+  }
+  return [llength [dict get $chains [lrange $element 1 end]]]
+}
+
+set elements {}
+foreach clock $clocks {
+  set element [list root $clock]
+  lappend elements $element
+  dict set minimum $element 0
+  dict set delays $element 18.0
+}
+foreach key $partition_pins {
+  set element [list chain {*}$key]
+  lappend elements $element
+  dict set minimum $element [dict get $shortest $key]
+  dict set delays $element 30.0
+}
+
+set history {}
+for {set round 0} {$round < 5} {incr round} {
+  set state {}
+  foreach element $elements {
+    set length [element_length $element]
+    set mean [element_mean $element]
+    if {[dict exists $history $element]} {
+      lassign [dict get $history $element] old_length old_mean
+      if {$length != $old_length} {
+        set measured [expr {($mean - $old_mean) / ($length - $old_length)}]
+        dict set delays $element [expr {min(60.0, max(8.0, $measured))}]
+      }
+    }
+    dict set history $element [list $length $mean]
+    dict set state $element [list $length $mean]
+  }
+  foreach clock $clocks {
+    set bases {}
+    foreach element $elements {
+      if {[lindex $element 1] ne $clock} { continue }
+      lassign [dict get $state $element] length mean
+      lappend bases [expr {$mean - ($length - [dict get $minimum $element]) * [dict get $delays $element]}]
+    }
+    dict set targets $clock [tcl::mathfunc::max {*}$bases]
+  }
+  foreach element $elements {
+    lassign [dict get $state $element] length mean
+    set change [expr {round(([dict get $targets [lindex $element 1]] - $mean) / [dict get $delays $element])}]
+    set wanted [expr {max([dict get $minimum $element], $length + $change)}]
+    if {$wanted == $length} { continue }
+    if {[lindex $element 0] eq "root"} {
+      root_chain [lindex $element 1] $wanted
+    } else {
+      partition_chain [lrange $element 1 end] $wanted
+    }
+  }
+  set chain_heads [chain_heads]
+  detailed_placement
+  estimate_parasitics -placement
+  foreach clock $clocks {
+    puts [format "balance round %d %s: target %.1f ps" $round $clock [dict get $targets $clock]]
+  }
+}
+
+# BALANCE REPORT
+# Each level's register window at SS and FF: the top's registers as
+# measured, a partition's as its pin arrival plus its own latency.
+proc hierarchy_windows {corner} {
+  global clocks partition_pins
+  set property [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]
+  set windows {}
+  foreach clock $clocks {
+    dict set windows $clock top [register_latency $clock $property]
+  }
+  foreach key $partition_pins {
+    lassign $key clock inst pin
+    set arrival [pin_arrival $inst $pin $property]
+    set window {}
+    foreach value [partition_latency [[$inst getMaster] getName] $clock $corner] {
+      lappend window [expr {$arrival + $value}]
+    }
+    dict set windows $clock [$inst getName] $window
+  }
+  return $windows
+}
+
+proc write_balance {handle corner} {
+  dict for {clock levels} [hierarchy_windows $corner] {
+    set lows {}
+    set highs {}
+    dict for {name window} $levels {
+      lassign $window low mean high
+      puts $handle [format "window_%s_%s_%s_ps %.1f %.1f %.1f" $clock $corner $name $low $mean $high]
+      lappend lows $low
+      lappend highs $high
+    }
+    puts $handle [format "hierarchy_skew_%s_%s_ps %.1f" $clock $corner \
+      [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]]
+  }
+}
+
+set handle [open $report_dir/top_clock_balance.rpt w]
+foreach clock $clocks {
+  puts $handle [format "target_%s_ss_ps %.1f" $clock [dict get $targets $clock]]
+  puts $handle [format "root_chain_%s %d" $clock [element_length [list root $clock]]]
+}
+foreach key $partition_pins {
+  lassign $key clock inst pin
+  set buffers [dict get $chains $key]
+  puts $handle [format "chain %s/%s %d buffers, pin at %.1f ps (ss) %.1f ps (ff)" [$inst getName] $pin \
+    [llength $buffers] [pin_arrival $inst $pin] [pin_arrival $inst $pin arrival_min_rise]]
+}
+write_balance $handle ss
+write_balance $handle ff
+close $handle
+puts [exec cat $report_dir/top_clock_balance.rpt]
+
+write_db $out_dir/5_2_tree.odb
+
+# PROPAGATED CLOCKS
+# Port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -placement
+puts [format "top clock before repair: setup_wns_ss_ps %.1f hold_wns_ff_ps %.1f" \
+  [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
+
+# DESIGN REPAIR
+repair_design
+stage_log "design repair"
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -verbose
+stage_log "setup repair"
+# The partitions fill most of the top's core, so hold buffers are held to
+# 70% of the channels' rows rather than 70% of the core.
+set block_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { set block_area [expr {$block_area + [um [$master getWidth]] * [um [$master getHeight]]}] }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set core [$block getCoreArea]
+set hold_utilization [expr {100.0 * ($block_area + 0.7 * $row_area) / ([um [$core dx]] * [um [$core dy]])}]
+repair_timing -hold -hold_margin 5 -max_utilization $hold_utilization -max_buffer_percent 40 -verbose
+stage_log "hold repair"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+report_to $report_dir/cts_skew.rpt report_clock_skew -setup -scenes ss -digits 1
+report_to $report_dir/cts_latency.rpt report_clock_latency -scenes ss -digits 1
+report_to $report_dir/cts_setup_ss.rpt report_checks -path_delay max -group_path_count 20 -scenes ss \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_to $report_dir/cts_hold_ff.rpt report_checks -path_delay min -group_path_count 20 -scenes ff \
+  -format full_clock_expanded -digits 1
+report_to $report_dir/cts_scan_hold_ff.rpt report_checks -path_delay min -to [get_pins -hierarchical */SI] \
+  -group_path_count 5 -scenes ff -digits 1
+report_to $report_dir/cts_drv.rpt report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set summary [open $report_dir/cts_summary.rpt w]
+puts $summary "level $level"
+puts $summary [format "setup_wns_ss_ps %.1f" [sta::worst_slack -max -scene ss]]
+puts $summary [format "setup_tns_ss_ps %.1f" [sta::total_negative_slack -max -scene ss]]
+puts $summary [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -scene ff]]
+foreach clock $clocks {
+  puts $summary [format "latency_%s_ss_ps %.1f %.1f %.1f" $clock {*}[register_latency $clock]]
+  puts $summary [format "latency_%s_ff_ps %.1f %.1f %.1f" $clock {*}[register_latency $clock arrival_min_rise]]
+}
+write_balance $summary ss
+write_balance $summary ff
+close $summary
+puts [exec cat $report_dir/cts_summary.rpt]
+
+write_db $out_dir/5_2_cts.odb
+stage_log "done"
