@@ -236,65 +236,98 @@ proc chain_heads {} {
 
 # EARLY BRANCHES
 # Free registers near the root come out well before the top's mean (60 ps
-# for the north channel's in a first run). The registers of a clock net
-# that are more than 20 ps early move behind BUFx12 pads beside them, one
-# pad for every 18 ps.
+# for the north channel's in a first run). Four rounds follow. The
+# registers of a clock net that are more than 20 ps early move behind one
+# more BUFx12 pad at their centre, and a padded net that ends more than
+# 20 ps late loses its last pad. Several pads at once overshot by up to
+# 110 ps where the pad's wire was long.
 set pad_limit 20.0
-set pad_delay 18.0
 set pads 0
-foreach clock $clocks {
-  set arrivals {}
-  foreach inst [$block getInsts] {
+
+proc register_sinks {clock} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
     set pin [get_pins [$inst getName]/CLK]
     if {[get_property [get_property $pin clocks] name] ne $clock} { continue }
-    dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+    dict lappend sinks [[[$inst findITerm CLK] getNet] getName] [list [$inst findITerm CLK] [get_property $pin arrival_max_rise]]
   }
-  set mean [lindex [register_latency $clock] 1]
-  set padded {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} { continue }
-    set sinks {}
-    set times {}
-    foreach iterm [$net getITerms] {
-      set name [[$iterm getInst] getName]
-      if {[$iterm isOutputSignal] || ![dict exists $arrivals $name]} { continue }
-      lappend sinks $iterm
-      lappend times [dict get $arrivals $name]
-    }
-    if {[llength $sinks] == 0} { continue }
-    set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$early > $pad_limit} { lappend padded [list $net $sinks [expr {round($early / $pad_delay)}]] }
-  }
-  foreach entry $padded {
-    lassign $entry net sinks count
-    lassign [[[lindex $sinks 0] getInst] getLocation] x y
-    set chain $net
-    for {set stage 0} {$stage < $count} {incr stage} {
-      set pad [odb::dbInst_create $block $chain_master top_clock_pad_$pads]
-      [$pad findITerm A] connect $chain
-      set chain [odb::dbNet_create $block top_clock_pad_net_$pads]
-      $chain setSigType CLOCK
-      [$pad findITerm Y] connect $chain
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
-      incr pads
-    }
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $chain
-    }
-  }
-  puts [format "early branches %s: %d nets padded" $clock [llength $padded]]
+  return $sinks
 }
-detailed_placement
-estimate_parasitics -placement
+
+proc add_pad {net iterms} {
+  global block chain_master pads
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set pad [odb::dbInst_create $block $chain_master top_clock_pad_$pads]
+  [$pad findITerm A] connect $net
+  set output [odb::dbNet_create $block top_clock_pad_net_$pads]
+  $output setSigType CLOCK
+  [$pad findITerm Y] connect $output
+  $pad setLocation {*}[row_point [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+  $pad setPlacementStatus PLACED
+  incr pads
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+proc remove_pad {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set pad [$iterm getInst] }
+  }
+  set input [[$pad findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  odb::dbInst_destroy $pad
+  foreach iterm $loads { $iterm connect $input }
+  odb::dbNet_destroy $net
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set changes 0
+  foreach clock $clocks {
+    set mean [lindex [register_latency $clock] 1]
+    dict for {name entries} [register_sinks $clock] {
+      set iterms {}
+      set times {}
+      foreach entry $entries {
+        lappend iterms [lindex $entry 0]
+        lappend times [lindex $entry 1]
+      }
+      set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+      set net [$block findNet $name]
+      if {$offset < -$pad_limit} {
+        add_pad $net $iterms
+        incr changes
+      } elseif {$offset > $pad_limit && [string match top_clock_pad_net_* $name]} {
+        remove_pad $net
+        incr changes
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "early branches round $round: $changes nets changed"
+  if {$changes == 0} { break }
+}
 
 # BALANCE
-# The mean register arrival of every level is brought to one target at SS:
-# the top's registers as measured, a partition's as its pin arrival plus its
-# own mean latency. The target is the latest mean that any level would have
-# with its shortest chain. Five rounds of correction set the lengths, with
+# The centre of every level's register window, midway between its earliest
+# and latest register, is brought to one target at SS: the top's registers
+# as measured, a partition's as its pin arrival plus its own latency. The
+# centres rather than the means are matched because the skew across the
+# hierarchy is the width of the windows' union, and the top's window has a
+# late tail. The target is the latest centre that any level would have with
+# its shortest chain. Five rounds of correction set the lengths, with
 # the delay of a stage taken from the round before. It starts at 18 ps at
 # the root, where the buffers drive each other, and at 30 ps beside a
 # partition pin, whose load is larger.
@@ -309,15 +342,18 @@ set chain_heads [chain_heads]
 detailed_placement
 estimate_parasitics -placement
 
-proc partition_mean {key} {
+proc partition_centre {key} {
   lassign $key clock inst pin
   lassign [partition_latency [[$inst getMaster] getName] $clock ss] low mean high
-  return [expr {[pin_arrival $inst $pin] + $mean}]
+  return [expr {[pin_arrival $inst $pin] + ($low + $high) / 2}]
 }
 
 proc element_mean {element} {
-  if {[lindex $element 0] eq "root"} { return [lindex [register_latency [lindex $element 1]] 1] }
-  return [partition_mean [lrange $element 1 end]]
+  if {[lindex $element 0] eq "root"} {
+    lassign [register_latency [lindex $element 1]] low mean high
+    return [expr {($low + $high) / 2}]
+  }
+  return [partition_centre [lrange $element 1 end]]
 }
 
 proc element_length {element} {
@@ -387,6 +423,27 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 
+# TRIM
+# A whole buffer moves a partition by about 30 ps, and in a first run two
+# slices stayed 16 ps early. The last buffer of each chain then takes the
+# size, from BUFx4f to BUFx12, that brings its partition nearest to the
+# target.
+set trim_masters {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+foreach key $partition_pins {
+  set buffer [lindex [dict get $chains $key] end]
+  set target [dict get $targets [lindex $key 0]]
+  set best ""
+  foreach name $trim_masters {
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$primary_vt]
+    $buffer swapMaster $master
+    set error [expr {abs([partition_centre $key] - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $master] }
+  }
+  $buffer swapMaster [lindex $best 1]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # BALANCE REPORT
 # Each level's register window at SS and FF: the top's registers as
 # measured, a partition's as its pin arrival plus its own latency.
@@ -432,8 +489,8 @@ foreach clock $clocks {
 foreach key $partition_pins {
   lassign $key clock inst pin
   set buffers [dict get $chains $key]
-  puts $handle [format "chain %s/%s %d buffers, pin at %.1f ps (ss) %.1f ps (ff)" [$inst getName] $pin \
-    [llength $buffers] [pin_arrival $inst $pin] [pin_arrival $inst $pin arrival_min_rise]]
+  puts $handle [format "chain %s/%s %d buffers, last %s, pin at %.1f ps (ss) %.1f ps (ff)" [$inst getName] $pin \
+    [llength $buffers] [[[lindex $buffers end] getMaster] getName] [pin_arrival $inst $pin] [pin_arrival $inst $pin arrival_min_rise]]
 }
 write_balance $handle ss
 write_balance $handle ff
