@@ -88,3 +88,45 @@ check-channels-bad:
 	@grep -q "^FAIL channel_width:" $(WIDE_EAST)/check_floorplan.log || \
 	  { tail -20 $(WIDE_EAST)/check_floorplan.log; echo "check-channels-bad: channel_width did not fail"; exit 1; }
 	@grep -E "^channel|^FAIL" $(WIDE_EAST)/check_floorplan.log
+
+# FLAT TIMING
+# Every level's final netlist and parasitics in one sta session for each
+# mode and corner: setup at SS, hold at FF and the clock skew across the
+# hierarchy. FLAT_ROOT names the folder that holds <level>/views/.
+FLAT := $(CHECKS)/flat_timing
+FLAT_ROOT ?= build
+FLAT_MODES := func shift
+FLAT_CORNERS := ss ff
+flat_env = FLAT_ROOT=$(FLAT_ROOT) FLAT_OUT=$(FLAT) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@mkdir -p $(FLAT)
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT)/$${mode}_$${corner}.log; \
+	  echo "flat timing: $$mode at $$corner"; \
+	  $(flat_env) MODE=$$mode CORNER=$$corner timeout 3600 \
+	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|flat_timing )" $$log; \
+	  grep -q "^flat_timing $$mode $$corner: [0-9]* passed, 0 failed" $$log || { status=1; tail -5 $$log; }; \
+	done; done; \
+	exit $$status
+
+# The same run on a copy of the inputs without the slice's SPEF must fail
+# on the missing file.
+FLAT_BAD := $(FLAT)/bad_root
+flat-timing-bad:
+	@rm -rf $(FLAT_BAD)
+	@for level in $(PNR_LEVELS); do \
+	  mkdir -p $(FLAT_BAD)/$$level/views; \
+	  ln -s $(abspath $(FLAT_ROOT))/$$level/views/$$level.v $(FLAT_BAD)/$$level/views/; \
+	  [ $$level = hsr_slice ] || ln -s $(abspath $(FLAT_ROOT))/$$level/views/$$level.spef $(FLAT_BAD)/$$level/views/; \
+	done
+	@echo "flat timing: func at ss without the slice's SPEF, must fail"
+	@if FLAT_ROOT=$(FLAT_BAD) FLAT_OUT=$(FLAT)/bad PLATFORM_DIR=$(PLATFORM_DIR) MODE=func CORNER=ss \
+	     sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(FLAT)/bad.log 2>&1; then \
+	  echo "flat-timing-bad: passed without a SPEF"; exit 1; fi
+	@grep -q "^FAIL files: .*hsr_slice/views/hsr_slice.spef" $(FLAT)/bad.log || \
+	  { tail -20 $(FLAT)/bad.log; echo "flat-timing-bad: failed for another reason"; exit 1; }
+	@grep -E "^(FAIL|flat_timing )" $(FLAT)/bad.log
