@@ -50,6 +50,12 @@ if {$step eq "global"} {
       }
     }
   }
+  # At the top the rails of the west strip have no strap but the one beside
+  # the pins, so there only the M4 parts go. Each stack keeps its VIA23 and
+  # M3 pad, and an M3 strap along the M5 strap joins the pads to the stacks
+  # outside the pin band.
+  set m4_only [expr {$level eq "adige_hsr"}]
+  set m3_pads {}
   set cleared 0
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
@@ -59,7 +65,11 @@ if {$step eq "global"} {
           set via [$sbox getBlockVia]
           if {$via eq "NULL"} { set via [$sbox getTechVia] }
           if {$via eq "NULL" || ![regexp {^VIA(23|34|45)} [$via getName]]} { continue }
+          if {$m4_only && [string match VIA23* [$via getName]]} { continue }
         } elseif {[[$sbox getTechLayer] getName] ni {M3 M4}} {
+          continue
+        } elseif {$m4_only && [[$sbox getTechLayer] getName] eq "M3"} {
+          dict lappend m3_pads [list $swire [$sbox xMin] [$sbox xMax]] [$sbox yMin] [$sbox yMax]
           continue
         }
         foreach window $windows {
@@ -73,7 +83,12 @@ if {$step eq "global"} {
       }
     }
   }
-  puts "pin clearance: $cleared supply vias and pads removed"
+  set m3 [[ord::get_db_tech] findLayer M3]
+  dict for {strap ys} $m3_pads {
+    lassign $strap swire x0 x1
+    odb::dbSBox_create $swire $m3 $x0 [tcl::mathfunc::min {*}$ys] $x1 [tcl::mathfunc::max {*}$ys] STRIPE
+  }
+  puts "pin clearance: $cleared supply vias and pads removed, [dict size $m3_pads] M3 straps added"
   foreach name {VDD VSS} {
     check_power_grid -net $name
   }
