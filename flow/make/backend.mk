@@ -102,10 +102,10 @@ backend: $(addprefix backend-,$(BACKEND_LEVELS))
 # make backend-adige_hsr runs scan stitching of the top's own flops, its
 # clock tree against the partitions' insertion delay, routing, fill and
 # a GDS that holds the partitions' own GDS. The partitions' final views,
-# netlists, parasitics and GDS must be in build/<partition>/ first.
+# netlists, parasitics and GDS must be in build/<partition>/ first. They are
+# read where they lie and are no prerequisites here, so that a top run never
+# starts a partition stage. A missing one stops the stage that reads it.
 TOP := adige_hsr
-top_gds := $(foreach part,$(PARTITIONS),build/$(part)/6_final.gds)
-top_summaries := $(foreach part,$(PARTITIONS),build/$(part)/final/final_summary.rpt)
 
 # From the tree on, the top's stages read its func SDC itself rather than
 # flow/top_flow.sdc, which the floorplan and placement use.
@@ -117,7 +117,7 @@ build/$(TOP)/backend_logs/stamps/%.sha: flow/%.tcl pnr-force
 build/$(TOP)/5_1_scan.odb: build/$(TOP)/4_place.odb build/$(TOP)/backend_logs/stamps/scan_stitch.sha
 	$(call backend_stage,$(TOP),flow/scan_stitch.tcl,5_1_scan,$(top_sdc))
 
-build/$(TOP)/5_2_cts.odb: build/$(TOP)/5_1_scan.odb build/$(TOP)/backend_logs/stamps/top_clock.sha $(top_summaries)
+build/$(TOP)/5_2_cts.odb: build/$(TOP)/5_1_scan.odb build/$(TOP)/backend_logs/stamps/top_clock.sha
 	$(call backend_stage,$(TOP),flow/top_clock.tcl,5_2_cts,$(top_sdc))
 
 build/$(TOP)/5_3_grt.odb: build/$(TOP)/5_2_cts.odb build/$(TOP)/backend_logs/stamps/route.sha
@@ -126,7 +126,7 @@ build/$(TOP)/5_3_grt.odb: build/$(TOP)/5_2_cts.odb build/$(TOP)/backend_logs/sta
 build/$(TOP)/5_4_route.odb: build/$(TOP)/5_3_grt.odb build/$(TOP)/backend_logs/stamps/route.sha
 	$(call backend_stage,$(TOP),flow/route.tcl,5_4_route,$(top_sdc) ROUTE_STEP=detail)
 
-build/$(TOP)/6_final.odb: build/$(TOP)/5_4_route.odb build/$(TOP)/backend_logs/stamps/finish.sha $(top_gds)
+build/$(TOP)/6_final.odb: build/$(TOP)/5_4_route.odb build/$(TOP)/backend_logs/stamps/finish.sha
 	$(call backend_stage,$(TOP),flow/finish.tcl,6_hold_check,$(top_sdc) FINISH_STEP=hold)
 	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc))
 
@@ -138,4 +138,37 @@ cts-$(TOP): build/$(TOP)/5_2_cts.odb
 grt-$(TOP): build/$(TOP)/5_3_grt.odb
 route-$(TOP): build/$(TOP)/5_4_route.odb
 final-$(TOP): build/$(TOP)/6_final.odb
-backend-$(TOP): final-$(TOP)
+backend-$(TOP): final-$(TOP) scan-sim-$(TOP)
+
+# SCAN SHIFT AT THE TOP
+# Chains 0 and 1 of the top's own flops. The partitions are reduced to their
+# ports, since their chains are checked in their own runs.
+top_scan_netlist := build/$(TOP)/backend_logs/scan_sim_netlist.v
+
+$(top_scan_netlist): build/$(TOP)/views/$(TOP).v scripts/partition_stubs.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/partition_stubs.py $< $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).v) > $@.part
+	@mv $@.part $@
+
+build/$(TOP)/final/scan_shift.log: $(top_scan_netlist) scripts/scan_shift_sim.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --level $(TOP) --netlist $< \
+	  --work build/$(TOP)/backend_logs/scan_sim > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	@mv $@.part $@
+	@tail -3 $@
+
+build/$(TOP)/final/scan_shift_bad.log: $(top_scan_netlist) scripts/scan_shift_sim.py
+	@mkdir -p $(@D)
+	@echo "$(TOP): scan shift on a cut chain, must fail"
+	@if $(PYTHON_EXE) scripts/scan_shift_sim.py --level $(TOP) --netlist $< --cut 1 \
+	     --work build/$(TOP)/backend_logs/scan_sim_bad > $@.part 2>&1; then \
+	  echo "$(TOP): scan shift passed a cut chain"; exit 1; fi
+	@grep "^FAIL" $@.part
+	@mv $@.part $@
+
+.PHONY: scan-sim-$(TOP) signoff-$(TOP)
+scan-sim-$(TOP): build/$(TOP)/final/scan_shift.log build/$(TOP)/final/scan_shift_bad.log
+
+signoff-$(TOP): backend-$(TOP)
+	signoff run signoff/$(TOP).toml > build/$(TOP)/backend_logs/signoff.log 2>&1; \
+	  status=$$?; tail -5 build/$(TOP)/backend_logs/signoff.log; exit $$status
