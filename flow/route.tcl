@@ -98,9 +98,24 @@ if {$step eq "global"} {
   # largest reduction. Without -allow_congestion the router stops on any
   # overflow that its iterations leave.
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3-$top_layer 0.25
-  global_route -congestion_iterations 50 -verbose \
+  set adjustments {M2 0.45 M3 0.25}
+  set iterations 50
+
+  # At the top, M7 alone crosses the partitions and only vertically, so the
+  # channels carry every turn. The clock trees' double spacing is dropped,
+  # since the router otherwise gives it up one net at a time after its 50
+  # iterations, five more iterations for each. With half the reductions the
+  # overflow on a trial fell from 15,888 after two iterations to 4,624 after
+  # 50, and further iterations took minutes each without reaching zero.
+  if {$level eq "adige_hsr"} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    }
+    set adjustments {M2 0.30 M3 0.10}
+  }
+  set_global_routing_layer_adjustment M2 [dict get $adjustments M2]
+  set_global_routing_layer_adjustment M3-$top_layer [dict get $adjustments M3]
+  global_route -congestion_iterations $iterations -verbose \
     -congestion_report_file $report_dir/grt_congestion.rpt
   stage_log "global route"
 
