@@ -104,9 +104,10 @@ if {$step eq "global"} {
   # At the top, M7 alone crosses the partitions and only vertically, so the
   # channels carry every turn. The clock trees' double spacing is dropped,
   # since the router otherwise gives it up one net at a time after its 50
-  # iterations, five more iterations for each. With half the reductions the
-  # overflow on a trial fell from 15,888 after two iterations to 4,624 after
-  # 50, and further iterations took minutes each without reaching zero.
+  # iterations, five more iterations for each. On a trial the overflow was
+  # 15,888 after two iterations with the partitions' reductions and 4,624
+  # after 50 with half of them, and later iterations took minutes each
+  # without reaching zero.
   if {$level eq "adige_hsr"} {
     foreach net [$block getNets] {
       if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
