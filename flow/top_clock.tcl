@@ -425,12 +425,14 @@ for {set round 0} {$round < 5} {incr round} {
 
 # TRIM
 # A whole buffer moves a partition by about 30 ps, and in a first run two
-# slices stayed 16 ps early. The last buffer of each chain then takes the
-# size, from BUFx4f to BUFx12, that brings its partition nearest to the
-# target.
+# slices stayed 16 ps early. The last buffer but one of each chain then takes
+# the size, from BUFx4f to BUFx12, that brings its partition nearest to the
+# target. The last one stays a BUFx12: a BUFx4f there slowed the slew into
+# the slices' own trees, which the views' clock_tree_path arcs do not see,
+# and the slices' registers came out 40 ps later in flat timing.
 set trim_masters {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
 foreach key $partition_pins {
-  set buffer [lindex [dict get $chains $key] end]
+  set buffer [lindex [dict get $chains $key] end-1]
   set target [dict get $targets [lindex $key 0]]
   set best ""
   foreach name $trim_masters {
@@ -489,8 +491,8 @@ foreach clock $clocks {
 foreach key $partition_pins {
   lassign $key clock inst pin
   set buffers [dict get $chains $key]
-  puts $handle [format "chain %s/%s %d buffers, last %s, pin at %.1f ps (ss) %.1f ps (ff)" [$inst getName] $pin \
-    [llength $buffers] [[[lindex $buffers end] getMaster] getName] [pin_arrival $inst $pin] [pin_arrival $inst $pin arrival_min_rise]]
+  puts $handle [format "chain %s/%s %d buffers, trimmed to %s, pin at %.1f ps (ss) %.1f ps (ff)" [$inst getName] $pin \
+    [llength $buffers] [[[lindex $buffers end-1] getMaster] getName] [pin_arrival $inst $pin] [pin_arrival $inst $pin arrival_min_rise]]
 }
 write_balance $handle ss
 write_balance $handle ff
@@ -505,6 +507,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
+# Hold from the slices' east outputs into the D1 registers read 7 ps short in
+# flat timing where the top saw +3.5 ps through the views, so those
+# registers are repaired with 10 ps more hold uncertainty.
+set_clock_uncertainty -hold 18 [get_pins u_dispatcher.dead_*_reg/CLK]
+
 puts [format "top clock before repair: setup_wns_ss_ps %.1f hold_wns_ff_ps %.1f" \
   [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
 
