@@ -200,6 +200,337 @@ driving cell off the clock ports, because write_timing_model would add its
 delay to every arc. The views are written in func mode, so the scan ports'
 arcs through SI are not in them.
 
+Top level
+---------
+
+The top (adige_hsr) holds 2,196 flops of its own in its four channels and
+the five partitions. Its back end runs the partitions' stage scripts, except
+for the clock tree, which flow/top_clock.tcl builds, and it writes no views.
+``make backend-adige_hsr`` runs it from the placed database once every
+partition has handed off its views, netlist, parasitics, GDS and summaries
+in build/<partition>/. Those files are read where they lie and are no
+prerequisites of the top's rules, so that a top run never starts a
+partition stage. The top runs on the make's thread count (PNR_THREADS),
+not on the six threads of the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - At the top
+   * - floorplan, placement
+     - flow/floorplan.tcl, flow/place.tcl
+     - read flow/top_flow.sdc (below)
+   * - scan stitching
+     - flow/scan_stitch.tcl
+     - chain 0 (clk, 2,062 flops) and chain 1 (ring_clk, 134 flops) on
+       scan_in[1:0] and scan_out[1:0], partitions left out
+   * - clock tree and repair
+     - flow/top_clock.tcl
+     - 5_2_tree.odb, 5_2_cts.odb, top_clock_balance.rpt
+   * - routing
+     - flow/route.tcl
+     - pin clearance by M3 straps, own global-route settings
+   * - fill, GDS, netlist, extraction
+     - flow/finish.tcl
+     - the partitions' 6_final.gds replace their abstracts
+   * - scan shift
+     - scripts/scan_shift_sim.py
+     - partitions reduced to their ports by scripts/partition_stubs.py
+
+Placement with ideal clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ideal clocks OpenSTA takes each partition's internal clock latency (the
+view's clock_tree_path arcs) off the partition's output arcs, and at FF it
+takes the SS view's value. Every partition output then read 20 to 30 ps
+short of hold at the D1 registers, and the hold repair of placement stopped
+after 2,247 buffers (RSZ-0060). flow/top_flow.sdc is therefore the func SDC
+with hold from the partitions' outputs left out until ``::clock_tree_built``
+is set, and flow/make/pnr.mk gives it to the top's floorplan and placement.
+From the clock tree on, the top's stages read the func SDC itself.
+
+Clock balance
+~~~~~~~~~~~~~
+
+The partitions' clock pins come off clk and ring_clk before the tree is
+built, and the builder clocks the top's registers alone. Its clusters are
+20 sinks within 20 um, because clusters of 60 um left leaf wires of 28 ps
+along the 6 um wide stamp strip. The balance then works on window centres,
+midway between a level's earliest and latest register at SS:
+
+- Register nets more than 20 ps before the top's mean get one BUFx12 pad at
+  their centre per round, for four rounds, and a padded net that ends more
+  than 20 ps late loses its last pad. Padding a net in one go overshot by up
+  to 110 ps where the pad's wire was long.
+- Each partition clock pin gets a BUFx12 chain of its own from the port. The
+  first buffer stands beside the port, one follows every 50 um on the line
+  to the pin, and delay buffers stack up beside the pin. The chains' wires
+  cross the partitions on M7.
+- The top's tree gets a chain of BUFx12 between the port and its root.
+- A partition's window is its pin arrival plus its own latency. Its latest
+  register is the view's max_clock_tree_path, and its earliest and mean
+  come from the spread in its summary (final_summary.rpt). The summary's own
+  figures are measured behind the SDC's BUFx4 on the clock port and read
+  about 50 ps later than the partition behind a BUFx12 chain.
+- Five rounds set every chain length to the latest centre that any level
+  would have with its shortest chain. The last buffer of each partition
+  chain then takes the size, from BUFx4f to BUFx12, that brings its centre
+  nearest to the target.
+
+After the balance ``::clock_tree_built`` is set, the func SDC is read again
+with scan_en free, and setup and hold are repaired at SS and FF as in the
+partitions. The partitions fill 86% of the top's core, so the hold buffers
+are held to 70% of the channels' rows (72% after global routing) instead of
+a share of the core.
+
+Stamp inputs
+~~~~~~~~~~~~
+
+The stamp inputs have a hold budget of 0 from the mean register arrival. The
+register nearest the mean and the stamp registers share only the clock port,
+and the 5% derates on about 300 ps of latency at FF leave each stamp register
+about 50 ps short of hold. The repair puts four to five BUFx2 on each of the
+560 bits, 2,784 in the west strip, whose rows are then 62% full.
+
+Pin clearance
+~~~~~~~~~~~~~
+
+The rails of the top's west strip have no strap but the M5 pair beside the
+stamp pins, since the straps at 5.7 um stop at hsr_coarse. Removing those
+stacks left every rail in the pin band unpowered (PSM-0069). At the top the
+clearance removes only the VIA34, VIA45 and M4 parts of each stack, keeps
+VIA23 and the M3 pad, and joins the pads of each strap by an M3 strap along
+it to the stacks outside the pin band.
+
+Global routing
+~~~~~~~~~~~~~~
+
+Over the partitions only M7 is free, and it runs vertically, so every turn
+of a top net happens in a channel. The top is not yet routed, because no
+global route has reached zero overflow. The trials below ran on the
+database of run T1 (below) with the pin clearance above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Settings
+     - Result
+   * - G1
+     - the partitions' settings (45% and 25% reductions, 50 iterations)
+     - after the 50 iterations the router gave up the clock trees' double
+       spacing one net at a time, five iterations each, and had not ended
+       after 40 minutes
+   * - G2
+     - clock rules dropped, the partitions' reductions, 2 iterations
+     - overflow 15,888
+   * - G3
+     - clock rules dropped, half the reductions, 50 iterations
+     - overflow 4,624 after 14 minutes
+   * - G4
+     - as G3, 150 iterations
+     - stopped at iteration 61 after 25 minutes, with iterations taking up
+       to three minutes each
+   * - G5
+     - as G3, CUGR (global_route -use_cugr)
+     - wire overflow 4,335 on 4,225 nets
+   * - G6
+     - as G2, M8 allowed, no iteration
+     - overflow 2,017, of which 438 over the partitions
+
+route.tcl now runs the top with the settings of G3. Its overflow lies in
+these regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Overflowed cells
+     - Nets
+   * - over the partitions, where no layer runs in the wanted direction
+     - 3,663
+     - ring data, chains to the partition clock pins, scan_en tree
+   * - middle channel
+     - 434
+     - the same nets where they turn at the channel's ends
+   * - east strip, vertical
+     - 93
+     - lanes, D1 and dispatch registers
+   * - north channel and west strip
+     - 35
+     - next to the clock and scan ports, stamp bits
+
+Most of it lies where the middle channel meets the east strip (x 310 to
+325 um, y 60 to 90 um), which is also CUGR's bottleneck on M4, and where
+ring data leaves hsr_coarse's north edge for u_slice0's south-west corner.
+Such a net must run along the north channel, cross a row on M7 and turn
+again in the middle channel. The router's layer assignment puts part of
+those vertical runs on M3 and M5, where the partitions leave no track, and
+keeps the overflow over a partition's corner. G6 shows that a horizontal
+layer over the partitions would remove most of it, but the top's layers end
+at M7. Detailed routing is held back until the overflow is zero.
+
+Results
+~~~~~~~
+
+Run T3 took the top from its floorplan with the final views of hsr_coarse
+(final/views.sha of 08:49) and views of hsr_slice written from its
+clock-tree database of 08:07, since the slice was still in detailed routing.
+The global-route trials above ran on run T1, which had views of both
+partitions from their clock-tree databases. Slack is at SS for setup and FF
+for hold, with scan_en free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - placement
+     - +3.4 / 0
+     - +9.9
+     - 8,906 cells, 18.9% of the channels' rows
+   * - scan stitching
+     -
+     -
+     - 2,062 and 134 flops, 6.4 mm and 1.1 mm between flops
+   * - clock tree, before repair
+     - -48.3
+     - -49.3
+     -
+   * - clock tree, after repair
+     - +12.1 / 0
+     - +3.5
+     - 2,291 hold buffers
+
+The chains reach the slices' clock pins at 240 to 259 ps at SS through five
+buffers and hsr_coarse's at 359 ps through nine. The top's root chain has six
+buffers on clk and three on ring_clk. The flow's estimate of the windows,
+from the views and the summaries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Top registers (min, mean, max)
+     - Partition registers
+     - Skew across the hierarchy
+   * - clk
+     - SS
+     - 618.7, 643.2, 662.6
+     - 573.3 to 671.4
+     - 98.1 ps
+   * - clk
+     - FF
+     - 294.5, 306.5, 317.0
+     - 301.2 to 346.0
+     - 51.5 ps
+   * - ring_clk
+     - SS
+     - 326.3, 347.1, 395.0
+     - 335.7 to 355.9
+     - 68.8 ps
+
+Flat timing of the same run (below), on the top's clock-tree netlist and
+estimated parasitics, the slice's estimated parasitics and hsr_coarse's
+extracted ones, in func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Slack (ps)
+     - clk registers (ps)
+     - Skew, registers
+     - Skew, SRAM clock pins
+     - Skew, ring_clk
+   * - SS, setup
+     - +6.7
+     - 604.9 to 703.0
+     - 98.1 ps
+     - 121.6 ps
+     - 68.8 ps
+   * - FF, hold
+     - -0.6
+     - 284.5 to 329.1
+     - 44.6 ps
+     - 60.2 ps
+     - 56.6 ps
+
+The hold misses left are inside the partitions (c1_valid_reg into bank 3 of
+hsr_coarse, -0.6 ps, and exit_payload[98] into the scoreboard of each slice,
+-0.6 ps). Flat timing corrected the flow twice:
+
+- With a BUFx4f last in the slices' chains, chosen by an earlier trim, the
+  slices' registers came out 30 to 40 ps later than the views predicted,
+  and the skew was 133.9 ps. The last buffer now stays a BUFx12.
+- Hold from the slices' east outputs into the D1 registers was -7.4 ps flat
+  where the top saw +3.5 ps. Those registers now take 10 ps more hold
+  uncertainty in the repair.
+
+In flat timing the partitions' registers still come out 20 to 30 ps later
+than the flow estimates, so the skew at SS has under 2 ps to spare, and the
+SRAM clock pins of the slices spread further (121.6 ps).
+
+Flat timing
+~~~~~~~~~~~
+
+scripts/flat_timing.tcl times every level's final netlist in one sta
+session for each mode and corner. The partitions' netlists (views/<part>.v)
+are linked under the top's, the top's SPEF is read and each partition's SPEF
+under its instance path (read_spef -path u_slice0 and so on), and the top's
+SDC of the mode is read with the clocks propagated. ``make flat-timing``
+runs func and shift at SS for setup and at FF for hold, one corner loaded
+in each session, and writes build/checks/flat_timing/<mode>_<corner>/. A
+session fails on:
+
+- a missing or empty netlist, SPEF, Liberty file or SDC, before anything is
+  read,
+- a top that does not link or holds no instance of a partition,
+- a driver that is not annotated or only in part,
+- a line of the slack, total or annotation reports that matches none of the
+  expected forms, or one of those reports that is empty,
+- a worst path whose slack differs from the worst slack,
+- negative slack,
+- a skew over 100 ps across the hierarchy, taken over every register clock
+  pin of all levels. The SRAM clock pins are listed apart.
+
+Every session ends with 'flat_timing MODE CORNER: N passed, N failed' and
+exits non-zero on a failure, and the make target also requires that line.
+``make flat-timing-bad`` links every level's files into a copy without the
+slice's SPEF, and the session there must fail on the missing file::
+
+  FAIL files: 3 netlists and parasitics, 16 libraries, missing: build/checks/flat_timing/bad_root/hsr_slice/views/hsr_slice.spef
+  flat_timing func ss: 0 passed, 1 failed
+
+A first session on the placed and clock-tree netlists with estimated SPEF
+(FLAT_ROOT pointing at a copy of them) read and linked every level in about
+100 s. It showed that the estimated SPEF holds no clock nets, so 7,495
+drivers were unannotated and the clock arrivals there are too early, and it
+made the report patterns match OpenSTA's 'worst slack max' form.
+
+Open items at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+- Global routing leaves an overflow (4,624 in trial G3), so the top has no
+  detailed route, GDS, final netlist or SPEF yet. The crossings at the ends
+  of the middle channel need either room for a horizontal layer over the
+  partitions or the nets moved off those corners.
+- Run T3 used views of hsr_slice from its clock-tree database. The top is to
+  be run again from its floorplan with the slice's final views.
+- Flat timing has so far read estimated parasitics for the top and the
+  slice. It also finds 1,596 unannotated and 320 partly annotated drivers,
+  which the estimate leaves out.
+- The skew across the hierarchy at SS is 98.1 ps in flat timing, under 2 ps
+  from the limit, and 121.6 ps over the SRAM clock pins.
+- The stamp inputs need 2,291 to 2,803 hold buffers, most of them in the
+  6 um west strip.
+- The top's scan shift simulation has not run (make scan-sim-adige_hsr).
+
 Scan shift simulation
 ---------------------
 
