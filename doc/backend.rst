@@ -437,7 +437,8 @@ from the views and the summaries:
 
 Flat timing of the same run (below), on the top's clock-tree netlist and
 estimated parasitics, the slice's estimated parasitics and hsr_coarse's
-extracted ones, in func mode:
+extracted ones, in func mode. In shift mode setup is +631.1 ps at SS and hold
++1.6 ps at FF (ring_in_data[3]), over the free registers.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +498,12 @@ session fails on:
 - a worst path whose slack differs from the worst slack,
 - negative slack,
 - a skew over 100 ps across the hierarchy, taken over every register clock
-  pin of all levels. The SRAM clock pins are listed apart.
+  pin of all levels. The SRAM clock pins are listed apart,
+- in func mode, a register clock pin without exactly one clock.
+
+In shift mode OpenSTA passes no edge through a clock gate whose test enable
+is held at 1, so the 24,113 gated registers have no clock there. The session
+notes their number and takes the skew over the free registers only.
 
 Every session ends with 'flat_timing MODE CORNER: N passed, N failed' and
 exits non-zero on a failure, and the make target also requires that line.

@@ -188,13 +188,26 @@ if {[llength $slacks] == 0} {
 # every level, and at the SRAM clock pins, which are listed apart.
 set property arrival_${path_type}_rise
 set sinks {}
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} { continue }
   set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} { continue }
-  set arrival [get_property $pin $property]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} { continue }
+  set arrival [expr {[llength $clocks] == 1 ? [get_property $pin $property] : ""}]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    incr unclocked
+    continue
+  }
   dict lappend sinks [get_property $clocks name] [list register [get_full_name $pin] $arrival]
+}
+figure unclocked_register_pins $unclocked
+
+# In shift mode OpenSTA passes no edge through a clock gate whose test
+# enable is held at 1, so the gated registers have no clock there and the
+# skew covers the free ones only. In func mode every register must have one.
+if {$mode eq "func"} {
+  verdict clock_pins [expr {$unclocked == 0}] "$unclocked register clock pins without one clock and an arrival"
+} else {
+  puts "NOTE clock_pins: $unclocked register clock pins behind clock gates have no clock in $mode mode and are left out of the skew"
 }
 foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $sram_master" *] {
   foreach name $sram_clock_pins {

@@ -108,7 +108,7 @@ flat-timing:
 	  echo "flat timing: $$mode at $$corner"; \
 	  $(flat_env) MODE=$$mode CORNER=$$corner timeout 3600 \
 	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|flat_timing )" $$log; \
+	  grep -E "^(PASS|FAIL|NOTE|flat_timing )" $$log; \
 	  grep -q "^flat_timing $$mode $$corner: [0-9]* passed, 0 failed" $$log || { status=1; tail -5 $$log; }; \
 	done; done; \
 	exit $$status
