@@ -232,6 +232,9 @@ not on the six threads of the partitions.
    * - routing
      - flow/route.tcl
      - pin clearance by M3 straps, own global-route settings
+   * - repair on extracted wires
+     - flow/eco.tcl
+     - as in the partitions
    * - fill, GDS, netlist, extraction
      - flow/finish.tcl
      - the partitions' 6_final.gds replace their abstracts

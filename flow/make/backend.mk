@@ -41,8 +41,11 @@ build/$(1)/5_3_grt.odb: build/$(1)/5_2_cts.odb build/$(1)/backend_logs/stamps/ro
 build/$(1)/5_4_route.odb: build/$(1)/5_3_grt.odb build/$(1)/backend_logs/stamps/route.sha
 	$(call backend_stage,$(1),flow/route.tcl,5_4_route,ROUTE_STEP=detail)
 
-build/$(1)/6_final.odb: build/$(1)/5_4_route.odb build/$(1)/backend_logs/stamps/finish.sha
-	$(call backend_stage,$(1),flow/finish.tcl,6_hold_check,FINISH_STEP=hold)
+build/$(1)/5_5_eco.odb: build/$(1)/5_4_route.odb build/$(1)/backend_logs/stamps/eco.sha
+	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco_plan)
+	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco,ECO_STEP=apply)
+
+build/$(1)/6_final.odb: build/$(1)/5_5_eco.odb build/$(1)/backend_logs/stamps/finish.sha
 	$(call backend_stage,$(1),flow/finish.tcl,6_final)
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: build/$(1)/6_final.odb
@@ -76,11 +79,12 @@ build/$(1)/final/scan_shift_bad.log: build/$(1)/views/$(1).v scripts/scan_shift_
 	@grep "^FAIL" $$@.part
 	@mv $$@.part $$@
 
-.PHONY: scan-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) handoff-$(1) scan-sim-$(1) backend-$(1) signoff-$(1)
+.PHONY: scan-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) handoff-$(1) scan-sim-$(1) backend-$(1) signoff-$(1)
 scan-$(1): build/$(1)/5_1_scan.odb
 cts-$(1): build/$(1)/5_2_cts.odb
 grt-$(1): build/$(1)/5_3_grt.odb
 route-$(1): build/$(1)/5_4_route.odb
+eco-$(1): build/$(1)/5_5_eco.odb
 final-$(1): build/$(1)/6_final.odb
 handoff-$(1): build/$(1)/final/views.sha
 scan-sim-$(1): build/$(1)/final/scan_shift.log build/$(1)/final/scan_shift_bad.log
@@ -126,17 +130,21 @@ build/$(TOP)/5_3_grt.odb: build/$(TOP)/5_2_cts.odb build/$(TOP)/backend_logs/sta
 build/$(TOP)/5_4_route.odb: build/$(TOP)/5_3_grt.odb build/$(TOP)/backend_logs/stamps/route.sha
 	$(call backend_stage,$(TOP),flow/route.tcl,5_4_route,$(top_sdc) ROUTE_STEP=detail)
 
-build/$(TOP)/6_final.odb: build/$(TOP)/5_4_route.odb build/$(TOP)/backend_logs/stamps/finish.sha
-	$(call backend_stage,$(TOP),flow/finish.tcl,6_hold_check,$(top_sdc) FINISH_STEP=hold)
+build/$(TOP)/5_5_eco.odb: build/$(TOP)/5_4_route.odb build/$(TOP)/backend_logs/stamps/eco.sha
+	$(call backend_stage,$(TOP),flow/eco.tcl,5_5_eco_plan,$(top_sdc))
+	$(call backend_stage,$(TOP),flow/eco.tcl,5_5_eco,$(top_sdc) ECO_STEP=apply)
+
+build/$(TOP)/6_final.odb: build/$(TOP)/5_5_eco.odb build/$(TOP)/backend_logs/stamps/finish.sha
 	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc))
 
 build/$(TOP)/6_final.def build/$(TOP)/6_final.gds build/$(TOP)/views/$(TOP).v build/$(TOP)/views/$(TOP).spef: build/$(TOP)/6_final.odb
 
-.PHONY: scan-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) backend-$(TOP)
+.PHONY: scan-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) backend-$(TOP)
 scan-$(TOP): build/$(TOP)/5_1_scan.odb
 cts-$(TOP): build/$(TOP)/5_2_cts.odb
 grt-$(TOP): build/$(TOP)/5_3_grt.odb
 route-$(TOP): build/$(TOP)/5_4_route.odb
+eco-$(TOP): build/$(TOP)/5_5_eco.odb
 final-$(TOP): build/$(TOP)/6_final.odb
 backend-$(TOP): final-$(TOP) scan-sim-$(TOP)
 
