@@ -378,12 +378,13 @@ at M7. Detailed routing is held back until the overflow is zero.
 Results
 ~~~~~~~
 
-Run T3 took the top from its floorplan with the final views of hsr_coarse
-(final/views.sha of 08:49) and views of hsr_slice written from its
-clock-tree database of 08:07, since the slice was still in detailed routing.
-The global-route trials above ran on run T1, which had views of both
-partitions from their clock-tree databases. Slack is at SS for setup and FF
-for hold, with scan_en free.
+Run T4 took the top from its floorplan with the final views of both
+partitions (final/views.sha of hsr_coarse at 10:30 and of hsr_slice at
+10:58) and the top synthesized from commit 50d3bc2. The global-route trials
+above ran on run T1, which had views of both partitions from their
+clock-tree databases, and run T3 in between had the final views of
+hsr_coarse only. Slack is at SS for setup and FF for hold, with scan_en
+free.
 
 .. list-table::
    :header-rows: 1
@@ -393,26 +394,26 @@ for hold, with scan_en free.
      - Hold WNS (ps)
      - Notes
    * - placement
-     - +3.4 / 0
+     - +1.2 / 0
      - +9.9
-     - 8,906 cells, 18.9% of the channels' rows
+     - 8,910 cells
    * - scan stitching
      -
      -
-     - 2,062 and 134 flops, 6.4 mm and 1.1 mm between flops
+     - 2,062 and 134 flops, 6.4 mm and 1.2 mm between flops
    * - clock tree, before repair
-     - -48.3
-     - -49.3
+     - -46.3
+     - -48.1
      -
    * - clock tree, after repair
-     - +12.1 / 0
-     - +3.5
-     - 2,291 hold buffers
+     - +8.5 / 0
+     - +3.4
+     - 2,370 hold buffers
 
-The chains reach the slices' clock pins at 240 to 259 ps at SS through five
-buffers and hsr_coarse's at 359 ps through nine. The top's root chain has six
-buffers on clk and three on ring_clk. The flow's estimate of the windows,
-from the views and the summaries:
+The chains reach the slices' clock pins at 239 to 258 ps at SS through five
+buffers and hsr_coarse's at 337 ps through eight. The top's root chain has
+five buffers on clk and three on ring_clk. The flow's estimate of the
+windows, from the views and the summaries:
 
 .. list-table::
    :header-rows: 1
@@ -424,50 +425,70 @@ from the views and the summaries:
      - Skew across the hierarchy
    * - clk
      - SS
-     - 618.7, 643.2, 662.6
-     - 573.3 to 671.4
-     - 98.1 ps
+     - 606.0, 621.0, 633.8
+     - 569.2 to 665.9
+     - 96.7 ps
    * - clk
      - FF
-     - 294.5, 306.5, 317.0
-     - 301.2 to 346.0
-     - 51.5 ps
+     - 288.2, 294.9, 313.4
+     - 300.0 to 345.0
+     - 56.7 ps
    * - ring_clk
      - SS
-     - 326.3, 347.1, 395.0
-     - 335.7 to 355.9
-     - 68.8 ps
+     - 309.0, 322.2, 366.4
+     - 333.2 to 352.9
+     - 57.4 ps
 
-Flat timing of the same run (below), on the top's clock-tree netlist and
-estimated parasitics, the slice's estimated parasitics and hsr_coarse's
-extracted ones, in func mode. In shift mode setup is +631.1 ps at SS and hold
-+1.6 ps at FF (ring_in_data[3]), over the free registers.
+Flat timing of the same run (``make flat-timing`` with FLAT_ROOT at a folder
+that holds the partitions' final netlists and SPEF and the top's clock-tree
+netlist with estimated parasitics):
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Mode
+     - Corner
      - Slack (ps)
      - clk registers (ps)
      - Skew, registers
      - Skew, SRAM clock pins
      - Skew, ring_clk
-   * - SS, setup
-     - +6.7
-     - 604.9 to 703.0
-     - 98.1 ps
-     - 121.6 ps
-     - 68.8 ps
-   * - FF, hold
-     - -0.6
-     - 284.5 to 329.1
-     - 44.6 ps
-     - 60.2 ps
-     - 56.6 ps
+   * - func
+     - SS, setup
+     - +6.1
+     - 599.7 to 696.2
+     - 96.5 ps
+     - 101.4 ps
+     - 57.4 ps
+   * - func
+     - FF, hold
+     - +0.04
+     - 282.6 to 327.6
+     - 44.9 ps
+     - 47.5 ps
+     - 46.1 ps
+   * - shift
+     - SS, setup
+     - +585.8
+     - free registers only
+     - 55.0 ps
+     -
+     - 57.4 ps
+   * - shift
+     - FF, hold
+     - +7.8
+     - free registers only
+     - 28.6 ps
+     -
+     - 46.1 ps
 
-The hold misses left are inside the partitions (c1_valid_reg into bank 3 of
-hsr_coarse, -0.6 ps, and exit_payload[98] into the scoreboard of each slice,
--0.6 ps). Flat timing corrected the flow twice:
+Every session failed only on the annotation check, because the top's
+estimated parasitics leave 1,601 drivers out. The slices' registers span 599.7
+to 696.2 ps at SS against 569.2 to 665.9 ps in the flow's estimate, and
+hsr_coarse's 607.0 to 666.6 against 585.3 to 644.9, so the partitions come
+out 20 to 30 ps later in flat timing than their views and summaries
+predict. The skew at SS has 3.5 ps to spare. Flat timing corrected the flow
+twice on run T3:
 
 - With a BUFx4f last in the slices' chains, chosen by an earlier trim, the
   slices' registers came out 30 to 40 ps later than the views predicted,
@@ -475,10 +496,6 @@ hsr_coarse, -0.6 ps, and exit_payload[98] into the scoreboard of each slice,
 - Hold from the slices' east outputs into the D1 registers was -7.4 ps flat
   where the top saw +3.5 ps. Those registers now take 10 ps more hold
   uncertainty in the repair.
-
-In flat timing the partitions' registers still come out 20 to 30 ps later
-than the flow estimates, so the skew at SS has under 2 ps to spare, and the
-SRAM clock pins of the slices spread further (121.6 ps).
 
 Flat timing
 ~~~~~~~~~~~
@@ -529,13 +546,12 @@ Open items at the top
   detailed route, GDS, final netlist or SPEF yet. The crossings at the ends
   of the middle channel need either room for a horizontal layer over the
   partitions or the nets moved off those corners.
-- Run T3 used views of hsr_slice from its clock-tree database. The top is to
-  be run again from its floorplan with the slice's final views.
-- Flat timing has so far read estimated parasitics for the top and the
-  slice. It also finds 1,596 unannotated and 320 partly annotated drivers,
-  which the estimate leaves out.
-- The skew across the hierarchy at SS is 98.1 ps in flat timing, under 2 ps
-  from the limit, and 121.6 ps over the SRAM clock pins.
+- The partitions' final views of run T4 predate the RTL change of commit
+  50d3bc2 (hsr_pkg), which the top's netlist already has.
+- Flat timing has so far read estimated parasitics for the top, which
+  leave 1,601 drivers unannotated.
+- The skew across the hierarchy at SS is 96.5 ps in flat timing, 3.5 ps
+  from the limit, and 101.4 ps over the SRAM clock pins.
 - The stamp inputs need 2,291 to 2,803 hold buffers, most of them in the
   6 um west strip.
 - The top's scan shift simulation has not run (make scan-sim-adige_hsr).
