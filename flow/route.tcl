@@ -1,14 +1,16 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/levels/$level.tcl
 namespace upvar ::$level top_layer top_layer
-set_thread_count 6
+# Partitions pin six threads so that their reruns repeat. The top takes
+# THREADS from make.
+if {$level ne "adige_hsr"} { set_thread_count 6 }
 
 set step $::env(ROUTE_STEP)
 set report_dir $out_dir/backend_logs
 file mkdir $report_dir
 
-read_kit
-read_corners {ss ff}
+read_kit {*}[partition_lefs]
+read_corners {ss ff} [partition_libs]
 read_db $out_dir/[dict get {global 5_2_cts detail 5_3_grt} $step].odb
 
 # scan_en stays free, as in the clock tree step.
@@ -48,6 +50,12 @@ if {$step eq "global"} {
       }
     }
   }
+  # At the top the rails of the west strip have no strap but the one beside
+  # the pins, so there only the M4 parts go. Each stack keeps its VIA23 and
+  # M3 pad, and an M3 strap along the M5 strap joins the pads to the stacks
+  # outside the pin band.
+  set m4_only [expr {$level eq "adige_hsr"}]
+  set m3_pads {}
   set cleared 0
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
@@ -57,7 +65,11 @@ if {$step eq "global"} {
           set via [$sbox getBlockVia]
           if {$via eq "NULL"} { set via [$sbox getTechVia] }
           if {$via eq "NULL" || ![regexp {^VIA(23|34|45)} [$via getName]]} { continue }
+          if {$m4_only && [string match VIA23* [$via getName]]} { continue }
         } elseif {[[$sbox getTechLayer] getName] ni {M3 M4}} {
+          continue
+        } elseif {$m4_only && [[$sbox getTechLayer] getName] eq "M3"} {
+          dict lappend m3_pads [list $swire [$sbox xMin] [$sbox xMax]] [$sbox yMin] [$sbox yMax]
           continue
         }
         foreach window $windows {
@@ -71,7 +83,12 @@ if {$step eq "global"} {
       }
     }
   }
-  puts "pin clearance: $cleared supply vias and pads removed"
+  set m3 [[ord::get_db_tech] findLayer M3]
+  dict for {strap ys} $m3_pads {
+    lassign $strap swire x0 x1
+    odb::dbSBox_create $swire $m3 $x0 [tcl::mathfunc::min {*}$ys] $x1 [tcl::mathfunc::max {*}$ys] STRIPE
+  }
+  puts "pin clearance: $cleared supply vias and pads removed, [dict size $m3_pads] M3 straps added"
   foreach name {VDD VSS} {
     check_power_grid -net $name
   }
@@ -81,9 +98,25 @@ if {$step eq "global"} {
   # largest reduction. Without -allow_congestion the router stops on any
   # overflow that its iterations leave.
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3-$top_layer 0.25
-  global_route -congestion_iterations 50 -verbose \
+  set adjustments {M2 0.45 M3 0.25}
+  set iterations 50
+
+  # At the top, M7 alone crosses the partitions and only vertically, so the
+  # channels carry every turn. The clock trees' double spacing is dropped,
+  # since the router otherwise gives it up one net at a time after its 50
+  # iterations, five more iterations for each. On a trial the overflow was
+  # 15,888 after two iterations with the partitions' reductions and 4,624
+  # after 50 with half of them, and later iterations took minutes each
+  # without reaching zero.
+  if {$level eq "adige_hsr"} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    }
+    set adjustments {M2 0.30 M3 0.10}
+  }
+  set_global_routing_layer_adjustment M2 [dict get $adjustments M2]
+  set_global_routing_layer_adjustment M3-$top_layer [dict get $adjustments M3]
+  global_route -congestion_iterations $iterations -verbose \
     -congestion_report_file $report_dir/grt_congestion.rpt
   stage_log "global route"
 
@@ -102,7 +135,24 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
 
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-  repair_timing -hold -hold_margin 8 -max_utilization 72 -max_buffer_percent 40
+  # At the top the partitions fill most of the core, so the limit there is
+  # 72% of the channels' rows.
+  set hold_utilization 72
+  if {$level eq "adige_hsr"} {
+    set block_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} { set block_area [expr {$block_area + [um [$master getWidth]] * [um [$master getHeight]]}] }
+    }
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+    }
+    set core [$block getCoreArea]
+    set hold_utilization [expr {100.0 * ($block_area + 0.72 * $row_area) / ([um [$core dx]] * [um [$core dy]])}]
+  }
+  repair_timing -hold -hold_margin 8 -max_utilization $hold_utilization -max_buffer_percent 40
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
