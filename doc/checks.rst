@@ -111,6 +111,79 @@ must also be unknown before reset, which shows that the run is four-state.
 ``make four-state-sim`` then runs the same netlists with the core_rst pin
 of u_slice2 left open and requires an unknown output to be found.
 
+Directed partition runs
+-----------------------
+
+The sign-off mutants of hsr_coarse and hsr_slice showed logic that the twelve
+bench runs of the design files never exercise. The bench list is full, so we
+added three directed runs of tb/adige_hsr_tb.sv as extra bench runs of the
+partition configurations. They do not count at a release, which uses the
+design's own bench alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configurations
+     - clk cycles
+     - Run time
+   * - test=tile_sweep
+     - signoff/hsr_coarse.toml
+     - 26,900
+     - 5 s
+   * - test=long_count
+     - signoff/hsr_coarse.toml, signoff/hsr_slice.toml
+     - 67,300
+     - 10 s
+   * - test=owner_pairs
+     - signoff/hsr_slice.toml
+     - 10,800
+     - 1 s
+
+tile_sweep fills the 1,024 tiles of tag 0 with sixteen killer stamps each,
+every tile at a different depth. In rows 0 and 1 the depth repeats one nibble
+(0x000000 to 0xeeeeee), which gives every bank one tile for each nibble value
+from 0 to 14. The two half-words of each bank word therefore always differ.
+The run then does the following:
+
+- Every tile is updated with its true zfar, lower half-words first, and
+  probed once with quads at zfar and at zfar + 1.
+- On the nibble tiles, each 4-bit group of the quad depth takes all 16
+  values while the other groups equal zfar. This reaches every term of the
+  grouped compare in each bank and for each quad.
+- After a clear only row 31 is updated again. Every other tile is probed
+  behind its old zfar, which its SRAM word still holds with tag 0, and must
+  miss.
+
+long_count sends 66,048 stamps to one position at rising depth, with pixels
+0 and 1 covered. From the second stamp on, every quad loses both pixels and
+is dropped in its slice. Once the reset guard has run out, a tile update to
+the stamp's bank and word meets each read edge. When the counters are
+read, slice 0 has dropped more than 65,536 quads, and its killed counter and
+the coarse conflict counter lie between 131,072 and 262,143, so bit 17 is set
+in both.
+
+owner_pairs clears the kill enable of slice 0 and sends pairs of killers to
+one position on adjacent slots. The younger one is nearer and takes the
+pixels, so both slots keep their own bits. Lane 1 is held until the pipeline
+stops, the kill enable is written while no advance occurs, and a third,
+nearer killer then kills the younger quad. The older quad must arrive with
+full coverage. Eight rounds of 16 pairs put every slot in both places of a
+pair.
+
+Some mutants stay out of reach of a short run, and we list them as survivors:
+
+- Bit 20 and above of the event counters. The missed counter needs 262,144
+  cycles at four misses a cycle to reach bit 20, and slice 0 needs more than
+  a million advances to drop 2^20 quads.
+- A counter snapshot taken during a pending carry. The snapshot is taken
+  again at the acknowledge, so a read can differ only across a ring reset in
+  the middle of a carry past 65,536.
+- An extra write to a window FIFO word while the pipeline stalls or the core
+  is in reset. The word is written again before any quad with coverage reads
+  it, so only disp_quad of an empty lane changes, which the interface leaves
+  undefined while disp_valid is low.
+
 Results
 -------
 

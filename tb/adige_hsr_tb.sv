@@ -1578,6 +1578,237 @@ module adige_hsr_tb;
     require("cull", 5);
   endtask
 
+  // TILE SWEEP
+  // Every tile of tag 0 is filled at its own depth, so the two half-words of
+  // each bank word differ. Tiles of rows 0 and 1 hold a repeated nibble v
+  // (zfar {6{v}}), which gives each bank one tile for every v up to 14.
+  function automatic logic [23:0] sweep_zfar(int tile_x, int tile_y);
+    logic [9:0] index;
+    index = tile_index(8'(tile_x), 8'(tile_y));
+    if (index[9:6] == 0 && index[5:2] != 4'hf) return {6{index[5:2]}};
+    return 24'h40_0000 + 24'(index) * 24'h101;
+  endfunction
+
+  // Quads 0 and 2 reach exactly zfar and quads 1 and 3 reach zfar + 1.
+  function automatic StampRecord sweep_probe(int tile_x, int tile_y, int column, int row);
+    StampRecord  record;
+    logic [23:0] zfar;
+    zfar = sweep_zfar(tile_x, tile_y);
+    record = stamp(tile_x * 4 + column, tile_y * 4 + row, KIND_KILLER, zfar + 24'd1);
+    record.stamp.quad[0].depth = {4{zfar}};
+    record.stamp.quad[2].depth = {4{zfar}};
+    return record;
+  endfunction
+
+  task automatic sweep_updates(int first_row, int last_row);
+    int at;
+    at = env.cycle + 2;
+    for (int tile_y = first_row; tile_y <= last_row; tile_y++) begin
+      for (int tile_x = 0; tile_x < 32; tile_x++) begin
+        env.update_at[at] = truthful(tile_x, tile_y);
+        at++;
+      end
+    end
+    while (env.cycle < at + 4) @(posedge clk);
+  endtask
+
+  // Each group of the 24-bit compare in turn takes all 16 values against the
+  // nibble v of the tile, with the other groups equal to zfar.
+  task automatic compare_groups(int bank, int value);
+    StampRecord  record;
+    logic [23:0] depth;
+    logic [9:0]  index;
+    index = {4'd0, 4'(value), 2'(bank)};
+    for (int group = 0; group < 6; group++) begin
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        depth = {6{4'(value)}};
+        depth[4*group +: 4] = 4'(nibble);
+        record = stamp(int'(index[4:0]) * 4 + nibble % 4, int'(index[9:5]) * 4 + group % 4, KIND_KILLER, depth);
+        env.generator.push(record);
+      end
+    end
+  endtask
+
+  task automatic test_tile_sweep();
+    StampRecord   clear_stamp;
+    tile_update_t update;
+
+    cycle_limit = 40000;
+
+    phase("fill 1,024 tiles");
+    for (int tile_y = 0; tile_y < 32; tile_y++) begin
+      for (int tile_x = 0; tile_x < 32; tile_x++) fill_tile(tile_x, tile_y, sweep_zfar(tile_x, tile_y));
+    end
+    wait_items();
+    settle();
+    for (int tile_y = 0; tile_y < 32; tile_y++) begin
+      for (int tile_x = 0; tile_x < 32; tile_x++) begin
+        update = truthful(tile_x, tile_y);
+        if (update.zfar != sweep_zfar(tile_x, tile_y)) begin
+          fail($sformatf("tile_sweep: tile (%0d,%0d) filled to zfar %06h", tile_x, tile_y, update.zfar));
+        end
+      end
+    end
+
+    // lower half-words first, so a write that spills into the other half
+    // leaves the wrong zfar behind
+    phase("update every tile");
+    sweep_updates(0, 31);
+    for (int tile_y = 0; tile_y < 32; tile_y++) begin
+      for (int tile_x = 0; tile_x < 32; tile_x++) begin
+        env.generator.push(sweep_probe(tile_x, tile_y, (tile_x + tile_y) % 4, tile_y % 4));
+      end
+    end
+    wait_items();
+
+    phase("compare groups");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int value = 0; value < 15; value++) compare_groups(bank, value);
+    end
+    read_counters(0, 1, 0);
+
+    // After the clear the SRAMs still hold tag 0 and the old zfar. Only row
+    // 31 is written again, and every other tile must miss.
+    phase("valid flags after a clear");
+    clear_stamp = stamp(320, 300, KIND_CLEAR, 24'h10_0000);
+    env.generator.push(clear_stamp);
+    wait_items();
+    settle();
+    sweep_updates(31, 31);
+    for (int tile_y = 0; tile_y < 32; tile_y++) begin
+      for (int tile_x = 0; tile_x < 32; tile_x++) begin
+        env.generator.push(sweep_probe(tile_x, tile_y, (tile_x + 2 * tile_y) % 4, (tile_y + 1) % 4));
+      end
+    end
+    wait_items();
+
+    read_counters(0, 1, 0);
+    require("update_written", 1056);
+    require("cull", 12000);
+    require("hit", 12000);
+    require("miss", 65536);
+  endtask
+
+  // LONG COUNT
+  // Pixels 0 and 1 of one position at rising depth. From the second stamp on
+  // every quad loses both pixels in its slice and is dropped there, and once
+  // the reset guard has run out each stamp meets a tile update to its own
+  // word at its read edge. Slice 0 then drops more than 65,536 quads, and the
+  // killed and conflict counters pass bit 17 without reaching bit 18.
+  task automatic test_long_count();
+    StampRecord   record;
+    tile_update_t update;
+    int           stamps;
+
+    cycle_limit = 70000;
+    stamps = 65536 + 512;
+    update = truthful(150, 175);
+    for (int k = 0; k < stamps; k++) begin
+      record = stamp(600, 700, KIND_KILLER, 24'h10_0000 + 24'(k), 4'b0011);
+      env.generator.attach(record, 0, update);
+      env.generator.push(record);
+    end
+    wait_items();
+    read_counters();
+    if (env.model.quads_dropped[0] < 65536) fail("long_count: slice 0 dropped fewer than 65,536 quads");
+    if (env.model.pixels_killed[0] < 131072) fail("long_count: slice 0 killed fewer than 131,072 pixels");
+    if (env.model.quads_conflicted < 131072) fail("long_count: fewer than 131,072 conflicts");
+  endtask
+
+  // OWNER PAIRS
+  // With kills off in slice 0, a nearer killer takes pixel 0 from the quad one
+  // slot older, and both slots keep their own bit. Lane 1 is held until the
+  // pipeline stops, kills are turned on, and a third killer then kills the
+  // younger quad only. Each round places 16 pairs on consecutive slots, and
+  // eight rounds give every slot both as the older and as the younger quad.
+  localparam int PAIRS = 16;
+
+  function automatic int window_slot(int accepted);
+    return ((accepted + 6 - env.model.reset_advances) % WINDOW + WINDOW) % WINDOW;
+  endfunction
+
+  task automatic owner_round(int first_slot, int column);
+    StampRecord older [$];
+    StampRecord younger [$];
+    StampRecord killer [$];
+    StampRecord blocker;
+    int         lead;
+    int         last;
+    int         idle;
+    int         start;
+
+    set_enables(1, 4'b1110);
+    lead = first_slot - window_slot(env.model.advances + 1 + CAPACITY + 2 + 60);
+    lead = (lead % WINDOW + WINDOW) % WINDOW;
+    env.generator.bubbles(lead);
+    for (int k = 0; k < CAPACITY + 2; k++) begin
+      blocker = stamp(800 + k, 940, KIND_UNTESTED, 24'h50_0000);
+      for (int q = 0; q < 4; q++) begin
+        if (q != 1) blocker.stamp.quad[q].coverage = '0;
+      end
+      env.generator.push(blocker);
+    end
+    env.generator.bubbles(60);
+    for (int k = 0; k < PAIRS; k++) begin
+      older.push_back(trace_stamp(column + k, 720, KIND_KILLER, DEPTH2, 4'hf));
+      younger.push_back(trace_stamp(column + k, 720, KIND_KILLER, DEPTH1, 4'hf));
+      expect_fresh_entry(older[k], "owner pairs");
+      env.generator.push(older[k]);
+      env.generator.push(younger[k]);
+    end
+    env.receiver.lane[1].hold_until = 1 << 30;
+    wait_items();
+
+    // pipeline stopped by the held lane
+    last = env.model.advances;
+    idle = 0;
+    start = env.cycle;
+    while (idle < 30) begin
+      @(posedge clk);
+      if (env.model.advances != last) begin
+        last = env.model.advances;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+      if (env.cycle > start + 600) begin
+        fail("owner pairs: the pipeline never stopped");
+        break;
+      end
+    end
+    for (int k = 0; k < PAIRS; k++) begin
+      if (window_slot(older[k].accepted) != (first_slot + 2 * k) % WINDOW
+          || younger[k].accepted != older[k].accepted + 1) begin
+        fail($sformatf("owner pairs: pair %0d went to slots %0d and %0d, not %0d", k, window_slot(older[k].accepted),
+                       window_slot(younger[k].accepted), (first_slot + 2 * k) % WINDOW));
+      end
+    end
+    if (last - younger[PAIRS - 1].accepted < 12) fail("owner pairs: the pipeline stopped with a pair in flight");
+
+    env.ring.write(2, 0, 32'h0000_0001);
+    ring_wait();
+    if (env.model.advances != last) fail("owner pairs: the pipeline moved while kills were turned on");
+    for (int k = 0; k < PAIRS; k++) begin
+      killer.push_back(trace_stamp(column + k, 720, KIND_KILLER, DEPTH0, 4'hf));
+      env.generator.push(killer[k]);
+    end
+    env.receiver.lane[1].hold_until = env.cycle;
+    wait_items();
+    settle();
+    for (int k = 0; k < PAIRS; k++) begin
+      if (killer[k].accepted - older[k].accepted > WINDOW - 2) fail("owner pairs: the killer came too late");
+      expect_quad0(older[k], 4'hf, $sformatf("owner pairs, older quad at slot %0d", window_slot(older[k].accepted)));
+      expect_quad0(younger[k], 4'h0, "owner pairs, younger quad");
+      expect_quad0(killer[k], 4'hf, "owner pairs, killer");
+    end
+  endtask
+
+  task automatic test_owner_pairs();
+    for (int round = 0; round < 8; round++) owner_round(round * 2 * PAIRS % WINDOW + round / 4, 512 + round * PAIRS);
+    set_enables(1, 4'b1111);
+    require("kill", 8 * PAIRS * 4);
+  endtask
+
   // RUN
   initial begin
     clk = 0;
@@ -1631,6 +1862,9 @@ module adige_hsr_tb;
       "stall_repeat":    test_stall_repeat();
       "random":          test_random();
       "guard_boundary":  test_guard_boundary();
+      "tile_sweep":      test_tile_sweep();
+      "long_count":      test_long_count();
+      "owner_pairs":     test_owner_pairs();
       default:           fail($sformatf("unknown test '%s'", test));
     endcase
 

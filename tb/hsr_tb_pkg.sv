@@ -237,6 +237,7 @@ package hsr_tb_pkg;
   class HsrModel;
     int          cycle;
     int          advances;
+    int          reset_advances;             // advances at the last reset edge
     int          advance_cycle [int];        // cycle of each advance edge
     logic [7:0]  reset_history;              // bit n: rst_n low at the edge n cycles back
     bit          checking;
@@ -309,6 +310,7 @@ package hsr_tb_pkg;
     endfunction
 
     function void reset_state();
+      reset_advances = advances;
       for (int l = 0; l < 4; l++) begin
         credit[l] = 0;
         expect_valid[l] = 0;
