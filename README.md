@@ -44,7 +44,7 @@ which `make ci` repeats.
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | signoff's ir check passes on both partitions at 2% | F1 | met on partitions; top open |
 | Cells | about 108,000 placed | 17,611 + 4 x 24,613 + 8,910 = 124,973 placed with buffers and taps | F1 | recorded |
-| Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants caught: top 30 of 30 and 19 of 20, hsr_coarse 29 of 30 and 17 of 20, hsr_slice 29 of 30 and 16 of 20, with the directed partition runs | bench and mutants on the tests of this commit | met |
+| Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants caught: top 30 of 30 and 19 of 20, hsr_coarse 29 of 30 and 17 of 20, hsr_slice 29 of 30 and 16 of 20, with the directed partition runs | signoff --only bench,mutants on each level at commit b78b1dc | met |
 | DRC, LVS, routing, antenna | clean | clean on both partitions (no judged DRC marker) | F1 | met on partitions; top open |
 | Flat timing | across the hierarchy | not run on routed data: the top is not routed | | open |
 | ECO revision | second revision with tighter budgets | not built | | open |
