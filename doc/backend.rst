@@ -343,7 +343,9 @@ database of run T1 (below) with the pin clearance above.
      - as G2, M8 allowed, no iteration
      - overflow 2,017, of which 438 over the partitions
 
-route.tcl now runs the top with the settings of G3. Its overflow lies in
+route.tcl now runs the top with the settings of G3. On run T4 (below),
+with the partitions' final views, they left an overflow of 4,603 after 16
+minutes, and the stage stopped with GRT-0116. The overflow of G3 lies in
 these regions:
 
 .. list-table::
@@ -482,7 +484,11 @@ netlist with estimated parasitics):
      -
      - 46.1 ps
 
-Every session failed only on the annotation check, because the top's
+The sign-off command's early run on the stitched database of T4
+(``signoff run signoff/adige_hsr.toml --early build/adige_hsr/5_1_scan.odb``)
+passed sdc, constrained, exceptions and the tap rule in both modes.
+
+Every flat-timing session failed only on the annotation check, because the top's
 estimated parasitics leave 1,601 drivers out. The slices' registers span 599.7
 to 696.2 ps at SS against 569.2 to 665.9 ps in the flow's estimate, and
 hsr_coarse's 607.0 to 666.6 against 585.3 to 644.9, so the partitions come
@@ -542,7 +548,7 @@ made the report patterns match OpenSTA's 'worst slack max' form.
 Open items at the top
 ~~~~~~~~~~~~~~~~~~~~~
 
-- Global routing leaves an overflow (4,624 in trial G3), so the top has no
+- Global routing leaves an overflow (4,603 on run T4), so the top has no
   detailed route, GDS, final netlist or SPEF yet. The crossings at the ends
   of the middle channel need either room for a horizontal layer over the
   partitions or the nets moved off those corners.
