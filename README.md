@@ -37,7 +37,7 @@ which `make ci` repeats.
 | Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; signoff's clocks check passes port skew on both partitions | F1 | met on partitions |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | hsr_coarse 82.7 ps, hsr_slice 108.8 ps with SRAM clock pins (78.2 ps over registers); top estimate 96.7 ps across the levels after the top's tree | F1 | not met (slice) |
+| Skew | 100 ps across the hierarchy | hsr_coarse 82.7 ps, hsr_slice 108.8 ps with SRAM clock pins (78.2 ps over registers) (F1); across the levels 96.5 ps over registers and 101.4 ps with SRAM pins, the top estimated (T4) | F1, T4 | not met |
 | Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.5% (hsr_coarse), 1.2% (top, placed) | F1 | met |
 | Utilization | 52% per partition at freeze | 51.7% (hsr_slice) and 52.0% (hsr_coarse) after placement repair; 54.6% and 53.8% with the clock tree and repairs | F1 | met at freeze |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66 | F1 | met |
@@ -46,7 +46,7 @@ which `make ci` repeats.
 | Cells | about 108,000 placed | 17,611 + 4 x 24,613 + 8,910 = 124,973 placed with buffers and taps | F1 | recorded |
 | Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants caught: top 30 of 30 and 19 of 20, hsr_coarse 29 of 30 and 17 of 20, hsr_slice 29 of 30 and 16 of 20, with the directed partition runs | signoff --only bench,mutants on each level at commit b78b1dc | met |
 | DRC, LVS, routing, antenna | clean | clean on both partitions (no judged DRC marker) | F1 | met on partitions; top open |
-| Flat timing | across the hierarchy | not run on routed data: the top is not routed | | open |
+| Flat timing | across the hierarchy | partitions' final netlists and SPEF with the top's clock-tree netlist, estimated: +6.1 ps setup at SS, +0.04 ps hold at FF; skew 96.5 ps over registers, 101.4 ps with SRAM pins | T4 | open: the top is not routed |
 | ECO revision | second revision with tighter budgets | not built | | open |
 
 ## Test
