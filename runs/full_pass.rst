@@ -152,6 +152,14 @@ of a top net happens in a channel. The overflow lies on M2 to M6 over the
 partitions' edges and where the middle channel meets the east strip. The
 top therefore has no routed database, GDS or whole sign-off run.
 
+Run T4 (doc/backend.rst, Top level) is the same top on the same views.
+scripts/flat_timing.tcl read the partitions' final netlists and SPEF with
+the top's clock-tree netlist and estimated parasitics: func +6.1 ps setup
+at SS and +0.04 ps hold at FF, skew across the levels 96.5 ps over the
+registers and 101.4 ps with the SRAM clock pins. Every session fails its
+annotation check, since 1,601 of the top's drivers have no extracted
+parasitics.
+
 Not run or not met
 ------------------
 
