@@ -352,9 +352,11 @@ Global routing
 ~~~~~~~~~~~~~~
 
 Over the partitions only M7 is free, and it runs vertically, so every turn
-of a top net happens in a channel. The top is not yet routed, because no
-global route has reached zero overflow. The trials below ran on the
-database of run T1 (below) with the pin clearance above.
+of a top net happens in a channel. The trials G1 to G6 below ran on the
+database of run T1 (below) with the pin clearance above, and none reached
+zero overflow. Their diagnosis, kept here as it was written, took the
+router's view of M7 over the partitions at its word; the section after
+the table shows that the router saw no M7 track there at all.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +418,86 @@ again in the middle channel. The router's layer assignment puts part of
 those vertical runs on M3 and M5, where the partitions leave no track, and
 keeps the overflow over a partition's corner. G6 shows that a horizontal
 layer over the partitions would remove most of it, but the top's layers end
-at M7. Detailed routing is held back until the overflow is zero.
+at M7. Detailed routing was held back until the overflow was zero.
+
+M7 over the partitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router's resource table on T4 gave M7 171,601 resources, about the
+share of M7 that lies in the channels, and the overflow report showed
+vertical edges over the slices with a capacity of 0 away from any strap
+(for example x = 107.73 um, where the nearest M7 straps stand at 98.2 and
+108.7 um). The partitions' views cover M1 to M6 with one obstruction a
+layer and have nothing on M7. On T4's clock-tree database, read again
+from its DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views read
+     - M6 resources
+     - M7 resources
+   * - the partitions' views
+     - 181,106
+     - 171,601
+   * - views without the M6 cover
+     - 641,286
+     - 1,305,360
+   * - views without the M6 cover, and the cover as M6 obstructions of the
+       top
+     - 182,144
+     - 1,305,360
+   * - the partitions' views, top M7 straps removed
+     - 181,106
+     - 195,416
+
+So the global router also blocks the layer above a block's highest
+obstruction, while obstructions of the top block itself block only their
+own layer. The detailed router reads the obstructions as they are. The
+top's floorplan now reads each partition from a run-time copy of its view
+without the cover on the partition's top layer (build/adige_hsr/lef/,
+written by partition_routing_lefs in flow/common.tcl), and
+obstruct_partitions puts the cover back as M6 obstructions of the top,
+less the bands of the partitions' M6 supply straps, which are their pins
+on that layer and take the top's vias. The views in the partitions'
+folders, the GDS and the sign-off's [[macro]] entries are unchanged.
+
+With the cover moved, the same routing on T4's database ended with an
+overflow of 390 (53 two-dimensional edges), all of it horizontal over the
+east edge of u_slice3 at y 0 to 65 um, next to the east strip. The guides
+there showed nets leaving the east strip westwards on M7 over u_slice3 and
+jogging back on M6, where the slice has no track. The east strip holds
+the two registers of each of the 640 dispatch bits, which need about
+9 um2 of cells for each um of height in the 75 um that the lane pins
+span, against 11.7 um2 of strip, so placement spreads them above and below
+their pins, and their wires run along the strip. Summed over the strip's
+columns, the guides used about 300 M3, 180 M5 and 115 M7 tracks between
+y = 35 and 115 um, where the 10% reduction left about 291, 180 and 131.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change, on top of the moved cover
+     - Result
+   * - R1 (make)
+     - none: placement density 0.55, reductions M2 30%, M3 to M7 10%
+     - overflow 185 after 50 iterations (M6 184, M4 1), stopped with
+       GRT-0116
+   * - E3 (scratch)
+     - placement density 0.70, to keep the dispatch registers nearer their
+       pins
+     - after the tree a top register 111 ps after the top's mean, skew
+       across the hierarchy 128.9 ps at SS and setup -14.3 ps; global
+       route still overflowing after 30 iterations, stopped
+   * - E4 (scratch, R1's clock-tree database)
+     - reductions M2 30%, M3 to M7 none
+     - overflow 0 after 24 iterations
+   * - CUGR (scratch, T4's database)
+     - global_route -use_cugr
+     - wire overflow 4,129
+
+route.tcl now runs the top with E4's reductions.
 
 Results
 ~~~~~~~

@@ -215,8 +215,17 @@ adige_hsr
 Mirroring the south row keeps its rails and its M4 pins on the top's grid,
 because the slice is an even number of rows high and 72.36 lies half an M4
 pitch off the 0.048 grid. Stamp pins are level with the hsr_coarse stamp pins
-across the west strip, and each dispatch lane leaves level with the slice
-pins that feed it. tile_upd_* use the north end of the east edge, with
+across the west strip. The dispatch lanes of each slice row leave through
+the east edge in the order of the slice pins that feed them, spread over
+the edge from the die's south edge to the control pins (lanes 2 and 3) and
+from there to the tile-update pins (lanes 0 and 1), about 0.22 and 0.18
+apart. Level with the slice pins, both registers of a bit had to stand
+beside its pins in an east strip that holds only about 1.3 um2 for each
+um2 they need, so placement moved them along the strip and both their
+input and output wires followed: the strip's columns needed about 300 M3
+tracks where the global router had 291 (runs R1 and E4 in the back end's section M7 over the partitions).
+Spread, only the wire between a bit's two registers runs along the strip.
+tile_upd_* use the north end of the east edge, with
 their port registers at the top of the east strip. A placement blockage
 keeps the 30 um of the north channel beside them free for the later
 revision, whose tile-update pins move to the east half of the north edge. clk and rst_n enter in the middle of the north edge, scan to

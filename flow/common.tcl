@@ -97,6 +97,92 @@ proc partition_lefs {} {
   return $lefs
 }
 
+# ROUTING OVER THE PARTITIONS
+# The global router blocks the layer above a block's highest obstruction as
+# well. A partition view covers M1 to M6, so the router saw no M7 track over
+# the partitions: M7 resources were 171,601 with the views and 1,305,360
+# with the M6 cover moved into the top as a routing obstruction, on the
+# same database. The top's database therefore takes each partition from a
+# run-time copy of its view without the cover on the partition's top layer
+# (written beside the top's database, never in the view's folder), and
+# obstruct_partitions puts that cover back as obstructions of the top,
+# which the detailed router honours like the view's own. The GDS and the
+# sign-off read the views unchanged.
+proc partition_routing_lefs {} {
+  global out_dir
+  set lefs {}
+  if {![info exists ::env(PARTITION_VIEWS)]} { return $lefs }
+  file mkdir $out_dir/lef
+  foreach lef [partition_lefs] {
+    set name [file rootname [file tail $lef]]
+    set layer [set ::${name}::top_layer]
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    set pattern "\n    LAYER $layer ;\n     RECT \[^\n\]*\n(  END\n)"
+    set count [regsub $pattern $text "\n\\1" text]
+    if {$count != 1} {
+      error "partition_routing_lefs: $lef has $count $layer covers in its obstructions, not one"
+    }
+    set copy $out_dir/lef/$name.lef
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    lappend lefs $copy
+  }
+  return $lefs
+}
+
+# Each partition instance gets obstructions on its top layer over its whole
+# outline less the bands of that layer's supply straps, which are its pins
+# there and take the top's vias. Every pin shape on that layer must span the
+# partition's width, or the run stops.
+proc obstruct_partitions {} {
+  set block [ord::get_db_block]
+  set made 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![namespace exists ::[$master getName]]} { continue }
+    set layer [[ord::get_db_tech] findLayer [set ::[$master getName]::top_layer]]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set bands {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $layer} { continue }
+          if {[$box xMax] - [$box xMin] < 64} { continue }
+          if {[$box xMin] != 0 || [$box xMax] != $width} {
+            error "obstruct_partitions: [$mterm getName] of [$master getName] has a [$layer getName] shape that does not span the partition"
+          }
+          lappend bands [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    set bbox [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} { error "obstruct_partitions: [$inst getName] is $orient" }
+    set y 0
+    foreach band [concat [lsort -integer -index 0 [lsort -unique $bands]] [list [list $height $height]]] {
+      lassign $band y0 y1
+      if {$y0 > $y} {
+        if {$orient eq "R0"} {
+          set low [expr {[$bbox yMin] + $y}]
+          set high [expr {[$bbox yMin] + $y0}]
+        } else {
+          set low [expr {[$bbox yMin] + $height - $y0}]
+          set high [expr {[$bbox yMin] + $height - $y}]
+        }
+        odb::dbObstruction_create $block $layer [$bbox xMin] $low [$bbox xMax] $high
+        incr made
+      }
+      if {$y1 > $y} { set y $y1 }
+    }
+  }
+  puts "obstruct_partitions: $made obstructions"
+  return $made
+}
+
 # PARASITICS
 # The kit's layer values, with the clock estimated on M5 as the tree will be
 # built there, not at the platform's 51 ohm/um average.

@@ -3,7 +3,7 @@ source $flow_dir/levels/$level.tcl
 namespace upvar ::$level width width height height top_layer top_layer halo halo
 
 # DESIGN
-read_kit {*}[partition_lefs]
+read_kit {*}[partition_routing_lefs]
 read_corners ss [partition_libs]
 read_verilog $::env(NETLIST)
 link_design $level
@@ -61,6 +61,10 @@ foreach name $placed {
   set margin [dbu $halo]
   odb::dbBox_create $inst $margin $margin $margin $margin
 }
+
+# The partitions' top layer, as obstructions of the top (see
+# partition_routing_lefs in common.tcl).
+if {[info exists ::env(PARTITION_VIEWS)]} { obstruct_partitions }
 
 # Reserved room for a later revision. The blockages are soft: the placer
 # keeps logic out, while taps and repair buffers may stand there.

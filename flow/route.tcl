@@ -104,10 +104,10 @@ if {$step eq "global"} {
   # At the top, M7 alone crosses the partitions and only vertically, so the
   # channels carry every turn. The clock trees' double spacing is dropped,
   # since the router otherwise gives it up one net at a time after its 50
-  # iterations, five more iterations for each. On a trial the overflow was
-  # 15,888 after two iterations with the partitions' reductions and 4,624
-  # after 50 with half of them, and later iterations took minutes each
-  # without reaching zero.
+  # iterations, five more iterations for each. With the dispatch pins level
+  # with the slice pins, the east strip's columns needed about 300 M3 tracks
+  # where these reductions left 291 (run R1: overflow 185). With the pins
+  # spread along the east edge the same reductions route with none.
   if {$level eq "adige_hsr"} {
     foreach net [$block getNets] {
       if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
@@ -128,11 +128,29 @@ if {$step eq "global"} {
   # Slews read from the extracted wires came out up to 12% above the global
   # route's estimate (a 78-load net in hsr_coarse, 357 ps against the 320 ps
   # limit), so the repair keeps 20% of margin.
+  #
+  # At the top, the resizer reroutes each net that it changes while it
+  # works, and put a long wire's buffer where the wire crossed u_slice1 (run
+  # R1: GRT-0183, heap underflow in 3D maze routing, on the net of
+  # wire6803, whose load stood at x 317.2 um inside the slice). The top's
+  # repairs therefore read placement parasitics, and the changed nets are
+  # routed once the cells are legal.
+  set top [expr {$level eq "adige_hsr"}]
+  if {$top} {
+    global_route -start_incremental
+    estimate_parasitics -placement
+  }
   repair_design -slew_margin 20 -cap_margin 10
-  global_route -start_incremental
+  if {!$top} { global_route -start_incremental }
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
   estimate_parasitics -global_routing
+  puts [format "grt after design repair: setup_wns_ss_ps %.1f hold_wns_ff_ps %.1f" \
+    [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
+  if {$top} {
+    global_route -start_incremental
+    estimate_parasitics -placement
+  }
 
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
   # At the top the partitions fill most of the core, so the limit there is
@@ -153,7 +171,7 @@ if {$step eq "global"} {
     set hold_utilization [expr {100.0 * ($block_area + 0.72 * $row_area) / ([um [$core dx]] * [um [$core dy]])}]
   }
   repair_timing -hold -hold_margin 8 -max_utilization $hold_utilization -max_buffer_percent 40
-  global_route -start_incremental
+  if {!$top} { global_route -start_incremental }
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
   stage_log "repair"

@@ -66,6 +66,7 @@ namespace eval adige_hsr {
     variable height
     variable north_row
     variable control_pitch
+    variable data_pitch
     set slice_height $::hsr_slice::height
     set plan {}
 
@@ -78,19 +79,44 @@ namespace eval adige_hsr {
     }
     lappend plan stamp_ready W M4 [expr {$height - 4.0}]
 
-    # east: lanes 0 and 1 from u_slice1, lanes 2 and 3 from u_slice3
+    # east: lanes 0 and 1 from u_slice1, lanes 2 and 3 from u_slice3. The
+    # two registers of each bit do not fit level with the slice pins that
+    # feed it (about 9 um2 of cells for each um of height against 11.7 um2
+    # of strip), and with the lane pins level with the slice pins both the
+    # input and the output wire of every bit that placement moved ran
+    # along the strip. Each row's lane pins are therefore spread, in the
+    # order of the slice pins, over the east edge between the die edge
+    # (south row) or the middle channel (north row) and the control pins
+    # or the tile-update pins, so that only the wire between a bit's two
+    # registers runs along the strip.
     set slice_east {}
     foreach {name side layer offset} [::hsr_slice::pin_plan] {
       if {$side eq "E"} { dict set slice_east $name $offset }
     }
-    foreach lane {0 1 2 3} source {through_out quad_out through_out quad_out} {
-      for {set bit 0} {$bit < 160} {incr bit} {
-        set offset [dict get $slice_east "$source\[$bit\]"]
-        set y [expr {$lane < 2 ? $north_row + $offset : $slice_height - $offset}]
-        lappend plan "disp_quad\[[expr {160 * $lane + $bit}]\]" E M4 $y
+    set control_y [expr {$slice_height + 0.8}]
+    set tile_y [expr {$height - 2.0 - 47 * $control_pitch}]
+    set bands [list \
+      south [list 1.0 [expr {$control_y - 1.0}]] \
+      north [list [expr {$control_y + 9 * $control_pitch}] [expr {$tile_y - 1.0}]]]
+    foreach row {north south} lanes {{0 1} {2 3}} {
+      set feeds {}
+      foreach lane $lanes source {through_out quad_out} {
+        for {set bit 0} {$bit < 160} {incr bit} {
+          set offset [dict get $slice_east "$source\[$bit\]"]
+          set y [expr {$row eq "north" ? $north_row + $offset : $slice_height - $offset}]
+          lappend feeds [list $y "disp_quad\[[expr {160 * $lane + $bit}]\]"]
+        }
+      }
+      lassign [dict get $bands $row] low high
+      set step [expr {($high - $low) / ([llength $feeds] - 1)}]
+      if {$step < $data_pitch} { error "pin_plan: $row lane pins $step apart" }
+      set y $low
+      foreach feed [lsort -real -index 0 $feeds] {
+        lappend plan [lindex $feed 1] E M4 $y
+        set y [expr {$y + $step}]
       }
     }
-    set y [expr {$slice_height + 0.8}]
+    set y $control_y
     foreach pin [concat [::hsr_slice::bus disp_valid 0 3] [::hsr_slice::bus credit_return 0 3]] {
       lappend plan $pin E M4 $y
       set y [expr {$y + $control_pitch}]

@@ -9,6 +9,7 @@ OPENROAD ?= openroad
 PNR_THREADS ?= 4
 PNR_THREADS_hsr_slice ?= 8
 PNR_THREADS_hsr_coarse ?= 6
+PNR_THREADS_adige_hsr ?= 8
 threads_of = $(or $(PNR_THREADS_$(1)),$(PNR_THREADS))
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export VT_FLAVOURS ?= R L SL
