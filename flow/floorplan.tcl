@@ -119,6 +119,38 @@ if {[llength $unplaced] > 0} {
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
 
+# Cells that stand at a given place of the level, fixed before placement.
+# A pattern that matches no instance, or a place that overlaps a tap or
+# another fixed cell, stops the run.
+if {[info procs ::${level}::fixed_cells] ne ""} {
+  foreach {pattern x y} [::${level}::fixed_cells] {
+    set orient ""
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == [dbu $y] && [[$row getBBox] xMin] <= [dbu $x] && [[$row getBBox] xMax] > [dbu $x]} {
+        set orient [$row getOrient]
+      }
+    }
+    if {$orient eq ""} { error "fixed_cells: no row starts at y $y under x $x" }
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {![regexp $pattern [$inst getName]]} { continue }
+      place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        if {$other eq $inst || ![$other isPlaced]} { continue }
+        set obox [$other getBBox]
+        if {[$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin] && \
+            [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+          error "fixed_cells: [$inst getName] at $x $y overlaps [$other getName]"
+        }
+      }
+      puts "fixed_cells: [$inst getName] at $x $y $orient"
+      incr matched
+    }
+    if {$matched == 0} { error "fixed_cells: no instance matches $pattern" }
+  }
+}
+
 # ROUTING LAYERS
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 $block setMinRoutingLayer [[[ord::get_db_tech] findLayer M2] getRoutingLevel]

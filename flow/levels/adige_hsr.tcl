@@ -55,9 +55,26 @@ namespace eval adige_hsr {
     return [list [expr {$east - 30.0}] [expr {$height - $north_channel}] $east $height]
   }
 
+  # FIXED CELLS
+  # The west strip meets the rest of the top only through the north
+  # channel: hsr_coarse blocks M1 to M6 between it and the middle channel.
+  # Placement, the tree builder and the resizer measure straight lines
+  # through hsr_coarse all the same, and the tree fed the stamp port's
+  # clock gate, the only clock sink of the strip, from a buffer in the
+  # middle channel at x 84.8 um: 273 um of global route where the estimate
+  # had 80, 100 ps of wire delay at FF and a hold miss of 50 ps on the stamp
+  # inputs (run R2). The gate therefore stands at the strip's north end,
+  # in the north channel's second row from the top, and its own tree runs
+  # down the strip. (A placement region for the gate alone made the global
+  # placer diverge, GPL-0304.)
+  proc fixed_cells {} {
+    variable height
+    return [list {^u_stamp_port\.u_gate\.u_icg$} 1.512 [expr {$height - 0.27 - 2 * 0.27}]]
+  }
+
   # PINS
   # Stamp pins face the coarse unit's west pins across the stamp strip, and
-  # the lanes leave at the height of the slice pins that feed them.
+  # the dispatch lanes leave through the east edge.
   variable data_pitch 0.096
   variable control_pitch 0.48
 
