@@ -457,10 +457,24 @@ own layer. The detailed router reads the obstructions as they are. The
 top's floorplan now reads each partition from a run-time copy of its view
 without the cover on the partition's top layer (build/adige_hsr/lef/,
 written by partition_routing_lefs in flow/common.tcl), and
-obstruct_partitions puts the cover back as M6 obstructions of the top,
-less the bands of the partitions' M6 supply straps, which are their pins
-on that layer and take the top's vias. The views in the partitions'
-folders, the GDS and the sign-off's [[macro]] entries are unchanged.
+obstruct_partitions puts the cover back as one M6 obstruction of the top
+over each partition, at the floorplan. Two earlier forms failed:
+
+- R3 left the bands of the partitions' M6 supply straps open for the power
+  grid's vias. The detailed router ran M6 wires of stamp_in[157] and
+  ring_data[12] into the straps' ends at hsr_coarse's west and east edges
+  and kept four shorts through 16 iterations.
+- R4 made the whole cover after the power grid. pdngen then ran 56 of the
+  top's M6 straps across the partitions.
+
+Made before the grid, the cover keeps the top's M5 and M6 straps in the
+channels, and pdngen drops 1,888 via arrays from the M7 straps onto the
+partitions' M6 straps. With the views' own cover (every run up to T4) it
+dropped none there: T4's grid had 56 M6 to M7 via arrays in all, none of
+them on a partition's strap. The views
+in the partitions' folders, the GDS and the sign-off's [[macro]] entries
+are unchanged, and the final database is read again from the final DEF
+with the views themselves (Final database, below).
 
 With the cover moved, the same routing on T4's database ended with an
 overflow of 390 (53 two-dimensional edges), all of it horizontal over the
@@ -483,7 +497,8 @@ y = 35 and 115 um, where the 10% reduction left about 291, 180 and 131.
    * - R1 (make)
      - none: placement density 0.55, reductions M2 30%, M3 to M7 10%
      - overflow 185 after 50 iterations (M6 184, M4 1), stopped with
-       GRT-0116
+       GRT-0116; again with E4's reductions: overflow 0, then GRT-0183 in
+       the repair (Repairs after global routing)
    * - E3 (scratch)
      - placement density 0.70, to keep the dispatch registers nearer their
        pins
@@ -496,8 +511,116 @@ y = 35 and 115 um, where the 10% reduction left about 291, 180 and 131.
    * - CUGR (scratch, T4's database)
      - global_route -use_cugr
      - wire overflow 4,129
+   * - R2 (make)
+     - dispatch pins spread along the east edge (Floorplan and placement),
+       reductions as E4
+     - overflow 0; before repair setup +6.1 ps, hold -49.7 ps
+   * - E6 (scratch, R2's clock-tree database)
+     - dispatch pins spread, the stock top reductions (M3 to M7 10%)
+     - overflow 0
+   * - R3 (make)
+     - as E6, stamp port clock gate fixed (below)
+     - overflow 0; after repair setup +5.6 ps, hold +0.3 ps
 
-route.tcl now runs the top with E4's reductions.
+E4 only made room where the strip was full. Spreading the lane pins of
+each slice row along the east edge, in the order of the slice pins that
+feed them, leaves only the wire between a bit's two registers running
+along the strip, and routes with the stock reductions (E6), which the top
+keeps.
+
+West strip clock
+~~~~~~~~~~~~~~~~
+
+R2's hold repair left -52.8 ps at FF on the stamp inputs (-56.6 ps with
+the stock reductions). The stamp
+registers' clock reached them at 422.6 ps against the top's mean of about
+318 ps: the tree builder had fed the stamp port's clock gate, the only
+clock sink of the west strip, from a buffer at (84.8, 72.9) um in the
+middle channel. hsr_coarse stands between the two, so the global route ran
+west along the middle channel, north over u_slice0 on M7, west along the
+north channel and down the strip, 273 um where the tree's estimate
+measured about 80 straight across hsr_coarse, with 48.5 fF on the driver
+and 100 ps in the next buffer. Every estimate before global routing
+(placement, the tree and the resizer) measures such straight lines. The
+gate now stands fixed in the north channel's second row from the top at
+x = 1.512 um (fixed_cells in the top's level settings), where the tree
+feeds it from the north channel, and its own tree runs down the strip. A
+placement region holding the gate alone made the global placer diverge
+(GPL-0304). In R3 the stamp inputs met hold after repair.
+
+Repairs after global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the partitions the repairs after global routing read the global routes
+and the resizer reroutes each net that it changes. At the top this stopped
+R1's second global-route stage, with E4's reductions and no overflow, with
+GRT-0183 (heap underflow in 3D maze routing) on the net of a long-wire
+buffer that repair_design had put at x = 317.2 um, inside u_slice1, where
+the wire crossed it. The top's repairs
+now read placement parasitics, with the incremental router opened before
+them and closed after detailed placement, so that the changed nets are
+routed once their cells are legal. The slack and the reports of the stage
+come from the global routes after that.
+
+On R4's extracted database the tile-update bus came out 290 um long from
+the east strip to hsr_coarse's north edge on one BUFx6f a bit (81.7 fF,
+1,540 ps of slew, 510 ps of wire; setup -13.9 ps at SS), since placement
+parasitics had not shown the routed layers' resistance, and a scan path
+from the dispatch registers into the tile-update registers missed hold by
+5.0 ps at FF. At the top the design repair also cuts wires longer than
+100 um (-max_wire_length 100), and the hold repair keeps 15 ps of margin
+instead of 8.
+
+Cut-off cells
+~~~~~~~~~~~~~
+
+R4's detailed route ended with two shorts of the scan net net4666 into
+hsr_coarse's VSS strap at its east edge. The resizer had put a long-wire
+buffer of that net in the middle channel, on the straight line from the
+last stamp register in the west strip to the core reset register in the
+north channel. The global route then came down on M7 in the gcell column
+at x 51.3 to 51.87 um, all but 0.03 um of which lies inside hsr_coarse,
+and the detailed router could place the via to M6 nowhere else. The top's
+level settings now name its channels (channel_of) and the one pair that
+meets only through another (cut_off_target: the west strip and the middle
+channel, through the north channel). move_cut_off_cells in
+flow/common.tcl moves each movable cell of the middle channel whose nets
+reach the west strip and neither the middle channel nor the east strip to
+the north channel's south row at its own x, before global routing and
+before each legalization after a repair.
+
+Partition gaps
+~~~~~~~~~~~~~~
+
+Each partition's M6 supply straps run to its east and west edges. Sign-off
+on R4 found hsr_coarse's VDD straps touching the mirrored u_slice2's VSS
+straps where the two abutted (``shorts: 2 shorts: VDD to VSS on M6 at
+51.840 1.272 um``): mirrored, the slice's straps fall 0.17 um off
+hsr_coarse's. The same run found 1,292 nets without parasitics, the
+abutted ones, which had no top wire. Neighbouring partitions now stand
+0.432 um apart (partition_gap in the top's settings), and the top joins
+each pair of facing pins across the gap with a short wire. The top is
+0.864 um wider, 337.392 x 160.38.
+
+GDS of mirrored blocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+In R4's GDS u_slice2 and u_slice3 stood at y -72.36 to 0 um, one block
+height below their place; the database had them right. The same stream
+script, with the block instances' outlines read after the DEF, put them in
+place, so the stream now computes each block instance's outline from its
+LEF size and the DEF's placement, moves any block instance that the GDS
+reading left elsewhere back onto it, and fails if one is still off.
+
+Final database
+~~~~~~~~~~~~~~
+
+Sign-off holds the LEF inside the final database to the view that its
+[[macro]] names, and R4's database held the routing copies (``1
+differences from the LEF that the layout was made with: the obstructions
+on M6``). finish.tcl now reads the final DEF again, with the views
+themselves, in an OpenROAD session of its own and writes 6_final.odb from
+it.
 
 Results
 ~~~~~~~

@@ -223,13 +223,21 @@ apart. Level with the slice pins, both registers of a bit had to stand
 beside its pins in an east strip that holds only about 1.3 um2 for each
 um2 they need, so placement moved them along the strip and both their
 input and output wires followed: the strip's columns needed about 300 M3
-tracks where the global router had 291 (runs R1 and E4 in the back end's section M7 over the partitions).
+tracks where the global router had 291 (runs R1 and E4, Back end, M7 over
+the partitions).
 Spread, only the wire between a bit's two registers runs along the strip.
 tile_upd_* use the north end of the east edge, with
 their port registers at the top of the east strip. A placement blockage
 keeps the 30 um of the north channel beside them free for the later
 revision, whose tile-update pins move to the east half of the north edge. clk and rst_n enter in the middle of the north edge, scan to
 the west of them and the ring to the east.
+
+The west strip meets the rest of the top only through the north channel,
+since hsr_coarse covers M1 to M6 between the strip and the middle channel.
+The stamp port's clock gate, the strip's only clock sink, is therefore
+fixed in the north channel's second row from the top at x = 1.512, so that
+the top's tree reaches it from the north channel (Back end, West strip
+clock).
 
 Power
 -----

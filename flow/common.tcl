@@ -105,9 +105,9 @@ proc partition_lefs {} {
 # same database. The top's database therefore takes each partition from a
 # run-time copy of its view without the cover on the partition's top layer
 # (written beside the top's database, never in the view's folder), and
-# obstruct_partitions puts that cover back as obstructions of the top,
-# which the detailed router honours like the view's own. The GDS and the
-# sign-off read the views unchanged.
+# obstruct_partitions puts that cover back as obstructions of the top
+# before global routing, which the detailed router honours like the view's
+# own. The GDS and the sign-off read the views unchanged.
 proc partition_routing_lefs {} {
   global out_dir
   set lefs {}
@@ -133,10 +133,13 @@ proc partition_routing_lefs {} {
   return $lefs
 }
 
-# Each partition instance gets obstructions on its top layer over its whole
-# outline less the bands of that layer's supply straps, which are its pins
-# there and take the top's vias. Every pin shape on that layer must span the
-# partition's width, or the run stops.
+# Each partition instance gets one obstruction on its top layer over its
+# whole outline. It is made after the power grid, whose vias land on the
+# partitions' M6 supply straps (their pins on that layer). An earlier
+# version left the straps' bands open for those vias and was made at the
+# floorplan: the detailed router then ran M6 wires of stamp_in[157] and
+# ring_data[12] into the straps' ends at hsr_coarse's west and east edges
+# and left four shorts that 16 iterations did not clear (run R3).
 proc obstruct_partitions {} {
   set block [ord::get_db_block]
   set made 0
@@ -144,40 +147,9 @@ proc obstruct_partitions {} {
     set master [$inst getMaster]
     if {![$master isBlock] || ![namespace exists ::[$master getName]]} { continue }
     set layer [[ord::get_db_tech] findLayer [set ::[$master getName]::top_layer]]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set bands {}
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] ne $layer} { continue }
-          if {[$box xMax] - [$box xMin] < 64} { continue }
-          if {[$box xMin] != 0 || [$box xMax] != $width} {
-            error "obstruct_partitions: [$mterm getName] of [$master getName] has a [$layer getName] shape that does not span the partition"
-          }
-          lappend bands [list [$box yMin] [$box yMax]]
-        }
-      }
-    }
     set bbox [$inst getBBox]
-    set orient [$inst getOrient]
-    if {$orient ni {R0 MX}} { error "obstruct_partitions: [$inst getName] is $orient" }
-    set y 0
-    foreach band [concat [lsort -integer -index 0 [lsort -unique $bands]] [list [list $height $height]]] {
-      lassign $band y0 y1
-      if {$y0 > $y} {
-        if {$orient eq "R0"} {
-          set low [expr {[$bbox yMin] + $y}]
-          set high [expr {[$bbox yMin] + $y0}]
-        } else {
-          set low [expr {[$bbox yMin] + $height - $y0}]
-          set high [expr {[$bbox yMin] + $height - $y}]
-        }
-        odb::dbObstruction_create $block $layer [$bbox xMin] $low [$bbox xMax] $high
-        incr made
-      }
-      if {$y1 > $y} { set y $y1 }
-    }
+    odb::dbObstruction_create $block $layer [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]
+    incr made
   }
   puts "obstruct_partitions: $made obstructions"
   return $made
@@ -204,4 +176,54 @@ proc dbu {microns} {
 set stage_start [clock seconds]
 proc stage_log {message} {
   puts [format "STAGE %s %s: %d s" $::level $message [expr {[clock seconds] - $::stage_start}]]
+}
+
+# CUT-OFF CELLS
+# Placement and the resizer measure straight lines across the partitions,
+# which the top's routes cannot take. For a level that names its channels
+# (channel_of and cut_off_target in its settings), each movable cell whose
+# channel its nets cannot reach directly moves to the channel that the
+# level names, at its own x, before the next legalization. Returns the
+# number of cells moved.
+proc move_cut_off_cells {} {
+  global level
+  if {[info procs ::${level}::cut_off_target] eq ""} { return 0 }
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} { continue }
+    set box [$inst getBBox]
+    set here [::${level}::channel_of [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {$here ne "M"} { continue }
+    set links {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} { continue }
+        if {[[[$other getInst] getMaster] isBlock]} {
+          set obox [$other getBBox]
+        } else {
+          set obox [[$other getInst] getBBox]
+        }
+        lappend links [::${level}::channel_of [um [expr {([$obox xMin] + [$obox xMax]) / 2}]] \
+          [um [expr {([$obox yMin] + [$obox yMax]) / 2}]]]
+      }
+      foreach bterm [$net getBTerms] {
+        set bbox [$bterm getBBox]
+        lappend links [::${level}::channel_of [um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]] \
+          [um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]]
+      }
+    }
+    set target [::${level}::cut_off_target [lsort -unique $links]]
+    if {$target ne "N"} { continue }
+    set y [dbu [expr {[set ::${level}::height] - [set ::${level}::north_channel]}]]
+    $inst setLocation [$box xMin] $y
+    incr moved
+    puts "cut-off cell [$inst getName] ([$master getName]) moved from [um [$box xMin]] [um [$box yMin]] to the north channel"
+  }
+  puts "move_cut_off_cells: $moved cells moved"
+  return $moved
 }

@@ -145,6 +145,29 @@ options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(def_file, options)
 top_index = layout.cell(top_name).cell_index()
+
+# Where each block instance must stand: its LEF outline under the DEF's
+# placement. A mirrored block came out one block height below its place
+# once its GDS had replaced the LEF cell (run R4: u_slice2 and u_slice3 at
+# y -72.36 to 0 um), so every block instance is checked again, and moved
+# back, after the blocks' GDS are read.
+sizes = {}
+for lef in lefs.split():
+    name, block = None, False
+    for line in open(lef):
+        words = line.replace(";", " ").split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            name, block = words[1], False
+        elif name and len(words) >= 2 and words[0] == "CLASS":
+            block = words[1] == "BLOCK"
+        elif name and block and len(words) >= 4 and words[0] == "SIZE":
+            sizes[name] = (float(words[1]), float(words[3]))
+expected = {}
+for inst in layout.cell(top_name).each_inst():
+    if inst.cell.name in sizes:
+        width, height = sizes[inst.cell.name]
+        expected.setdefault(inst.cell.name, []).append(
+            db.DBox(0, 0, width, height).transformed(inst.dcplx_trans))
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
@@ -168,6 +191,33 @@ for gds in block_files.split():
     for name, box in shared.items():
         if layout.cell(name).bbox() != box:
             print(f"stream: {gds} changes cell {name}")
+            errors += 1
+
+def same(a, b):
+    return max(abs(a.left - b.left), abs(a.bottom - b.bottom),
+               abs(a.right - b.right), abs(a.top - b.top)) < 0.001
+
+top_cell = layout.cell(top_name)
+for name, boxes in expected.items():
+    insts = [inst for inst in top_cell.each_inst() if inst.cell.name == name]
+    placed = [inst.dbbox() for inst in insts]
+    free = [box for box in boxes if not any(same(box, p) for p in placed)]
+    for inst in insts:
+        box = inst.dbbox()
+        if any(same(box, e) for e in boxes):
+            continue
+        match = [e for e in free if abs(e.left - box.left) < 0.001 and abs(e.right - box.right) < 0.001
+                 and abs(e.height() - box.height()) < 0.001]
+        if not match:
+            print(f"stream: {name} at {box} has no place in the DEF")
+            errors += 1
+            continue
+        inst.transform(db.DTrans(match[0].left - box.left, match[0].bottom - box.bottom))
+        free.remove(match[0])
+        print(f"stream: {name} moved from {box} to {inst.dbbox()}")
+    for inst in top_cell.each_inst():
+        if inst.cell.name == name and not any(same(inst.dbbox(), e) for e in boxes):
+            print(f"stream: {name} at {inst.dbbox()} is still off its place")
             errors += 1
 
 stream = db.Layout()
@@ -239,4 +289,26 @@ foreach clock {clk ring_clk} {
 }
 close $summary
 puts [exec cat $report_dir/final_summary.rpt]
+
+# PARTITION VIEWS IN THE FINAL DATABASE
+# The top was laid out on run-time copies of the partitions' views without
+# their M6 cover (partition_routing_lefs in common.tcl), and sign-off holds
+# the LEF in the final database to the view it names (run R4: "1
+# differences from the LEF that the layout was made with: the obstructions
+# on M6"). The final database is therefore read again from the final DEF
+# with the views themselves, in a session of its own.
+if {[llength [partition_lefs]] > 0} {
+  set rebuild [open $report_dir/final_db.tcl w]
+  puts $rebuild "read_lef $tech_lef"
+  foreach lef [concat $cell_lefs [list $sram_lef] [partition_lefs]] { puts $rebuild "read_lef $lef" }
+  puts $rebuild "read_def $out_dir/6_final.def"
+  puts $rebuild "write_db $out_dir/6_final.odb"
+  close $rebuild
+  set openroad [info nameofexecutable]
+  if {[catch {exec $openroad -no_init -no_splash -exit $report_dir/final_db.tcl >& $report_dir/final_db.log}] ||
+      [regexp {\[ERROR} [exec cat $report_dir/final_db.log]]} {
+    error "final database from the views failed, see $report_dir/final_db.log"
+  }
+  stage_log "final database from the views"
+}
 stage_log "done"

@@ -63,7 +63,8 @@ foreach name $placed {
 }
 
 # The partitions' top layer, as obstructions of the top (see
-# partition_routing_lefs in common.tcl).
+# partition_routing_lefs in common.tcl). They stand before the power grid,
+# which otherwise runs the top's M6 straps across the partitions.
 if {[info exists ::env(PARTITION_VIEWS)]} { obstruct_partitions }
 
 # Reserved room for a later revision. The blockages are soft: the placer

@@ -93,6 +93,10 @@ if {$step eq "global"} {
     check_power_grid -net $name
   }
 
+  # Cells that placement left where their nets cannot reach them directly
+  # (move_cut_off_cells in common.tcl).
+  if {[move_cut_off_cells] > 0} { detailed_placement }
+
   # GLOBAL ROUTE
   # M2 carries the pin escapes and the rails' via landings, so it gets the
   # largest reduction. Without -allow_congestion the router stops on any
@@ -135,13 +139,26 @@ if {$step eq "global"} {
   # wire6803, whose load stood at x 317.2 um inside the slice). The top's
   # repairs therefore read placement parasitics, and the changed nets are
   # routed once the cells are legal.
+  #
+  # On placement parasitics the resizer left the tile-update bus, 290 um
+  # from the east strip to hsr_coarse's north edge, on one BUFx6f a bit: 81.7
+  # fF, 1,540 ps of slew and 510 ps of wire once routed and extracted (run
+  # R4, setup -13.9 ps at SS). At the top the repair therefore also cuts
+  # wires longer than 100 um, and the hold repair keeps a margin of 15 ps
+  # instead of 8 (R4: -5.0 ps at FF after the routed repair, on a scan path
+  # from the dispatch registers into the tile-update registers).
   set top [expr {$level eq "adige_hsr"}]
+  set wire_limit {}
+  set hold_margin 8
   if {$top} {
     global_route -start_incremental
     estimate_parasitics -placement
+    set wire_limit {-max_wire_length 100}
+    set hold_margin 15
   }
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
   if {!$top} { global_route -start_incremental }
+  move_cut_off_cells
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
   estimate_parasitics -global_routing
@@ -170,8 +187,9 @@ if {$step eq "global"} {
     set core [$block getCoreArea]
     set hold_utilization [expr {100.0 * ($block_area + 0.72 * $row_area) / ([um [$core dx]] * [um [$core dy]])}]
   }
-  repair_timing -hold -hold_margin 8 -max_utilization $hold_utilization -max_buffer_percent 40
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization -max_buffer_percent 40
   if {!$top} { global_route -start_incremental }
+  move_cut_off_cells
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
   stage_log "repair"

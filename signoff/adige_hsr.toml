@@ -1,5 +1,8 @@
 include = "signoff/adige_hsr.limits.toml"
 design = "design.json"
+# The top's flat DRC and LVS read every partition's layout, so each tool
+# gets three times its stock time-out.
+patience = 3
 
 [files]
 synth = "build/adige_hsr/synth/netlist.v"

@@ -8,12 +8,20 @@ namespace eval adige_hsr {
   # dispatch strip. South to north: the mirrored slice row, the middle
   # channel, the upright row and the north channel. Blocks sit on a 0.432 by
   # 2.16 um grid, which keeps sites, rows and the M1 to M5 tracks aligned.
+  #
+  # Neighbouring partitions stand one 0.432 um gap apart. Each partition's
+  # M6 supply straps run to its east and west edges, and where hsr_coarse
+  # abutted the mirrored u_slice2 its VDD straps touched the slice's VSS
+  # straps (run R4: "VDD to VSS on M6 at 51.840 1.272 um"). Across the gap
+  # the top joins each pair of facing pins with a short M4 wire, which also
+  # gives those nets extracted parasitics (R4: 1,292 abutted nets had none).
+  variable partition_gap 0.432
   variable west_strip 6.048
   variable east_strip 11.664
   variable north_channel 8.1
   variable coarse_x $west_strip
-  variable slice_x0 [expr {$west_strip + $::hsr_coarse::width}]
-  variable slice_x1 [expr {$slice_x0 + $::hsr_slice::width}]
+  variable slice_x0 [expr {$west_strip + $::hsr_coarse::width + $partition_gap}]
+  variable slice_x1 [expr {$slice_x0 + $::hsr_slice::width + $partition_gap}]
   variable north_row [expr {$::hsr_slice::height + $::hsr_coarse::middle_channel}]
   variable width  [expr {$slice_x1 + $::hsr_slice::width + $east_strip}]
   variable height [expr {$::hsr_coarse::height + $north_channel}]
@@ -70,6 +78,40 @@ namespace eval adige_hsr {
   proc fixed_cells {} {
     variable height
     return [list {^u_stamp_port\.u_gate\.u_icg$} 1.512 [expr {$height - 0.27 - 2 * 0.27}]]
+  }
+
+  # CHANNELS
+  # The channel that holds a point: W (west strip), N (north channel), M
+  # (middle channel), E (east strip), or "" inside a partition. Points on a
+  # partition's edge belong to the channel that the edge faces.
+  proc channel_of {x y} {
+    variable west_strip
+    variable east_strip
+    variable width
+    variable height
+    variable north_channel
+    variable north_row
+    set slack 0.01
+    if {$x <= $west_strip + $slack} { return W }
+    if {$x >= $width - $east_strip - $slack} { return E }
+    if {$y >= $height - $north_channel - $slack} { return N }
+    if {$x >= $west_strip + $::hsr_coarse::width - $slack && \
+        $y >= $::hsr_slice::height - $slack && $y <= $north_row + $slack} { return M }
+    return ""
+  }
+
+  # The west strip and the middle channel meet only through the north
+  # channel. A cell that stands in the middle channel but whose nets reach
+  # the west strip and neither the middle channel nor the east strip moves
+  # to the north channel's south row at its own x; the router otherwise
+  # brings its west net down on M7 at hsr_coarse's east edge, whose gcells
+  # lie almost wholly inside hsr_coarse (run R4: two M6 shorts of the
+  # scan net net4666 into hsr_coarse's VSS strap, from a long-wire buffer
+  # that the resizer put in the middle channel on the straight line from
+  # the west strip to the north channel).
+  proc cut_off_target {links} {
+    if {"W" in $links && "M" ni $links && "E" ni $links} { return N }
+    return ""
   }
 
   # PINS
