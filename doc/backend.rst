@@ -587,7 +587,30 @@ channel, through the north channel). move_cut_off_cells in
 flow/common.tcl moves each movable cell of the middle channel whose nets
 reach the west strip and neither the middle channel nor the east strip to
 the north channel's south row at its own x, before global routing and
-before each legalization after a repair.
+before each legalization after a repair. Buffers and inverters whose nets
+reach the west strip move even when they also reach the middle channel,
+so that the west net stays in the north channel and the other crosses the
+slices on M7 at the buffer's x.
+
+Runs R6 and R7 still ended with three M6 shorts of net7435, from a
+long-wire buffer in the middle channel into two cells of the west strip,
+in the same gcell column. The global router's gcells are 0.57 um from the
+die's corner; hsr_coarse's east edge at 51.84 um leaves 0.03 um of the
+column x 51.3 to 51.87 um outside it, and the router counted that
+column's M6 tracks by their share. global_route -grid_origin {540 0} was
+reported (GRT-0023) but left every guide on the old grid (R7). The top's
+M6 obstruction over a partition now moves out to the gcell's edge
+wherever less than 0.1 um of a gcell lies outside the partition:
+hsr_coarse's east edge to 51.87 um, and the mirrored slices' north edges
+from 72.36 to 72.39 um.
+
+R8 still ended with two M6 shorts, of net7516 from a long-wire buffer in
+the west strip to u_slice0's ring_in_data[0]: its route came down on M7 in
+the same column and turned to M6, M5 and M4 there, since the router takes
+layer changes anywhere in a gcell. The top's global route therefore also
+gets an M7 obstruction over that column, x 51.3 to 51.87 um, from the
+middle channel to the north channel (routing_blockages in the top's
+settings), so that such nets come down over the gap or u_slice0.
 
 Partition gaps
 ~~~~~~~~~~~~~~

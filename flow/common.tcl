@@ -148,7 +148,25 @@ proc obstruct_partitions {} {
     if {![$master isBlock] || ![namespace exists ::[$master getName]]} { continue }
     set layer [[ord::get_db_tech] findLayer [set ::[$master getName]::top_layer]]
     set bbox [$inst getBBox]
-    odb::dbObstruction_create $block $layer [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]
+    set edges [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    # An edge that leaves less than 0.1 um of its gcell outside the
+    # partition moves out to the gcell's edge. The global router counted
+    # such a gcell's few tracks and turned nets from M7 to M6 in it, where
+    # the detailed router found no room outside the partition (runs R6 and
+    # R7: three M6 shorts of net7435 in the column x 51.3 to 51.87 um, all
+    # but 0.03 um of it inside hsr_coarse). The top's gcells are 0.57 um
+    # from the die's corner; -grid_origin did not move them.
+    set gcell 570
+    set sliver 100
+    lassign $edges x0 y0 x1 y1
+    if {$x0 % $gcell > 0 && $x0 % $gcell < $sliver} { set x0 [expr {$x0 - $x0 % $gcell}] }
+    if {$y0 % $gcell > 0 && $y0 % $gcell < $sliver} { set y0 [expr {$y0 - $y0 % $gcell}] }
+    if {$x1 % $gcell > $gcell - $sliver} { set x1 [expr {$x1 + $gcell - $x1 % $gcell}] }
+    if {$y1 % $gcell > $gcell - $sliver} { set y1 [expr {$y1 + $gcell - $y1 % $gcell}] }
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    if {[list $x0 $y0 $x1 $y1] ne $edges} {
+      puts "obstruct_partitions: [$inst getName] $edges widened to $x0 $y0 $x1 $y1"
+    }
     incr made
   }
   puts "obstruct_partitions: $made obstructions"
@@ -217,7 +235,14 @@ proc move_cut_off_cells {} {
           [um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]]
       }
     }
-    set target [::${level}::cut_off_target [lsort -unique $links]]
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} { continue }
+      if {[$mterm getIoType] eq "INPUT"} { incr inputs } elseif {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+    }
+    set buffer [expr {$inputs == 1 && $outputs == 1}]
+    set target [::${level}::cut_off_target [lsort -unique $links] $buffer]
     if {$target ne "N"} { continue }
     set y [dbu [expr {[set ::${level}::height] - [set ::${level}::north_channel]}]]
     $inst setLocation [$box xMin] $y

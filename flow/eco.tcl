@@ -201,6 +201,62 @@ for {set round 0} {$round < 12} {incr round} {
   }
   if {[llength $chosen] + [llength $slowed] == 0} { break }
 }
+# PORT REGISTERS' CLOCK
+# Registers that a port reaches through logic, or that reach one, must see
+# clk within 5% of the period of their mean arrival at SS. On run R4 two
+# stamp port registers at the foot of the stamp port's tree came 48.8 ps
+# after the mean (the limit is 45.45). A late one speeds up the buffer that
+# drives its clock pin by one threshold step; the buffer keeps its
+# footprint, so nothing is routed again. It stops at 40 ps from the mean, or
+# when no faster flavour is left.
+proc port_register_pins {} {
+  set regs {}
+  foreach pin [get_pins -quiet [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
+    lappend regs [get_full_name [get_property $pin instance]]
+  }
+  foreach pin [get_pins -quiet [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    lappend regs [get_full_name [get_property $pin instance]]
+  }
+  set clocks {}
+  foreach name [lsort -unique $regs] {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin] == 1 && [get_property [get_property $pin clocks] name] eq "clk"} {
+      lappend clocks $pin
+    }
+  }
+  return $clocks
+}
+set clock_swaps 0
+if {$level eq "adige_hsr"} {
+  set port_clocks [port_register_pins]
+  for {set round 0} {$round < 3} {incr round} {
+    set arrivals {}
+    foreach pin $port_clocks { lappend arrivals [get_property $pin arrival_max_rise] }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set drivers {}
+    foreach pin $port_clocks arrival $arrivals {
+      if {$arrival <= $mean + 40.0} { continue }
+      set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+          if {[faster_master [[$inst getMaster] getName]] ne "" && [lsearch -exact $drivers $inst] < 0} {
+            lappend drivers $inst
+          }
+        }
+      }
+    }
+    puts [format "port clock round %d: %d port registers, mean %.1f ps, %d buffers to speed up" \
+      $round [llength $port_clocks] $mean [llength $drivers]]
+    if {[llength $drivers] == 0} { break }
+    foreach inst $drivers {
+      $inst swapMaster [[ord::get_db] findMaster [faster_master [[$inst getMaster] getName]]]
+      dict set swaps [$inst getName] [[$inst getMaster] getName]
+      incr clock_swaps
+    }
+  }
+}
+
 set after_setup [sta::worst_slack -max -scene ss]
 set after_hold_ff [sta::worst_slack -min -scene ff]
 set after_hold_ss [sta::worst_slack -min -scene ss]
@@ -216,6 +272,7 @@ puts $summary [format "before_hold_wns_ff_ps %.1f" $before_hold_ff]
 puts $summary [format "before_hold_wns_ss_ps %.1f" $before_hold_ss]
 puts $summary "faster_swaps $setup_swaps"
 puts $summary "slower_swaps $hold_swaps"
+puts $summary "clock_swaps $clock_swaps"
 puts $summary [format "setup_wns_ss_ps %.1f" $after_setup]
 puts $summary [format "hold_wns_ff_ps %.1f" $after_hold_ff]
 puts $summary [format "hold_wns_ss_ps %.1f" $after_hold_ss]

@@ -93,6 +93,15 @@ if {$step eq "global"} {
     check_power_grid -net $name
   }
 
+  # Obstructions that the level names for its routes.
+  if {[info procs ::${level}::routing_blockages] ne ""} {
+    foreach {layer x0 y0 x1 y1} [::${level}::routing_blockages] {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+      puts "routing blockage: $layer $x0 $y0 $x1 $y1"
+    }
+  }
+
   # Cells that placement left where their nets cannot reach them directly
   # (move_cut_off_cells in common.tcl).
   if {[move_cut_off_cells] > 0} { detailed_placement }
@@ -120,6 +129,7 @@ if {$step eq "global"} {
   }
   set_global_routing_layer_adjustment M2 [dict get $adjustments M2]
   set_global_routing_layer_adjustment M3-$top_layer [dict get $adjustments M3]
+
   global_route -congestion_iterations $iterations -verbose \
     -congestion_report_file $report_dir/grt_congestion.rpt
   stage_log "global route"

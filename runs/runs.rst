@@ -111,6 +111,56 @@ count.
      -
      - 1,200
      - full_pass.rst
+   * - R1
+     - adige_hsr
+     - global route (failed)
+     - 9.3
+     - 0
+     - 4.0
+     - 185
+     -
+     - 1,202
+     - top_route.rst
+   * - R2
+     - adige_hsr
+     - global route
+     - 3.4
+     - 0
+     - -56.6
+     - 0
+     -
+     - 1,218
+     - top_route.rst
+   * - R3
+     - adige_hsr
+     - detailed route (stopped)
+     - 5.6
+     - 0
+     - 0.3
+     - 0
+     - 4
+     - 1,218
+     - top_route.rst
+   * - R4
+     - adige_hsr
+     - final, extracted
+     - -13.9
+     - -22.2
+     - -5.0
+     - 0
+     - 2
+     - 1,407
+     - top_route.rst
+   * - R6
+     - adige_hsr
+     - detailed route (stopped)
+     - 18.2
+     - 0
+     - 7.6
+     - 0
+     - 3
+     - 1,218
+     - top_route.rst
 
 Run B1 (backend_trial.rst) took both partitions through scan stitching, the
 clock tree and global routing: hsr_slice +6.3 ps at SS and +4.8 ps hold at FF

@@ -108,10 +108,29 @@ namespace eval adige_hsr {
   # lie almost wholly inside hsr_coarse (run R4: two M6 shorts of the
   # scan net net4666 into hsr_coarse's VSS strap, from a long-wire buffer
   # that the resizer put in the middle channel on the straight line from
-  # the west strip to the north channel).
-  proc cut_off_target {links} {
-    if {"W" in $links && "M" ni $links && "E" ni $links} { return N }
+  # the west strip to the north channel). A buffer or inverter whose nets
+  # reach the west strip moves even if it also reaches the middle channel,
+  # so that its west net stays in the north channel and the other crosses
+  # the slices at its own x (runs R6 and R7: net7435, from a long-wire
+  # buffer in the middle channel into two cells of the west strip).
+  proc cut_off_target {links buffer} {
+    if {"W" in $links && ($buffer || ("M" ni $links && "E" ni $links))} { return N }
     return ""
+  }
+
+  # ROUTING BLOCKAGES
+  # Layer and box of each obstruction that the top's global route gets.
+  # M7 over hsr_coarse's last gcell column (0.57 um gcells from the die's
+  # corner), beside the middle channel and the north row: nets from the
+  # north channel to the middle channel's west end came down there and
+  # turned to M6 and M4 in a gcell that lies all but 0.03 um inside
+  # hsr_coarse (run R8: M6 shorts of net7516, to u_slice0's
+  # ring_in_data[0]).
+  proc routing_blockages {} {
+    variable coarse_x
+    set east [expr {$coarse_x + $::hsr_coarse::width}]
+    set column [expr {floor($east / 0.57) * 0.57}]
+    return [list M7 $column $::hsr_slice::height [expr {$column + 0.57}] $::hsr_coarse::height]
   }
 
   # PINS
