@@ -645,8 +645,34 @@ on M6``). finish.tcl now reads the final DEF again, with the views
 themselves, in an OpenROAD session of its own and writes 6_final.odb from
 it.
 
-Results
-~~~~~~~
+Routed top, run R9
+~~~~~~~~~~~~~~~~~~
+
+Run R9 (runs/top_route.rst) is the first routed top: global route with no
+overflow, detailed route from 1,273 violations after the first pass to none
+after the sixth (19 minutes on eight threads), the routed repair, fill, a
+final database read again from the DEF with the views, and a GDS that
+holds every partition's GDS. Extracted, the top's own paths are at +90.5
+ps setup at SS and -6.9 ps hold at FF (stamp registers into hsr_coarse);
+10,780 cells, 1,500 um2 of cells, SLVT 0.8%. The sign-off command, run
+without drc and gatesim, and flat timing across the levels are in
+runs/top_route.rst and signoff/pending. What R9 leaves open:
+
+- Hold at FF on input ports and on the stamp registers into hsr_coarse.
+  The top's hold repair reads placement parasitics (Repairs after global
+  routing) and the routed repair only swaps thresholds.
+- The stamp port registers now reach their clock up to 75.9 ps before the
+  port registers' mean at SS, and flat timing gives 140.6 ps of skew
+  across the levels (534.0 to 674.5 ps). The clock step balances the
+  windows on placement estimates, which no longer hold for a gate fixed at
+  the strip's north end.
+- 1,593 drivers without extracted parasitics in the flat sessions, not
+  traced.
+- Static IR drop of about 70% on both rails, worst in the west strip, not
+  traced (signoff/pending names the likely cause).
+
+Results up to T4
+~~~~~~~~~~~~~~~~
 
 Run T4 took the top from its floorplan with the final views of both
 partitions (final/views.sha of hsr_coarse at 10:30 and of hsr_slice at

@@ -209,19 +209,67 @@ for {set round 0} {$round < 12} {incr round} {
 # drives its clock pin by one threshold step; the buffer keeps its
 # footprint, so nothing is routed again. It stops at 40 ps from the mean, or
 # when no faster flavour is left.
+proc is_register {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
 proc port_register_pins {} {
+  set block [ord::get_db_block]
   set regs {}
-  foreach pin [get_pins -quiet [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
-    lappend regs [get_full_name [get_property $pin instance]]
+  # Forward from each input port through logic to register inputs.
+  set seen {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
   }
-  foreach pin [get_pins -quiet [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-    lappend regs [get_full_name [get_property $pin instance]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen $net]} { continue }
+      dict set seen $net 1
+      if {[$net getSigType] in {POWER GROUND CLOCK}} { continue }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} { lappend regs [$inst getName]; continue }
+        if {[[$inst getMaster] isBlock]} { continue }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  # Backward from each output port through logic to register outputs.
+  set seen {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+  }
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen $net]} { continue }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} { lappend regs [$inst getName]; continue }
+        if {[[$inst getMaster] isBlock]} { continue }
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend next [$in getNet] }
+        }
+      }
+    }
+    set nets $next
   }
   set clocks {}
   foreach name [lsort -unique $regs] {
-    set pin [get_pins -quiet $name/CLK]
-    if {[llength $pin] == 1 && [get_property [get_property $pin clocks] name] eq "clk"} {
-      lappend clocks $pin
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set pin [get_pins [$inst getName]/CLK]
+    if {[get_property [get_property $pin clocks] name] eq "clk"} {
+      lappend clocks [list $iterm $pin]
     }
   }
   return $clocks
@@ -231,12 +279,12 @@ if {$level eq "adige_hsr"} {
   set port_clocks [port_register_pins]
   for {set round 0} {$round < 3} {incr round} {
     set arrivals {}
-    foreach pin $port_clocks { lappend arrivals [get_property $pin arrival_max_rise] }
+    foreach entry $port_clocks { lappend arrivals [get_property [lindex $entry 1] arrival_max_rise] }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set drivers {}
-    foreach pin $port_clocks arrival $arrivals {
+    foreach entry $port_clocks arrival $arrivals {
       if {$arrival <= $mean + 40.0} { continue }
-      set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+      set net [[lindex $entry 0] getNet]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set inst [$iterm getInst]

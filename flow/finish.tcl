@@ -179,9 +179,11 @@ for gds in gds_files.split():
 errors = 0
 overwrite = db.LoadLayoutOptions()
 overwrite.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+block_names = set()
 for gds in block_files.split():
     block = db.Layout()
     block.read(gds)
+    block_names.add(block.top_cell().name)
     shared = {}
     for cell in block.each_cell():
         mine = layout.cell(cell.name)
@@ -199,6 +201,8 @@ def same(a, b):
 
 top_cell = layout.cell(top_name)
 for name, boxes in expected.items():
+    if name not in block_names:
+        continue
     insts = [inst for inst in top_cell.each_inst() if inst.cell.name == name]
     placed = [inst.dbbox() for inst in insts]
     free = [box for box in boxes if not any(same(box, p) for p in placed)]
@@ -235,8 +239,16 @@ print(f"stream: {stream.cells()} cells in {gds_file}")
 sys.exit(1 if errors else 0)
 }
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+# KLayout reads relative LEF paths from the DEF's folder and skips a file
+# that it does not find there with a warning only; the partitions' views
+# then had no size, and the mirrored slices came out one block height below
+# their place (run R9). Every path is given whole.
+set stream_lefs {}
+foreach lef [concat [list $tech_lef] $cell_lefs [list $sram_lef] [partition_lefs]] {
+  lappend stream_lefs [file normalize $lef]
+}
 puts [exec $python - $kit_dir/KLayout/asap7.lyt $out_dir/6_final.def $out_dir/6_final.gds $level \
-  $sram_master [concat [list $tech_lef] $cell_lefs [list $sram_lef] [partition_lefs]] $cell_gds $block_gds \
+  $sram_master $stream_lefs $cell_gds $block_gds \
   << $stream_script]
 stage_log "gds"
 

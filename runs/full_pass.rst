@@ -168,10 +168,13 @@ Not run or not met
 - A finer last stage for the SRAM clock chains (the slice's skew).
 - The top's global route, and with it the top's GDS, its whole sign-off run,
   the flat timing across the hierarchy and the top's scan shift simulation
-  on a final netlist.
+  on a final netlist. Runs R1 to R9 (top_route.rst) later routed the top to
+  GDS; its sign-off run there left out drc and gatesim.
 - The mutant draw of hsr_coarse (20 of 30), which needs directed tests for
   single tile-valid bits, one SRAM half-word mask and the depth comparator.
 - The partitions were built with the scripts before the top's flow was
-  merged. The merge changes scan_stitch.tcl, route.tcl and finish.tcl only
-  where the level is adige_hsr, so a rebuild of the partitions gives the
-  same result, but make will rerun their stages on the changed content.
+  merged. The merge, and the top's changes of runs R1 to R9 in common.tcl,
+  floorplan.tcl, route.tcl, eco.tcl and finish.tcl, act only where the
+  level is adige_hsr or where a level names partitions, so a rebuild of
+  the partitions should give the same result; it was not run, and make
+  will rerun their stages on the changed content.

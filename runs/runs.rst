@@ -161,6 +161,40 @@ count.
      - 3
      - 1,218
      - top_route.rst
+   * - R7
+     - adige_hsr
+     - detailed route (stopped)
+     - 18.2
+     - 0
+     - 7.6
+     - 0
+     - 3
+     - 1,218
+     - top_route.rst
+   * - R8
+     - adige_hsr
+     - detailed route (stopped)
+     - 18.2
+     - 0
+     - -3.0
+     - 0
+     - 2
+     - 1,218
+     - top_route.rst
+   * - R9
+     - adige_hsr
+     - final, extracted
+     - 90.5
+     - 0
+     - -6.9
+     - 0
+     - 0
+     - 1,500
+     - top_route.rst
+
+R1 to R9 ran the top with ``make`` on the partitions' views of F1, held as
+they are (``make -o`` on the views). Slack for R1 is after its clock tree,
+for R2, R3, R6, R7 and R8 after global routing and repair, estimated.
 
 Run B1 (backend_trial.rst) took both partitions through scan stitching, the
 clock tree and global routing: hsr_slice +6.3 ps at SS and +4.8 ps hold at FF

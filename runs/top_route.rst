@@ -214,3 +214,62 @@ R9
 R9 adds an M7 obstruction over that column, x 51.3 to 51.87 um, from the
 middle channel to the north channel, for the top's routes.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps, SS)
+     - Hold (ps, FF)
+     - Notes
+   * - placement
+     - +63.0
+     - +9.9
+     - 9,164 cells, SLVT 0.9%
+   * - clock tree
+     - +17.9
+     - +4.5
+     - the flow's estimate of skew across the levels 96.8 ps
+   * - global route, after repair
+     - +18.2
+     - -3.0
+     - overflow 0; two cut-off cells moved; 675 hold buffers
+   * - detailed route
+     -
+     -
+     - 1,273 violations after the first pass, 0 after the sixth; 19 minutes
+       on eight threads
+   * - routed repair, extracted
+     - +90.5
+     - -6.9
+     - from -13.1 ps at FF and -6.8 ps at SS; 4 threshold swaps on hold
+       paths, 7 on port registers' clock buffers
+   * - final
+     - +90.5
+     - -6.9
+     - 10,780 cells, 1,500 um2; GDS with every partition's GDS
+
+The first GDS of R9 still had the mirrored slices one block height below
+their place. KLayout reads relative LEF paths from the DEF's folder and
+skips a file that it does not find there with a warning only, so the
+partitions' views had no size when the DEF was read, and the new check in
+the stream compared against the same wrong outline. The stream now gets
+every LEF path whole, and the final stage, run again alone, put both
+slices at y 0 to 72.36 um.
+
+Checks on R9's final data
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off, every check but lock, design, bench, coverage, mutants,
+  gatesim, drc and record (``signoff run signoff/adige_hsr.toml --only
+  ...``; drc and gatesim left out for time, the function checks run in
+  CI): see the README's table and signoff/pending for the verdicts.
+- Flat timing (``make flat-timing``): func +6.08 ps setup at SS and -19.83
+  ps hold at FF (3,143 ps in all), shift +703.9 ps and -3.29 ps; skew over
+  25,261 register clock pins 140.6 ps at SS (534.0 to 674.5 ps) and 79.6
+  ps at FF; ring_clk 28.4 ps. Every session fails its annotation check on
+  1,593 drivers without parasitics, which were not traced.
+- Scan shift simulation of the top's final netlist with the partitions as
+  stubs: 2,196 scan flops, PASS; the same run with chain 1 cut fails.
+- scripts/check_targets.tcl on the final database: SLVT 0.8%, the
+  channels' rows 23.3% full, ring_clk skew 32.3 ps; 6 passed.
+

@@ -15,38 +15,41 @@ runs/full_pass.rst) both partitions were routed to GDS at the freeze
 outlines with no routing violation, and the sign-off command ran on each in
 full: every layout check passes (DRC, LVS, routing, antenna, grid, IR drop),
 and each fails on hold by 3 to 4 ps at a few endpoints and on slew at a few
-high-fanout nets. hsr_coarse also missed its own mutant draw in that run,
-which the directed partition runs added since now meet. The top is placed with its clock
-tree built, but its global route still ends with overflow, so it has no GDS
-and no whole sign-off run yet. signoff/pending lists every open item.
+high-fanout nets. The top is routed with no routing violation and has a GDS
+that holds every partition's GDS (run R9, runs/top_route.rst), after its
+global route was taken from 4,603 overflows to none. Its sign-off run
+leaves hold (up to 7.3 ps at FF), the stamp port registers' clock skew
+and the top's static IR drop (about 70% in the west strip) open, and flat
+timing across the levels misses hold and the 100 ps skew target. signoff/pending lists every open item.
 
 ![Routed hsr_slice, run F1: five SRAMs along the north edge, the through lane along the south half](runs/images/hsr_slice_routed_small.png)
 
 ## Targets and results
 
-Layout figures come from run F1 on the freeze outlines. The function figures
-come from signoff's bench, coverage and mutant checks on commit 50d3bc2,
-which `make ci` repeats.
+Layout figures come from run F1 on the freeze outlines for the partitions
+and from run R9 for the top. The function figures come from signoff's
+bench, coverage and mutant checks on commit 50d3bc2, which `make ci`
+repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | routed and extracted: hsr_slice +6.1 ps, hsr_coarse +4.8 ps; top +8.5 ps after its clock tree, not routed | F1 | partitions met; top not routed |
-| Hold | 0 ps at SS and FF, both modes | hsr_slice -3.0 ps at FF (12 SRAM write-data pins), hsr_coarse -3.7 ps at TT (an input port path, bank 2 read address) | F1 | not met |
+| Core clock | 909 ps at SS | routed and extracted: hsr_slice +6.1 ps, hsr_coarse +4.8 ps, top +90.5 ps (signoff: setup met at every corner); flat across the levels +6.1 ps | F1, R9 | met |
+| Hold | 0 ps at SS and FF, both modes | hsr_slice -3.0 ps at FF (12 SRAM write-data pins), hsr_coarse -3.7 ps at TT; top -7.3 ps at FF on 87 endpoints (input ports and stamp registers into hsr_coarse); flat -19.8 ps at FF | F1, R9 | not met |
 | Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on the partitions | F1 | met on partitions |
 | Uncertainty | 27 ps setup, 8 ps hold | in every SDC | CI early run | met in SDC |
 | Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; signoff's clocks check passes port skew on both partitions | F1 | met on partitions |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | hsr_coarse 82.7 ps, hsr_slice 108.8 ps with SRAM clock pins (78.2 ps over registers) (F1); across the levels 96.5 ps over registers and 101.4 ps with SRAM pins, the top estimated (T4) | F1, T4 | not met |
-| Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.5% (hsr_coarse), 1.2% (top, placed) | F1 | met |
+| Skew | 100 ps across the hierarchy | hsr_coarse 82.7 ps, hsr_slice 108.8 ps with SRAM clock pins (78.2 ps over registers) (F1); flat across the levels 140.6 ps at SS, 79.6 ps at FF (R9) | F1, R9 | not met |
+| Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.5% (hsr_coarse), 0.8% (top) | F1, R9 | met |
 | Utilization | 52% per partition at freeze | 51.7% (hsr_slice) and 52.0% (hsr_coarse) after placement repair; 54.6% and 53.8% with the clock tree and repairs | F1 | met at freeze |
-| Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66 | F1 | met |
+| Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | signoff's ir check passes on both partitions at 2% | F1 | met on partitions; top open |
-| Cells | about 108,000 placed | 17,611 + 4 x 24,613 + 8,910 = 124,973 placed with buffers and taps | F1 | recorded |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | signoff's ir check passes on both partitions at 2%; the top drops 69.4% (VDD) and 70.0% (VSS), worst in the west strip | F1, R9 | met on partitions; top not met |
+| Cells | about 108,000 placed | 17,611 + 4 x 24,613 + 10,780 = 126,843 placed with buffers and taps | F1, R9 | recorded |
 | Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants caught: top 30 of 30 and 19 of 20, hsr_coarse 29 of 30 and 17 of 20, hsr_slice 29 of 30 and 16 of 20, with the directed partition runs | signoff --only bench,mutants on each level at commit b78b1dc | met |
-| DRC, LVS, routing, antenna | clean | clean on both partitions (no judged DRC marker) | F1 | met on partitions; top open |
-| Flat timing | across the hierarchy | partitions' final netlists and SPEF with the top's clock-tree netlist, estimated: +6.1 ps setup at SS, +0.04 ps hold at FF; skew 96.5 ps over registers, 101.4 ps with SRAM pins | T4 | open: the top is not routed |
+| DRC, LVS, routing, antenna | clean | clean on both partitions (no judged DRC marker); top: routing and antenna pass, DRC not run, LVS see signoff/pending | F1, R9 | met on partitions; top open |
+| Flat timing | across the hierarchy | every level's final netlist and SPEF: func +6.1 ps setup at SS, -19.8 ps hold at FF; shift +703.9 ps and -3.3 ps; 1,593 drivers without parasitics | R9 | not met |
 | ECO revision | second revision with tighter budgets | not built | | open |
 
 ## Test
