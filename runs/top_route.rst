@@ -259,10 +259,20 @@ slices at y 0 to 72.36 um.
 Checks on R9's final data
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Sign-off, every check but lock, design, bench, coverage, mutants,
-  gatesim, drc and record (``signoff run signoff/adige_hsr.toml --only
-  ...``; drc and gatesim left out for time, the function checks run in
-  CI): see the README's table and signoff/pending for the verdicts.
+- The whole sign-off run (``signoff run signoff/adige_hsr.toml --record
+  --out build/signoff/adige_hsr_full``, 23 passed): lock, design, bench,
+  coverage, mutants, size, equiv, rtl, structure, crossings, placement,
+  macros, grid, routing, power (270.3 mW with each partition's own run),
+  lvs (metal and vias traced to the cells' pins; ASAP7 has no LVS deck),
+  corners, parasitics, electrical, sdc, constrained and exceptions pass.
+  drc finds no judged marker on the 116 windows that it drew of the
+  die's 578. Open: slack (hold -7.3 ps at FF on 87 endpoints in both
+  modes), clocks (port skew of the stamp port registers, 75.9 ps at SS;
+  clock slew 60.58 ps at one pin), levels (the partitions are OPEN). The
+  run said SIGNOFF FAIL: ir on a static drop of 69.4% (VDD) and 70.0%
+  (VSS), worst in the west strip, which signoff/pending now lists, and
+  gatesim, drc and record only on pending rows that it showed to be
+  stale, which were removed. Its figures are in runs/signoff.csv.
 - Flat timing (``make flat-timing``): func +6.08 ps setup at SS and -19.83
   ps hold at FF (3,143 ps in all), shift +703.9 ps and -3.29 ps; skew over
   25,261 register clock pins 140.6 ps at SS (534.0 to 674.5 ps) and 79.6

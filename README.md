@@ -17,7 +17,8 @@ full: every layout check passes (DRC, LVS, routing, antenna, grid, IR drop),
 and each fails on hold by 3 to 4 ps at a few endpoints and on slew at a few
 high-fanout nets. The top is routed with no routing violation and has a GDS
 that holds every partition's GDS (run R9, runs/top_route.rst), after its
-global route was taken from 4,603 overflows to none. Its sign-off run
+global route was taken from 4,603 overflows to none. Its whole sign-off
+run passes routing, LVS, DRC (no judged marker) and 20 more checks, and
 leaves hold (up to 7.3 ps at FF), the stamp port registers' clock skew
 and the top's static IR drop (about 70% in the west strip) open, and flat
 timing across the levels misses hold and the 100 ps skew target. signoff/pending lists every open item.
@@ -48,7 +49,7 @@ repeats.
 | Static IR drop | 3% per rail (1% top, 2% partitions) | signoff's ir check passes on both partitions at 2%; the top drops 69.4% (VDD) and 70.0% (VSS), worst in the west strip | F1, R9 | met on partitions; top not met |
 | Cells | about 108,000 placed | 17,611 + 4 x 24,613 + 10,780 = 126,843 placed with buffers and taps | F1, R9 | recorded |
 | Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants caught: top 30 of 30 and 19 of 20, hsr_coarse 29 of 30 and 17 of 20, hsr_slice 29 of 30 and 16 of 20, with the directed partition runs | signoff --only bench,mutants on each level at commit b78b1dc | met |
-| DRC, LVS, routing, antenna | clean | clean on both partitions (no judged DRC marker); top: routing and antenna pass, DRC not run, LVS see signoff/pending | F1, R9 | met on partitions; top open |
+| DRC, LVS, routing, antenna | clean | clean on both partitions and on the top (no judged DRC marker, on the 116 of 578 windows that signoff drew at the top; LVS traces metal and vias to the cells' pins; the kit has no antenna rules) | F1, R9 | met |
 | Flat timing | across the hierarchy | every level's final netlist and SPEF: func +6.1 ps setup at SS, -19.8 ps hold at FF; shift +703.9 ps and -3.3 ps; 1,593 drivers without parasitics | R9 | not met |
 | ECO revision | second revision with tighter budgets | not built | | open |
 
