@@ -26,8 +26,11 @@ SIGNOFF_LEVELS := hsr_slice hsr_coarse adige_hsr
 OWN_CHECKS := $(addprefix check-targets-,$(SIGNOFF_LEVELS)) four-state-sim \
   $(addprefix scan-sim-,$(SIGNOFF_LEVELS)) flat-timing flat-timing-bad
 
+# The two partitions are built side by side first (each stage pins its own
+# thread count), since the top reads both.
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory -j2 $(addprefix backend-,$(PARTITIONS)) || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \

@@ -618,6 +618,16 @@ port registers, the dispatcher, the credit unit and the ring master. The
 design places 102,768 synthesized cells in all, against 108,000 estimated.
 The figures are those of the run recorded in runs/runs.rst.
 
+After routing, fill aside, the levels hold 24,613 cells (hsr_slice, run F1),
+17,611 (hsr_coarse, run F1) and 10,780 (the top's own cells, run R9): 23%
+over, 2% under and 8% over the planned counts. Scan flops, the clock trees,
+and the hold and slew buffers of the placement and tree repairs come on top
+of synthesis. The sign-off limits set a ceiling of twice each planned count
+(40,000, 36,000 and 20,000), which every level meets. The die-area goals of
+the sign-off limits are the freeze outlines rounded up: 9,880 um2 for
+hsr_slice (9,878 drawn), 6,975 for hsr_coarse (6,973) and 54,120 for the
+top (54,111 with the 0.432 um gaps between partitions).
+
 RTL freeze
 ----------
 

@@ -73,3 +73,7 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 144
+
+[[goal]]
+figure = "die_area_um2"
+max = 54120
