@@ -245,11 +245,41 @@ Power
 Every level has M1 and M2 followpins, 0.12 M5 straps and 0.288 M6 straps at a
 5.4 pitch. A partition's M6 straps are its supply pins. The SRAM rails are
 horizontal on M4 and take vias from every M5 strap that crosses them. The
-top adds 0.544 M7 straps at a 10.8 pitch over the whole die, which drop onto
-the partitions' M6 pins. The top's M5 and M6 straps stop at the partitions'
-obstructions and serve the channels. The M6 to M7 cuts are pitched at 0.34
-to keep the deck's via spacing. Every cell, SRAM and partition is tied to
-VDD and VSS by global_connect after each stage that adds cells.
+top adds 0.544 M7 straps over the whole die, which drop onto the partitions'
+M6 pins. The top's M5 and M6 straps stop at the partitions' obstructions
+and serve the channels. The M6 to M7 cuts are pitched at 0.34 to keep the
+deck's via spacing. Every cell, SRAM and partition is tied to VDD and VSS
+by global_connect after each stage that adds cells.
+
+Each channel of the top has straps of its own, with a full stack from M2 to
+M5 on every rail and V5 and V6 arrays at every strap crossing:
+
+- The west strip has its own M5 pair, VSS at x = 3.3 and VDD at 3.492. The
+  pair at the die edge loses its M4 stacks over the stamp pins to the pin
+  clearance of the global route, and the next pair lies in hsr_coarse's
+  halo. The strip's M6 straps carry the new pair to the M7 straps at the
+  die edge.
+- The north and middle channels and the east strip keep the core pattern,
+  which puts two M5 pairs in the east strip. pdngen takes the partitions'
+  halo for their grid when the grid is defined and stops the core straps
+  there. The outer rails of the north and middle channels lie on the
+  halo's edge, so the grid is defined with the halo's north and south
+  sides at zero, and the halo is restored after pdngen.
+
+The IR tool draws a partition's current at the middle and at both ends of
+each of its M6 pins. The M7 pitch is therefore 11.412, a twelfth of the
+136.944 between the slices' centre lines, with VSS at an offset of 5.768
+and VDD 0.64 east of it. A VDD strap then runs over the centre line of every
+slice, over each gap between slices, where it reaches the ends of both
+slices' pins, and 0.29 east of hsr_coarse's centre line. The pattern stops
+at the slices' east edge, and each strip has an M7 pair over its own M6
+straps, at x = 1.0 in the west strip and centred on the east strip.
+
+The top's share of the static drop is 1%. The east strip draws the most
+current (6.7 mA), and the west strip's 3.9 mA needs one pair of 0.12 straps,
+because the vias of each stack take most of the drop. Run P2 (Static IR
+drop of the top) gives at most 4.3 mV in the channels and 4.8 mV at the
+partitions' pins.
 
 Flow
 ----

@@ -173,6 +173,39 @@ proc obstruct_partitions {} {
   return $made
 }
 
+# PARTITION LATENCY
+# A partition's own insertion delay over its registers (min, mean, max) at
+# a corner. Its summary measures them with the SDC's BUFx4 on the clock port,
+# about 50 ps more than behind a BUFx12 chain, while the view's
+# max_clock_tree_path is the latest register without a driver. The view's
+# latest register is taken, and the summary's spread below it.
+proc read_file {name} {
+  if {![file readable $name]} { error "cannot read $name" }
+  set handle [open $name]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc partition_latency {master clock corner} {
+  foreach dir $::env(PARTITION_VIEWS) {
+    if {[file tail [file dirname $dir]] ne $master} { continue }
+    set summary [read_file [file dirname $dir]/final/final_summary.rpt]
+    if {![regexp -line "^latency_${clock}_${corner}_ps (\\S+) (\\S+) (\\S+)$" $summary -> low mean high]} {
+      error "partition latency: the summary of $master gives no $clock latency at $corner"
+    }
+    set view [read_file $dir/${master}_$corner.lib]
+    set start [string first "pin(\"$clock\")" $view]
+    set end [string first "pin(" $view [expr {$start + 1}]]
+    if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
+           [string range $view $start $end] -> latest]} {
+      error "partition latency: the $corner view of $master has no max_clock_tree_path on $clock"
+    }
+    return [list [expr {$latest - ($high - $low)}] [expr {$latest - ($high - $mean)}] $latest]
+  }
+  error "partition latency: no views of $master"
+}
+
 # PARASITICS
 # The kit's layer values, with the clock estimated on M5 as the tree will be
 # built there, not at the platform's 51 ohm/um average.
@@ -180,6 +213,31 @@ proc set_parasitics {} {
   global kit_dir
   source $kit_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# The cut layers get the extraction deck's via resistance, which the
+# technology LEF leaves at zero, so that extraction here matches the
+# sign-off's.
+proc set_via_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
+# A net that shares its name with an instance makes the SPEF ambiguous
+# (node sram_clock_47:14 reads as pin 14 of instance sram_clock_47), so
+# such nets get a suffix.
+proc rename_ambiguous_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  puts "net names: $renamed nets renamed"
 }
 
 # HELPERS

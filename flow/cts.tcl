@@ -216,29 +216,29 @@ puts [format "balance: %d trunk buffers out, %d nets padded with %d buffers, fre
   $removed $padded $pads $free_offset $mean]
 
 # SRAM BRANCHES
-# They follow the balance step, which moved the registers' mean 25 ps later
-# in the slice, so that the targets start from the final mean.
-# Each SRAM gets a chain of BUFx12 of its own from the clock port, laid on
-# the line from the pin to its clock pins. A tap on a net of the tree would
-# slow every register below that net: in hsr_coarse such taps left the free
-# registers 40 ps late. The target first is the registers' mean arrival at
-# SS. It then moves earlier by half the difference between the SRAM's write
-# and read setup slack, because the read paths are the longest in both
-# partitions, and never later than the mean, since every ps later costs a
-# ps of hold buffering on some 200 inputs. It is never earlier than 30 ps
-# before the mean either, because the SRAM pins count in the 100 ps of skew
-# across the hierarchy. The slacks read here come before timing repair, which
-# takes most of the read paths' miss. A buffer is taken as 30 ps, and so is
-# the clock port's own input slope.
-proc port_center_of {name} {
-  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
+# They follow the balance step, so that the targets start from the final
+# mean. The target first is the registers' mean arrival at SS. It then
+# moves earlier by half the difference between the SRAM's write and read
+# setup slack, because the read paths are the longest in both partitions,
+# and never later than the mean, since every ps later costs a ps of hold
+# buffering on some 200 inputs. It is never earlier than 30 ps before the
+# mean either, because the SRAM pins count in the 100 ps of skew across the
+# hierarchy. The slacks read here come before timing repair, which takes
+# most of the read paths' miss.
+#
+# Each SRAM's clock pins hang on an ungated net of the register tree
+# through one buffer beside the SRAM, so that once routed they move with
+# the registers' own wires. Chains of BUFx12 from the clock port stepped in
+# 30 ps and came out up to 54 ps earlier once routed (run F1: 329.6 ps
+# against 383.9 estimated), which gave 108.8 ps of skew with the SRAM pins.
+# The tap net and the buffer's size are chosen by trial, nearest the
+# target on placement estimates.
 set sram_early_limit 30.0
-set chain_master [[ord::get_db] findMaster $clock_buffer]
-set root_net [$block findNet $sram_root]
-lassign [port_center_of $sram_root] root_x root_y
+set tap_masters {}
+foreach size {x10 x16f x8} {
+  lappend tap_masters [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$primary_vt]
+}
+set tap_default [[ord::get_db] findMaster $clock_buffer]
 
 proc sram_slack {inst direction} {
   global sram_clock_pins
@@ -252,76 +252,119 @@ proc sram_slack {inst direction} {
   return $worst
 }
 
-# Rebuilds the chain of one SRAM with the given number of buffers.
-proc sram_chain {inst length} {
-  global block chain_master root_net root_x root_y sram_clock_pins chains chain_count
-  set name [$inst getName]
-  if {[dict exists $chains $name]} {
-    foreach buffer [dict get $chains $name] {
-      set net [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-      if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
-    }
+proc net_gated {net} {
+  for {set hop 0} {$hop < 32} {incr hop} {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL"} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![string match BUF* $master]} { return 1 }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  foreach pin $sram_clock_pins { [$inst findITerm $pin] disconnect }
-  set box [[$inst findITerm [lindex $sram_clock_pins 0]] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set net $root_net
-  set buffers {}
-  for {set stage 1} {$stage <= $length} {incr stage} {
-    set index [incr chain_count]
-    set buffer [odb::dbInst_create $block $chain_master sram_clock_${index}]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block sram_clock_${index}]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    set share [expr {double($stage) / $length}]
-    $buffer setLocation [expr {round($root_x + $share * ($x - $root_x))}] [expr {round($root_y + $share * ($y - $root_y))}]
-    $buffer setPlacementStatus PLACED
-    lappend buffers $buffer
+  return 1
+}
+
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best} { set best $distance }
   }
-  foreach pin $sram_clock_pins { [$inst findITerm $pin] connect $net }
-  dict set chains $name $buffers
+  return [um $best]
+}
+
+# Ungated clock nets with a buffer driver, and their driver's arrival.
+set tap_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [net_gated $net]} { continue }
+  set driver [driver_pin $net]
+  if {$driver eq "NULL"} { continue }
+  dict set tap_nets [$net getName] [pin_arrival $driver]
+}
+puts "sram clock: [dict size $tap_nets] ungated tree nets to tap"
+
+proc try_tap {buffer net_name master clock_pin} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[ord::get_db_block] findNet $net_name]
+  $buffer swapMaster $master
+  estimate_parasitics -placement
+  return [pin_arrival $clock_pin]
 }
 
 lassign [register_arrivals $sram_root] arrivals target free_offset
-set root_arrival 30.0
-set chains {}
-set chain_count 0
+set tap_count 0
 foreach inst $srams {
-  sram_chain $inst [expr {max(1, round(($target - $root_arrival) / $stage_delay))}]
-}
-detailed_placement
-estimate_parasitics -placement
+  set name [$inst getName]
+  set clock_pin [$inst findITerm [lindex $sram_clock_pins 0]]
+  set x 0
+  set y 0
+  foreach pin $sram_clock_pins {
+    set box [[$inst findITerm $pin] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $sram_clock_pins]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $sram_clock_pins]}]
+  }
+  set buffer [odb::dbInst_create $block $tap_default sram_clock_tap_$tap_count]
+  set branch [odb::dbNet_create $block sram_clock_tap_$tap_count]
+  $branch setSigType CLOCK
+  incr tap_count
+  [$buffer findITerm Y] connect $branch
+  foreach pin $sram_clock_pins { [$inst findITerm $pin] connect $branch }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 
-# Own targets, then two rounds of correction from the measured arrivals.
-foreach inst $srams {
-  set pin [$inst findITerm [lindex $sram_clock_pins 0]]
+  # The tap's own delay is most of 80 ps, since the SRAM's two clock pins
+  # load it with 50 fF. It is measured on the nearest tree net, where the
+  # SRAM's own target is read as well. The net whose driver comes that much
+  # ahead of the target is tried next, then the neighbouring buffer sizes.
+  # A trial times the whole block again, so there are at most six.
+  set candidates {}
+  dict for {net_name arrival} $tap_nets {
+    set distance [net_distance [$block findNet $net_name] $x $y]
+    if {$distance <= 40.0} { lappend candidates [list $net_name $distance $arrival] }
+  }
+  if {[llength $candidates] == 0} { error "cts: no tree net within 40 um of $name" }
+  set nearest [lindex [lsort -real -index 1 $candidates] 0]
+  [$buffer findITerm A] connect [$block findNet [lindex $nearest 0]]
+  set arrival [try_tap $buffer [lindex $nearest 0] $tap_default $clock_pin]
   set read [sram_slack $inst output]
   set write [sram_slack $inst input]
   set own_target $target
   if {$read ne "" && $write ne ""} {
-    set own_target [expr {min($target, [pin_arrival $pin] - min(200.0, ($write - $read) / 2.0))}]
+    set own_target [expr {min($target, $arrival - min(200.0, ($write - $read) / 2.0))}]
   }
   set own_target [expr {max($own_target, $target - $sram_early_limit)}]
-  dict set targets [$inst getName] $own_target
-  puts [format "sram clock: %s read slack %.1f, write slack %.1f, target %.1f ps" [$inst getName] $read $write $own_target]
-}
-for {set round 0} {$round < 2} {incr round} {
-  foreach inst $srams {
-    set error [expr {[dict get $targets [$inst getName]] - [pin_arrival [$inst findITerm [lindex $sram_clock_pins 0]]]}]
-    set length [llength [dict get $chains [$inst getName]]]
-    set change [expr {round($error / $stage_delay)}]
-    if {$change != 0} { sram_chain $inst [expr {max(1, $length + $change)}] }
+  set best [list [expr {abs($arrival - $own_target)}] [lindex $nearest 0] $tap_default]
+  set tap_delay [expr {$arrival - [lindex $nearest 2]}]
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net_name distance driver
+    set guess [expr {abs($driver + $tap_delay - $own_target) + 0.5 * $distance}]
+    lappend ranked [list $net_name $guess]
   }
-  detailed_placement
-  estimate_parasitics -placement
+  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 1] {
+    if {[lindex $candidate 0] eq [lindex $best 1]} { continue }
+    set error [expr {abs([try_tap $buffer [lindex $candidate 0] $tap_default $clock_pin] - $own_target)}]
+    if {$error < [lindex $best 0]} { set best [list $error [lindex $candidate 0] $tap_default] }
+  }
+  foreach master $tap_masters {
+    if {[lindex $best 0] < 3.0} { break }
+    if {$master eq $tap_default} { continue }
+    set error [expr {abs([try_tap $buffer [lindex $best 1] $master $clock_pin] - $own_target)}]
+    if {$error < [lindex $best 0]} { set best [list $error [lindex $best 1] $master] }
+  }
+  lassign $best error net_name master
+  try_tap $buffer $net_name $master $clock_pin
+  puts [format "sram clock: %s read slack %.1f, write slack %.1f, target %.1f ps, tap on %s through %s, %.1f ps off" \
+    $name $read $write $own_target $net_name [$master getName] $error]
 }
+detailed_placement
+estimate_parasitics -placement
 foreach inst $srams {
-  puts [format "sram clock: %s at %.1f ps through %d buffers" [$inst getName] \
-    [pin_arrival [$inst findITerm [lindex $sram_clock_pins 0]]] [llength [dict get $chains [$inst getName]]]]
+  puts [format "sram clock: %s at %.1f ps" [$inst getName] \
+    [pin_arrival [$inst findITerm [lindex $sram_clock_pins 0]]]]
 }
+puts [format "sram clock: registers %s ps (min mean max)" [register_latency $sram_root arrival_max_rise]]
 
 write_db $out_dir/5_2_tree.odb
 
@@ -331,8 +374,12 @@ puts [format "cts before repair: setup_wns_ss_ps %.1f hold_wns_ff_ps %.1f" $pre_
 
 # DESIGN REPAIR
 # scan_en is constant in either mode and so was left alone in placement.
-# Free here, its 5,400 loads get a buffer tree like any other net.
-repair_design
+# Free here, its 5,400 loads get a buffer tree like any other net. Nets of
+# up to 87 loads behind the placement's buffers reached 363 ps of extracted
+# slew against 320 (run F1), so fanout is capped at 24 and slew keeps 15%
+# inside the limit.
+set_max_fanout 24 [current_design]
+repair_design -slew_margin 15 -cap_margin 10
 stage_log "design repair"
 
 # TIMING REPAIR

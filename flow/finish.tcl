@@ -86,18 +86,7 @@ check_placement -verbose
 global_connect
 stage_log "fill"
 
-# NET NAMES
-# A net that shares its name with an instance makes the SPEF ambiguous
-# (node sram_clock_47:14 reads as pin 14 of instance sram_clock_47), so
-# such nets get a suffix.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "net names: $renamed nets renamed"
+rename_ambiguous_nets
 
 # FINAL DATABASE
 # Written before any extraction, which drops the router's patches.
@@ -254,6 +243,7 @@ stage_log "gds"
 
 # PARASITICS
 # Extraction comes after the database and the DEF are written.
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $view_dir/$level.spef

@@ -80,8 +80,10 @@ if {$stop_after eq "gpl"} {
 
 # DESIGN REPAIR
 # Tie cells are spread, a few loads each. The scan tie net feeds every SI
-# until the chains are stitched, and its cells go with the stitching.
-repair_design
+# until the chains are stitched, and its cells go with the stitching. Slew
+# keeps 15% inside the limit, because extracted slew came out up to 13%
+# over it behind this step's buffers (run F1).
+repair_design -slew_margin 15 -cap_margin 10
 repair_tie_fanout -separation 2 -max_fanout 16 $tielo_cell/L
 repair_tie_fanout -separation 2 -max_fanout 16 TIEHIx1_ASAP7_75t_$primary_vt/H
 detailed_placement

@@ -157,9 +157,13 @@ if {$step eq "global"} {
   # wires longer than 100 um, and the hold repair keeps a margin of 15 ps
   # instead of 8 (R4: -5.0 ps at FF after the routed repair, on a scan path
   # from the dispatch registers into the tile-update registers).
+  # Hold at FF read 10 to 11 ps worse once extracted than on this step's
+  # global routes, at every level (runs F1 and R9: hsr_slice +8.0 to -3.0,
+  # hsr_coarse +8.0 to -2.1, the top -3.0 to -13.1), so the partitions keep
+  # 12 ps here and the routed round takes the rest on extracted wires.
   set top [expr {$level eq "adige_hsr"}]
   set wire_limit {}
-  set hold_margin 8
+  set hold_margin 12
   if {$top} {
     global_route -start_incremental
     estimate_parasitics -placement

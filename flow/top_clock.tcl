@@ -24,39 +24,6 @@ proc report_to {file args} {
   sta::redirect_file_end
 }
 
-# PARTITION LATENCY
-# A partition's own insertion delay over its registers (min, mean, max) at
-# a corner. Its summary measures them with the SDC's BUFx4 on the clock port,
-# about 50 ps more than behind a BUFx12 chain, while the view's
-# max_clock_tree_path is the latest register without a driver. The view's
-# latest register is taken, and the summary's spread below it.
-proc read_file {name} {
-  if {![file readable $name]} { error "top clock: cannot read $name" }
-  set handle [open $name]
-  set text [read $handle]
-  close $handle
-  return $text
-}
-
-proc partition_latency {master clock corner} {
-  foreach dir $::env(PARTITION_VIEWS) {
-    if {[file tail [file dirname $dir]] ne $master} { continue }
-    set summary [read_file [file dirname $dir]/final/final_summary.rpt]
-    if {![regexp -line "^latency_${clock}_${corner}_ps (\\S+) (\\S+) (\\S+)$" $summary -> low mean high]} {
-      error "top clock: the summary of $master gives no $clock latency at $corner"
-    }
-    set view [read_file $dir/${master}_$corner.lib]
-    set start [string first "pin(\"$clock\")" $view]
-    set end [string first "pin(" $view [expr {$start + 1}]]
-    if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
-           [string range $view $start $end] -> latest]} {
-      error "top clock: the $corner view of $master has no max_clock_tree_path on $clock"
-    }
-    return [list [expr {$latest - ($high - $low)}] [expr {$latest - ($high - $mean)}] $latest]
-  }
-  error "top clock: no views of $master"
-}
-
 # PARTITION CLOCK PINS
 # The partition clock pins come off their clock before the tree is built, so
 # that the builder clocks the top's registers alone. Each pin gets a buffer

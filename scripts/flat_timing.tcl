@@ -129,27 +129,73 @@ read_spef [dict get $inputs $top spef]
 dict for {instance part} $instances {
   read_spef -path $instance [dict get $inputs $part spef]
 }
-set counts [capture annotation {{^Found (\d+) unannotated drivers\.$} {^Found (\d+) partially unannotated drivers\.$}} \
-  report_parasitic_annotation]
-if {[llength $counts] == 2} {
-  lassign $counts unannotated partial
-  figure unannotated_drivers $unannotated
-  figure partially_annotated_drivers $partial
-  verdict annotation [expr {$unannotated == 0 && $partial == 0}] \
-    "$unannotated unannotated and $partial partially annotated drivers"
-  if {$unannotated > 0 || $partial > 0} {
-    sta::redirect_file_begin $out/unannotated.rpt
-    report_parasitic_annotation -report_unannotated
-    sta::redirect_file_end
+
+# OpenSTA also lists drivers that no wire leaves, which have nothing to
+# extract. These are the outputs of the CTS dummy loads (clkload*), which
+# are not connected, and outputs whose net has no load pin, which the router
+# leaves unrouted. They are counted apart, and any other unannotated or
+# partly annotated driver fails.
+set lines [capture annotation {{^(Found \d+ (?:partially )?unannotated drivers\.)$} {^(\S+)$}} \
+  report_parasitic_annotation -report_unannotated]
+set section {}
+set counts {}
+set drivers {}
+foreach line $lines {
+  if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partially]} {
+    set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+    dict set counts $section $count
+  } elseif {$section eq "unannotated"} {
+    lappend drivers $line
   }
-} elseif {[llength $counts] > 0} {
-  verdict annotation 0 "expected two counts, read [llength $counts]"
+}
+
+if {[llength $lines] > 0} {
+  set classes [dict create unconnected {} unloaded {} loaded {} unknown {}]
+  foreach name $drivers {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      dict lappend classes unknown $name
+      continue
+    }
+    if {[$pin net] eq "NULL"} {
+      dict lappend classes unconnected $name
+      continue
+    }
+    set loads 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      if {[[$iterator next] is_load]} { incr loads }
+    }
+    $iterator finish
+    dict lappend classes [expr {$loads > 0 ? "loaded" : "unloaded"}] $name
+  }
+
+  set handle [open $out/unannotated.rpt w]
+  dict for {class names} $classes {
+    foreach name $names { puts $handle "$class $name" }
+  }
+  close $handle
+
+  set unannotated [expr {[dict exists $counts unannotated] ? [dict get $counts unannotated] : -1}]
+  set partial [expr {[dict exists $counts partial] ? [dict get $counts partial] : -1}]
+  figure unannotated_drivers $unannotated
+  dict for {class names} $classes {
+    figure ${class}_unannotated_drivers [llength $names]
+  }
+  figure partially_annotated_drivers $partial
+  set loaded [llength [dict get $classes loaded]]
+  set unknown [llength [dict get $classes unknown]]
+  verdict annotation [expr {$unannotated == [llength $drivers] && $loaded == 0 && $unknown == 0 && $partial == 0}] \
+    "$unannotated unannotated drivers and [llength $drivers] listed, $loaded with a load, $unknown not found,\
+    [llength [dict get $classes unconnected]] unconnected and [llength [dict get $classes unloaded]] without a load,\
+    $partial partially annotated"
 }
 
 # CONSTRAINTS
 # The top's SDC of the mode, with the clocks propagated. Its port budgets
 # then count from the mean arrival over the registers of every level.
 set ::clock_tree_built 1
+set ::flat_timing 1
 source $sdc
 
 # SLACK

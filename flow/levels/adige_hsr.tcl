@@ -30,6 +30,13 @@ namespace eval adige_hsr {
   variable port_strips {}
   variable halo 0.54
 
+  # POWER
+  # The west strip's own M5 pair: the VSS strap is centred here and VDD
+  # 0.192 um east of it. The pin clearance of the global route step takes
+  # the M4 stacks of supply straps within 2 um of the die edge, and
+  # hsr_coarse's halo begins at 5.508 um.
+  variable west_strap_x 3.3
+
   proc macro_slots {} {
     variable coarse_x
     variable slice_x0

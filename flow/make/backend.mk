@@ -41,9 +41,10 @@ build/$(1)/5_3_grt.odb: build/$(1)/5_2_cts.odb build/$(1)/backend_logs/stamps/ro
 build/$(1)/5_4_route.odb: build/$(1)/5_3_grt.odb build/$(1)/backend_logs/stamps/route.sha
 	$(call backend_stage,$(1),flow/route.tcl,5_4_route,ROUTE_STEP=detail)
 
-build/$(1)/5_5_eco.odb: build/$(1)/5_4_route.odb build/$(1)/backend_logs/stamps/eco.sha
-	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco_plan)
-	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco,ECO_STEP=apply)
+build/$(1)/5_5_eco.odb: build/$(1)/5_4_route.odb build/$(1)/backend_logs/stamps/eco.sha \
+  build/$(1)/backend_logs/stamps/eco_round.sha
+	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco_extract,ECO_STEP=extract)
+	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco)
 
 build/$(1)/6_final.odb: build/$(1)/5_5_eco.odb build/$(1)/backend_logs/stamps/finish.sha
 	$(call backend_stage,$(1),flow/finish.tcl,6_final)
@@ -130,9 +131,10 @@ build/$(TOP)/5_3_grt.odb: build/$(TOP)/5_2_cts.odb build/$(TOP)/backend_logs/sta
 build/$(TOP)/5_4_route.odb: build/$(TOP)/5_3_grt.odb build/$(TOP)/backend_logs/stamps/route.sha
 	$(call backend_stage,$(TOP),flow/route.tcl,5_4_route,$(top_sdc) ROUTE_STEP=detail)
 
-build/$(TOP)/5_5_eco.odb: build/$(TOP)/5_4_route.odb build/$(TOP)/backend_logs/stamps/eco.sha
-	$(call backend_stage,$(TOP),flow/eco.tcl,5_5_eco_plan,$(top_sdc))
-	$(call backend_stage,$(TOP),flow/eco.tcl,5_5_eco,$(top_sdc) ECO_STEP=apply)
+build/$(TOP)/5_5_eco.odb: build/$(TOP)/5_4_route.odb build/$(TOP)/backend_logs/stamps/eco.sha \
+  build/$(TOP)/backend_logs/stamps/eco_round.sha
+	$(call backend_stage,$(TOP),flow/eco.tcl,5_5_eco_extract,$(top_sdc) ECO_STEP=extract)
+	$(call backend_stage,$(TOP),flow/eco.tcl,5_5_eco,$(top_sdc))
 
 build/$(TOP)/6_final.odb: build/$(TOP)/5_5_eco.odb build/$(TOP)/backend_logs/stamps/finish.sha
 	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc))

@@ -114,8 +114,12 @@ flat-timing:
 	exit $$status
 
 # The same run on a copy of the inputs without the slice's SPEF must fail
-# on the missing file.
+# on the missing file. A second copy, whose top SPEF lacks its first net
+# from the coarse partition into a slice and its first net within the top,
+# must fail the annotation on one driver annotated in part and one driver
+# with a load and no parasitics.
 FLAT_BAD := $(FLAT)/bad_root
+FLAT_GAP := $(FLAT)/gap_root
 flat-timing-bad:
 	@rm -rf $(FLAT_BAD)
 	@for level in $(PNR_LEVELS); do \
@@ -130,6 +134,29 @@ flat-timing-bad:
 	@grep -q "^FAIL files: .*hsr_slice/views/hsr_slice.spef" $(FLAT)/bad.log || \
 	  { tail -20 $(FLAT)/bad.log; echo "flat-timing-bad: failed for another reason"; exit 1; }
 	@grep -E "^(FAIL|flat_timing )" $(FLAT)/bad.log
+
+	@rm -rf $(FLAT_GAP)
+	@for level in $(PNR_LEVELS); do \
+	  mkdir -p $(FLAT_GAP)/$$level/views; \
+	  ln -s $(abspath $(FLAT_ROOT))/$$level/views/$$level.v $(FLAT_GAP)/$$level/views/; \
+	  [ $$level = adige_hsr ] || ln -s $(abspath $(FLAT_ROOT))/$$level/views/$$level.spef $(FLAT_GAP)/$$level/views/; \
+	done
+	@awk '/^\*D_NET /{net = $$0 "\n"; next} \
+	  net != "" {net = net $$0 "\n"; if ($$0 != "*END") next; \
+	    if (!between && net ~ / O \*D hsr_coarse\n/ && net ~ / I \*D hsr_slice\n/) between = 1; \
+	    else if (!within && net !~ /\*D hsr_(coarse|slice)\n/ && net !~ /\n\*P /) within = 1; \
+	    else printf "%s", net; \
+	    net = ""; next} \
+	  {print} \
+	  END {exit !(between && within)}' \
+	  $(FLAT_ROOT)/adige_hsr/views/adige_hsr.spef > $(FLAT_GAP)/adige_hsr/views/adige_hsr.spef
+	@echo "flat timing: func at ss without two of the top's nets, must fail"
+	@if FLAT_ROOT=$(FLAT_GAP) FLAT_OUT=$(FLAT)/gap PLATFORM_DIR=$(PLATFORM_DIR) MODE=func CORNER=ss \
+	     sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(FLAT)/gap.log 2>&1; then \
+	  echo "flat-timing-bad: passed without two nets"; exit 1; fi
+	@grep -q "^FAIL annotation: [0-9]* unannotated drivers and [0-9]* listed, 1 with a load, 0 not found, .*, 1 partially annotated$$" $(FLAT)/gap.log || \
+	  { tail -20 $(FLAT)/gap.log; echo "flat-timing-bad: failed for another reason"; exit 1; }
+	@grep -E "^(FAIL|flat_timing )" $(FLAT)/gap.log
 
 # LAYOUT PICTURES
 # The routed layout of a level, for the run records in runs/images/.

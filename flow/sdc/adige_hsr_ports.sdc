@@ -51,3 +51,18 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports ring_rst_n]
 # ring_rst_n has no clock, so there is no edge to hold against
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# PARTITION VIEWS
+# The partitions' timing views hold their clock and data delays at nominal,
+# because write_timing_model leaves out the 5% derate. Flat timing showed it
+# as 11.5 ps of hold into hsr_coarse (run R9). The top adds 5% of each
+# partition's latest insertion delay and 3 ps of input path at the
+# partition's clock pin: 12 ps of hold for hsr_coarse and 14 ps for
+# hsr_slice at FF, 22 and 27 ps of setup at SS. Flat timing reads the
+# partitions' own netlists and parasitics, so it leaves this out.
+if {![info exists ::flat_timing] || !$::flat_timing} {
+    foreach {pattern hold setup} {u_coarse 12 22 u_slice* 14 27} {
+        set_clock_uncertainty -hold [expr {8 + $hold}] [get_pins $pattern/clk]
+        set_clock_uncertainty -setup [expr {27 + $setup}] [get_pins $pattern/clk]
+    }
+}

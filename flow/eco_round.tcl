@@ -1,0 +1,128 @@
+# ROUTED REPAIR ROUND
+# Sourced after common.tcl by a stage that reads a routed database. The
+# stage loads the kit, views, database and SDC, calls eco_round_begin, makes
+# its edits (pin moves go into ::eco_changed_nets) and calls eco_round_end.
+
+set ::eco_changed_nets {}
+
+# EXTRACTION
+# The extractor adds its own shapes to the database, so a stage extracts in
+# a session of its own and never writes that database back.
+proc eco_extract {spef} {
+  global kit_dir
+  set_via_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+
+proc eco_timing {label} {
+  set line [format "%s: setup_ss_ps %.1f hold_ff_ps %.1f hold_ss_ps %.1f" $label \
+    [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] [sta::worst_slack -min -scene ss]]
+  puts $line
+  return $line
+}
+
+# BEGIN
+# Every cell that is placed now is locked, so that the legalizer moves only
+# new and resized cells. Each net's pins are noted, to find the nets whose
+# wires must go.
+proc eco_round_begin {spef} {
+  set block [ord::get_db_block]
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  remove_fillers
+
+  set ::eco_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    dict set ::eco_pins [$net getName] [eco_net_pins $net]
+  }
+  set ::eco_cells [dict create]
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $status]
+    if {$status eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+}
+
+# END
+# The router takes every net that has guides, and a routed database keeps
+# the guides of all its nets: a round that left them rerouted every net
+# over its own wires (237,872 violations at 30% of the first pass, on
+# hsr_coarse). Only the changed nets keep their guides here, and their old
+# wires go.
+proc eco_round_end {out_odb} {
+  set block [ord::get_db_block]
+  detailed_placement
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_cells $name]} { lappend moved $inst; continue }
+    lassign [dict get $::eco_cells $name] master location status
+    if {$status eq "PLACED"} { $inst setPlacementStatus PLACED }
+    if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
+      lappend moved $inst
+    }
+  }
+
+  set changed [dict create]
+  foreach name $::eco_changed_nets { dict set changed $name 1 }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set name [$net getName]
+    if {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne [eco_net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
+    }
+  }
+  set cleared 0
+  dict for {name flag} $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts [format "eco round: %d cells new, moved or resized, %d nets changed, %d wires removed" \
+    [llength $moved] [dict size $changed] $cleared]
+
+  global_route -end_incremental
+  set kept 0
+  foreach net [$block getNets] {
+    if {[dict exists $changed [$net getName]]} { incr kept; continue }
+    $net clearGuides
+  }
+  puts "eco round: guides kept on $kept nets"
+
+  set report $::out_dir/backend_logs/eco_drt_violations.rpt
+  detailed_route -output_drc $report -verbose 1
+  if {[check_antennas] > 0} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $report -verbose 1
+  }
+  set markers 0
+  if {[file exists $report]} {
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $report]]
+  }
+  puts "eco round: $markers router markers"
+  global_connect
+  write_db $out_odb
+}
