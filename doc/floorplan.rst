@@ -277,7 +277,7 @@ straps, at x = 1.0 in the west strip and centred on the east strip.
 
 The top's share of the static drop is 1%. The east strip draws the most
 current (6.7 mA), and the west strip's 3.9 mA needs one pair of 0.12 straps,
-because the vias of each stack take most of the drop. Run P2 (Static IR
+because the vias of each stack take most of the drop. Run I2 (Static IR
 drop of the top) gives at most 4.3 mV in the channels and 4.8 mV at the
 partitions' pins.
 

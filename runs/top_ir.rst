@@ -1,4 +1,4 @@
-Static IR drop of the top, runs P1 and P2
+Static IR drop of the top, runs I1 and I2
 =========================================
 
 The sign-off run on the routed top of run R9 failed its static IR check.
@@ -14,11 +14,11 @@ for VDD and VSS::
     Percentage drop  : 69.97 %
 
 The worst nodes were in the west strip (FILLER_262_84 at 4.914, 71.28 um
-read 0.214 V). Run P1 traced the drop through the grid of R9 and rebuilt the
+read 0.214 V). Run I1 traced the drop through the grid of R9 and rebuilt the
 top's grid with the new flow/pdn.tcl on a scratch copy of the same
 database.
 
-How P1 was run
+How I1 was run
 --------------
 
 We used OpenROAD's analyze_power_grid (26Q2, two threads) with the sheet
@@ -74,7 +74,7 @@ between M2 and M5:
      - Rails
      - Rails without a stack, R9
      - Full stacks, R9
-     - Full stacks, P1
+     - Full stacks, I1
    * - west strip
      - 296
      - 249
@@ -167,7 +167,7 @@ adds up as follows:
 - 0.3 mV along 1.85 um of M6 to the M7 strap (1.32 ohm/um)
 - 0.6 mV through the V6 array
 
-This comes to 3.1 mV, against 2.4 mV in P1. Most of it lies in the rail and
+This comes to 3.1 mV, against 2.4 mV in I1. Most of it lies in the rail and
 the vias, so a wider strap gains little, and one pair of the kit's 0.12
 straps leaves half the budget. The other channels keep the core pattern,
 whose M6 straps carry at most about 0.24 mA each (east strip).
@@ -175,17 +175,17 @@ whose M6 straps carry at most about 0.24 mA each (east strip).
 Results
 -------
 
-Worst static drop per channel at 0.7 V, R9 as the sign-off reported it (P1
-reproduces it) and P1 with the new grid:
+Worst static drop per channel at 0.7 V, R9 as the sign-off reported it (I1
+reproduces it) and I1 with the new grid:
 
 .. list-table::
    :header-rows: 1
 
    * - Channel
      - VDD, R9
-     - VDD, P1
+     - VDD, I1
      - VSS, R9
-     - VSS, P1
+     - VSS, I1
    * - west strip
      - 486.1 mV (69.44%)
      - 2.43 mV (0.35%)
@@ -212,7 +212,7 @@ reproduces it) and P1 with the new grid:
      - 6.53 mV (0.93%)
      - 6.53 mV (0.93%)
 
-The tool's lines for P1::
+The tool's lines for I1::
 
     Net              : VDD
     Worstcase IR drop: 7.00e-03 V
@@ -226,15 +226,15 @@ The maps in runs/images/adige_hsr_ir_before.png and adige_hsr_ir_after.png
 show VDD above VSS, with the colour scale ending at 7 mV and magenta above
 it. Each partition is filled, faded, with the drop at its pin node.
 
-Partition pins, run P2
+Partition pins, run I2
 ----------------------
 
-After P1 the worst node of the top was the VDD pin of u_slice1 and
-u_slice3 at 7.004 mV, 0.0006 points over the specification's 1%. Run P2
+After I1 the worst node of the top was the VDD pin of u_slice1 and
+u_slice3 at 7.004 mV, 0.0006 points over the specification's 1%. Run I2
 moved the M7 straps to where the IR tool draws the partitions' current.
 
 We read the tool's model from its SPICE netlist of the grid (write_pg_spice
-after analyze_power_grid on P1's database). Each partition's supply pin is
+after analyze_power_grid on I1's database). Each partition's supply pin is
 one node, tied through 1 mOhm to one node on every shape of the pin, the
 node nearest the shape's middle. The VDD pin of hsr_slice has 314 shapes:
 14 M6 straps across the slice, a 32 nm M6 stub at each end of every strap,
@@ -242,7 +242,7 @@ and M1 and M2 stubs at the east and west edges, which reach no other
 shape. The slice's current is therefore drawn at 42 points on M6, the
 middle and both ends of each strap, all joined. The voltage file gives the
 node at x = 257.472, y = 100.909, which is the mean position of the 314
-attached nodes and not a point of the grid. For u_slice1 in P1::
+attached nodes and not a point of the grid. For u_slice1 in I1::
 
     R118446 ITermNode_M1_257472_100909 Node_M6_257472_102687 R=1.000000e-03
     R273252 Node_M6_257472_102687 Node_M6_260840_102687 R=4.443889e+00
@@ -252,7 +252,7 @@ attached nodes and not a point of the grid. For u_slice1 in P1::
 The middle of each east slice strap was 3.37 um of M6 (4.4 ohm) from the
 VDD strap at 260.84, and its west end 6.8 um from the strap at 196.04. The
 west slices have a VDD strap 0.09 um from their middle and read 4.6 mV. In
-P2 the same nodes drop straight onto M7::
+I2 the same nodes drop straight onto M7::
 
     R273152 Node_M6_257472_102687 Node_M7_257472_102687 R=1.366667e+00
     R272769 Node_M6_189232_102687 Node_M7_189000_102981 R=2.733333e+00
@@ -264,17 +264,17 @@ strap off the die and misses the west strip's M6 straps, which end at
 x = 3.55. pdngen then added M7 pieces of its own in both strips, so each
 strip now has a pair set in flow/pdn.tcl.
 
-P2 was run like P1, with one difference. The route stage's M7 blockage
+I2 was run like I1, with one difference. The route stage's M7 blockage
 beside hsr_coarse (x = 51.3 to 51.87) lies under the pair at 51.42 and
 52.06, and pdngen cut that pair where the blockage is. The pdn stage runs
-before the blockage exists, so P2 removed it from the copy before pdngen.
-The M7 straps of P2 match those of the pdn stage on the floorplan shape
+before the blockage exists, so I2 removed it from the copy before pdngen.
+The M7 straps of I2 match those of the pdn stage on the floorplan shape
 for shape.
 
 Options
 -------
 
-Each option but P2 was run on R9's routed top as in P1, with the blockage
+Each option but I2 was run on R9's routed top as in I1, with the blockage
 in place, so u_slice0 reads 4.14 mV on VDD with a pitch of 11.412. The free
 M7 tracks count the die's 5,272 M7 tracks that lie more than 88 nm from
 every strap.
@@ -287,7 +287,7 @@ every strap.
      - VSS, partition pins
      - Channels
      - Free M7 tracks
-   * - P1, pitch 10.8
+   * - I1, pitch 10.8
      - 7.004
      - 6.532
      - 5.033
@@ -317,7 +317,7 @@ every strap.
      - 4.249
      - 5.033
      - 4,600
-   * - P2, pitch 11.412 and a pair in each strip
+   * - I2, pitch 11.412 and a pair in each strip
      - 3.253
      - 4.792
      - 4.328
@@ -329,19 +329,19 @@ cuts at a 66 nm pitch, 34 nm apart against the deck's 45 nm, so it only
 shows that the cuts carry most of the drop. The pitch of 10.534 keeps the
 straps away from the partitions' edges and loses the pins' ends, and VSS
 reaches 0.99%. The pitch of 9.782 also works but takes 71 more tracks
-than P1.
+than I1.
 
-Results, run P2
+Results, run I2
 ---------------
 
 .. list-table:: Worst static drop at 0.7 V, mV (% of 0.7 V)
    :header-rows: 1
 
    * - Node
-     - VDD, P1
-     - VDD, P2
-     - VSS, P1
-     - VSS, P2
+     - VDD, I1
+     - VDD, I2
+     - VSS, I1
+     - VSS, I2
    * - west strip
      - 2.433 (0.35)
      - 2.433 (0.35)
@@ -378,7 +378,7 @@ Results, run P2
      - 6.532 (0.93)
      - 4.792 (0.68)
 
-The tool's lines for P2::
+The tool's lines for I2::
 
     Net              : VDD
     Worstcase IR drop: 4.33e-03 V
@@ -388,21 +388,21 @@ The tool's lines for P2::
     Worstcase IR drop: 4.79e-03 V
     Percentage drop  : 0.68 %
 
-The map of P2 is runs/images/adige_hsr_ir_p2.png, drawn as the P1 maps.
+The map of I2 is runs/images/adige_hsr_ir_i2.png, drawn as the I1 maps.
 
 Every M7 strap that crosses a partition's M6 pin has a V6 array there, in
-P1 and in P2. The straps over the gaps between partitions overlap each
-pin's end by 56 nm and get a narrow array of three cuts. P2 has 31 pairs
-against 32 in P1.
+I1 and in I2. The straps over the gaps between partitions overlap each
+pin's end by 56 nm and get a narrow array of three cuts. I2 has 31 pairs
+against 32 in I1.
 
 .. list-table:: V6 arrays onto each partition (narrow arrays in brackets)
    :header-rows: 1
 
    * - Partition
-     - VDD, P1
-     - VDD, P2
-     - VSS, P1
-     - VSS, P2
+     - VDD, I1
+     - VDD, I2
+     - VSS, I1
+     - VSS, I2
    * - u_coarse
      - 112
      - 140 (28)
@@ -424,8 +424,8 @@ against 32 in P1.
 
    * - Column
      - Tracks
-     - P1
-     - P2
+     - I1
+     - I2
    * - west strip
      - 95
      - 74
@@ -462,17 +462,17 @@ Open items
 - The worst node of the top is now the VSS pin of every slice at 4.79 mV
   (0.68%), inside the 6.3 mV budget at 0.63 V. The VSS straps lie 0.64 um
   west of the slices' middle.
-- The figure that counts is the sign-off's on the next routed top. P1 and
-  P2 ran the new grid on R9's routed database with the signal wires in
+- The figure that counts is the sign-off's on the next routed top. I1 and
+  I2 ran the new grid on R9's routed database with the signal wires in
   place, and applied the pin clearance themselves. The M7 straps moved, so
   the top must be routed again.
-- Routing was not checked. In P2 the slices gain 26 (west) and 22 (east)
+- Routing was not checked. In I2 the slices gain 26 (west) and 22 (east)
   free M7 tracks and the strips lose 15. The narrow V6 arrays at the
   partitions' edges were not run through DRC.
 - The SPICE netlist of the tool stopped at its list of sinks (map::at), so
   the current at each attached node was not read. The resistor network
   was complete.
-- Routing in P1 was not checked either. The west strip's new M5 pair puts a
+- Routing in I1 was not checked either. The west strip's new M5 pair puts a
   stack's M3 and M4 pads on every rail of the strip at x = 3.3 to 3.55,
   across the stamp bits' M4 wires, about 3 um east of the pins. Of the
   partitions' 207 M5 pins, which face the north and middle channels, 16
