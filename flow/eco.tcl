@@ -292,6 +292,51 @@ stage_log "hierarchy balance"
 # fed from a slice's through lane, run R9), so the top keeps 10 ps.
 set hold_margin [expr {$level eq "adige_hsr" ? 10.0 : 8.0}]
 repair_design -slew_margin 10 -cap_margin 10
+
+# Setup by threshold swaps alone: repair_timing -setup builds its trees
+# from global routes, which a routed database read anew does not hold
+# (RSZ-0074 on hsr_coarse's F1 route). A path within 3 ps of a miss moves
+# its slowest stage that has a faster flavour one step, one stage a path a
+# round.
+proc pick_stage {path} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_delay -1.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set name [get_full_name $pin]
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      if {$inst ne "NULL" && [faster_master [[$inst getMaster] getName]] ne ""} {
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $best_delay} {
+          set best $inst
+          set best_delay $delay
+        }
+      }
+    }
+    set previous $arrival
+  }
+  return $best
+}
+
+set setup_swaps 0
+for {set round 0} {$round < 12} {incr round} {
+  set chosen {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max 3.0 -scenes ss] {
+    set inst [pick_stage $path]
+    if {$inst ne "" && [lsearch -exact $chosen $inst] < 0} { lappend chosen $inst }
+  }
+  if {[llength $chosen] == 0} { break }
+  foreach inst $chosen {
+    $inst swapMaster [[ord::get_db] findMaster [faster_master [[$inst getMaster] getName]]]
+    incr setup_swaps
+  }
+}
+puts "setup: $setup_swaps threshold swaps"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -allow_setup_violations
 stage_log "repair"
 
@@ -300,6 +345,7 @@ set after [eco_timing "eco after"]
 set summary [open $report_dir/eco_summary.rpt w]
 puts $summary "level $level"
 puts $summary $before
+puts $summary "setup_swaps $setup_swaps"
 puts $summary "clock_swaps $clock_swaps"
 puts $summary "clock_pads $clock_pads"
 puts $summary "hierarchy_swaps $hierarchy_swaps"

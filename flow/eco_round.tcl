@@ -71,7 +71,10 @@ proc eco_round_end {out_odb} {
     if {![dict exists $::eco_cells $name]} { lappend moved $inst; continue }
     lassign [dict get $::eco_cells $name] master location status
     if {$status eq "PLACED"} { $inst setPlacementStatus PLACED }
-    if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
+    # A threshold swap keeps the footprint and the pins, so its wires stay.
+    regsub {_(R|L|SL)$} $master {} stem
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} new_stem
+    if {[$inst getLocation] ne $location || $new_stem ne $stem} {
       lappend moved $inst
     }
   }
@@ -91,6 +94,51 @@ proc eco_round_end {out_odb} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
     }
   }
+  # Nets whose low-layer guides cross a new or moved cell are laid again
+  # too. Without guides a net cannot be ripped up, and hsr_coarse's first
+  # round kept 42 violations between new cells and such nets through every
+  # iteration while the router's memory grew to 16 GB (run C1).
+  set bin [dbu 2.0]
+  set margin [dbu 0.3]
+  set areas [dict create]
+  foreach inst $moved {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set x [expr {[lindex $area 0] / $bin}]} {$x <= [lindex $area 2] / $bin} {incr x} {
+      for {set y [expr {[lindex $area 1] / $bin}]} {$y <= [lindex $area 3] / $bin} {incr y} {
+        dict lappend areas $x,$y $area
+      }
+    }
+  }
+  set neighbours 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} { continue }
+    set hit 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2 M3}} { continue }
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$hit} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin && !$hit} {incr y} {
+          if {![dict exists $areas $x,$y]} { continue }
+          foreach area [dict get $areas $x,$y] {
+            if {[$box xMin] < [lindex $area 2] && [$box xMax] > [lindex $area 0] &&
+                [$box yMin] < [lindex $area 3] && [$box yMax] > [lindex $area 1]} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} { break }
+    }
+    if {$hit} {
+      dict set changed [$net getName] 1
+      incr neighbours
+    }
+  }
+  puts "eco round: $neighbours neighbouring nets laid again"
+
   set cleared 0
   dict for {name flag} $changed {
     set net [$block findNet $name]
