@@ -116,7 +116,7 @@ Directed partition runs
 
 The sign-off mutants of hsr_coarse and hsr_slice showed logic that the twelve
 bench runs of the design files never exercise. The bench list is full, so we
-added three directed runs of tb/adige_hsr_tb.sv as extra bench runs of the
+added four directed runs of tb/adige_hsr_tb.sv as extra bench runs of the
 partition configurations. They do not count at a release, which uses the
 design's own bench alone.
 
@@ -139,6 +139,10 @@ design's own bench alone.
      - signoff/hsr_slice.toml
      - 10,800
      - 1 s
+   * - test=carry_snapshot
+     - signoff/hsr_coarse.toml, signoff/hsr_slice.toml
+     - 22,100
+     - 3 s
 
 tile_sweep fills the 1,024 tiles of tag 0 with sixteen killer stamps each,
 every tile at a different depth. In rows 0 and 1 the depth repeats one nibble
@@ -171,18 +175,58 @@ nearer killer then kills the younger quad. The older quad must arrive with
 full coverage. Eight rounds of 16 pairs put every slot in both places of a
 pair.
 
-Some mutants stay out of reach of a short run, and we list them as survivors:
+carry_snapshot checks that no node returns a snapshot taken while a carry
+into the upper half of a counter is pending, which would read 65,536 low.
+Killers at one position and rising depth make every covered quad a miss in
+hsr_coarse and a loss in its slice, four events a stamp. Quads 1, 2 and 3
+are left uncovered in the first 400, 800 and 1,200 stamps, so the coarse
+miss counter and the four killed counters pass 65,536 at five different
+stamps. For each node:
 
-- Bit 20 and above of the event counters. The missed counter needs 262,144
-  cycles at four misses a cycle to reach bit 20, and slice 0 needs more than
-  a million advances to drop 2^20 quads.
-- A counter snapshot taken during a pending carry. The snapshot is taken
-  again at the acknowledge, so a read can differ only across a ring reset in
-  the middle of a carry past 65,536.
+- The counter is read during steady counting. Its value tells the stamp on
+  which the node's last snapshot closed.
+- The carrying stamp is accepted a whole number of handshake rounds (three
+  ring_clk cycles) after that stamp, and the counter is read again the same
+  number of rounds after the first read.
+- Each read must return a value that the counter held from 17 ring_clk
+  cycles before its header entered the ring until the header left it. The
+  second read must also show the carry, or the run fails as having missed
+  the round.
+
+The drift of ring_clk against clk takes one clk cycle out of some rounds, so
+the run starts each node in a stretch of 60 ring_clk cycles without such a
+round, counted from the clock periods. A node that ignores the carry in both
+the snapshot and the acknowledge reads 0 there, and the run fails at that
+node.
+
+Some mutants stay out of reach of a short run or of any run at the stated
+clocks, and we list them as survivors:
+
+- A snapshot enable that ignores the pending carry while the acknowledge
+  still waits for it. The snapshot taken at the carry edge lives for one clk
+  cycle, because request_sync still differs from the acknowledge at the next
+  edge, which takes the snapshot again and moves the acknowledge. The ring
+  side copies the snapshot only after the synchronized acknowledge has
+  toggled, or at the end of a ring reset, both long after that edge. The
+  value could only reach ring_out if the request changed twice between two
+  clk edges, a toggle and then a ring reset on the next ring_clk edge, which
+  needs ring_clk edges less than one clk cycle apart. carry_snapshot
+  therefore passes on this mutant.
+- Bit 20 and above of the event counters. The counters gain at most 15 a
+  cycle (four a cycle in hsr_coarse, one in a slice's dropped counter), and
+  the bench runs at about 8,700 clk cycles a second even with no traffic. Bit
+  20 of the missed counter needs 262,144 cycles (30 s), bit 22 of the culled
+  counter and bit 20 of a dropped counter over a million, and bit 28 over 17
+  million. No counter can be preset, since ring writes to counters change
+  nothing and the bench may not reach inside the design.
 - An extra write to a window FIFO word while the pipeline stalls or the core
-  is in reset. The word is written again before any quad with coverage reads
-  it, so only disp_quad of an empty lane changes, which the interface leaves
-  undefined while disp_valid is low.
+  is in reset. The word at the write pointer was read at the last advance,
+  and without a reset the next advance writes it again before it is read. A
+  core reset returns the pointer to 0, so the word is read during the first
+  128 advances after the reset, before its own write. That quad leaves with
+  no coverage, since the slot coverage is reset, and drops are not counted
+  before the first wrap. Only disp_quad of a lane whose disp_valid is low
+  changes, which the interface leaves undefined.
 
 Results
 -------

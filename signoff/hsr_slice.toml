@@ -18,12 +18,14 @@ sdc = ["flow/sdc/hsr_slice_shift.sdc"]
 # designs/hsr_slice.json holds the twelve runs that the bench allows.
 # long_count drops more than 65,536 quads in slice 0, and owner_pairs turns
 # kills on between two quads of one entry on every pair of adjacent slots.
+# carry_snapshot reads each killed counter in the handshake round of its carry
+# past 65,536.
 [[extra_bench]]
 top = "adige_hsr_tb"
 files = ["rtl/hsr_coarse_tile_valid.sv", "rtl/hsr_coarse.sv", "rtl/hsr_reset_sync.sv", "rtl/hsr_stamp_port.sv",
          "rtl/hsr_top_tile_port.sv", "rtl/hsr_dispatcher.sv", "rtl/hsr_credit_unit.sv", "rtl/hsr_ring_master.sv",
          "rtl/adige_hsr.sv", "tb/hsr_tb_pkg.sv", "tb/adige_hsr_tb.sv"]
-plusargs = ["+test=long_count", "+test=owner_pairs"]
+plusargs = ["+test=long_count", "+test=owner_pairs", "+test=carry_snapshot"]
 
 [[macro]]
 name = "fakeregfile_128x64"

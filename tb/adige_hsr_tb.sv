@@ -73,6 +73,32 @@ module adige_hsr_tb;
     end
   end
 
+  // CLOCK EDGES
+  longint clk_rise_ps;
+  longint clk_period_ps;
+  longint ring_rise_ps;
+  longint ring_period_ps;
+  int     ring_rises;
+
+  // Inside an expression, $realtime is rounded to whole nanoseconds by the
+  // simulator, so it is read into a variable first.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_period_ps = now_ps() - clk_rise_ps;
+    clk_rise_ps = now_ps();
+  end
+
+  always @(posedge ring_clk) begin
+    ring_period_ps = now_ps() - ring_rise_ps;
+    ring_rise_ps = now_ps();
+    ring_rises++;
+  end
+
   task automatic stop_failed();
     report();
     $display("BENCH FAIL %s at cycle %0d", test, env.cycle);
@@ -1809,6 +1835,166 @@ module adige_hsr_tb;
     require("kill", 8 * PAIRS * 4);
   endtask
 
+  // CARRY SNAPSHOT
+  // A node that snapshots its counters in the cycle of a carry into the upper
+  // half would return a value 65,536 low. Killers at one position and rising
+  // depth make every covered quad a miss in hsr_coarse and a loss in its slice.
+  // Quad s has no coverage in the first s * STAGGER stamps, so the coarse miss
+  // counter and each slice's killed counter pass 65,536 at stamps of their own.
+  // For each, a read during steady counting shows the stamp on which the
+  // node's last snapshot closed, the carrying stamp is accepted a whole number
+  // of snapshot rounds after it, and the read is repeated as many rounds later.
+  localparam int STAGGER = 400;
+  localparam int CARRY_LEAD = 150;               // steady stamps before each carry
+
+  function automatic longint carry_count(int node, int k);
+    longint total;
+    total = 0;
+    if (node == 1) begin
+      for (int s = 0; s < 4; s++) total += k > s * STAGGER ? k - s * STAGGER : 0;
+    end else if (k > (node - 2) * STAGGER + 1) begin
+      total = 4 * (k - (node - 2) * STAGGER - 1);
+    end
+    return total;
+  endfunction
+
+  function automatic StampRecord carry_stamp(int k);
+    StampRecord record;
+    record = stamp(600, 700, KIND_KILLER, 24'h10_0000 + 24'(k));
+    for (int s = 0; s < 4; s++) begin
+      if (k <= s * STAGGER) record.stamp.quad[s].coverage = 4'h0;
+    end
+    return record;
+  endfunction
+
+  // A handshake round lasts three ring_clk cycles, and as the clocks slide
+  // past each other some rounds are a clk cycle short. The rises of clk in the
+  // round that starts at a coming ring_clk rise are counted from the periods.
+  function automatic int round_cycles(int ring_rise);
+    longint start;
+    start = ring_rise_ps + longint'(ring_rise - ring_rises) * ring_period_ps;
+    return int'((start + 3 * ring_period_ps - clk_rise_ps) / clk_period_ps - (start - clk_rise_ps) / clk_period_ps);
+  endfunction
+
+  function automatic bit rounds_steady(int count);
+    for (int k = 2; k <= count; k++) begin
+      if (round_cycles(ring_rises + k) != round_cycles(ring_rises + 1)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // The header goes out at ring cycle at.
+  task automatic counting_read(int node, int index, int at);
+    while (env.ring.cycle < at - 1) @(posedge ring_clk);
+    if (env.ring.cycle != at - 1 || env.ring.outbox.size() > 0) begin
+      fail($sformatf("carry_snapshot: ring busy at cycle %0d", at));
+    end
+    env.ring.read_counting(node, index);
+  endtask
+
+  task automatic counting_result(int header, output logic [31:0] value);
+    while (env.ring.cycle < header + 13) @(posedge ring_clk);
+    value = '0;
+    if (env.ring.counting_value.exists(header)) value = env.ring.counting_value[header];
+    else fail($sformatf("carry_snapshot: no response to the read at ring cycle %0d", header));
+  endtask
+
+  task automatic test_carry_snapshot();
+    StampRecord  rows [int];
+    int          order [5];
+    int          next;
+    int          node;
+    int          index;
+    int          carry;
+    int          first;
+    int          header;
+    int          closed;
+    int          round;
+    int          rounds;
+    int          target;
+    logic [31:0] value;
+
+    cycle_limit = 30000;
+    order = '{2, 3, 1, 4, 5};
+    next = 1;
+    foreach (order[n]) begin
+      node = order[n];
+      index = node == 1 ? 2 : 1;
+      carry = 16384;
+      while (carry_count(node, carry) < 65536) carry++;
+      while (next < carry - CARRY_LEAD) begin
+        rows[next] = carry_stamp(next);
+        env.generator.push(rows[next]);
+        next++;
+      end
+      wait_items();
+      while (!rounds_steady(60)) @(posedge ring_clk);
+
+      // calibration
+      env.ring.logging = 1;
+      first = next;
+      while (next < carry) begin
+        rows[next] = carry_stamp(next);
+        env.generator.push(rows[next]);
+        next++;
+      end
+      cycles(CARRY_LEAD / 2);
+      header = env.ring.cycle + 2;
+      counting_read(node, index, header);
+      counting_result(header, value);
+      closed = -1;
+      for (int k = first; k < carry - 1; k++) begin
+        if (carry_count(node, k) == value && rows[k + 1].accept_cycle == rows[k].accept_cycle + 1) closed = k;
+      end
+      if (closed < 0) begin
+        fail($sformatf("carry_snapshot: node %0d read %0d, not within the steady stamps", node, value));
+        return;
+      end
+
+      // carry and read, whole rounds later
+      round = round_cycles(ring_rises + 1);
+      rounds = 1;
+      target = rows[closed].accept_cycle + round;
+      while (target < env.cycle + 3 || header + 3 * rounds < env.ring.cycle + 2) begin
+        rounds++;
+        target += round;
+      end
+      phase($sformatf("node %0d carries at stamp %0d, cycle %0d", node, carry, target));
+      fork
+        begin
+          while (env.cycle < target - 1) @(posedge clk);
+          for (int k = carry; k < carry + 8; k++) begin
+            rows[k] = carry_stamp(k);
+            env.generator.push(rows[k]);
+          end
+        end
+        counting_read(node, index, header + 3 * rounds);
+      join
+      header += 3 * rounds;
+      next = carry + 8;
+      counting_result(header, value);
+      if (rows[carry].accept_cycle != target) begin
+        fail($sformatf("carry_snapshot: stamp %0d accepted at cycle %0d, not %0d", carry, rows[carry].accept_cycle,
+                       target));
+      end
+      if (value < carry_count(node, carry) || value > carry_count(node, carry + 1)) begin
+        fail($sformatf("carry_snapshot: node %0d read %0d, so the carry missed the snapshot", node, value));
+      end
+    end
+
+    wait_items();
+    env.ring.logging = 0;
+    read_counters();
+    if (env.model.quads_missed != carry_count(1, next - 1)) begin
+      fail("carry_snapshot: coarse misses differ from the stamps sent");
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (env.model.pixels_killed[s] != carry_count(2 + s, next - 1)) begin
+        fail($sformatf("carry_snapshot: slice %0d kills differ from the stamps sent", s));
+      end
+    end
+  endtask
+
   // RUN
   initial begin
     clk = 0;
@@ -1865,6 +2051,7 @@ module adige_hsr_tb;
       "tile_sweep":      test_tile_sweep();
       "long_count":      test_long_count();
       "owner_pairs":     test_owner_pairs();
+      "carry_snapshot":  test_carry_snapshot();
       default:           fail($sformatf("unknown test '%s'", test));
     endcase
 

@@ -75,6 +75,7 @@ package hsr_tb_pkg;
   typedef struct packed {
     bit         valid;
     bit         care;
+    bit         counting;                   // header of a read of a counter that is counting
     logic [7:0] data;
   } ring_byte_t;
 
@@ -1211,6 +1212,13 @@ package hsr_tb_pkg;
     int          bytes_checked;
     int          packets;
 
+    // reads of counters that are counting
+    bit          logging;
+    logic [31:0] counter_log [int];          // model value by step * 64 + node * 8 + register
+    logic [7:0]  counting_header [int];      // by header step
+    logic [31:0] counting_value [int];       // response, by header step
+    logic [31:0] last_bytes;
+
     function new(HsrModel source, Rng random);
       model = source;
       rng = random;
@@ -1223,16 +1231,20 @@ package hsr_tb_pkg;
       serving = 0;
       bytes_checked = 0;
       packets = 0;
+      logging = 0;
+      last_bytes = '0;
       for (int k = 0; k < 6; k++) enable[k] = 1;
     endfunction
 
     // PACKETS
-    function void send(logic [7:0] header, logic [31:0] data, int length = 5);
+    function void send(logic [7:0] header, logic [31:0] data, int length = 5, bit counting = 0);
       ring_byte_t entry;
       entry.valid = 1;
       entry.care = 1;
+      entry.counting = counting;
       entry.data = header;
       outbox.push_back(entry);
+      entry.counting = 0;
       for (int k = 0; k < length - 1; k++) begin
         entry.data = data[8*k +: 8];
         outbox.push_back(entry);
@@ -1241,6 +1253,12 @@ package hsr_tb_pkg;
 
     function void read(int node_number, int register_number);
       send({2'd0, 3'(node_number), 3'(register_number)}, rng.next());
+    endfunction
+
+    // The response is checked against the counter's values around the header,
+    // since any of them may be returned (logging must be on).
+    function void read_counting(int node_number, int register_number);
+      send({2'd0, 3'(node_number), 3'(register_number)}, rng.next(), 5, 1);
     endfunction
 
     function void write(int node_number, int register_number, logic [31:0] data);
@@ -1293,10 +1311,11 @@ package hsr_tb_pkg;
     endfunction
 
     // What every node does to the stream, seen from the input.
-    function ring_byte_t transform(logic [7:0] data);
+    function ring_byte_t transform(logic [7:0] data, bit counting);
       ring_byte_t result;
       result.valid = 1;
       result.care = 1;
+      result.counting = 0;
       result.data = data;
       if (position == 0) begin
         op = data[7:6];
@@ -1305,6 +1324,10 @@ package hsr_tb_pkg;
         serving = (op == 2'd0 || op == 2'd1) && node <= 3'd5;
         if (serving) result.data[7] = 1'b1;
         if (serving && op == 2'd0) response = value_of(int'(node), int'(register), response_care);
+        if (serving && op == 2'd0 && counting) begin
+          response_care = 0;
+          counting_header[cycle] = data;
+        end
         position = 1;
         packets++;
       end else begin
@@ -1322,10 +1345,43 @@ package hsr_tb_pkg;
       return result;
     endfunction
 
+    function int log_key(int step_number, int number, int index);
+      return step_number * 64 + number * 8 + index;
+    endfunction
+
+    // The node takes its value at most 16 steps before the header reaches
+    // it, and the model counts each event a few clk cycles before the design,
+    // so the window opens one step earlier still.
+    function void check_counting(int header_step, logic [31:0] value);
+      int          number;
+      int          index;
+      int          first;
+      logic [31:0] low;
+      logic [31:0] high;
+      number = int'(counting_header[header_step][5:3]);
+      index = int'(counting_header[header_step][2:0]);
+      first = header_step - 17;
+      while (!counter_log.exists(log_key(first, number, index)) && first < header_step) first++;
+      if (!counter_log.exists(log_key(first, number, index))) begin
+        fail($sformatf("ring cycle %0d: counting read of node %0d register %0d sent without logging", cycle,
+                       number, index));
+        return;
+      end
+      low = counter_log[log_key(first, number, index)];
+      high = counter_log[log_key(header_step + 8, number, index)];
+      counting_value[header_step] = value;
+      if (value < low || value > high) begin
+        fail($sformatf("ring cycle %0d: node %0d register %0d read %0d while counting from %0d to %0d", cycle,
+                       number, index, value, low, high));
+      end
+    endfunction
+
     function void step(bit out_valid, logic [7:0] out_data, output bit rst_n, output bit in_valid,
                        output logic [7:0] in_data);
       ring_byte_t entry;
       ring_byte_t want;
+      bit         counting;
+      bit         unused_care;
       cycle++;
       rst_n = 1;
       if (reset_left > 0) begin
@@ -1349,18 +1405,31 @@ package hsr_tb_pkg;
         end else if (out_valid) begin
           fail($sformatf("ring cycle %0d: unexpected ring_out byte %02h", cycle, out_data));
         end
+        last_bytes = {out_data, last_bytes[31:8]};
+        if (counting_header.exists(cycle - 12)) check_counting(cycle - 12, last_bytes);
+      end
+
+      // COUNTER LOG
+      if (logging) begin
+        for (int number = 0; number < 6; number++) begin
+          for (int index = 1; index < 4; index++) begin
+            counter_log[log_key(cycle, number, index)] = value_of(number, index, unused_care);
+          end
+        end
       end
 
       // INPUT
       in_valid = 0;
       in_data = 8'(rng.next());
+      counting = 0;
       if (reset_history[4:0] == 0 && outbox.size() > 0) begin
         entry = outbox.pop_front();
         in_valid = entry.valid;
+        counting = entry.counting;
         if (entry.valid) in_data = entry.data;
       end
       if (in_valid) begin
-        expected[cycle + 8] = transform(in_data);
+        expected[cycle + 8] = transform(in_data, counting);
         expected_from[cycle + 8] = $sformatf("op %0d node %0d register %0d byte %0d", op, node, register,
                                              position == 0 ? 4 : position - 1);
       end
@@ -1370,6 +1439,7 @@ package hsr_tb_pkg;
       if (reset_history[4]) begin
         expected.delete();
         expected_from.delete();
+        counting_header.delete();
         position = 0;
         for (int k = 0; k < 6; k++) enable[k] = 1;
         model.cull_enable = 1;
