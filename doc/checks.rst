@@ -116,7 +116,7 @@ Directed partition runs
 
 The sign-off mutants of hsr_coarse and hsr_slice showed logic that the twelve
 bench runs of the design files never exercise. The bench list is full, so we
-added four directed runs of tb/adige_hsr_tb.sv as extra bench runs of the
+added five directed runs of tb/adige_hsr_tb.sv as extra bench runs of the
 partition configurations. They do not count at a release, which uses the
 design's own bench alone.
 
@@ -143,6 +143,10 @@ design's own bench alone.
      - signoff/hsr_coarse.toml, signoff/hsr_slice.toml
      - 22,100
      - 3 s
+   * - test=miss_count
+     - signoff/hsr_coarse.toml
+     - 264,800
+     - 30 s
 
 tile_sweep fills the 1,024 tiles of tag 0 with sixteen killer stamps each,
 every tile at a different depth. In rows 0 and 1 the depth repeats one nibble
@@ -199,6 +203,27 @@ round, counted from the clock periods. A node that ignores the carry in both
 the snapshot and the acknowledge reads 0 there, and the run fails at that
 node.
 
+miss_count carries the coarse miss counter into bit 20 as fast as the ports
+allow. Killers with all four quads covered go to one position at rising
+depth, one stamp a cycle, and no tile update is sent. Every quad misses in
+hsr_coarse, and from the second stamp on every pixel is lost in its slice and
+the quad is dropped, so its credit comes back at once and nothing stalls. The
+miss counter gains four a cycle, the highest rate that any counter can hold,
+and bit 20 needs 262,144 stamps. We read every counter twice:
+
+- After 261,888 stamps the miss counter holds 1,047,552 (bits 10 to 19 set).
+- After 262,400 stamps it holds 1,049,600 (bit 20 set), and each slice has
+  killed 1,049,596 pixels and dropped 262,399 quads.
+
+Each value must equal the count that follows from the stamps alone: four
+misses a stamp, and in each slice four lost pixels and one dropped quad for
+every stamp after the first. The run also fails if the stamps of either batch
+are not accepted on consecutive cycles. With bit 20 of the miss counter held
+at 0, the second read returns 1,024 and the run fails. The killed counters of
+the slices pass bit 20 too, but no surviving slice mutant sits on those bits,
+so the run is left out of the slice configuration to keep its mutant runs
+short.
+
 Some mutants stay out of reach of a short run or of any run at the stated
 clocks, and we list them as survivors:
 
@@ -212,13 +237,16 @@ clocks, and we list them as survivors:
   clk edges, a toggle and then a ring reset on the next ring_clk edge, which
   needs ring_clk edges less than one clk cycle apart. carry_snapshot
   therefore passes on this mutant.
-- Bit 20 and above of the event counters. The counters gain at most 15 a
-  cycle (four a cycle in hsr_coarse, one in a slice's dropped counter), and
-  the bench runs at about 8,700 clk cycles a second even with no traffic. Bit
-  20 of the missed counter needs 262,144 cycles (30 s), bit 22 of the culled
-  counter and bit 20 of a dropped counter over a million, and bit 28 over 17
-  million. No counter can be preset, since ring writes to counters change
-  nothing and the bench may not reach inside the design.
+- Bit 22 of the culled counter's snapshot in hsr_coarse, bit 20 of a
+  slice's dropped counter, and bit 28 of the miss counter and of a dropped
+  counter. The culled counter gains at most four a cycle and a dropped
+  counter one, so bit 22 and bit 20 each need 1,048,576 cycles. Bit 28 needs
+  67,108,864 cycles in the miss counter and 268,435,456 in a dropped
+  counter. The bench runs at about 9,400 clk cycles a second, which puts a
+  million cycles near two minutes, and the mutants check repeats every run
+  for each mutant that the earlier runs leave alive. No counter can be
+  preset, since ring writes to counters change nothing and the bench may not
+  reach inside the design.
 - An extra write to a window FIFO word while the pipeline stalls or the core
   is in reset. The word at the write pointer was read at the last advance,
   and without a reset the next advance writes it again before it is read. A

@@ -19,13 +19,13 @@ sdc = ["flow/sdc/hsr_coarse_shift.sdc"]
 # tile_sweep writes and tests every tile and both half-words of each bank
 # word, and long_count carries the conflict counter past bit 17.
 # carry_snapshot reads the miss counter in the handshake round of its carry
-# past 65,536.
+# past 65,536, and miss_count carries it into bit 20 at four misses a cycle.
 [[extra_bench]]
 top = "adige_hsr_tb"
 files = ["rtl/hsr_slice_scoreboard.sv", "rtl/hsr_slice_window.sv", "rtl/hsr_slice.sv", "rtl/hsr_reset_sync.sv",
          "rtl/hsr_stamp_port.sv", "rtl/hsr_top_tile_port.sv", "rtl/hsr_dispatcher.sv", "rtl/hsr_credit_unit.sv",
          "rtl/hsr_ring_master.sv", "rtl/adige_hsr.sv", "tb/hsr_tb_pkg.sv", "tb/adige_hsr_tb.sv"]
-plusargs = ["+test=tile_sweep", "+test=long_count", "+test=carry_snapshot"]
+plusargs = ["+test=tile_sweep", "+test=long_count", "+test=carry_snapshot", "+test=miss_count"]
 
 [[macro]]
 name = "fakeregfile_128x64"

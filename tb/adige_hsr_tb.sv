@@ -1995,6 +1995,70 @@ module adige_hsr_tb;
     end
   endtask
 
+  // MISS COUNT
+  // Killers at one position and rising depth, all four quads covered, one
+  // stamp a cycle. No tile update is sent, so every quad misses in hsr_coarse,
+  // and from the second stamp on every pixel is lost in its slice and the quad
+  // is dropped. The miss counter then gains four a cycle, the highest rate
+  // that any counter can hold, and bit 20 needs 262,144 stamps. The counters
+  // are read just below that carry and again past it.
+  localparam int MISS_BEFORE = 261888;          // 1,047,552 misses, bits 10 to 19 set
+  localparam int MISS_AFTER  = 512;             // 1,049,600 misses, bit 20 set
+
+  task automatic miss_stamps(int first, int count);
+    StampRecord record;
+    StampRecord opening;
+    int         sent;
+
+    sent = 0;
+    opening = null;
+    while (sent < count) begin
+      while (env.generator.items.size() < 1024 && sent < count) begin
+        record = stamp(300, 500, KIND_KILLER, 24'h10_0000 + 24'(first + sent));
+        if (opening == null) opening = record;
+        env.generator.push(record);
+        sent++;
+      end
+      @(posedge clk);
+    end
+    wait_items();
+    settle();
+    if (record.accept_cycle - opening.accept_cycle != count - 1) begin
+      fail($sformatf("miss_count: %0d stamps took %0d cycles, not one a cycle", count,
+                     record.accept_cycle - opening.accept_cycle + 1));
+    end
+  endtask
+
+  // Every count follows from the stamps alone.
+  function automatic void expect_miss_counts(int stamps, string when);
+    if (env.model.stamps_accepted != stamps) fail($sformatf("miss_count: %0d stamps accepted %s", stamps, when));
+    if (env.model.quads_missed != 4 * stamps) begin
+      fail($sformatf("miss_count: %0d misses %s, expected %0d", env.model.quads_missed, when, 4 * stamps));
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (env.model.pixels_killed[s] != 4 * (stamps - 1) || env.model.quads_dropped[s] != stamps - 1) begin
+        fail($sformatf("miss_count: slice %0d killed %0d and dropped %0d %s, expected %0d and %0d", s,
+                       env.model.pixels_killed[s], env.model.quads_dropped[s], when, 4 * (stamps - 1), stamps - 1));
+      end
+    end
+  endfunction
+
+  task automatic test_miss_count();
+    cycle_limit = 270000;
+
+    phase("below the carry into bit 20");
+    miss_stamps(0, MISS_BEFORE);
+    read_counters();
+    expect_miss_counts(MISS_BEFORE, "below the carry");
+    if (env.model.quads_missed[20]) fail("miss_count: bit 20 of the miss counter set too early");
+
+    phase("across the carry");
+    miss_stamps(MISS_BEFORE, MISS_AFTER);
+    read_counters();
+    expect_miss_counts(MISS_BEFORE + MISS_AFTER, "past the carry");
+    if (!env.model.quads_missed[20] || !env.model.pixels_killed[0][20]) fail("miss_count: bit 20 never set");
+  endtask
+
   // RUN
   initial begin
     clk = 0;
@@ -2052,6 +2116,7 @@ module adige_hsr_tb;
       "long_count":      test_long_count();
       "owner_pairs":     test_owner_pairs();
       "carry_snapshot":  test_carry_snapshot();
+      "miss_count":      test_miss_count();
       default:           fail($sformatf("unknown test '%s'", test));
     endcase
 
