@@ -35,6 +35,16 @@ set_dont_use $dont_use_cells
 eco_round_begin $spef
 set before [eco_timing "eco before"]
 
+# New and cut nets get placement estimates, the others keep their extracted
+# wires. A clock pad read 43 ps at SS without its wires, 54 ps with them,
+# and 140 ps once every net of the tree was estimated (run R10).
+proc reestimate {} {
+  global spef
+  estimate_parasitics -placement
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+
 # PORT REGISTERS' CLOCK
 # Registers that a port reaches through logic, or that reach one, must see
 # clk within 5% of the period of their mean arrival at SS. The set is
@@ -179,6 +189,7 @@ if {$level eq "adige_hsr"} {
       $inst swapMaster [[ord::get_db] findMaster [faster_master [[$inst getMaster] getName]]]
       incr clock_swaps
     }
+    reestimate
   }
 }
 stage_log "port clocks"
@@ -279,6 +290,7 @@ if {$level eq "adige_hsr"} {
     }
     puts $line
     if {!$changed} { break }
+    reestimate
   }
 }
 stage_log "hierarchy balance"
