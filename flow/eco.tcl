@@ -57,7 +57,7 @@ proc reestimate {} {
 # A register more than 35 ps late speeds up the buffer that drives its
 # clock pin by one threshold step. The port registers of a leaf net that
 # are on average more than 35 ps early move behind pads of their own, one
-# per 25 ps.
+# per 50 ps, since a BUFx4 pad with its wires reads 54 ps at SS (run R10).
 proc is_register {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
@@ -166,7 +166,7 @@ if {$level eq "adige_hsr"} {
       if {$lead <= 35.0} { continue }
       lassign [[[lindex $sinks 0 0] getInst] getLocation] x y
       set chain [$block findNet $net_name]
-      for {set count 0} {$count < max(1, round($lead / 25.0))} {incr count} {
+      for {set count 0} {$count < max(1, round($lead / 50.0))} {incr count} {
         set pad [odb::dbInst_create $block $pad_master port_clock_pad_$clock_pads]
         [$pad findITerm A] connect $chain
         set chain [odb::dbNet_create $block port_clock_pad_$clock_pads]
@@ -197,10 +197,13 @@ stage_log "port clocks"
 # HIERARCHY BALANCE
 # Each level's window of clk arrivals at SS is centred on the top's own, as
 # the clocking section of the specification budgets (5 ps). A partition's
-# window is its clock pin's arrival plus its own insertion delay. One that
-# is late speeds up its own chain from the clock port by a threshold step a
-# round. One that is early gets a pad in front of its pin, of the size that
-# comes nearest. Each round reads the timing again.
+# window is its clock pin's arrival plus its own insertion delay. One round
+# makes one step on each partition that is off: an early one gets a pad in
+# front of its pin, or its last pad a size smaller; a late one gets its last
+# pad a size larger, or loses it at the largest, or else one buffer of its
+# own chain a threshold faster. Stepping every chain buffer at once and
+# sizing pads without their wires swung the partitions between 59 ps early
+# and 20 ps late (run R11).
 proc chain_buffers {iterm} {
   set buffers {}
   set net [$iterm getNet]
@@ -217,6 +220,24 @@ proc chain_buffers {iterm} {
   return $buffers
 }
 
+proc level_centres {partition_pins} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set pin [get_pins [$inst getName]/CLK]
+    if {[get_property [get_property $pin clocks] name] ne "clk"} { continue }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set centres [list [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]]
+  foreach entry $partition_pins {
+    lassign $entry inst iterm offset
+    set pin [get_pins [$inst getName]/clk]
+    lappend centres [expr {[get_property $pin arrival_max_rise] + $offset}]
+  }
+  return $centres
+}
+
 set hierarchy_swaps 0
 set hierarchy_pads 0
 if {$level eq "adige_hsr"} {
@@ -227,66 +248,60 @@ if {$level eq "adige_hsr"} {
   set partition_pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $sram_master} { continue }
-    set iterm [$inst findITerm clk]
     lassign [partition_latency [[$inst getMaster] getName] clk ss] low mean high
-    lappend partition_pins [list $inst $iterm [expr {($low + $high) / 2.0}]]
+    lappend partition_pins [list $inst [$inst findITerm clk] [expr {($low + $high) / 2.0}]]
   }
-  proc level_centres {partition_pins} {
-    set arrivals {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
-      set pin [get_pins [$inst getName]/CLK]
-      if {[get_property [get_property $pin clocks] name] ne "clk"} { continue }
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    set arrivals [lsort -real $arrivals]
-    set centres [list [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]]
-    foreach entry $partition_pins {
-      lassign $entry inst iterm offset
-      set pin [get_pins [$inst getName]/clk]
-      lappend centres [expr {[get_property $pin arrival_max_rise] + $offset}]
-    }
-    return $centres
-  }
-  for {set round 0} {$round < 6} {incr round} {
+  set pads [dict create]
+  set pad_index 0
+  for {set round 0} {$round < 8} {incr round} {
     set centres [level_centres $partition_pins]
     set target [lindex $centres 0]
     set changed 0
     set line [format "hierarchy round %d: top centre %.1f ps" $round $target]
     foreach entry $partition_pins centre [lrange $centres 1 end] {
       lassign $entry inst iterm offset
-      append line [format ", %s %+.1f" [$inst getName] [expr {$centre - $target}]]
-      if {$centre > $target + 5.0} {
-        foreach buffer [chain_buffers $iterm] {
-          set faster [faster_master [[$buffer getMaster] getName]]
-          if {$faster eq ""} { continue }
-          $buffer swapMaster [[ord::get_db] findMaster $faster]
-          incr hierarchy_swaps
-          set changed 1
-        }
-      } elseif {$centre < $target - 5.0} {
+      set name [$inst getName]
+      set error [expr {$centre - $target}]
+      append line [format ", %s %+.1f" $name $error]
+      if {abs($error) <= 5.0} { continue }
+      set pad [expr {[dict exists $pads $name] ? [lindex [dict get $pads $name] end] : ""}]
+      set size [expr {$pad eq "" ? -1 : [lsearch -exact $pad_masters [$pad getMaster]]}]
+      if {$error < 0 && $pad ne "" && $size > 0} {
+        $pad swapMaster [lindex $pad_masters [expr {$size - 1}]]
+      } elseif {$error < 0} {
         set net [$iterm getNet]
         $iterm disconnect
-        set pad [odb::dbInst_create $block [lindex $pad_masters 0] hierarchy_pad_$hierarchy_pads]
+        set pad [odb::dbInst_create $block [lindex $pad_masters end] hierarchy_pad_$pad_index]
         [$pad findITerm A] connect $net
-        set output [odb::dbNet_create $block hierarchy_pad_$hierarchy_pads]
+        set output [odb::dbNet_create $block hierarchy_pad_$pad_index]
+        incr pad_index
         $output setSigType CLOCK
         [$pad findITerm Y] connect $output
         $iterm connect $output
         set box [$iterm getBBox]
         $pad setLocation [$box xMin] [$box yMin]
         $pad setPlacementStatus PLACED
+        dict lappend pads $name $pad
         incr hierarchy_pads
-        set pin [get_pins [$inst getName]/clk]
-        set best ""
-        foreach master $pad_masters {
-          $pad swapMaster $master
-          set error [expr {abs([get_property $pin arrival_max_rise] + $offset - $target)}]
-          if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $master] }
+      } elseif {$pad ne "" && $size < [llength $pad_masters] - 1} {
+        $pad swapMaster [lindex $pad_masters [expr {$size + 1}]]
+      } elseif {$pad ne ""} {
+        set input [[$pad findITerm A] getNet]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy [$iterm getNet]
+        $iterm connect $input
+        dict set pads $name [lrange [dict get $pads $name] 0 end-1]
+        incr hierarchy_pads -1
+      } else {
+        foreach buffer [chain_buffers $iterm] {
+          set faster [faster_master [[$buffer getMaster] getName]]
+          if {$faster eq ""} { continue }
+          $buffer swapMaster [[ord::get_db] findMaster $faster]
+          incr hierarchy_swaps
+          break
         }
-        $pad swapMaster [lindex $best 1]
-        set changed 1
       }
+      set changed 1
     }
     puts $line
     if {!$changed} { break }

@@ -64,6 +64,16 @@ proc eco_round_begin {spef} {
 # wires go.
 proc eco_round_end {out_odb} {
   set block [ord::get_db_block]
+
+  # A cell that changed its width must be free to move, or it overlaps its
+  # neighbour (DPL-0033 after a size-up in a scratch run of the revision).
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_cells $name] || [$inst getPlacementStatus] ne "LOCKED"} { continue }
+    regsub {_(R|L|SL)$} [lindex [dict get $::eco_cells $name] 0] {} stem
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} new_stem
+    if {$new_stem ne $stem} { $inst setPlacementStatus PLACED }
+  }
   detailed_placement
   set moved {}
   foreach inst [$block getInsts] {
@@ -153,6 +163,22 @@ proc eco_round_end {out_odb} {
     [llength $moved] [dict size $changed] $cleared]
 
   global_route -end_incremental
+
+  # A database read back from its DEF holds no guides, and the incremental
+  # route then lays none for the changed nets (DRT-0626 on the base's final
+  # database). A whole global route makes them, and the other nets' guides
+  # are cleared below as always.
+  set unguided 0
+  dict for {name flag} $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    puts "eco round: $unguided changed nets without guides, global route of the whole block"
+    global_route
+  }
   set kept 0
   foreach net [$block getNets] {
     if {[dict exists $changed [$net getName]]} { incr kept; continue }
