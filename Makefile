@@ -7,6 +7,7 @@ include flow/make/synth.mk
 include flow/make/pnr.mk
 -include flow/make/backend.mk
 include flow/make/checks.mk
+include flow/make/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The test command: signoff's bench, coverage and mutants, synthesis of every
@@ -19,12 +20,14 @@ model:
 
 # SIGN-OFF
 # Every level to GDS, the sign-off command on each level, partitions first
-# because the top's levels check reads their runs, then the project's own
-# checks. Each step runs even when an earlier one failed, and the target
-# fails at the end if any did.
+# because the top's levels check reads their runs, then the top's ECO
+# revision from the base's final database, then the project's own checks.
+# Each step runs even when an earlier one failed, and the target fails at
+# the end if any did.
 SIGNOFF_LEVELS := hsr_slice hsr_coarse adige_hsr
 OWN_CHECKS := $(addprefix check-targets-,$(SIGNOFF_LEVELS)) four-state-sim \
-  $(addprefix scan-sim-,$(SIGNOFF_LEVELS)) flat-timing flat-timing-bad
+  $(addprefix scan-sim-,$(SIGNOFF_LEVELS)) flat-timing flat-timing-bad \
+  check-eco-count check-eco-count-bad
 
 # The two partitions are built side by side first (each stage pins its own
 # thread count), since the top reads both.
@@ -34,6 +37,7 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

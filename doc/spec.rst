@@ -573,9 +573,46 @@ utilization in each partition (`RTL freeze`_).
   the top. The 3% static drop is split 1% for the top and 2% for each
   partition. Each SRAM counts 2 mW.
 - Clock: clk enters at the north edge middle. Partition insertion delays are
-  balanced at the top. Each SRAM clock pin has its own buffer chain from the
-  partition's clock pin, timed no later than the registers' mean arrival and
-  no more than 30 ps before it. Skew across the hierarchy is at most 100 ps.
+  balanced at the top. Each SRAM's clock pins hang on the partition's
+  register tree through a buffer of their own, timed no later than the
+  registers' mean arrival and no more than 30 ps before it. Skew across the
+  hierarchy is at most 100 ps.
+
+Clock skew budget
+~~~~~~~~~~~~~~~~~
+
+Skew across the hierarchy is the width of the union of every level's
+window of clk arrivals, where a level's window runs from its earliest to its
+latest register or SRAM clock pin, and a partition's window is its clock pin
+arrival at the top plus its own insertion delay. If every window is at most
+W wide and every window's centre lies within m of a common target, the union
+is at most W + 2m wide. We budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+   * - Own window of each level, SRAM clock pins included (W)
+     - 80 ps
+     - 40 ps
+   * - Centre of each level's window against the common target (m)
+     - 5 ps
+     - 3 ps
+   * - Skew across the hierarchy (W + 2m)
+     - 90 ps
+     - 46 ps
+   * - Margin to the 100 ps target
+     - 10 ps
+     - 54 ps
+
+The margin covers the difference between the extracted arrivals on which
+the routed repair rounds balance and those of the final extraction. The top
+matches the centres on extracted wires in its routed repair round, and each
+partition keeps its own window in its tree step. A partition's port hold
+budget allows for m at the fast corner on both sides of the boundary, so a
+launch at the top may come up to 6 ps before the partition's own reference.
 
 Size
 ----
@@ -678,3 +715,154 @@ The top follows from the partitions and the channels: 6.048 + 45.792 +
 2 x 136.512 + 11.664 = 336.528 wide, and 2 x 72.36 + 7.56 + 8.1 = 160.38
 high. The outlines, SRAM places and pins stay as they are for the ECO
 revision.
+
+ECO revision
+------------
+
+The block is delivered in two revisions. The base keeps the budgets and pins
+above. The ECO revision follows a later floorplan of the cluster, in which
+the rasterizer and the late-depth unit move. It changes three things at the
+top's ports and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base
+     - ECO revision
+   * - stamp_valid, stamp_data (input delay)
+     - 40% (364 ps)
+     - 55% (500 ps)
+   * - disp_valid, disp_quad (output delay)
+     - 40% (364 ps)
+     - 50% (455 ps)
+   * - tile_upd_valid, tile_upd_data
+     - north end of the east edge, M4
+     - east half of the north edge, M5, same order, 45% kept
+
+stamp_ready keeps 40%. The clock tree, the SRAMs, the outlines, every other
+pin and the RTL stay as they are, and at most 3% of a level's cells may be
+added or moved. The revision is made on the base's final routed database.
+
+We timed the top's routed database of run R9 with its extracted parasitics
+in one session, once with the base budgets and once with those of the ECO
+revision (run E0, setup at SS and hold at FF, func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Paths
+     - Port registers
+     - Setup, base (ps)
+     - Setup, ECO (ps)
+     - Hold (ps)
+   * - stamp_valid, stamp_data
+     - 562
+     - u_stamp_port, top
+     - +110.0
+     - -26.4
+     - +63.6
+   * - disp_valid, disp_quad
+     - 644
+     - u_dispatcher, top
+     - +314.0
+     - +223.1
+     - +39.7
+   * - tile_upd_valid, tile_upd_data
+     - 47
+     - u_tile_port, top
+     - +201.4
+     - +201.4
+     - +8.9
+   * - stamp_ready
+     - 1
+     - u_stamp_port, top
+     - +357.0
+     - +357.0
+     - +39.2
+
+Every register that these ports reach in one cycle stands in the top, so
+the partitions see none of the change and only the top is rebuilt. The
+partitions hand over one set of views for both revisions. One stamp path
+misses with the ECO budget: stamp_valid through its port buffer, two hold
+buffers and two AND gates to u_stamp_port.stamp_taken_reg. Every other
+stamp path keeps at least 20 ps. The dispatch paths lose 91 ps and still
+meet. The tile-update figures are those before the pins move. The pins then
+lie in the 30 um of the north channel that the base left free, beside the
+east strip, where the data bits' port registers stand (x 332.3 to 335.6 um,
+y 138.5 to 155.8 um in R9).
+
+The tile-update pins take the base's north-edge rules (M5, 0.192 um deep,
+one every 0.48 um on the M5 tracks). tile_upd_valid is the westernmost,
+then tile_upd_data[0] to tile_upd_data[45] eastward, in the order of
+hsr_coarse's tile-update pins, and the bus ends 1 um west of the east
+strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - x (um, centre)
+   * - tile_upd_valid
+     - M5
+     - 302.652
+   * - tile_upd_data[n]
+     - M5
+     - 303.132 + 0.48 n
+   * - tile_upd_data[45]
+     - M5
+     - 324.732
+
+The clock and ring pins in the middle of the north edge end at x 181.8 um,
+so the bus keeps clear of them. The revision's constraints read the base
+SDC of each mode and override only the stamp and dispatch budgets in func.
+Shift keeps the base's 40% on every port, because the new budgets are
+shares of the functional cycle.
+
+We built the revision once from a scratch copy of the repository (run E1,
+``make eco`` at four threads on R9's database). The routed round took no
+route guides from the final database, which is read back from the DEF, so
+the detailed router stopped on its first build (DRT-0626, no guides). In
+E1 the round's changed nets were routed with a plain global route after
+the incremental one, in the copy only. The results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - E1
+   * - repair
+     - one threshold swap (_5821_, RVT to SLVT), stamp path -26.4 to +3.9
+       ps on the base's parasitics
+   * - round
+     - 50 nets laid again (the 47 moved pins' and the swapped gate's),
+       1,859 um of global route, 82 router markers after the first pass
+       and none after the fifth
+   * - cells
+     - 0 of 10,785 added or moved, 1 resized
+   * - setup at SS, fresh extraction
+     - stamp -9.4 ps, dispatch +223.1 ps, tile update +178.9 ps,
+       stamp_ready +358.5 ps
+   * - hold at FF, tile update
+     - +14.2 ps
+   * - sign-off, frozen and sdc only
+     - both pass, the tile-update pins under the exception
+   * - pins
+     - as planned, every other pin in its place and order
+
+The stamp path lost 13 ps at the end because the round laid the swapped
+gate's nets again and they came out longer (8.1 to 9.6 fF and 7.8 to 9.7
+fF). The round now keeps the wires of a threshold swap, and the repair
+keeps 20 ps of setup margin. A second build with that margin (run E2, the
+same way) took the stamp path to +27.3 ps with three swaps and one larger
+buffer (place1721, BUFx2 to BUFx3), routed with no marker, and stopped in
+the finishing stage: the larger buffer had stayed locked through the
+round's legalization and overlapped its neighbour wire7435 (DPL-0033). The
+repair now uses threshold swaps alone. A third build (run E3, the same way)
+swapped three gates, laid again only the 47 moved pins' nets, routed with
+no marker and finished with views at every corner. On its fresh extraction
+the stamp paths meet by +27.8 ps, the dispatch paths by +223.1 ps and the
+tile-update paths by +178.9 ps at SS, with +13.2, +38.7 and +14.2 ps of
+hold at FF. No cell was added or moved.

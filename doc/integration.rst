@@ -1,0 +1,312 @@
+Adige-HSR integration notes
+===========================
+
+Adige-HSR is the hidden-surface-removal window of one shader cluster. It
+takes one stamp a cycle from the rasterizer on the west edge, sends the
+surviving quads east on four credited lanes, and takes tile updates from
+the late-depth unit. It is delivered as one hardened top (adige_hsr) that
+holds one hsr_coarse and four hsr_slice partitions, in two revisions: the
+base and the ECO revision, which follows the later cluster floorplan. The
+revisions differ only in the top's port budgets and the place of the
+tile-update pins. The partitions are the same in both.
+
+The design is not signed off. Figures below name the run that measured
+them: F1 for the partitions, R9 for the base top, E0 for the timing of the
+ECO budgets on R9's database, and E3 for a build of the ECO revision from
+a scratch copy, whose routed round had to be changed there (see the
+specification, ECO revision). No ECO database has been built in the
+project's own build folder yet.
+
+Ports and budgets
+-----------------
+
+Budgets are the external share of the cycle at the pin, counted from the
+mean clock arrival at the top's registers (input and output delay). Every
+input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
+4 fF load. Hold budgets are 0 on every port. In shift, every port takes 40%
+of its clock in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Pins, base
+     - Pins, ECO
+     - func, base
+     - func, ECO
+   * - stamp_valid, stamp_data[559:0]
+     - in
+     - clk
+     - west, M4
+     - west, M4
+     - 40% (364 ps)
+     - 55% (500 ps)
+   * - stamp_ready
+     - out
+     - clk
+     - west, M4
+     - west, M4
+     - 40% (364 ps)
+     - 40% (364 ps)
+   * - disp_valid[3:0], disp_quad[639:0]
+     - out
+     - clk
+     - east, M4
+     - east, M4
+     - 40% (364 ps)
+     - 50% (455 ps)
+   * - credit_return[3:0]
+     - in
+     - clk
+     - east, M4
+     - east, M4
+     - 45% (409 ps)
+     - 45% (409 ps)
+   * - tile_upd_valid, tile_upd_data[45:0]
+     - in
+     - clk
+     - east edge, north end, M4
+     - north edge, east half, M5
+     - 45% (409 ps)
+     - 45% (409 ps)
+   * - ring_in_valid, ring_in_data[7:0], ring_out_valid, ring_out_data[7:0]
+     - in, out
+     - ring_clk
+     - north, M5
+     - north, M5
+     - 40% (4 ns)
+     - 40% (4 ns)
+   * - scan_en
+     - in
+     - clk, ring_clk
+     - north, M5
+     - north, M5
+     - 40%
+     - 40%
+   * - scan_in[11:0], scan_out[11:0]
+     - in, out
+     - even bits clk, odd bits ring_clk
+     - north, M5
+     - north, M5
+     - 40%
+     - 40%
+   * - clk, rst_n, ring_clk, ring_rst_n
+     - in
+     -
+     - north, M5
+     - north, M5
+     -
+     -
+
+rst_n and ring_rst_n are asynchronous. Each is bounded to 909 ps from the
+pin to the first stage of its synchronizer and has no hold check. In the
+ECO revision the tile-update pins lie on M5 from x 302.652 um
+(tile_upd_valid) to 324.732 um (tile_upd_data[45]), one every 0.48 um in
+bit order. The pin order of every level and revision is kept in the pin
+order lists under runs/pins/.
+
+Slack at the port groups that the revisions change, in func, on the
+routed top with its extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, base budgets, E0 (ps)
+     - Setup at SS, ECO budgets, E0 (ps)
+     - Setup at SS, ECO revision, E3 (ps)
+     - Hold at FF, E0 and E3 (ps)
+   * - stamp_valid, stamp_data
+     - +110.0
+     - -26.4 (one path, into stamp_taken_reg)
+     - +27.8
+     - +63.6, +13.2
+   * - disp_valid, disp_quad
+     - +314.0
+     - +223.1
+     - +223.1
+     - +39.7, +38.7
+   * - tile_upd_valid, tile_upd_data
+     - +201.4
+     - +201.4 (pins not moved)
+     - +178.9
+     - +8.9, +14.2
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Uncertainty (setup, hold)
+   * - clk
+     - 909 ps
+     - 10 ns
+     - 27 ps, 8 ps
+   * - ring_clk
+     - 10 ns, asynchronous to clk
+     - 10 ns
+     - 27 ps, 8 ps
+
+clk and ring_clk enter at the middle of the north edge. The top balances
+its own tree against the partitions' insertion delay. Arrivals at the top's
+registers from the clk and ring_clk pins (R9, extracted, func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - clk
+     - SS
+     - 534.0
+     - 615.4
+     - 661.3
+   * - clk
+     - FF
+     - 246.3
+     - 291.0
+     - 325.9
+   * - ring_clk
+     - SS
+     - 326.9
+     - 333.2
+     - 354.2
+   * - ring_clk
+     - FF
+     - 150.7
+     - 154.0
+     - 167.1
+
+Over the registers of every level together, clk arrives from 534.0 to
+674.5 ps at SS, a skew of 140.6 ps (79.6 ps at FF), against the 100 ps
+target (R9, flat timing). The stamp port registers arrive earliest and the
+slices latest. The ECO revision keeps the tree, so these figures should
+hold for it. E1, a first scratch build, gave the same arrivals at the
+top's registers (615.5 ps mean at SS, 291.0 ps at FF).
+
+Resets
+------
+
+Both resets are active low and asynchronous, and each is synchronized in
+the top by two flops. A core reset (rst_n) must be low for at least eight
+consecutive rising edges of clk, and a ring reset (ring_rst_n) for at least
+four of ring_clk.
+
+- A core reset alone flushes the pipeline and zeroes the lane credits, the
+  epoch and the counters. It loads the tile-update guard, so tile updates
+  are dropped for at least 2,048 cycles (R_MAX) after it. stamp_ready stays
+  low until credits are returned. The ring keeps its enables and packets.
+- A ring reset alone returns the enables to their defaults (set), empties
+  the ring registers and idles the ring. The core keeps running, and its
+  counters keep counting.
+- With r the first rising edge of clk that samples rst_n low and h the
+  first that samples it high again, stamp_ready is low from r+3, so no
+  stamp is accepted at or after r+4. tile_upd_valid and credit_return
+  sampled at edges r+3 to h+3 are ignored.
+
+First credit return
+~~~~~~~~~~~~~~~~~~~
+
+The lane credit counters are zero after reset, and the receiver returns its
+full capacity, at most one credit a cycle on each lane. The credit unit
+counts returns from edge h+4. Because rst_n is asynchronous, h is the first
+or the second rising edge after the rise, so the receiver's first return
+must be sampled no earlier than the sixth rising edge of clk after rst_n
+rises. A return
+sampled earlier is lost until the next core reset. The capacity of each
+lane must not exceed 63, and full throughput needs a capacity of at least 7
+plus the receiver's own extra return delay.
+
+Latency
+-------
+
+Every quad takes exactly 139 advances from the edge that accepts its stamp
+to the edge that loads it into the lane register. Without backpressure the
+quads of a stamp sampled at rising edge t are presented on disp_quad after
+edge t+138 and sampled by the receiver at edge t+139. The attribute delay
+line beside the window must match this fixed latency of 139 cycles. A stall
+(no advance) holds every stage, so the latency in cycles then grows by the
+stalled cycles and stays 139 advances.
+
+Power
+-----
+
+Supplies are VDD and VSS. The top's supply pins are its M7 straps, 32 of
+each net, 0.544 um wide at a 10.8 um pitch over the whole die, which the
+cluster's grid must reach from above. The 3% static drop is split 1% for
+the top and 2% for each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power on the workload, func, TT
+     - 270.3 mW, of which 261.2 mW in the partitions
+     - R9, sign-off run
+   * - static drop, partitions
+     - within 2%
+     - F1
+   * - static drop, top
+     - 69.4% on VDD, 70.0% on VSS, worst in the west strip
+     - R9, not met
+
+Scan and modes
+--------------
+
+The modes are func (scan_en held at 0) and shift (scan_en at 1, both
+clocks at 100 MHz). Each placed level has two chains, one on clk and one
+on ring_clk. The flops are ASAP7 SDFH cells, whose scan output is their
+QN, so every chain inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flops (clk, ring_clk)
+   * - scan_in[1:0], scan_out[1:0]
+     - top
+     - 2,062, 134 (R9)
+   * - scan_in[3:2], scan_out[3:2]
+     - u_coarse
+     - 3,247, 148 (F1)
+   * - scan_in[5:4] to scan_in[11:10]
+     - u_slice0 to u_slice3
+     - 4,988, 116 each (F1)
+
+The even chain of each pair is clk and the odd one ring_clk. A scan shift
+simulation of every chain on each level's final netlist passes. The ECO
+revision adds no flop and leaves the chains as they are.
+
+Open items
+----------
+
+These items of the sign-off's pending list are open:
+
+- Top hold misses at FF by up to 7.3 ps on 87 endpoints (input ports and
+  stamp registers into hsr_coarse), R9.
+- Top port skew at SS, the stamp port registers up to 75.9 ps before the
+  port registers' mean, and clock slew 60.58 ps against 60 ps at TT, R9.
+- Top static drop of about 70% against 1%, R9.
+- Partition hold misses of 3.7 ps (hsr_coarse) and 3.0 ps (hsr_slice), and
+  slew on a few high-fanout nets in both, F1. The top's levels check stays
+  open until they close.
+- Skew across the hierarchy of 140.6 ps against 100 ps, R9.
+- Flat timing across the levels, -19.8 ps hold at FF and 1,593 drivers
+  without extracted parasitics, R9.
+- The ECO revision is not built in the project's build folder, because the
+  routed round takes no route guides from the base's final database. Its
+  sign-off run is not yet made.
+- Mutants that survive signoff's draws, with the reasons in the pending
+  list.

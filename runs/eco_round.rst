@@ -1,0 +1,74 @@
+Routed repair round, runs C1 and R10
+====================================
+
+Hold misses of a few ps were left on every level after routing (F1 and
+R9), because the routed repair could only swap thresholds. Rerouting the
+nets of new hold buffers had been tried on hsr_coarse's F1 route and
+dropped: the detailed router laid every net again over its own wires::
+
+    [INFO DRT-0157] Number of guides:     176384
+    [INFO DRT-0184] Done with 82034 vertical wires in 2 frboxes and 61231 horizontal wires in 6 frboxes.
+        Completing 30% with 237431 violations.
+
+Cause
+-----
+
+The router takes every net that has guides, and a routed database keeps
+the guides of all its nets. On hsr_coarse's F1 route 18,453 of 18,507 nets
+carry guides and wires alike, so track assignment laid 143,265 new wires
+for 7 changed nets, on top of the old ones.
+
+Fix
+---
+
+flow/eco_round.tcl now clears the guides of every net whose pins did not
+change, after the incremental global route has made guides for the changed
+ones. The round is, in order:
+
+- extraction in a session of its own (the extractor adds shapes to the
+  database), with the deck's via resistance on the cut layers, as the
+  sign-off sets it;
+- the routed database with that SPEF at SS and FF, every placed cell
+  locked and each net's pins noted, incremental global route started;
+- the edits: slew and capacitance repair, hold repair with buffers, and at
+  the top the port registers' clocks and the partitions' windows;
+- legalization of new cells only, wires removed on every net whose pins
+  changed or whose cells moved or changed size, incremental global route
+  ended, guides cleared on the other nets, detailed route, antenna check.
+
+Run C1: hsr_coarse, F1 route
+----------------------------
+
+The round ran on a copy of hsr_coarse's 5_4_route.odb of run F1 at three
+threads, on a loaded machine::
+
+    eco before: setup_ss_ps -6.8 hold_ff_ps -2.1 hold_ss_ps 0.9
+    [INFO RSZ-0032] Inserted 37 hold buffers.
+    eco after: setup_ss_ps -6.8 hold_ff_ps 8.0 hold_ss_ps 21.2
+    eco round: 38 cells new, moved or resized, 76 nets changed, 38 wires removed
+    eco round: guides kept on 76 nets
+    [INFO DRT-0184] Done with 415 vertical wires in 2 frboxes and 291 horizontal wires in 6 frboxes.
+    [INFO DRT-0199]   Number of violations = 145.
+    [INFO DRT-0199]   Number of violations = 42.
+    [INFO DRT-0199]   Number of violations = 42.
+
+Hold at FF went from -2.1 to +8.0 ps on the round's estimate, and the
+global route of the changed nets was small (706 track-assigned wires
+against 143,265 before). The detailed router then kept 42 violations
+through three iterations while its memory grew from 6 GB to 16 GB, and the
+run was stopped. A net without guides cannot be ripped up, so a violation
+between a new cell and a neighbouring net that kept its wires had no way
+out. Setup was not repaired either: -6.8 ps before and after.
+
+Two changes followed. Nets whose M1 to M3 guides cross a new or moved cell
+are laid again with their own guides, as the changed nets are. Setup is
+repaired by threshold swaps on the extracted wires, since repair_timing
+-setup builds its trees from global routes, which a routed database read
+anew does not hold::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place2653/Y' and net 'net2572' at grid (28215, 77235): found route to 1 pins, expected 7
+
+Without the incremental global route started, the same command crashed in
+the global router's callback (signal 11 in grt::GlobalRouter::addDirtyNet),
+which was the crash met in F1. On C1's database the swaps took setup from
+-6.8 to +4.8 ps in five swaps, with hold unchanged.
