@@ -109,7 +109,7 @@ proc eco_round_end {out_odb} {
   # round kept 42 violations between new cells and such nets through every
   # iteration while the router's memory grew to 16 GB (run C1).
   set bin [dbu 2.0]
-  set margin [dbu 0.3]
+  set margin [dbu 1.0]
   set areas [dict create]
   foreach inst $moved {
     set box [$inst getBBox]
@@ -143,6 +143,32 @@ proc eco_round_end {out_odb} {
       if {$hit} { break }
     }
     if {$hit} {
+      dict set changed [$net getName] 1
+      incr neighbours
+    }
+  }
+  # So are the nets of the cells beside them, whose pins the new cells'
+  # wires can shut off: the router stopped on hsr_coarse's c1_stamp[5]_reg/SI
+  # with no access point after 50 minutes (DRT-1231, run C2).
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set hit 0
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$hit} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin && !$hit} {incr y} {
+        if {![dict exists $areas $x,$y]} { continue }
+        foreach area [dict get $areas $x,$y] {
+          if {[$box xMin] < [lindex $area 2] && [$box xMax] > [lindex $area 0] &&
+              [$box yMin] < [lindex $area 3] && [$box yMax] > [lindex $area 1]} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {!$hit || [[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} { continue }
       dict set changed [$net getName] 1
       incr neighbours
     }
@@ -186,8 +212,30 @@ proc eco_round_end {out_odb} {
   }
   puts "eco round: guides kept on $kept nets"
 
+  # A pin that still finds no access point stops the router (DRT-1231). Its
+  # net is laid again as well, and the router runs once more.
   set report $::out_dir/backend_logs/eco_drt_violations.rpt
-  detailed_route -output_drc $report -verbose 1
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} { break }
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] }
+    if {$inst eq "NULL"} { error "eco round: no instance for $pin_name" }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "eco round: no access point at $pin_name, net [$net getName] laid again"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set changed [$net getName] 1
+    global_route
+    foreach other [$block getNets] {
+      if {![dict exists $changed [$other getName]]} { $other clearGuides }
+    }
+  }
   if {[check_antennas] > 0} {
     repair_antennas -iterations 5 -ratio_margin 30
     detailed_route -output_drc $report -verbose 1
