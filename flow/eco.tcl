@@ -200,10 +200,11 @@ stage_log "port clocks"
 # window is its clock pin's arrival plus its own insertion delay. One round
 # makes one step on each partition that is off: an early one gets a pad in
 # front of its pin, or its last pad a size smaller; a late one gets its last
-# pad a size larger, or loses it at the largest, or else one buffer of its
-# own chain a threshold faster. Stepping every chain buffer at once and
-# sizing pads without their wires swung the partitions between 59 ps early
-# and 20 ps late (run R11).
+# pad a size larger, or else one buffer of its own chain a threshold
+# faster, and loses its last pad only when no buffer is left to speed up.
+# Stepping every chain buffer at once and sizing pads without their wires
+# swung the partitions between 59 ps early and 20 ps late (run R11), and a
+# pad of about 50 ps taken out again at once swung them by that much (R12).
 proc chain_buffers {iterm} {
   set buffers {}
   set net [$iterm getNet]
@@ -285,20 +286,25 @@ if {$level eq "adige_hsr"} {
         incr hierarchy_pads
       } elseif {$pad ne "" && $size < [llength $pad_masters] - 1} {
         $pad swapMaster [lindex $pad_masters [expr {$size + 1}]]
-      } elseif {$pad ne ""} {
-        set input [[$pad findITerm A] getNet]
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy [$iterm getNet]
-        $iterm connect $input
-        dict set pads $name [lrange [dict get $pads $name] 0 end-1]
-        incr hierarchy_pads -1
       } else {
+        set swapped 0
+        set own [expr {[dict exists $pads $name] ? [dict get $pads $name] : {}}]
         foreach buffer [chain_buffers $iterm] {
+          if {[lsearch -exact $own $buffer] >= 0} { continue }
           set faster [faster_master [[$buffer getMaster] getName]]
           if {$faster eq ""} { continue }
           $buffer swapMaster [[ord::get_db] findMaster $faster]
           incr hierarchy_swaps
+          set swapped 1
           break
+        }
+        if {!$swapped && $pad ne ""} {
+          set input [[$pad findITerm A] getNet]
+          odb::dbInst_destroy $pad
+          odb::dbNet_destroy [$iterm getNet]
+          $iterm connect $input
+          dict set pads $name [lrange [dict get $pads $name] 0 end-1]
+          incr hierarchy_pads -1
         }
       }
       set changed 1

@@ -72,3 +72,40 @@ Without the incremental global route started, the same command crashed in
 the global router's callback (signal 11 in grt::GlobalRouter::addDirtyNet),
 which was the crash met in F1. On C1's database the swaps took setup from
 -6.8 to +4.8 ps in five swaps, with hold unchanged.
+
+Run C2: neighbouring nets
+-------------------------
+
+With the nets over the new cells laid again (837 of them besides the 76
+changed ones), the router went from 2,728 violations after the first pass
+to 117 after the second, and then stopped in the third::
+
+    [ERROR DRT-1231] Pin c1_stamp\[5\]_reg/SI does not have access point
+
+The nets of every cell within 1 um of a new or moved cell are now laid
+again too, and a pin that still finds no access point has its net laid
+again and the router run once more, up to three times.
+
+Runs R10 and R11: the top
+-------------------------
+
+R10 rebuilt the top on the F1 partitions with the new grid and the round
+(commit 85125f0, four threads). Its detailed route ended with no violation,
+and the round at the top padded the stamp port registers' clocks (49 pads
+on 29 leaf nets) and each partition's clock pin, inserted 318 hold buffers
+and laid 2,626 nets again with no router marker. The round's own timing
+read +10.0 ps of hold at FF, but the final extraction read -37.9 ps, on
+the stamp port registers: the new clock nets had no wires in the round's
+timing. A pad on one leaf net measured::
+
+    before 559.7 ss, 257.9 ff
+    padded, no estimate 603.0 ss, 275.6 ff
+    padded, all estimated 700.0 ss, 312.7 ff
+    padded, estimated 613.5 ss, 278.6 ff
+
+The round now gives new and cut nets placement estimates and reads the
+extracted wires back for every other net after each clock step. R11 ran the
+round again with that change and swung the partitions between 59 ps early
+and 20 ps late, because every buffer of a chain stepped at once and pads
+were sized before their wires were estimated. It was stopped before its
+detailed route. The balance now makes one step on each partition a round.
