@@ -53,6 +53,15 @@ proc eco_round_begin {spef} {
     dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $status]
     if {$status eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
+
+  # The layers of the route step, so that new clock nets stay on M4 and up
+  # as the round's estimate takes them. In run R13 the round read +10.0 ps
+  # of hold at FF after its clock pads, and the final extraction -20.6 ps
+  # on the padded stamp port registers.
+  global level flow_dir
+  if {![namespace exists ::$level]} { source $flow_dir/levels/$level.tcl }
+  set top_layer [set ::${level}::top_layer]
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   global_route -start_incremental
 }
 
