@@ -199,21 +199,13 @@ proc eco_round_end {out_odb} {
 
   global_route -end_incremental
 
-  # A database read back from its DEF holds no guides, and the incremental
-  # route then lays none for the changed nets (DRT-0626 on the base's final
-  # database). A whole global route makes them, and the other nets' guides
-  # are cleared below as always.
-  set unguided 0
-  dict for {name flag} $changed {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unguided
-    }
-  }
-  if {$unguided > 0} {
-    puts "eco round: $unguided changed nets without guides, global route of the whole block"
-    global_route
-  }
+  # Every net then gets fresh guides from a whole global route, and only the
+  # changed ones keep them. A database read back from its DEF holds no
+  # guides (DRT-0626 on the base's final database), and run R13, whose
+  # neighbouring nets kept their old guides and whose round set no routing
+  # layers, had eight clock nets open at the sign-off, each short of one
+  # pin beside the round's new cells.
+  global_route
   set kept 0
   foreach net [$block getNets] {
     if {[dict exists $changed [$net getName]]} { incr kept; continue }
