@@ -812,7 +812,12 @@ session fails on:
 - a missing or empty netlist, SPEF, Liberty file or SDC, before anything is
   read,
 - a top that does not link or holds no instance of a partition,
-- a driver that is not annotated or only in part,
+- a driver with a load that is not annotated, or a driver annotated only in
+  part. Drivers that have nothing to extract are counted apart: outputs of
+  the tree builder's dummy loads left without a net (1,453 on runs R9 and
+  F1) and SRAM read-data outputs whose nets nothing reads (140, bits 63 to
+  29 of each slice's third FIFO SRAM). Every listed driver is classified,
+  and the count must equal OpenSTA's,
 - a line of the slack, total or annotation reports that matches none of the
   expected forms, or one of those reports that is empty,
 - a worst path whose slack differs from the worst slack,
@@ -832,6 +837,16 @@ slice's SPEF, and the session there must fail on the missing file::
 
   FAIL files: 3 netlists and parasitics, 16 libraries, missing: build/checks/flat_timing/bad_root/hsr_slice/views/hsr_slice.spef
   flat_timing func ss: 0 passed, 1 failed
+
+A second copy has the top's SPEF without its first net from hsr_coarse into
+a slice and its first net within the top, and must fail on exactly one
+driver with a load and one driver annotated in part::
+
+  FAIL annotation: 1594 unannotated drivers and 1594 listed, 1 with a load, 0 not found, 1453 unconnected and 140 without a load, 1 partially annotated
+
+The top's SDC adds the partitions' view allowance at their clock pins (see
+the constraints notes) only when the partitions are read as views, so flat
+timing, which reads their netlists, leaves it out.
 
 A first session on the placed and clock-tree netlists with estimated SPEF
 (FLAT_ROOT pointing at a copy of them) read and linked every level in about

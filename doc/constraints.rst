@@ -76,6 +76,33 @@ one session and one corner each, are:
    * - timing
      - build/<level>/views/<level>_ss.lib, _tt.lib, _ff.lib
 
+write_timing_model drops set_timing_derate, so a view holds its clock and
+data delays at nominal. Flat timing on run R9 read 11.5 ps less hold slack
+into hsr_coarse than the top did with the views, on a capture clock of
+176.9 ps and a data path of 58.8 ps inside the partition at FF. The top's
+SDC therefore adds 5% of each partition's latest insertion delay and 3 ps
+of input path as clock uncertainty at the partition's clock pin, on top of
+the clock's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Latest insertion delay, SS / FF (ps)
+     - Extra setup at SS (ps)
+     - Extra hold at FF (ps)
+   * - hsr_coarse
+     - 377 / 178
+     - 22
+     - 12
+   * - hsr_slice
+     - 478 / 216
+     - 27
+     - 14
+
+Flat timing, which reads the partitions' netlists, sets ``::flat_timing``
+and leaves the allowance out.
+
 Top port budgets
 ----------------
 

@@ -191,6 +191,86 @@ count.
      - 0
      - 1,500
      - top_route.rst
+   * - C1
+     - hsr_coarse
+     - routed round, stopped in detailed route
+     - -6.8
+     - -18.1
+     - +8.0 est.
+     -
+     - 42
+     -
+     - eco_round.rst
+   * - C2
+     - hsr_coarse
+     - routed round, stopped (DRT-1231)
+     - +4.8 est.
+     - 0
+     - +8.0 est.
+     -
+     - 96
+     -
+     - eco_round.rst
+   * - R10
+     - adige_hsr
+     - final, extracted
+     - 45.3
+     - 0
+     - -37.9
+     - 0
+     - 0
+     - 1,496
+     - eco_round.rst
+   * - R11
+     - adige_hsr
+     - routed round, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_round.rst
+   * - R12
+     - adige_hsr
+     - routed round, stopped
+     - 103.4 est.
+     - 0
+     - +10.0 est.
+     -
+     -
+     -
+     - eco_round.rst
+   * - R13
+     - adige_hsr
+     - final, extracted
+     - 53.2
+     - 0
+     - -20.6
+     - 0
+     - 0
+     - 1,501
+     - eco_round.rst
+   * - S1
+     - hsr_slice
+     - final, sign-off
+     - 9.0
+     - 0
+     - -4.6
+     - 0
+     - 0
+     - 3,889
+     - clean_signoff.rst
+   * - S1
+     - hsr_coarse
+     - final, sign-off
+     - -6.4
+     - -11.3
+     - -3.0
+     - 0
+     - 0
+     - 2,554
+     - clean_signoff.rst
 
 R1 to R9 ran the top with ``make`` on the partitions' views of F1, held as
 they are (``make -o`` on the views). Slack for R1 is after its clock tree,
@@ -206,3 +286,14 @@ eedf91f). P4 is a rebuild of every level from a clean checkout of commit
 at four threads. Its partition figures repeat exactly those of the same flow
 run before it at the same thread count. That earlier run had the top's east
 strip at 12.096 um, over the 12 um channel limit, and gave +7.2 ps there.
+
+C1 and C2 ran the routed repair round on copies of hsr_coarse's F1 route at
+three and four threads; their slack is the round's own estimate. R10 to R13
+ran the top on the partitions' F1 views, as R1 to R9 did, with the channel
+straps, the M7 pitch of run I2 (top_ir.rst) and the routed round, at four
+threads. R11 to R13 repeated only the round and the finishing stage on R10's
+route. S1 is ``make signoff`` from a clean clone of commit 53ab90f
+(clean_signoff.rst); its slack is the sign-off command's, worst over the
+corners. Runs E0 to E3 of the ECO revision ran in a scratch clone and are
+described in the specification's ECO revision section.
+
