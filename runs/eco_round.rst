@@ -109,3 +109,57 @@ round again with that change and swung the partitions between 59 ps early
 and 20 ps late, because every buffer of a chain stepped at once and pads
 were sized before their wires were estimated. It was stopped before its
 detailed route. The balance now makes one step on each partition a round.
+
+Runs R12 and R13
+----------------
+
+R12 repeated the round with one step a partition a round, and swung
+hsr_coarse between 27.5 ps early and 22.7 ps late: a BUFx12 pad at its pin
+adds about 50 ps, and the late branch took the pad out again. It was
+stopped in its detailed route. R13 speeds up one chain buffer of a late
+partition before a pad goes, and brought every partition within 5 ps of the
+top's centre in three rounds::
+
+    hierarchy round 0: top centre 633.7 ps, u_coarse -27.5, u_slice0 -47.6, u_slice1 -31.8, u_slice2 -47.2, u_slice3 -32.5
+    hierarchy round 3: top centre 633.7 ps, u_coarse +4.8, u_slice0 -2.0, u_slice1 +2.9, u_slice2 -1.7, u_slice3 +2.3
+    [INFO RSZ-0032] Inserted 399 hold buffers.
+    eco round: 434 cells new, moved or resized, 3588 nets changed, 3154 wires removed
+    eco round: 0 router markers
+
+The sign-off run on R13 (build/signoff/adige_hsr_r13 of its scratch
+build, on the F1 partitions' views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R9
+     - R13
+   * - ir
+     - 69.4% VDD, 70.0% VSS
+     - passes
+   * - clocks, port skew at SS
+     - 75.9 ps early, 561 of 1,258 over
+     - passes
+   * - clocks, clock slew at TT
+     - 60.58 ps, 1 pin
+     - 64.6 ps, 8 pins behind the round's BUFx4 pads
+   * - slack, hold
+     - -7.3 ps at FF, 87 endpoints
+     - -3.8 ps at TT, 9 endpoints
+   * - routing, lvs, parasitics
+     - pass
+     - 8 clock nets open
+   * - electrical
+     - pass
+     - pass
+
+Flat timing on R13 read hold -2.76 ps at FF (-19.83 ps on R9), setup
++6.08 ps at SS, and a skew of 119.5 ps at SS (574.3 to 693.8 ps; 140.6 ps on
+R9). The round centres the partitions' windows from the latency in their
+views, and flat timing finds the partitions' latest registers later than
+that. The round's own timing still read +10.0 ps of hold where the final
+extraction read -20.6 ps, and the eight open clock nets each miss one pin
+beside the round's new cells. The round now sets the route step's routing
+layers and gives every changed net fresh guides from a whole global route.
+That version (R14) had not finished when this was written.
