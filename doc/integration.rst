@@ -240,9 +240,11 @@ stalled cycles and stays 139 advances.
 Power
 -----
 
-Supplies are VDD and VSS. The top's supply pins are its M7 straps, 32 of
-each net, 0.544 um wide at a 10.8 um pitch over the whole die, which the
-cluster's grid must reach from above. The 3% static drop is split 1% for
+Supplies are VDD and VSS. The top's supply pins are its M7 straps, 31 of
+each net, 0.544 um wide: 29 at an 11.412 um pitch over the partitions, with
+a VDD strap over every slice's centre line, and one pair in each of the
+west and east strips (the floorplan notes give the positions). The
+cluster's grid must reach them from above. The 3% static drop is split 1% for
 the top and 2% for each partition.
 
 .. list-table::
@@ -258,8 +260,9 @@ the top and 2% for each partition.
      - within 2%
      - F1
    * - static drop, top
-     - 69.4% on VDD, 70.0% on VSS, worst in the west strip
-     - R9, not met
+     - within 1% (69.4% on VDD and 70.0% on VSS in R9, before the channel
+       straps)
+     - R13, on the F1 partitions
 
 Scan and modes
 --------------
@@ -294,19 +297,15 @@ Open items
 
 These items of the sign-off's pending list are open:
 
-- Top hold misses at FF by up to 7.3 ps on 87 endpoints (input ports and
-  stamp registers into hsr_coarse), R9.
-- Top port skew at SS, the stamp port registers up to 75.9 ps before the
-  port registers' mean, and clock slew 60.58 ps against 60 ps at TT, R9.
-- Top static drop of about 70% against 1%, R9.
-- Partition hold misses of 3.7 ps (hsr_coarse) and 3.0 ps (hsr_slice), and
-  slew on a few high-fanout nets in both, F1. The top's levels check stays
-  open until they close.
-- Skew across the hierarchy of 140.6 ps against 100 ps, R9.
-- Flat timing across the levels, -19.8 ps hold at FF and 1,593 drivers
-  without extracted parasitics, R9.
-- The ECO revision is not built in the project's build folder, because the
-  routed round takes no route guides from the base's final database. Its
-  sign-off run is not yet made.
+- Top hold misses by up to 3.8 ps at TT on 9 endpoints, clock slew 64.6 ps
+  against 60 ps at TT on 8 stamp port registers, and 8 clock nets left open
+  by the routed repair round, R13 on the F1 partitions.
+- hsr_coarse clock slew 61.3 ps at TT, setup -6.4 ps at an output, hold
+  -3.0 ps; hsr_slice hold -4.6 ps; slew on a few high-fanout nets in both,
+  S1. The top's levels check stays open until they close.
+- Skew across the hierarchy of 119.5 ps at SS against 100 ps, R13.
+- Flat timing across the levels, -2.76 ps hold at FF, R13.
+- The ECO revision is built only in a scratch clone (E3). Its sign-off run
+  is not yet made.
 - Mutants that survive signoff's draws, with the reasons in the pending
   list.
