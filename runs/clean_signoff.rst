@@ -55,3 +55,42 @@ flow now sets it too (commit 82c742b).
 The clock slew miss is new to this run. The tree step sets no slew target
 of its own, and the clusters of up to 30 sinks within 60 um leave leaf nets
 close to the 60 ps bar at TT. It is open.
+
+Top and own checks
+------------------
+
+The top was built on S1's partitions with the flow of commit 53ab90f, that
+is before the channel straps and the routed repair round, and routed with
+no violation (setup +47.9 ps at SS on its own extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - sign-off verdict
+     - FAIL: 25 passed; failed record; open ir, slack, clocks, levels
+   * - ir
+     - 85.6% on VDD (delaybuf_2_clk at 187.92, 152.82 um), 68.3% on VSS,
+       the old grid
+   * - slack
+     - hold -16.4 ps at FF on 51 endpoints (tile_upd_data[19] into its port
+       register), -4.5 ps at TT
+   * - clocks
+     - port skew at SS 64.1 ps (stamp port registers early, 561 of 1,258
+       over 45.45 ps)
+   * - record
+     - setup +47.9 ps against +90.5 ps and wire length 65,687 um against
+       67,267 um in runs/signoff.csv, which holds R9
+   * - check_targets
+     - hsr_slice fails on skew with its SRAM clock pins, 108.8 ps, exactly
+       as in F1; hsr_coarse 82.7 ps and the top 57.3 ps pass
+   * - four-state simulation
+     - passes, and fails with a cut reset
+   * - scan shift simulation
+     - passes on every level, and fails on a cut chain
+
+The slice's tree step repeats exactly (108.8 ps in F1 and S1). The top's
+IR, port skew and hold misses are those that R13 takes on with the current
+flow (eco_round.rst, top_ir.rst). Flat timing of S1 was still running at
+this record.
