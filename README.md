@@ -14,8 +14,11 @@ the specification's RTL freeze section). A `make signoff` from a clean
 checkout of commit 53ab90f (run S1, runs/clean_signoff.rst) rebuilt both
 partitions with no routing violation: hsr_slice is OPEN (hold -4.6 ps, slew)
 and hsr_coarse FAILS on clock slew (61.3 ps at TT against 60) besides its
-open setup (-6.4 ps), hold and slew; its top and own checks had not finished
-when this was written. The flow has since gained a routed repair round
+open setup (-6.4 ps), hold and slew. Its top, still with the flow before
+the channel straps and the routed round, FAILS on record and is open on IR
+drop (85.6%), hold, port skew and levels; the four-state and scan shift
+simulations pass, and check_targets fails on the slice's skew with SRAM
+clock pins (108.8 ps). The flow has since gained a routed repair round
 with hold buffers (runs/eco_round.rst), SRAM clock taps on the register
 tree, slew margins, and top-level power straps for every channel
 (runs/top_ir.rst). On the F1 partitions the top built with it (run R13)
