@@ -162,4 +162,20 @@ that. The round's own timing still read +10.0 ps of hold where the final
 extraction read -20.6 ps, and the eight open clock nets each miss one pin
 beside the round's new cells. The round now sets the route step's routing
 layers and gives every changed net fresh guides from a whole global route.
-That version (R14) had not finished when this was written.
+
+R14 ran that version on R10's route. Its detailed route ended with no
+marker, and its sign-off run reads nearly as R13: ir passes, hold misses
+by 4.4 ps at SS, 3.9 ps at TT and 4.0 ps at FF on 6 to 17 endpoints
+(stamp_data[273] into its port register), clock slew 61.7 ps at TT on six
+stamp port registers, and the same eight clock nets open::
+
+    fail opens: 8 of 13446 signal nets open: net4671 (clkbuf_leaf_8_clk_regs/A on M1 at 333.963 148.095 um does not reach clkbuf_leaf_7_clk_regs/A), clknet_leaf_3_clk_regs (top_clock_pad_11/A on M1 at 173.583 154.305 um does not reach clkbuf_leaf_3_clk_regs/Y), ...
+
+So neither the guides nor the layers caused them. Every open pin is a
+clock buffer's input on M1 in the north channel or the east strip, where
+the new M7 pair of the east strip and the channels' new stacks stand.
+R10's own route was not signed off, so whether the opens come from the
+round or from the route on the new grid is not known yet. The flow's final
+report reads hold 15 to 30 ps worse than the sign-off on the stamp inputs,
+because it times SS and FF in one session and the port budgets count from
+the mean clock arrival; the sign-off times one corner at a time.

@@ -251,6 +251,16 @@ count.
      - 0
      - 1,501
      - eco_round.rst
+   * - R14
+     - adige_hsr
+     - final, sign-off
+     - 48.8
+     - 0
+     - -4.4
+     - 0
+     - 0
+     - 1,501
+     - eco_round.rst
    * - S1
      - hsr_slice
      - final, sign-off
