@@ -23,8 +23,9 @@ with hold buffers (runs/eco_round.rst), SRAM clock taps on the register
 tree, slew margins, and top-level power straps for every channel
 (runs/top_ir.rst). On the F1 partitions the top built with it (run R13)
 passes the sign-off's static IR drop (69.4% before) and port skew, misses
-hold by up to 3.8 ps on 9 endpoints, clock slew by 4.6 ps, and has 8 clock
-nets left open by the round, which the next run of the round addresses.
+hold by up to 3.8 ps on 9 endpoints and clock slew by 4.6 ps, and has 8
+clock nets open after the round; a second version of the round (R14) left
+the same 8 open, and their cause is not traced yet.
 Flat timing across the levels on R13 misses hold by 2.8 ps and the 100 ps
 skew target (119.5 ps). The ECO revision's scripts, sign-off configuration
 and checks are written and the revision was built in a scratch clone only.
