@@ -90,7 +90,31 @@ no violation (setup +47.9 ps at SS on its own extraction).
    * - scan shift simulation
      - passes on every level, and fails on a cut chain
 
+Flat timing on S1's final netlists and SPEF, with the script of commit
+53ab90f, which still counts every unannotated driver as a failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Slack
+     - Skew across the levels
+   * - func at SS
+     - setup +9.02 ps
+     - 133.2 ps (543.6 to 676.8 ps), fails
+   * - func at FF
+     - hold -14.52 ps (-1,164.3 ps in all), fails
+     - 72.4 ps
+   * - shift at SS
+     - setup +708.0 ps
+     - 47.0 ps
+   * - shift at FF
+     - hold -7.46 ps, fails
+     - 36.8 ps
+
+The bad-input run fails as it must. ``make signoff`` took 5 h 8 min and
+ended with 'make signoff: failed'.
+
 The slice's tree step repeats exactly (108.8 ps in F1 and S1). The top's
-IR, port skew and hold misses are those that R13 takes on with the current
-flow (eco_round.rst, top_ir.rst). Flat timing of S1 was still running at
-this record.
+IR, port skew and hold misses are those that R13 and R14 take on with the
+current flow (eco_round.rst, top_ir.rst).
