@@ -30,13 +30,15 @@ OWN_CHECKS := $(addprefix check-targets-,$(SIGNOFF_LEVELS)) four-state-sim \
   check-eco-count check-eco-count-bad
 
 # The two partitions are built side by side first (each stage pins its own
-# thread count), since the top reads both.
+# thread count), since the top reads both. Their sign-off runs then go
+# alongside the top's build, which reads only their views, and the top's
+# own run follows them. -k keeps the top building when a partition's run
+# fails.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 $(addprefix backend-,$(PARTITIONS)) || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix backend-,$(PARTITIONS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j3 $(addprefix signoff-,$(PARTITIONS)) backend-$(TOP) || status=1; \
+	$(MAKE) --no-print-directory signoff-$(TOP) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

@@ -310,3 +310,102 @@ proc move_cut_off_cells {} {
   puts "move_cut_off_cells: $moved cells moved"
   return $moved
 }
+
+# CLOCK SLEW
+# A leaf net of the tree can hold a few registers far from the rest: in
+# hsr_coarse (run S1) one BUFx12 drove 25 registers, five of them 50 um
+# away, and those five read 61.3 ps of clock slew at TT against the 60 ps
+# limit while the rest read 42 ps. Placement estimates at SS read 69.5 ps
+# there, and the routed TT slew of such far sinks came out at 0.88 times
+# the estimate, so a net whose worst sink reads over 62 ps at SS (about
+# 55 ps at TT) is split: its sinks fall into two groups by location (two
+# means, seeded at the driver and at the farthest sink), and the far group
+# gets a copy of the driver at its centre, fed from the driver's own input,
+# so that it keeps the same number of stages. Dummy loads stay with the
+# driver. Only nets whose driver's name matches the pattern are looked at,
+# and the estimate command times the new nets. Returns the number of nets
+# split.
+proc split_slow_clock_nets {limit_ps {passes 3} {pattern *} {estimate {estimate_parasitics -placement}}} {
+  set block [ord::get_db_block]
+  set split 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set slow {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} { continue }
+      set driver NULL
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        lappend sinks $iterm
+      }
+      if {$driver eq "NULL" || [llength $sinks] < 4} { continue }
+      set master [[$driver getInst] getMaster]
+      if {![string match BUF* [$master getName]]} { continue }
+      if {![string match $pattern [[$driver getInst] getName]]} { continue }
+      set worst 0.0
+      foreach iterm $sinks {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+      }
+      if {$worst > $limit_ps} { lappend slow [list $net $driver $sinks $worst] }
+    }
+    if {[llength $slow] == 0} { break }
+    foreach item $slow {
+      lassign $item net driver sinks worst
+      set source [$driver getInst]
+      lassign [$source getLocation] dx dy
+      set points {}
+      set far_distance -1
+      foreach iterm $sinks {
+        if {[string match clkload* [[$iterm getInst] getName]]} { continue }
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend points [list $iterm $x $y]
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > $far_distance} { set far_distance $distance; set far [list $x $y] }
+      }
+      set near [list $dx $dy]
+      for {set step 0} {$step < 8} {incr step} {
+        set groups [dict create near {} far {}]
+        foreach point $points {
+          lassign $point iterm x y
+          set to_near [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
+          set to_far [expr {abs($x - [lindex $far 0]) + abs($y - [lindex $far 1])}]
+          dict lappend groups [expr {$to_far < $to_near ? "far" : "near"}] $point
+        }
+        foreach side {near far} {
+          set members [dict get $groups $side]
+          if {[llength $members] == 0} { continue }
+          set sx 0
+          set sy 0
+          foreach point $members { incr sx [lindex $point 1]; incr sy [lindex $point 2] }
+          set $side [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+        }
+      }
+      if {[llength [dict get $groups far]] == 0 || [llength [dict get $groups near]] == 0} { continue }
+      set copy [odb::dbInst_create $block $master clock_split_$::clock_splits]
+      set branch [odb::dbNet_create $block clock_split_$::clock_splits]
+      $branch setSigType CLOCK
+      incr ::clock_splits
+      [$copy findITerm A] connect [[$source findITerm A] getNet]
+      [$copy findITerm Y] connect $branch
+      foreach point [dict get $groups far] {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $copy setLocation {*}$far
+      $copy setPlacementStatus PLACED
+      $source setLocation {*}$near
+      puts [format "clock slew: %s at %.1f ps split, %d of %d sinks to %s" [$net getName] $worst \
+        [llength [dict get $groups far]] [llength $points] [$copy getName]]
+      incr split
+    }
+    detailed_placement
+    uplevel #0 $estimate
+  }
+  return $split
+}
+set ::clock_splits 0

@@ -215,6 +215,12 @@ lassign [register_arrivals $sram_root] arrivals mean free_offset
 puts [format "balance: %d trunk buffers out, %d nets padded with %d buffers, free registers %+.1f ps from %.1f ps" \
   $removed $padded $pads $free_offset $mean]
 
+# CLOCK SLEW
+# Leaf nets whose farthest registers read over 62 ps at SS are split
+# (split_slow_clock_nets in common.tcl), ahead of the SRAM taps, which
+# read the registers' mean.
+puts "clock slew: [split_slow_clock_nets 62.0] nets split"
+
 # SRAM BRANCHES
 # They follow the balance step, so that the targets start from the final
 # mean. The target first is the registers' mean arrival at SS. It then

@@ -192,6 +192,13 @@ if {$level eq "adige_hsr"} {
     reestimate
   }
 }
+# A BUFx4 pad drives the port registers of a whole leaf net, and on run R13
+# eight of them read 64.6 ps of clock slew at TT against 60. Pad nets whose
+# registers read over 62 ps at SS get a second pad for the far ones
+# (split_slow_clock_nets in common.tcl).
+if {$level eq "adige_hsr"} {
+  puts "port clock slew: [split_slow_clock_nets 62.0 2 port_clock_pad_* reestimate] pad nets split"
+}
 stage_log "port clocks"
 
 # HIERARCHY BALANCE
