@@ -43,9 +43,11 @@ proc eco_round_begin {spef} {
   remove_fillers
 
   set ::eco_pins [dict create]
+  set ::eco_wired [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
     dict set ::eco_pins [$net getName] [eco_net_pins $net]
+    if {[$net getWire] ne "NULL"} { dict set ::eco_wired [$net getName] 1 }
   }
   set ::eco_cells [dict create]
   foreach inst [$block getInsts] {
@@ -198,6 +200,22 @@ proc eco_round_end {out_odb} {
     [llength $moved] [dict size $changed] $cleared]
 
   global_route -end_incremental
+
+  # The incremental global route also takes the wires off the nets of a
+  # cell whose master was swapped, a threshold swap included, while such a
+  # net's pins stay as they were. On runs R13 and R14 the eight clock nets
+  # at the buffers that the clock steps sped up were left with neither
+  # wires nor guides, and sign-off found them open. A net that had wires
+  # and has none now is laid again like a changed one.
+  set unwired 0
+  dict for {name flag} $::eco_wired {
+    if {[dict exists $changed $name]} { continue }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} { continue }
+    dict set changed $name 1
+    incr unwired
+  }
+  puts "eco round: $unwired nets lost their wires in the incremental global route"
 
   # Every net then gets fresh guides from a whole global route, and only the
   # changed ones keep them. A database read back from its DEF holds no
