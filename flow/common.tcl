@@ -323,9 +323,11 @@ proc move_cut_off_cells {} {
 # gets a copy of the driver at its centre, fed from the driver's own input,
 # so that it keeps the same number of stages. Dummy loads stay with the
 # driver. Only nets whose driver's name matches the pattern are looked at,
-# and the estimate command times the new nets. Returns the number of nets
-# split.
-proc split_slow_clock_nets {limit_ps {passes 3} {pattern *} {estimate {estimate_parasitics -placement}}} {
+# and the estimate command times the new nets. A net whose sinks spread
+# over more than max_span_um (half the perimeter of their box; 0 for no
+# limit) is split as well, since the estimate can read a long routed net
+# short. Returns the number of nets split.
+proc split_slow_clock_nets {limit_ps {passes 3} {pattern *} {estimate {estimate_parasitics -placement}} {max_span_um 0}} {
   set block [ord::get_db_block]
   set split 0
   for {set pass 0} {$pass < $passes} {incr pass} {
@@ -343,12 +345,21 @@ proc split_slow_clock_nets {limit_ps {passes 3} {pattern *} {estimate {estimate_
       if {![string match BUF* [$master getName]]} { continue }
       if {![string match $pattern [[$driver getInst] getName]]} { continue }
       set worst 0.0
+      set xs {}
+      set ys {}
       foreach iterm $sinks {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set slew [get_property $pin slew_max]
         if {$slew > $worst} { set worst $slew }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
       }
-      if {$worst > $limit_ps} { lappend slow [list $net $driver $sinks $worst] }
+      set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      if {$worst > $limit_ps || ($max_span_um > 0 && $span > $max_span_um)} {
+        lappend slow [list $net $driver $sinks $worst]
+      }
     }
     if {[llength $slow] == 0} { break }
     foreach item $slow {

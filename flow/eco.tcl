@@ -33,7 +33,6 @@ set_parasitics
 set_dont_use $dont_use_cells
 
 eco_round_begin $spef
-set before [eco_timing "eco before"]
 
 # New and cut nets get placement estimates, the others keep their extracted
 # wires. A clock pad read 43 ps at SS without its wires, 54 ps with them,
@@ -44,6 +43,24 @@ proc reestimate {} {
   read_spef -corner ss $spef
   read_spef -corner ff $spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read before the parasitics, it picked
+# that register on unloaded wires, and the clock steps below move the mean
+# (592.3 to 615.9 ps at SS over the port-clock steps of run R15), so the
+# round's hold repair saw the input budgets up to 24 ps later than sign-off
+# did: R15 missed hold at its input ports by 3.1 ps at SS and 7.3 ps at FF
+# (tile_upd_data into the top's latest port registers). The SDC is read
+# again once the wires are in and again after the clock steps, each time
+# followed by the parasitics, since a load set by a later SDC is timed
+# wrongly until they are read again.
+proc reread_constraints {} {
+  read_sdc $::env(SDC)
+  set_false_path -from [get_ports scan_en]
+  reestimate
+}
+reread_constraints
+set before [eco_timing "eco before"]
 
 # PORT REGISTERS' CLOCK
 # Registers that a port reaches through logic, or that reach one, must see
@@ -164,7 +181,14 @@ if {$level eq "adige_hsr"} {
       foreach sink $sinks { set total [expr {$total + [lindex $sink 1]}] }
       set lead [expr {$mean - $total / [llength $sinks]}]
       if {$lead <= 35.0} { continue }
-      lassign [[[lindex $sinks 0 0] getInst] getLocation] x y
+      # The pads stand at the middle of their registers.
+      set x 0
+      set y 0
+      foreach sink $sinks {
+        lassign [[[lindex $sink 0] getInst] getLocation] sx sy
+        incr x [expr {$sx / [llength $sinks]}]
+        incr y [expr {$sy / [llength $sinks]}]
+      }
       set chain [$block findNet $net_name]
       for {set count 0} {$count < max(1, round($lead / 50.0))} {incr count} {
         set pad [odb::dbInst_create $block $pad_master port_clock_pad_$clock_pads]
@@ -192,19 +216,27 @@ if {$level eq "adige_hsr"} {
     reestimate
   }
 }
-# A BUFx4 pad drives the port registers of a whole leaf net, and on run R13
-# eight of them read 64.6 ps of clock slew at TT against 60. Pad nets whose
-# registers read over 62 ps at SS get a second pad for the far ones
-# (split_slow_clock_nets in common.tcl).
+# A BUFx4 pad drives the port registers of a whole leaf net, and on run R15
+# six of them read 61.6 ps of clock slew at TT against 60: one pad at the
+# north end of 20 stamp port registers that spread over 61 um of the west
+# strip, which the estimate read under 62 ps at SS. Pad nets whose
+# registers read over 62 ps at SS, or spread over more than 30 um, get a
+# second pad for the far ones (split_slow_clock_nets in common.tcl).
 if {$level eq "adige_hsr"} {
-  puts "port clock slew: [split_slow_clock_nets 62.0 2 port_clock_pad_* reestimate] pad nets split"
+  puts "port clock slew: [split_slow_clock_nets 62.0 2 port_clock_pad_* reestimate 30.0] pad nets split"
 }
 stage_log "port clocks"
 
 # HIERARCHY BALANCE
-# Each level's window of clk arrivals at SS is centred on the top's own, as
-# the clocking section of the specification budgets (5 ps). A partition's
-# window is its clock pin's arrival plus its own insertion delay. One round
+# Each level's mean clk arrival at SS is matched to the top's own, as the
+# clocking section of the specification budgets (5 ps). A partition's mean
+# is its clock pin's arrival plus its own mean insertion delay. The middle
+# of the top's window, which an earlier version matched, read 633.7 ps in
+# the round and 623.1 ps once routed and extracted (run R15), because 40
+# registers on one leaf net read 662 ps in the round and 644 ps at the end;
+# the mean over 2,062 registers moved by 1.5 ps (619.7 and 621.2 ps). With
+# the means matched, the skew across the levels is the widest level's own
+# window, since the top's window (42 ps) lies inside the slices' (76 ps). One round
 # makes one step on each partition that is off: an early one gets a pad in
 # front of its pin, or its last pad a size smaller; a late one gets its last
 # pad a size larger, or else one buffer of its own chain a threshold
@@ -228,7 +260,7 @@ proc chain_buffers {iterm} {
   return $buffers
 }
 
-proc level_centres {partition_pins} {
+proc level_means {partition_pins} {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
@@ -237,13 +269,15 @@ proc level_centres {partition_pins} {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   set arrivals [lsort -real $arrivals]
-  set centres [list [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "top registers: min %.1f mean %.1f max %.1f ps" [lindex $arrivals 0] $mean [lindex $arrivals end]]
+  set means [list $mean]
   foreach entry $partition_pins {
     lassign $entry inst iterm offset
     set pin [get_pins [$inst getName]/clk]
-    lappend centres [expr {[get_property $pin arrival_max_rise] + $offset}]
+    lappend means [expr {[get_property $pin arrival_max_rise] + $offset}]
   }
-  return $centres
+  return $means
 }
 
 set hierarchy_swaps 0
@@ -257,16 +291,16 @@ if {$level eq "adige_hsr"} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $sram_master} { continue }
     lassign [partition_latency [[$inst getMaster] getName] clk ss] low mean high
-    lappend partition_pins [list $inst [$inst findITerm clk] [expr {($low + $high) / 2.0}]]
+    lappend partition_pins [list $inst [$inst findITerm clk] $mean]
   }
   set pads [dict create]
   set pad_index 0
   for {set round 0} {$round < 8} {incr round} {
-    set centres [level_centres $partition_pins]
-    set target [lindex $centres 0]
+    set means [level_means $partition_pins]
+    set target [lindex $means 0]
     set changed 0
-    set line [format "hierarchy round %d: top centre %.1f ps" $round $target]
-    foreach entry $partition_pins centre [lrange $centres 1 end] {
+    set line [format "hierarchy round %d: top mean %.1f ps" $round $target]
+    foreach entry $partition_pins centre [lrange $means 1 end] {
       lassign $entry inst iterm offset
       set name [$inst getName]
       set error [expr {$centre - $target}]
@@ -322,6 +356,7 @@ if {$level eq "adige_hsr"} {
   }
 }
 stage_log "hierarchy balance"
+reread_constraints
 
 # REPAIR
 # Slew and capacitance first, on the extracted wires, then hold. The hold

@@ -53,6 +53,21 @@ if {[info exists ::env(VIEW_CORNER)]} {
   read_sdc $::env(SDC)
   read_spef $view_dir/$level.spef
 
+  # The clock ports get the transition that the top delivers at them, since
+  # the view's insertion delay is a single figure taken at that transition.
+  # Written at none, the views put the partitions' registers 13 to 18 ps
+  # earlier than flat timing did (run R15), 11.4 ps of it in the first
+  # clock buffer of hsr_slice (its SS view at 0 and at 30 ps). The figures
+  # are the top's slews at the partitions' pins in R15, rounded down:
+  # slices 29 to 30 ps at SS, 20 at TT and 16 at FF on clk, and hsr_coarse
+  # 35, 24 and 19; ring_clk about half of that.
+  set port_slews [dict create \
+    hsr_slice  {clk {ss 29 tt 20 ff 16} ring_clk {ss 15 tt 10 ff 7}} \
+    hsr_coarse {clk {ss 35 tt 24 ff 19} ring_clk {ss 17 tt 11 ff 8}}]
+  foreach clock {clk ring_clk} {
+    set_input_transition [dict get $port_slews $level $clock $corner] [get_ports $clock]
+  }
+
   # The view holds the block's own latency, not the source's.
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level \
