@@ -384,7 +384,8 @@ proc pick_stage {path} {
     if {$previous ne "" && [get_property $pin direction] eq "output"} {
       set name [get_full_name $pin]
       set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-      if {$inst ne "NULL" && [faster_master [[$inst getMaster] getName]] ne ""} {
+      if {$inst ne "NULL" && [faster_master [[$inst getMaster] getName]] ne "" &&
+          !([info exists ::skip_hold_buffers] && [string match hold* [$inst getName]])} {
         set delay [expr {$arrival - $previous}]
         if {$delay > $best_delay} {
           set best $inst
@@ -397,22 +398,35 @@ proc pick_stage {path} {
   return $best
 }
 
-set setup_swaps 0
-for {set round 0} {$round < 12} {incr round} {
-  set chosen {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                  -slack_max 3.0 -scenes ss] {
-    set inst [pick_stage $path]
-    if {$inst ne "" && [lsearch -exact $chosen $inst] < 0} { lappend chosen $inst }
+proc setup_swaps {} {
+  set swaps 0
+  for {set round 0} {$round < 12} {incr round} {
+    set chosen {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max 3.0 -scenes ss] {
+      set inst [pick_stage $path]
+      if {$inst ne "" && [lsearch -exact $chosen $inst] < 0} { lappend chosen $inst }
+    }
+    if {[llength $chosen] == 0} { break }
+    foreach inst $chosen {
+      $inst swapMaster [[ord::get_db] findMaster [faster_master [[$inst getMaster] getName]]]
+      incr swaps
+    }
   }
-  if {[llength $chosen] == 0} { break }
-  foreach inst $chosen {
-    $inst swapMaster [[ord::get_db] findMaster [faster_master [[$inst getMaster] getName]]]
-    incr setup_swaps
-  }
+  return $swaps
 }
-puts "setup: $setup_swaps threshold swaps"
+
+# Hold buffers may take setup slack (-allow_setup_violations): on run S2's
+# hsr_coarse six of them took the round's setup estimate from -3.6 to
+# -15.7 ps. Setup is swapped again after them, leaving the hold buffers as
+# they are.
+set setup_swaps [setup_swaps]
+puts "setup: $setup_swaps threshold swaps before hold repair"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -allow_setup_violations
+set ::skip_hold_buffers 1
+set late_swaps [setup_swaps]
+puts "setup: $late_swaps threshold swaps after hold repair"
+incr setup_swaps $late_swaps
 stage_log "repair"
 
 set after [eco_timing "eco after"]

@@ -179,3 +179,92 @@ round or from the route on the new grid is not known yet. The flow's final
 report reads hold 15 to 30 ps worse than the sign-off on the stamp inputs,
 because it times SS and FF in one session and the port budgets count from
 the mean clock arrival; the sign-off times one corner at a time.
+
+Run R15: the open clock nets
+----------------------------
+
+The eight open nets had wires in R14's route database (5_4_route) and none
+after the round. Each is a net of a buffer that the round's clock steps
+made faster by a threshold swap (seven drivers of late port registers and
+the partitions' chain buffers). A swap keeps the footprint and the pins,
+so the round neither counted those nets as changed nor kept their guides,
+but the incremental global route takes the wires off the nets of a cell
+whose master was swapped. Shown on R14's route database, in a session of
+its own::
+
+    before: wire _482dc0e3c2550000_p_odb__dbWire
+    master BUFx12_ASAP7_75t_R
+    after swap: wire _482dc0e3c2550000_p_odb__dbWire
+    after end_incremental: wire NULL
+
+(top_clock_pad_11 swapped to BUFx12_ASAP7_75t_L, net clknet_leaf_3_clk_regs.)
+The round now notes which nets have wires when it starts, and lays again
+every one that has none after ``global_route -end_incremental``. R15 ran the
+round of commit b411ab9 on R14's route database (four threads, 45 minutes)::
+
+    eco round: 434 cells new, moved or resized, 3588 nets changed, 3154 wires removed
+    eco round: 8 nets lost their wires in the incremental global route
+    eco round: guides kept on 3596 nets
+    eco round: 0 router markers
+
+The partitions' rounds swap thresholds for setup too, so they had the same
+fault; no partition round had reached sign-off before this fix.
+
+Sign-off on R15 (signoff run signoff/adige_hsr.toml --out
+build/signoff/adige_hsr_r15 in the scratch build; F1 partitions' views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R14
+     - R15
+   * - routing, lvs, parasitics
+     - 8 clock nets open
+     - pass
+   * - clocks, clock slew at TT
+     - 61.7 ps, 6 pins
+     - 61.6 ps, 6 pins (stamp_out[171] and its neighbours behind one BUFx4 pad)
+   * - slack, hold
+     - -4.4 ps at SS, -3.9 at TT, -4.0 at FF
+     - -3.1 ps at SS (stamp_data[273]), -2.7 at TT, -7.3 at FF on 40 endpoints (tile_upd_data into their port registers)
+   * - slack, setup
+     - +48.8 ps
+     - +92.7 ps
+   * - ir, electrical, port skew
+     - pass
+     - pass
+
+Flat timing on R15 (all four sessions ran): the annotation passes (1,593
+drivers with nothing to extract, none with a load), setup +6.08 ps at SS,
+skew 90.2 ps at SS (601.9 to 692.0 ps) and 57.5 ps at FF, hold -0.04 ps at
+FF on two FIFO write-data pins inside the F1 slices, and shift mode passes
+at both corners. Per level at SS (min, mean, max in ps)::
+
+    clk level u_coarse registers 3247 min 621.8 mean 643.2 max 681.4
+    clk level adige_hsr registers 2062 min 601.9 mean 621.2 max 644.3
+    clk level u_slice0 registers 4988 min 608.1 mean 640.8 max 684.5
+    clk level u_slice3 registers 4988 min 615.7 mean 648.3 max 692.0
+
+Three causes remained, each traced on R15:
+
+- Clock slew: pad port_clock_pad_24 (BUFx4) stood at the north end of its
+  20 stamp port registers, which spread over 61 um of the west strip
+  (y 82 to 143 um); the round's placement estimate read them under 62 ps
+  at SS, so nothing was split. Pads now stand at the middle of their
+  registers, and pad nets that spread over 30 um are split.
+- Input hold: the round read the SDC before the extracted wires, so the
+  port budgets' reference register was picked on unloaded wires, and the
+  port-clock steps then moved the mean from 592.3 to 615.9 ps. The round
+  now reads the SDC again after the wires and after the clock steps.
+- Centring: the round put the top's window middle at 633.7 ps, where the
+  extraction read 623.1 ps (40 registers of u_ring_master on one leaf net
+  read 662 ps in the round and 644 ps at the end, a probe of the round on
+  R14's route database), and the partitions' views put their registers
+  13 to 18 ps earlier than flat timing. The views were written with no
+  transition at the clock ports; hsr_slice's SS view gives 408.6 ps of
+  latest insertion delay at none and 420.0 ps at 30 ps. The top delivers
+  29 to 35 ps at SS, 20 to 24 at TT and 16 to 19 at FF at the partitions'
+  clk pins (R15). The views now take those transitions, and the round
+  matches the levels' mean arrivals, which moved by 1.5 ps between the
+  round and the extraction.

@@ -261,6 +261,16 @@ count.
      - 0
      - 1,501
      - eco_round.rst
+   * - R15
+     - adige_hsr
+     - final, sign-off
+     - 92.7
+     - 0
+     - -7.3
+     - 0
+     - 0
+     - 1,501
+     - eco_round.rst
    * - S1
      - hsr_slice
      - final, sign-off
@@ -301,7 +311,7 @@ C1 and C2 ran the routed repair round on copies of hsr_coarse's F1 route at
 three and four threads; their slack is the round's own estimate. R10 to R13
 ran the top on the partitions' F1 views, as R1 to R9 did, with the channel
 straps, the M7 pitch of run I2 (top_ir.rst) and the routed round, at four
-threads. R11 to R13 repeated only the round and the finishing stage on R10's
+threads. R11 to R15 repeated only the round and the finishing stage on R10's
 route. S1 is ``make signoff`` from a clean clone of commit 53ab90f
 (clean_signoff.rst); its slack is the sign-off command's, worst over the
 corners. Runs E0 to E3 of the ECO revision ran in a scratch clone and are
