@@ -64,8 +64,12 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set port_slews [dict create \
     hsr_slice  {clk {ss 29 tt 20 ff 16} ring_clk {ss 15 tt 10 ff 7}} \
     hsr_coarse {clk {ss 35 tt 24 ff 19} ring_clk {ss 17 tt 11 ff 8}}]
-  foreach clock {clk ring_clk} {
-    set_input_transition [dict get $port_slews $level $clock $corner] [get_ports $clock]
+  # The top's own views keep none: the cluster that drives them is not
+  # known here.
+  if {[dict exists $port_slews $level]} {
+    foreach clock {clk ring_clk} {
+      set_input_transition [dict get $port_slews $level $clock $corner] [get_ports $clock]
+    }
   }
 
   # The view holds the block's own latency, not the source's.
