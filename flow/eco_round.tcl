@@ -5,6 +5,16 @@
 
 set ::eco_changed_nets {}
 
+# The router's iterations a pass. Where a changed net meets one that kept
+# its wires the markers stop falling after a few iterations, and the
+# clean-up below lays both again.
+set ::eco_drt_iterations 20
+
+proc eco_markers {report} {
+  if {![file exists $report]} { return 0 }
+  return [regexp -all -line {^\s*violation type:} [read_file $report]]
+}
+
 # EXTRACTION
 # The extractor adds its own shapes to the database, so a stage extracts in
 # a session of its own and never writes that database back.
@@ -236,7 +246,7 @@ proc eco_round_end {out_odb} {
   set report $::out_dir/backend_logs/eco_drt_violations.rpt
   for {set attempt 0} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter $::eco_drt_iterations} message]
     set output [utl::teeStringEnd]
     if {!$failed} { break }
     if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
@@ -257,11 +267,33 @@ proc eco_round_end {out_odb} {
   }
   if {[check_antennas] > 0} {
     repair_antennas -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $report -verbose 1
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter $::eco_drt_iterations
   }
-  set markers 0
-  if {[file exists $report]} {
-    set markers [regexp -all -line {^\s*violation type:} [exec cat $report]]
+  # Markers left where a changed net meets one that kept its wires cannot
+  # clear, since the router moves only nets that have guides: S2's
+  # hsr_coarse stood at 40 markers from its fifth iteration on, and C3 at
+  # 28. Every signal net that a marker names is then laid again, with
+  # guides on those nets alone, up to twice.
+  set markers [eco_markers $report]
+  for {set cleanup 0} {$markers > 0 && $cleanup < 2} {incr cleanup} {
+    set offenders [dict create]
+    foreach {match names} [regexp -all -inline {srcs: ([^\n]*)} [read_file $report]] {
+      foreach word $names {
+        if {![regexp {^net:(.+)$} $word -> name]} { continue }
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        dict set offenders $name 1
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+    }
+    puts "eco round: $markers router markers, [dict size $offenders] nets laid again"
+    if {[dict size $offenders] == 0} { break }
+    global_route
+    foreach net [$block getNets] {
+      if {![dict exists $offenders [$net getName]]} { $net clearGuides }
+    }
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter $::eco_drt_iterations
+    set markers [eco_markers $report]
   }
   puts "eco round: $markers router markers"
   global_connect
