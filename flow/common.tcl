@@ -179,6 +179,13 @@ proc obstruct_partitions {} {
 # about 50 ps more than behind a BUFx12 chain, while the view's
 # max_clock_tree_path is the latest register without a driver. The view's
 # latest register is taken, and the summary's spread below it.
+#
+# write_timing_model leaves out the SDC's 5% derate, which the summary and
+# flat timing both apply, so the view's figure is scaled by it: late (1.05)
+# at SS, early (0.95) at FF. Taken from the clock pins' arrivals in the
+# top's final extraction, the views put the four slices' mean register
+# arrival 19.4 ps earlier than flat timing found it (run R16), and 1.6 ps
+# with the derate; hsr_coarse's 8.9 ps earlier, and 7.3 ps later with it.
 proc read_file {name} {
   if {![file readable $name]} { error "cannot read $name" }
   set handle [open $name]
@@ -201,6 +208,7 @@ proc partition_latency {master clock corner} {
            [string range $view $start $end] -> latest]} {
       error "partition latency: the $corner view of $master has no max_clock_tree_path on $clock"
     }
+    set latest [expr {$latest * [dict get {ss 1.05 ff 0.95} $corner]}]
     return [list [expr {$latest - ($high - $low)}] [expr {$latest - ($high - $mean)}] $latest]
   }
   error "partition latency: no views of $master"

@@ -225,6 +225,11 @@ if {$level eq "adige_hsr"} {
 if {$level eq "adige_hsr"} {
   puts "port clock slew: [split_slow_clock_nets 62.0 2 port_clock_pad_* reestimate 30.0] pad nets split"
 }
+# On the extracted wires every leaf net is held to 66 ps at SS, about
+# 55 ps at TT: R16's one miss, u_core_reset.rst_l_reg/CLK, read 71.4 ps at
+# SS in the flow's extraction and 60.08 ps at TT in sign-off's, and the
+# next slowest clock pin 63.9 and under 55 ps.
+puts "clock slew: [split_slow_clock_nets 66.0 1 * reestimate] nets split on the extracted wires"
 stage_log "port clocks"
 
 # HIERARCHY BALANCE

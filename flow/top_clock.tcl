@@ -287,6 +287,11 @@ for {set round 0} {$round < 4} {incr round} {
   if {$changes == 0} { break }
 }
 
+# CLOCK SLEW
+# As in the partitions' tree step (split_slow_clock_nets in common.tcl):
+# leaf nets whose farthest registers read over 62 ps at SS are split.
+puts "clock slew: [split_slow_clock_nets 62.0] nets split"
+
 # BALANCE
 # The centre of every level's register window, midway between its earliest
 # and latest register, is brought to one target at SS: the top's registers
