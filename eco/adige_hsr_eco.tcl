@@ -27,6 +27,16 @@ source $round_script
 eco_round_begin $base_dir/views/$level.spef
 stage_log "round begun"
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read: read before the wires, it picks it
+# on unloaded wires (see the base's round in flow/eco.tcl). The SDC is read
+# again, and the wires after it, since a load set by a later SDC is timed
+# wrongly until they are read again.
+read_sdc $::env(SDC)
+set_false_path -from [get_ports scan_en]
+read_spef -corner ss $base_dir/views/$level.spef
+read_spef -corner ff $base_dir/views/$level.spef
+
 set before_setup [sta::worst_slack -max -scene ss]
 set before_hold [sta::worst_slack -min -scene ff]
 
