@@ -76,8 +76,31 @@ one session and one corner each, are:
    * - timing
      - build/<level>/views/<level>_ss.lib, _tt.lib, _ff.lib
 
+The clock ports of a view get the transition that the top delivers at the
+partition's pins, since the view's insertion delay is one figure taken at
+that transition. With none, hsr_slice's SS view gave 408.6 ps of latest
+insertion delay, and 420.0 ps at 30 ps, and the views put the partitions'
+registers 13 to 18 ps earlier than flat timing (run R15). The figures are
+the top's slews at the pins in R15, rounded down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - clk, SS / TT / FF (ps)
+     - ring_clk, SS / TT / FF (ps)
+   * - hsr_slice
+     - 29 / 20 / 16
+     - 15 / 10 / 7
+   * - hsr_coarse
+     - 35 / 24 / 19
+     - 17 / 11 / 8
+
 write_timing_model drops set_timing_derate, so a view holds its clock and
-data delays at nominal. Flat timing on run R9 read 11.5 ps less hold slack
+data delays at nominal. The top's clock steps scale a view's insertion
+delay by the derate (1.05 at SS, 0.95 at FF) where they centre the levels;
+the four slices' mean arrivals then match flat timing within 1.6 ps
+(19.4 ps without it) and hsr_coarse's within 7.3 ps (run R16). Flat timing on run R9 read 11.5 ps less hold slack
 into hsr_coarse than the top did with the views, on a capture clock of
 176.9 ps and a data path of 58.8 ps inside the partition at FF. The top's
 SDC therefore adds 5% of each partition's latest insertion delay and 3 ps

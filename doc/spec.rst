@@ -584,9 +584,13 @@ Clock skew budget
 Skew across the hierarchy is the width of the union of every level's
 window of clk arrivals, where a level's window runs from its earliest to its
 latest register or SRAM clock pin, and a partition's window is its clock pin
-arrival at the top plus its own insertion delay. If every window is at most
-W wide and every window's centre lies within m of a common target, the union
-is at most W + 2m wide. We budget:
+arrival at the top plus its own insertion delay. If every level's mean
+arrival lies within m of a common target, the union is at most U + D + 2m
+wide, where U is the largest distance from a level's mean to its latest pin
+and D the largest from a level's earliest pin to its mean. W below bounds
+U + D: the slices' windows (43.7 ps above their mean and 32.6 ps below it
+in flat timing of run R16) hold the top's (26.8 and 23.8 ps) and
+hsr_coarse's (38.1 and 21.4 ps) around a common mean. We budget:
 
 .. list-table::
    :header-rows: 1
@@ -597,10 +601,10 @@ is at most W + 2m wide. We budget:
    * - Own window of each level, SRAM clock pins included (W)
      - 80 ps
      - 40 ps
-   * - Centre of each level's window against the common target (m)
+   * - Mean of each level's arrivals against the common target (m)
      - 5 ps
      - 3 ps
-   * - Skew across the hierarchy (W + 2m)
+   * - Skew across the hierarchy (U + D + 2m, at most W + 2m)
      - 90 ps
      - 46 ps
    * - Margin to the 100 ps target
@@ -609,8 +613,13 @@ is at most W + 2m wide. We budget:
 
 The margin covers the difference between the extracted arrivals on which
 the routed repair rounds balance and those of the final extraction. The top
-matches the centres on extracted wires in its routed repair round, and each
-partition keeps its own window in its tree step. A partition's port hold
+matches the means on extracted wires in its routed repair round, and each
+partition keeps its own window in its tree step. A partition's mean counts
+from its clock pin through its view's insertion delay, which is written at
+the transition that the top delivers at that pin and scaled by the 5%
+derate that the view leaves out (doc/constraints.rst). Matching the
+windows' centres instead read 10.6 ps apart between the round and the final
+extraction on the top (run R15), where the means moved by 1.5 ps. A partition's port hold
 budget allows for m at the fast corner on both sides of the boundary, so a
 launch at the top may come up to 6 ps before the partition's own reference.
 

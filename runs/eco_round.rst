@@ -268,3 +268,92 @@ Three causes remained, each traced on R15:
   clk pins (R15). The views now take those transitions, and the round
   matches the levels' mean arrivals, which moved by 1.5 ps between the
   round and the extraction.
+
+Run R16: views at the pins' transition, means matched
+-----------------------------------------------------
+
+R16 repeated the round and the finishing stage on R10's route with the
+scripts of commit b0f8e50: the F1 partitions' views written again at the
+top's clock-pin transitions (hsr_slice's latest insertion delay at SS from
+408.6 to 419.6 ps, hsr_coarse's from 310.4 to 322.4 ps), the round reading
+the SDC again after the wires and the clock steps, matching the levels'
+means, and splitting pad nets over 30 um (11 pad nets split). Four threads,
+49 minutes for the round::
+
+    eco before: setup_ss_ps 98.9 hold_ff_ps -16.4 hold_ss_ps -5.0
+    hierarchy round 0: top mean 619.0 ps, u_coarse -8.9, u_slice0 -27.3, u_slice1 -11.6, u_slice2 -27.0, u_slice3 -12.3
+    hierarchy round 7: top mean 619.0 ps, u_coarse +3.1, u_slice0 +2.0, u_slice1 +2.1, u_slice2 +2.3, u_slice3 +1.5
+    eco after: setup_ss_ps 87.2 hold_ff_ps 10.0 hold_ss_ps 22.6
+    eco round: 525 cells new, moved or resized, 4150 nets changed, 3625 wires removed
+    eco round: 6 nets lost their wires in the incremental global route
+    eco round: 0 router markers
+
+Sign-off (build/signoff/adige_hsr_r16 in the scratch build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R15
+     - R16
+   * - slack, hold (worst corner)
+     - -7.3 ps at FF, 40 endpoints
+     - +8.1 ps, every mode and corner
+   * - slack, setup
+     - +92.7 ps
+     - +81.9 ps
+   * - clocks, clock slew at TT
+     - 61.6 ps, 6 pins
+     - 60.08 ps, 1 pin (u_core_reset.rst_l_reg)
+   * - clocks, port skew
+     - passes
+     - passes
+   * - routing, lvs, parasitics, ir, drc, electrical
+     - pass
+     - pass
+
+The run's verdict is FAIL only because the pending rows on routing, LVS,
+parasitics and slack list misses that R16 no longer has; levels and record
+stay open. Flat timing (all four sessions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R15
+     - R16
+   * - skew at SS
+     - 90.2 ps (601.9 to 692.0)
+     - 80.2 ps (594.3 to 674.5)
+   * - skew at FF
+     - 57.5 ps
+     - 57.6 ps
+   * - setup at SS
+     - +6.08 ps
+     - +6.08 ps
+   * - hold at FF
+     - -0.04 ps (inside the F1 slices)
+     - -0.04 ps (the same two FIFO write-data pins)
+   * - annotation
+     - complete
+     - complete
+
+Per level at SS (min, mean, max in ps)::
+
+    clk level u_coarse registers 3247 min 601.7 mean 623.1 max 661.2
+    clk level adige_hsr registers 2062 min 594.3 mean 618.1 max 644.9
+    clk level u_slice0 registers 4988 min 598.2 mean 630.8 max 674.5
+    clk level u_slice3 registers 4988 min 596.2 mean 628.8 max 672.5
+
+The round had put the slices within 2.3 ps of the top's mean; flat timing
+reads them 10.7 to 12.7 ps after it. From the final extraction's clock pin
+arrivals (u_slice0/clk 235.5 ps at SS), the views put the slices' mean
+19.4 ps before flat timing. The views hold no derate, and the flat
+sessions derate every delay inside the partitions by 5%: 5% of the
+slice's 419.6 ps closes all but 1.6 ps of it (hsr_coarse: 8.9 ps before,
+7.3 ps the other way after). The top's clock steps now scale the views'
+insertion delay by the derate. The one clock-slew miss is a leaf net of the
+top's own tree, which read 71.4 ps at SS in the flow's extraction; the
+top's tree step now splits slow leaf nets as the partitions' does, and the
+round splits any leaf net over 66 ps at SS on the extracted wires (the
+next slowest read 63.9 ps, under 55 at TT).

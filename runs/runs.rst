@@ -271,6 +271,16 @@ count.
      - 0
      - 1,501
      - eco_round.rst
+   * - R16
+     - adige_hsr
+     - final, sign-off
+     - 81.9
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 1,508
+     - eco_round.rst
    * - S1
      - hsr_slice
      - final, sign-off
@@ -311,8 +321,9 @@ C1 and C2 ran the routed repair round on copies of hsr_coarse's F1 route at
 three and four threads; their slack is the round's own estimate. R10 to R13
 ran the top on the partitions' F1 views, as R1 to R9 did, with the channel
 straps, the M7 pitch of run I2 (top_ir.rst) and the routed round, at four
-threads. R11 to R15 repeated only the round and the finishing stage on R10's
-route. S1 is ``make signoff`` from a clean clone of commit 53ab90f
+threads. R11 to R16 repeated only the round and the finishing stage on R10's
+route; R16 also wrote the F1 partitions' timing views again with the
+scripts of its commit (b0f8e50). S1 is ``make signoff`` from a clean clone of commit 53ab90f
 (clean_signoff.rst); its slack is the sign-off command's, worst over the
 corners. Runs E0 to E3 of the ECO revision ran in a scratch clone and are
 described in the specification's ECO revision section.
