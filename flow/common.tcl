@@ -404,6 +404,12 @@ proc split_slow_clock_nets {limit_ps {passes 3} {pattern *} {estimate {estimate_
         }
       }
       if {[llength [dict get $groups far]] == 0 || [llength [dict get $groups near]] == 0} { continue }
+      # Names stay unique across stages: the tree step's splits are in the
+      # database when the routed round splits again.
+      while {[$block findInst clock_split_$::clock_splits] ne "NULL" ||
+             [$block findNet clock_split_$::clock_splits] ne "NULL"} {
+        incr ::clock_splits
+      }
       set copy [odb::dbInst_create $block $master clock_split_$::clock_splits]
       set branch [odb::dbNet_create $block clock_split_$::clock_splits]
       $branch setSigType CLOCK
