@@ -334,8 +334,11 @@ proc move_cut_off_cells {} {
 # and the estimate command times the new nets. A net whose sinks spread
 # over more than max_span_um (half the perimeter of their box; 0 for no
 # limit) is split as well, since the estimate can read a long routed net
-# short. Returns the number of nets split.
-proc split_slow_clock_nets {limit_ps {passes 3} {pattern *} {estimate {estimate_parasitics -placement}} {max_span_um 0}} {
+# short. With leaves_only set, only the slew at the clock pins of cells
+# that are no buffer or inverter counts, as sign-off's clock slew does; a
+# driver that is locked stays where it is. Returns the number of nets
+# split.
+proc split_slow_clock_nets {limit_ps {passes 3} {pattern *} {estimate {estimate_parasitics -placement}} {max_span_um 0} {leaves_only 0}} {
   set block [ord::get_db_block]
   set split 0
   for {set pass 0} {$pass < $passes} {incr pass} {
@@ -358,6 +361,7 @@ proc split_slow_clock_nets {limit_ps {passes 3} {pattern *} {estimate {estimate_
       foreach iterm $sinks {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set slew [get_property $pin slew_max]
+        if {$leaves_only && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set slew 0.0 }
         if {$slew > $worst} { set worst $slew }
         lassign [[$iterm getInst] getLocation] x y
         lappend xs $x
@@ -423,7 +427,7 @@ proc split_slow_clock_nets {limit_ps {passes 3} {pattern *} {estimate {estimate_
       }
       $copy setLocation {*}$far
       $copy setPlacementStatus PLACED
-      $source setLocation {*}$near
+      if {[$source getPlacementStatus] eq "PLACED"} { $source setLocation {*}$near }
       puts [format "clock slew: %s at %.1f ps split, %d of %d sinks to %s" [$net getName] $worst \
         [llength [dict get $groups far]] [llength $points] [$copy getName]]
       incr split

@@ -229,7 +229,7 @@ if {$level eq "adige_hsr"} {
 # 55 ps at TT: R16's one miss, u_core_reset.rst_l_reg/CLK, read 71.4 ps at
 # SS in the flow's extraction and 60.08 ps at TT in sign-off's, and the
 # next slowest clock pin 63.9 and under 55 ps.
-puts "clock slew: [split_slow_clock_nets 66.0 1 * reestimate] nets split on the extracted wires"
+puts "clock slew: [split_slow_clock_nets 66.0 1 * reestimate 0 1] nets split on the extracted wires"
 stage_log "port clocks"
 
 # HIERARCHY BALANCE

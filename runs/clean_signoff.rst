@@ -118,3 +118,27 @@ ended with 'make signoff: failed'.
 The slice's tree step repeats exactly (108.8 ps in F1 and S1). The top's
 IR, port skew and hold misses are those that R13 and R14 take on with the
 current flow (eco_round.rst, top_ir.rst).
+
+Clean run S2, stopped
+=====================
+
+``make signoff`` started from a clean clone of commit b411ab9 (build/ linked
+to an empty folder, HOME empty) at 23:56. It was stopped after 2 h 50 min:
+
+- The partitions' tree steps split the slow leaf nets as intended
+  (hsr_coarse: ten splits, the first ``clknet_1_0__leaf_c1_clk at 73.3 ps
+  split, 8 of 12 sinks``; hsr_slice five).
+- hsr_coarse routed in 43 minutes. Its routed round then stood at 40 router
+  markers from the fifth iteration on and would have run to the router's
+  64th (each 2 to 4 minutes), and its setup estimate fell from -3.6 to
+  -15.7 ps after six hold buffers. Both have fixes since (commits b72eb94
+  and 1db828c): setup swaps again after the hold buffers, at most 20
+  iterations a pass, then the nets that the markers name laid again.
+- At that pace the top could not have started before the end of the
+  session, so the run was stopped; hsr_slice's route was kept and went on
+  to the end of its detailed route.
+
+The partitions' routes of S2 were then taken on with the scripts of the
+current commit (runs C4 and S4 below). The stages up to the route have the
+same content in both commits, except common.tcl, whose changes touch only
+the top's clock steps, the routed round and the clock-net split's naming.
