@@ -298,6 +298,9 @@ proc eco_round_end {out_odb} {
     set markers [eco_markers $report]
   }
   puts "eco round: $markers router markers"
+  # A database read back from its DEF holds no global connection rules.
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
   global_connect
   write_db $out_odb
 }

@@ -102,6 +102,12 @@ foreach vt $vt_flavours {
 }
 filler_placement $fill_masters
 check_placement -verbose
+# A database read back from its DEF, as the base's final one is when the
+# ECO revision starts from it, holds no global connection rules, and the
+# revision's fill was left on no supply net (53,738 pins in run E4). The
+# rules are declared again; an equal rule is not added twice.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 stage_log "fill"
 
