@@ -875,3 +875,20 @@ no marker and finished with views at every corner. On its fresh extraction
 the stamp paths meet by +27.8 ps, the dispatch paths by +223.1 ps and the
 tile-update paths by +178.9 ps at SS, with +13.2, +38.7 and +14.2 ps of
 hold at FF. No cell was added or moved.
+
+A fourth build (run E4) started from the base top of run R16 (the F1
+partitions, the routed round of commit b0f8e50) with the scripts of commit
+620aa37, which read the SDC again once the base's wires are in. Its repair
+took the paths that the new budgets and pins reach from -51.9 ps to
++20.9 ps of setup at SS on its own timing, with +8.1 ps of hold at FF; the
+round laid again the 47 moved pins' nets and the 9 nets whose wires the
+incremental global route took off, and routed with no marker. The count
+script read 0 of 10,880 cells added or moved. Its sign-off run
+(signoff/adige_hsr_eco.toml, in the scratch build) judged setup at +4.9 ps
+and hold at +8.2 ps over every mode and corner, passed frozen (47 pin
+changes, all under the exception), routing, LVS, parasitics and
+electrical, kept the base's one clock-slew miss (60.08 ps at TT), and
+failed grid: the base's final database is read back from its DEF and holds
+no global connection rules, so the revision's fill was left on no supply
+net (53,738 pins). The fill and the round now declare the rules again; the
+revision was not built again with that fix.
