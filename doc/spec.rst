@@ -888,7 +888,10 @@ script read 0 of 10,880 cells added or moved. Its sign-off run
 and hold at +8.2 ps over every mode and corner, passed frozen (47 pin
 changes, all under the exception), routing, LVS, parasitics and
 electrical, kept the base's one clock-slew miss (60.08 ps at TT), and
-failed grid: the base's final database is read back from its DEF and holds
+failed grid. Sign-off's constraints as read (timing/func/SS/sta.tsv of
+the run) hold stamp_data[0] at 0.49995 ns (55%) and disp_quad[0] at
+0.4545 ns (50%), both from the register nearest the mean. The grid failed
+because the base's final database is read back from its DEF and holds
 no global connection rules, so the revision's fill was left on no supply
 net (53,738 pins). The fill and the round now declare the rules again; the
 revision was not built again with that fix.
