@@ -8,9 +8,10 @@ set ::eco_changed_nets {}
 # The router's iterations a pass. Where a changed net meets one that kept
 # its wires the markers stop falling after a few iterations, and the
 # clean-up below lays both again. On hsr_coarse (run S2) the markers stood
-# at 40 from the fifth iteration on, and the stubborn-tile iterations after
-# it took about 30 minutes each, against 15, 8, 2 and 2 for the first four.
-set ::eco_drt_iterations 5
+# at 40 from the fourth iteration on, and the stubborn-tile iterations
+# after it took about 30 minutes each, against 15, 8, 2, 2 and 0.2 for the
+# first five (iterations 0 to 4); -droute_end_iter 5 runs a sixth.
+set ::eco_drt_iterations 4
 
 proc eco_markers {report} {
   if {![file exists $report]} { return 0 }
