@@ -378,6 +378,22 @@ repair_design -slew_margin 10 -cap_margin 10
 # (RSZ-0074 on hsr_coarse's F1 route). A path within 3 ps of a miss moves
 # its slowest stage that has a faster flavour one step, one stage a path a
 # round.
+# The points of a path run from the clock source, so the clock tree's own
+# buffers stood among the stages. On C4's hsr_coarse every one of the 40
+# markers that the router left was between a net at the root of the tree
+# (clknet_0_clk_regs, clknet_0_c3_clk and their inputs) and a rail, after
+# three swaps whose nets were laid again under the tree's double spacing;
+# such a swap also moves every register behind it. A cell that drives a
+# clock net is never picked.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc pick_stage {path} {
   set block [ord::get_db_block]
   set best ""
@@ -390,6 +406,7 @@ proc pick_stage {path} {
       set name [get_full_name $pin]
       set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
       if {$inst ne "NULL" && [faster_master [[$inst getMaster] getName]] ne "" &&
+          ![drives_clock $inst] &&
           !([info exists ::skip_hold_buffers] && [string match hold* [$inst getName]])} {
         set delay [expr {$arrival - $previous}]
         if {$delay > $best_delay} {

@@ -123,22 +123,37 @@ Clean run S2, stopped
 =====================
 
 ``make signoff`` started from a clean clone of commit b411ab9 (build/ linked
-to an empty folder, HOME empty) at 23:56. It was stopped after 2 h 50 min:
+to an empty folder, HOME an empty folder) at 23:56, at the flow's pinned
+thread counts.
 
 - The partitions' tree steps split the slow leaf nets as intended
   (hsr_coarse: ten splits, the first ``clknet_1_0__leaf_c1_clk at 73.3 ps
   split, 8 of 12 sinks``; hsr_slice five).
-- hsr_coarse routed in 43 minutes. Its routed round then stood at 40 router
-  markers from the fifth iteration on and would have run to the router's
-  64th (each 2 to 4 minutes), and its setup estimate fell from -3.6 to
-  -15.7 ps after six hold buffers. Both have fixes since (commits b72eb94
-  and 1db828c): setup swaps again after the hold buffers, at most 20
-  iterations a pass, then the nets that the markers name laid again.
-- At that pace the top could not have started before the end of the
-  session, so the run was stopped; hsr_slice's route was kept and went on
-  to the end of its detailed route.
+- hsr_coarse routed in 43 minutes with no violation. Its routed round
+  then stood at 40 router markers from the fourth iteration on, and its
+  stubborn-tile iterations took about 30 minutes each (the fifth 29.5, the
+  seventh 33.3), on the way to the router's 64th. Its setup estimate also
+  fell from -3.6 to -15.7 ps after six hold buffers. hsr_coarse's round was
+  stopped at 02:41, after 93 minutes.
+- hsr_slice's detailed route ended at 03:32 with no violation (8,352
+  violations after the first pass, 1,141 after the second, 905 after the
+  third), and the run was stopped there, since the top could not have
+  started within the session.
 
-The partitions' routes of S2 were then taken on with the scripts of the
-current commit (runs C4 and S4 below). The stages up to the route have the
-same content in both commits, except common.tcl, whose changes touch only
-the top's clock steps, the routed round and the clock-net split's naming.
+The round has since been fixed: setup swaps again after the hold buffers
+(commit b72eb94), router iterations 0 to 4 a pass, then the nets that the
+markers name laid again (1db828c, af25f13), the clock-net split's names
+unique across stages (827342c) and its round form on register clock pins
+with locked drivers left in place (2a83e4e).
+
+Runs C4 and S4: S2's routes taken on
+------------------------------------
+
+C4 (hsr_coarse) and S4 (hsr_slice) copied S2's route databases and ran the
+round, the finishing stage, the views and the sign-off run with the
+scripts of commit bc77aed, at six threads, in a scratch build. The stages
+up to the route have the same content in b411ab9 and bc77aed except
+common.tcl, whose changes touch only the top's clock steps, the routed
+round and the clock-net split's naming and options.
+
+C4_S4_SECTION
