@@ -156,4 +156,38 @@ up to the route have the same content in b411ab9 and bc77aed except
 common.tcl, whose changes touch only the top's clock steps, the routed
 round and the clock-net split's naming and options.
 
-C4_S4_SECTION
+C4, hsr_coarse. The round's own timing on its extracted wires, before and
+after its repairs::
+
+    eco before: setup_ss_ps -3.6 hold_ff_ps -6.2 hold_ss_ps -7.6
+    clock slew: 0 nets split on the extracted wires
+    setup: 1 threshold swaps before hold repair
+    setup: 2 threshold swaps after hold repair
+    eco after: setup_ss_ps 3.3 hold_ff_ps 8.0 hold_ss_ps 15.0
+    eco round: 71 cells new, moved or resized, 1897 nets changed, 1755 wires removed
+    eco round: 9 nets lost their wires in the incremental global route
+
+Its router (iterations 0 to 5 in this version) went 2,676, 185, 108, 40,
+40, 40, the last a 27-minute stubborn-tile iteration. Every one of the 40
+markers is a Metal Spacing marker on M1 or M2 between a net at the root of
+a clock tree and a rail (clknet_0_clk_regs, clknet_0_c3_clk, clk_regs,
+c1_clk and their like against VDD or VSS): the three setup swaps had
+picked cells of the clock tree, whose path points the swap step walked
+from the clock source, and their nets were laid again under the tree's
+double spacing. The clean-up pass then laid again the 16 nets that the
+markers name and was in the first iteration of its router (102 markers at
+60%) when this record was written; C4 has no finished database and no
+sign-off run. Setup swaps now leave every cell that drives a clock net
+alone (commit 6b5b3cb), and the pass runs iterations 0 to 4 only.
+
+S4, hsr_slice::
+
+    eco before: setup_ss_ps 7.5 hold_ff_ps -2.2 hold_ss_ps 15.8
+    clock slew: 0 nets split on the extracted wires
+    [INFO RSZ-0032] Inserted 74 hold buffers.
+    eco after: setup_ss_ps 7.5 hold_ff_ps 8.0 hold_ss_ps 23.2
+    eco round: 74 cells new, moved or resized, 2705 nets changed, 2559 wires removed
+
+Its router's first iteration took about an hour on the loaded machine and
+left 8,975 markers; S4 was stopped in the second, to free the machine for
+CI. No partition of the current flow has a sign-off run yet.

@@ -301,6 +301,26 @@ count.
      - 0
      - 2,554
      - clean_signoff.rst
+   * - C4
+     - hsr_coarse
+     - routed round, estimate
+     - 3.3 est.
+     - 0
+     - +8.0 est.
+     -
+     - 40, clean-up running
+     -
+     - clean_signoff.rst
+   * - S4
+     - hsr_slice
+     - routed round, stopped
+     - 7.5 est.
+     - 0
+     - +8.0 est.
+     -
+     - 8,975 after one iteration
+     -
+     - clean_signoff.rst
 
 R1 to R9 ran the top with ``make`` on the partitions' views of F1, held as
 they are (``make -o`` on the views). Slack for R1 is after its clock tree,
@@ -325,6 +345,9 @@ threads. R11 to R16 repeated only the round and the finishing stage on R10's
 route; R16 also wrote the F1 partitions' timing views again with the
 scripts of its commit (b0f8e50). S1 is ``make signoff`` from a clean clone of commit 53ab90f
 (clean_signoff.rst); its slack is the sign-off command's, worst over the
-corners. Runs E0 to E3 of the ECO revision ran in a scratch clone and are
-described in the specification's ECO revision section.
+corners. S2 is ``make signoff`` from a clean clone of commit b411ab9, stopped after
+the partitions' routes; C4 and S4 took S2's routes on with the round of
+commit bc77aed (clean_signoff.rst). Runs E0 to E4 of the ECO revision ran
+in scratch builds and are described in the specification's ECO revision
+section.
 

@@ -32,8 +32,14 @@ What the current flow has shown, each in a scratch build and named by run
 - The eight clock nets that the round left open in R13 and R14 are traced
   (a threshold swap inside the incremental global route takes the swapped
   cell's wires off) and closed (R15).
-- The partitions' routes of S2 taken on with the current round (runs C4 and
-  S4, runs/clean_signoff.rst): PARTITION_RESULTS
+- S2's partition routes taken on with the round of commit bc77aed (runs C4
+  and S4, runs/clean_signoff.rst): the round's own timing took hsr_coarse
+  from -3.6 to +3.3 ps of setup at SS and from -6.2 to +8.0 ps of hold at FF, and
+  hsr_slice from -2.2 to +8.0 ps of hold. hsr_coarse's router stood at 40
+  spacing markers, all on root clock nets that three setup swaps of the
+  tree's own cells had laid again (setup swaps now leave the tree alone),
+  and its clean-up pass was still running at the stop; S4 was stopped in
+  its router to free the machine. Neither has a sign-off run.
 - The ECO revision built on R16's base (run E4) meets setup (+4.9 ps) and
   hold (+8.2 ps) at sign-off with the stamp input at 55% and the dispatch
   output at 50%, with 0 of 10,880 cells added or moved; it failed grid on
@@ -53,14 +59,14 @@ signoff's bench, coverage and mutant checks, which `make ci` repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | sign-off: CORE_CLOCK_PARTITIONS; top +81.9 ps (R16); flat across the levels +6.08 ps (R16) | C4, S4, R16 | CORE_CLOCK_STATUS |
-| Hold | 0 ps at SS and FF, both modes | sign-off: HOLD_PARTITIONS; top +8.1 ps (R16); flat -0.04 ps at FF on two pins inside the F1 slices (R16) | C4, S4, R16 | not met (flat) |
+| Core clock | 909 ps at SS | sign-off: hsr_slice +9.0 ps, hsr_coarse -6.4 ps at an output (S1); the current round's own estimate on S2's routes +7.5 ps (S4) and +3.3 ps (C4), not signed off; top +81.9 ps (R16); flat across the levels +6.08 ps (R16) | S1, C4, S4, R16 | not met on hsr_coarse (S1) |
+| Hold | 0 ps at SS and FF, both modes | sign-off: hsr_slice -4.6 ps, hsr_coarse -3.0 ps (S1); the current round's own estimate +8.0 ps at FF on both (C4, S4), not signed off; top +8.1 ps (R16); flat -0.04 ps at FF on two pins inside the F1 slices (R16) | S1, C4, S4, R16 | not met (partitions S1, flat) |
 | Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on the partitions | F1 | met on partitions |
 | Uncertainty | 27 ps setup, 8 ps hold | in every SDC | CI early run | met in SDC |
 | Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; sign-off's port skew passes on both partitions (S1) and the top (R16) | S1, R16 | met |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | budget in the specification's clocking section (80 ps a level and 5 ps on each level's mean at SS); flat over the registers 80.2 ps at SS and 57.6 ps at FF, 105.5 ps at SS with the F1 slices' old SRAM clock chains (R16); clock slew at TT: top 60.08 ps on one pin (R16), CLOCK_SLEW_PARTITIONS | R16, C4, S4 | not met (SRAM pins on F1, clock slew) |
+| Skew | 100 ps across the hierarchy | budget in the specification's clocking section (80 ps a level and 5 ps on each level's mean at SS); flat over the registers 80.2 ps at SS and 57.6 ps at FF, 105.5 ps at SS with the F1 slices' old SRAM clock chains (R16); clock slew at TT: top 60.08 ps on one pin (R16), hsr_coarse 61.3 ps on five pins (S1), whose net the tree step now splits (S2) | R16, S1, S2 | not met (SRAM pins on F1, clock slew) |
 | Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.5% (hsr_coarse), 0.8% (top) | F1, R9 | met |
 | Utilization | 52% per partition at freeze | 51.7% (hsr_slice) and 52.0% (hsr_coarse) after placement repair; 54.6% and 53.8% with the clock tree and repairs | F1 | met at freeze |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
@@ -68,7 +74,7 @@ signoff's bench, coverage and mutant checks, which `make ci` repeats.
 | Static IR drop | 3% per rail (1% top, 2% partitions) | sign-off's ir check passes on both partitions (S1) and on the top (R13 to R16; 69.4% in R9 before the channel straps) | S1, R16 | met |
 | Cells | about 108,000 placed | 17,611 + 4 x 24,613 + 10,780 = 126,843 placed with buffers and taps | F1, R9 | recorded |
 | Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants caught: top 30 of 30 and 19 of 20, hsr_coarse 29 of 30 and 18 of 20, hsr_slice 29 of 30 and 16 of 20, with the directed partition runs | signoff --only design,bench,mutants on each level | met |
-| DRC, LVS, routing, antenna | clean | routing, LVS and DRC clean on the top (R16) ROUTING_PARTITIONS; the kit has no antenna rules | R16, C4, S4 | ROUTING_STATUS |
+| DRC, LVS, routing, antenna | clean | routing, LVS and DRC clean on the top (R16) , both partitions routed clean (S1, and S2's routes); the current round on hsr_coarse left 40 spacing markers on root clock nets and was in its clean-up pass at the stop (C4); the kit has no antenna rules | R16, S1, S2, C4 | not shown after the partitions' current round |
 | Flat timing | across the hierarchy | every level's final netlist and SPEF (R16): func +6.08 ps setup at SS, -0.04 ps hold at FF, skew 80.2 ps; annotation complete; shift passes | R16 | not met by 0.04 ps |
 | ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | built on R16's base (E4): sign-off setup +4.9 ps and hold +8.2 ps with the stamp input at 55% and the dispatch output at 50%, 0 of 10,880 cells added or moved, frozen passes; grid failed on the fill's supply pins (fixed, not rebuilt); not built in build/ | E4 | not met (grid, clock slew) |
 
