@@ -18,10 +18,10 @@ partitions' routes, because hsr_coarse's routed repair round stood at 40
 router markers and would have run the router's 64 iterations; that round
 has been fixed since.
 
-What the current flow has shown, each in a scratch build and named by run
+What the flow has shown since, each in a scratch build and named by run
 (runs/eco_round.rst):
-- On the F1 partitions' views, the top built with the current routed round
-  (run R16) passes sign-off slack at every mode and corner (hold +8.1 ps,
+- On the F1 partitions' views, the top built with the routed round of
+  commit b0f8e50 (run R16) passes sign-off slack at every mode and corner (hold +8.1 ps,
   setup +81.9 ps), routing, LVS, parasitics, DRC, static IR drop and port
   skew, and misses clock slew on one pin (60.08 ps at TT against 60).
   Flat timing across the levels on R16 passes setup (+6.08 ps) and the
