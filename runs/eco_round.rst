@@ -357,3 +357,8 @@ top's own tree, which read 71.4 ps at SS in the flow's extraction; the
 top's tree step now splits slow leaf nets as the partitions' does, and the
 round splits any leaf net over 66 ps at SS on the extracted wires (the
 next slowest read 63.9 ps, under 55 at TT).
+
+R16's routed top (runs/images/adige_hsr_routed.png, written by
+``make picture-adige_hsr`` on R16's final database): hsr_coarse at the west,
+the four slices, the M7 straps over the partitions and the channels' own
+straps.
