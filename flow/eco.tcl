@@ -1,8 +1,10 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/eco_round.tcl
-# Partitions pin six threads so that their reruns repeat. The top takes
-# THREADS from make.
-if {$level ne "adige_hsr"} { set_thread_count 6 }
+# Every level takes THREADS from make, which pins it for each level
+# (flow/make/pnr.mk), so that reruns repeat. The round's router sweeps the
+# whole die in its first iteration however few nets changed, 40 to 57
+# minutes on hsr_slice at six threads (runs S4 and T1), so the slice gets
+# its eight here; hsr_coarse's round runs beside it on six.
 
 set report_dir $out_dir/backend_logs
 file mkdir $report_dir

@@ -13,6 +13,10 @@ set ::eco_changed_nets {}
 # first five (iterations 0 to 4); -droute_end_iter 5 runs a sixth.
 set ::eco_drt_iterations 4
 
+proc eco_detailed_route {report} {
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter $::eco_drt_iterations
+}
+
 proc eco_markers {report} {
   if {![file exists $report]} { return 0 }
   return [regexp -all -line {^\s*violation type:} [read_file $report]]
@@ -128,17 +132,22 @@ proc eco_round_end {out_odb} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
     }
   }
-  # Nets whose low-layer guides cross a new or moved cell are laid again
-  # too. Without guides a net cannot be ripped up, and hsr_coarse's first
-  # round kept 42 violations between new cells and such nets through every
-  # iteration while the router's memory grew to 16 GB (run C1).
+  # Nets whose wires on M1 or M2, or their vias between them, lie on a new
+  # or moved cell are laid again too, since the cell's pins and its
+  # obstructions would short them and a net without guides cannot be ripped
+  # up: hsr_coarse's first round kept 42 violations between new cells and
+  # such nets through every iteration while the router's memory grew to
+  # 16 GB (run C1). The wires' own shapes count, not their guides: nets
+  # whose M1 to M3 guides crossed a cell's box widened by 1 um, with the
+  # nets of the cells beside them, were 2,559 nets for 74 new cells on
+  # hsr_slice (run S4), and the router's first iteration took 57 minutes
+  # on them. Where a changed net still meets one that kept its wires, the
+  # clean-up below lays that one again.
   set bin [dbu 2.0]
-  set margin [dbu 1.0]
   set areas [dict create]
   foreach inst $moved {
     set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     for {set x [expr {[lindex $area 0] / $bin}]} {$x <= [lindex $area 2] / $bin} {incr x} {
       for {set y [expr {[lindex $area 1] / $bin}]} {$y <= [lindex $area 3] / $bin} {incr y} {
         dict lappend areas $x,$y $area
@@ -146,57 +155,49 @@ proc eco_round_end {out_odb} {
     }
   }
   set neighbours 0
+  set path_itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
     set hit 0
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] ni {M1 M2 M3}} { continue }
-      set box [$guide getBox]
-      for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$hit} {incr x} {
-        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin && !$hit} {incr y} {
-          if {![dict exists $areas $x,$y]} { continue }
-          foreach area [dict get $areas $x,$y] {
-            if {[$box xMin] < [lindex $area 2] && [$box xMax] > [lindex $area 0] &&
-                [$box yMin] < [lindex $area 3] && [$box yMax] > [lindex $area 1]} {
-              set hit 1
-              break
+    odb::dbWirePathItr_begin $path_itr $wire
+    while {!$hit && [odb::dbWirePathItr_getNextPath $path_itr $path]} {
+      while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} { continue }
+        for {set x [expr {[$shape xMin] / $bin}]} {$x <= [$shape xMax] / $bin && !$hit} {incr x} {
+          for {set y [expr {[$shape yMin] / $bin}]} {$y <= [$shape yMax] / $bin && !$hit} {incr y} {
+            if {![dict exists $areas $x,$y]} { continue }
+            foreach area [dict get $areas $x,$y] {
+              if {[$shape xMin] < [lindex $area 2] && [$shape xMax] > [lindex $area 0] &&
+                  [$shape yMin] < [lindex $area 3] && [$shape yMax] > [lindex $area 1]} {
+                set hit 1
+                break
+              }
             }
           }
         }
+        if {$hit} { break }
       }
-      if {$hit} { break }
     }
     if {$hit} {
       dict set changed [$net getName] 1
       incr neighbours
     }
   }
-  # So are the nets of the cells beside them, whose pins the new cells'
-  # wires can shut off: the router stopped on hsr_coarse's c1_stamp[5]_reg/SI
-  # with no access point after 50 minutes (DRT-1231, run C2).
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set hit 0
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$hit} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin && !$hit} {incr y} {
-        if {![dict exists $areas $x,$y]} { continue }
-        foreach area [dict get $areas $x,$y] {
-          if {[$box xMin] < [lindex $area 2] && [$box xMax] > [lindex $area 0] &&
-              [$box yMin] < [lindex $area 3] && [$box yMax] > [lindex $area 1]} {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if {!$hit || [[$inst getMaster] isBlock]} { continue }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} { continue }
-      dict set changed [$net getName] 1
-      incr neighbours
-    }
-  }
+  odb::delete_dbWirePathItr $path_itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
   puts "eco round: $neighbours neighbouring nets laid again"
 
   set cleared 0
@@ -245,11 +246,15 @@ proc eco_round_end {out_odb} {
   puts "eco round: guides kept on $kept nets"
 
   # A pin that still finds no access point stops the router (DRT-1231). Its
-  # net is laid again as well, and the router runs once more.
+  # net is laid again as well, and the router runs once more. The router's
+  # first iteration sweeps the whole die however few nets have guides, so
+  # it is not run when no net changed.
   set report $::out_dir/backend_logs/eco_drt_violations.rpt
-  for {set attempt 0} {1} {incr attempt} {
+  file delete -force $report
+  if {$kept == 0} { puts "eco round: no net changed, the router is not run" }
+  for {set attempt 0} {$kept > 0} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter $::eco_drt_iterations} message]
+    set failed [catch {eco_detailed_route $report} message]
     set output [utl::teeStringEnd]
     if {!$failed} { break }
     if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
@@ -268,9 +273,9 @@ proc eco_round_end {out_odb} {
       if {![dict exists $changed [$other getName]]} { $other clearGuides }
     }
   }
-  if {[check_antennas] > 0} {
+  if {$kept > 0 && [check_antennas] > 0} {
     repair_antennas -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter $::eco_drt_iterations
+    eco_detailed_route $report
   }
   # Markers left where a changed net meets one that kept its wires cannot
   # clear, since the router moves only nets that have guides: S2's
@@ -295,7 +300,7 @@ proc eco_round_end {out_odb} {
     foreach net [$block getNets] {
       if {![dict exists $offenders [$net getName]]} { $net clearGuides }
     }
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter $::eco_drt_iterations
+    eco_detailed_route $report
     set markers [eco_markers $report]
   }
   puts "eco round: $markers router markers"

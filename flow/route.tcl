@@ -1,9 +1,9 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/levels/$level.tcl
 namespace upvar ::$level top_layer top_layer
-# Partitions pin six threads so that their reruns repeat. The top takes
-# THREADS from make.
-if {$level ne "adige_hsr"} { set_thread_count 6 }
+# Every level takes THREADS from make, which pins it for each level
+# (flow/make/pnr.mk), so that reruns repeat: hsr_slice eight, hsr_coarse
+# six beside it.
 
 set step $::env(ROUTE_STEP)
 set report_dir $out_dir/backend_logs
@@ -114,17 +114,25 @@ if {$step eq "global"} {
   set adjustments {M2 0.45 M3 0.25}
   set iterations 50
 
+  # The clock trees' double spacing is dropped on every level. The tree
+  # builder makes one rule for each gated tree's root, and hsr_slice has
+  # 262 of them on 535 nets: with them its detailed router took 40 to 65
+  # minutes an iteration, 3 h 10 min in all (run S2), and the first
+  # iteration of a repair round on the same route took 47 minutes with the
+  # rules and about 8 without (runs T1 and T3). At the top the global
+  # router otherwise gives the spacing up one net at a time after its 50
+  # iterations, five more iterations for each. Sign-off times the clock on
+  # the extracted wires as they are laid.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+  }
+
   # At the top, M7 alone crosses the partitions and only vertically, so the
-  # channels carry every turn. The clock trees' double spacing is dropped,
-  # since the router otherwise gives it up one net at a time after its 50
-  # iterations, five more iterations for each. With the dispatch pins level
-  # with the slice pins, the east strip's columns needed about 300 M3 tracks
-  # where these reductions left 291 (run R1: overflow 185). With the pins
-  # spread along the east edge the same reductions route with none.
+  # channels carry every turn. With the dispatch pins level with the slice
+  # pins, the east strip's columns needed about 300 M3 tracks where these
+  # reductions left 291 (run R1: overflow 185). With the pins spread along
+  # the east edge the same reductions route with none.
   if {$level eq "adige_hsr"} {
-    foreach net [$block getNets] {
-      if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-    }
     set adjustments {M2 0.30 M3 0.10}
   }
   set_global_routing_layer_adjustment M2 [dict get $adjustments M2]
