@@ -362,3 +362,72 @@ R16's routed top (runs/images/adige_hsr_routed.png, written by
 ``make picture-adige_hsr`` on R16's final database): hsr_coarse at the west,
 the four slices, the M7 straps over the partitions and the channels' own
 straps.
+
+Runs T1 and T3: the router's time on hsr_slice
+----------------------------------------------
+
+S2's detailed route of hsr_slice took 3 h 10 min at six threads, against
+43 minutes for hsr_coarse, and S4's round on the same route spent 57
+minutes in the router's first iteration alone. T1 and T3 ran the round on
+a copy of S2's slice route, at six threads, with the neighbour rule of
+commit 14fa7b4 (T3 with one test-only line, below).
+
+Neighbours. The round laid again every net whose M1 to M3 guides crossed a
+new or moved cell's box widened by 1 um, and the nets of the cells beside
+them: 2,559 nets besides those of its 74 new cells in S4. It now lays again
+only the nets whose own M1, V1 or M2 wire shapes lie on a new or moved
+cell; the clean-up passes that follow the router lay again any net that a
+marker still names. T1::
+
+    eco round: 88 neighbouring nets laid again
+    eco round: 74 cells new, moved or resized, 234 nets changed, 88 wires removed
+
+Still the router's first iteration took 47 minutes for 234 nets (S4: 57
+for 2,705). It sweeps the whole die in every iteration, and each worker
+took as long with a handful of nets as with many.
+
+Cause. hsr_slice carries 262 non-default rules, one for the root of each
+gated tree that the tree builder made, on 535 clock nets; hsr_coarse has
+7 on 17 nets. T3 took the rules off every net before the router, with the
+rest as in T1::
+
+    T3: non-default rules taken off 535 nets
+    [INFO DRT-0199]   Number of violations = 791.
+    [INFO DRT-0267] cpu time = 00:47:31, elapsed time = 00:08:39, memory = 9587.72 (MB), peak = 11130.39 (MB)
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco round: 0 router markers
+    STAGE hsr_slice done: 1706 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets laid again
+     - First iteration
+     - Markers after it
+     - Router to the end
+   * - S4 (old neighbours, rules kept)
+     - 2,705
+     - 57 min
+     - 8,975
+     - stopped after the second iteration
+   * - T1 (new neighbours, rules kept)
+     - 234
+     - 47 min
+     - 2,142
+     - stopped in the second iteration
+   * - T3 (new neighbours, rules off)
+     - 234
+     - 9 min
+     - 791
+     - 20 min, 0 markers
+
+The round's own timing was the same in T1 and T3 (setup +7.5 ps at SS,
+hold +8.0 ps at FF, from -2.2 ps). The flow now takes the tree's
+non-default rules off every level's nets before global routing, as it did
+at the top already (flow/route.tcl), so the route and the round both run
+without them; sign-off times the clock on the wires as they are laid. The
+machine was shared with other runs during T1 and T3, so their times are
+upper bounds.

@@ -351,3 +351,6 @@ commit bc77aed (clean_signoff.rst). Runs E0 to E4 of the ECO revision ran
 in scratch builds and are described in the specification's ECO revision
 section.
 
+T1 and T3 ran the round on a copy of S2's slice route with the neighbour
+rule of commit 14fa7b4, T3 with the tree's non-default rules taken off
+(eco_round.rst); their slack is the round's own estimate.
