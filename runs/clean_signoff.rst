@@ -191,3 +191,61 @@ S4, hsr_slice::
 Its router's first iteration took about an hour on the loaded machine and
 left 8,975 markers; S4 was stopped in the second, to free the machine for
 CI. No partition of the current flow has a sign-off run yet.
+
+Clean run S5: both partitions signed off
+========================================
+
+``make signoff`` started from a clean clone of commit 701daca at 05:32
+(build/ linked to an empty folder, HOME an empty folder), at the flow's
+pinned thread counts. It was stopped twice while the partitions were in
+their detailed routes, and each time taken on in the same build, where
+make kept every stage whose inputs' content had not changed:
+
+- 06:07: stopped to read the tree step's clock-net splits (below), and
+  taken on unchanged, since the split's result was not what sign-off
+  judges (register clock pins).
+- 08:35: the clone moved to commit 14fa7b4, whose changes are in
+  flow/route.tcl, flow/eco.tcl and flow/eco_round.tcl only: the tree's
+  non-default rules off before global routing, the round's neighbour rule
+  and the threads (runs T1 and T3, eco_round.rst). make kept floorplan,
+  placement, scan and tree step of both partitions and ran global and
+  detailed routing again. Later commits change only records, documents
+  and the pending list.
+
+Without the non-default rules hsr_slice's detailed route took 41 minutes
+at eight threads (S2: 3 h 10 min at six), hsr_coarse's 33 at six (S2:
+43)::
+
+    STAGE hsr_slice detailed route: 2466 s
+    STAGE hsr_coarse detailed route: 1995 s
+
+The rounds, on the extracted wires::
+
+    hsr_slice   eco before: setup_ss_ps -0.4 hold_ff_ps 1.5 hold_ss_ps 23.9
+                [INFO RSZ-0032] Inserted 28 hold buffers.
+                eco after: setup_ss_ps 5.1 hold_ff_ps 8.1 hold_ss_ps 25.6
+                eco round: 28 cells new, moved or resized, 82 nets changed, 26 wires removed
+                router 166, 1, 0; 0 markers; STAGE hsr_slice done: 1278 s
+    hsr_coarse  eco before: setup_ss_ps 3.8 hold_ff_ps -5.5 hold_ss_ps -14.1
+                [INFO RSZ-0032] Inserted 70 hold buffers.
+                eco after: setup_ss_ps 3.8 hold_ff_ps 8.1 hold_ss_ps 9.9
+                eco round: 70 cells new, moved or resized, 225 nets changed, 85 wires removed
+                router 382, 5, 5, 1, 1; then two clean-up passes; 1 marker
+                STAGE hsr_coarse done: 2682 s
+
+hsr_coarse's one router marker is a Metal Spacing marker on M3 between
+VDD and net3247, a net that a threshold swap had left without wires,
+beside a via stack of the M5 straps. Sign-off's routing check passes
+(0 violations, 0 shorts, 0 opens). Run T4 laid the same net again on S5's
+database with the router run to its own end and left no marker; the
+clean-up passes cap the router at five iterations, which is not changed
+while S5 runs.
+
+Sign-off, first run of each partition (make's own, 10:03 to 10:25): every
+check passed but two kinds of item. The pending rows that S5 showed stale
+(hsr_slice slack and electrical, hsr_coarse clocks, slack and electrical)
+failed as signoff requires, and record failed on the wire length against
+runs/signoff.csv, which held F1's figures (hsr_slice 209,100 um against
+202,810; hsr_coarse 138,840 against 135,750). The rows were removed
+(commit d99cae5) and each partition's run was made again with
+``--record``; those runs give the figures below.

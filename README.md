@@ -9,16 +9,33 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-The design is **not signed off**, and release 1.0 is not made. The RTL is
-frozen (commit 50d3bc2, see the specification's RTL freeze section). The
-last whole `make signoff` from a clean checkout that ran to its end is S1
-(commit 53ab90f, runs/clean_signoff.rst): hsr_slice OPEN, hsr_coarse and the
-top FAIL. The next one, S2 (commit b411ab9), was stopped after the
-partitions' routes, because hsr_coarse's routed repair round stood at 40
-router markers and would have run the router's 64 iterations; that round
-has been fixed since.
+The design is **not signed off** as a whole, and release 1.0 is not made.
+The RTL is frozen (commit 50d3bc2, see the specification's RTL freeze
+section). **Both partitions are signed off** in run S5
+(runs/clean_signoff.rst): `make signoff` from a clean clone, started at
+commit 701daca and taken on at commit 14fa7b4 in the same build while the
+partitions were routing (make kept the stages whose inputs were unchanged;
+later commits change records, documents and the pending list only). After
+the pending rows that S5 showed stale were removed, `signoff run --record`
+on S5's databases gave SIGNOFF PASS for hsr_slice and hsr_coarse, and
+runs/signoff.csv holds their figures. S5's top was in its routed repair
+round when this session stopped; the top's sign-off, the ECO revision and
+the project's own checks have not run on S5, and the top's last figures
+are those of R16 below.
 
-What the flow has shown since, each in a scratch build and named by run
+What changed for S5, each traced on a named run:
+- The detailed router spent 40 to 65 minutes an iteration on hsr_slice
+  (S2: 3 h 10 min), because the tree builder gives each gated tree's root
+  a non-default rule of its own (262 on the slice). The flow now takes
+  them off before global routing on every level, as it did at the top:
+  S5 routed the slice in 41 minutes and the top in 27 (runs T1, T3 and S5,
+  runs/eco_round.rst).
+- The routed repair round lays again only the nets whose M1 or M2 wires
+  lie on its new cells (88 against 2,559 on the same route, runs S4 and
+  T1). S5's rounds took the slice's hold from +1.5 to +8.1 ps and
+  hsr_coarse's from -5.5 to +8.1 ps at FF on the extracted wires.
+
+What the flow has shown before, each in a scratch build and named by run
 (runs/eco_round.rst):
 - On the F1 partitions' views, the top built with the routed round of
   commit b0f8e50 (run R16) passes sign-off slack at every mode and corner (hold +8.1 ps,
@@ -29,17 +46,6 @@ What the flow has shown since, each in a scratch build and named by run
   with complete annotation, and misses hold by 0.04 ps on two FIFO
   write-data pins inside the F1 slices; with the F1 slices' old SRAM clock
   chains the skew with SRAM clock pins is 105.5 ps.
-- The eight clock nets that the round left open in R13 and R14 are traced
-  (a threshold swap inside the incremental global route takes the swapped
-  cell's wires off) and closed (R15).
-- S2's partition routes taken on with the round of commit bc77aed (runs C4
-  and S4, runs/clean_signoff.rst): the round's own timing took hsr_coarse
-  from -3.6 to +3.3 ps of setup at SS and from -6.2 to +8.0 ps of hold at FF, and
-  hsr_slice from -2.2 to +8.0 ps of hold. hsr_coarse's router stood at 40
-  spacing markers, all on root clock nets that three setup swaps of the
-  tree's own cells had laid again (setup swaps now leave the tree alone),
-  and its clean-up pass was still running at the stop; S4 was stopped in
-  its router to free the machine. Neither has a sign-off run.
 - The ECO revision built on R16's base (run E4) meets setup (+4.9 ps) and
   hold (+8.2 ps) at sign-off with the stamp input at 55% and the dispatch
   output at 50%, with 0 of 10,880 cells added or moved; it failed grid on
@@ -51,30 +57,29 @@ signoff/pending lists every open item.
 
 ## Targets and results
 
-Layout figures come from the runs named in each row: S1 (the clean `make
-signoff` of commit 53ab90f), C4 and S4 (S2's partition routes taken on with
-the current round), R16 (the top on the F1 partitions' views, current
-round) and E4 (the ECO revision on R16). The function figures come from
+Layout figures come from the runs named in each row: S5 (the clean `make
+signoff` of commit 14fa7b4, partitions signed off), R16 (the top on the F1
+partitions' views) and E4 (the ECO revision on R16). The function figures come from
 signoff's bench, coverage and mutant checks, which `make ci` repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | sign-off: hsr_slice +9.0 ps, hsr_coarse -6.4 ps at an output (S1); the current round's own estimate on S2's routes +7.5 ps (S4) and +3.3 ps (C4), not signed off; top +81.9 ps (R16); flat across the levels +6.08 ps (R16) | S1, C4, S4, R16 | not met on hsr_coarse (S1) |
-| Hold | 0 ps at SS and FF, both modes | sign-off: hsr_slice -4.6 ps, hsr_coarse -3.0 ps (S1); the current round's own estimate +8.0 ps at FF on both (C4, S4), not signed off; top +8.1 ps (R16); flat -0.04 ps at FF on two pins inside the F1 slices (R16) | S1, C4, S4, R16 | not met (partitions S1, flat) |
+| Core clock | 909 ps at SS | sign-off: hsr_slice +5.3 ps, hsr_coarse +3.6 ps (S5); top +81.9 ps (R16); flat across the levels +6.08 ps (R16) | S5, R16 | met on both partitions (S5); top not yet signed off on S5 |
+| Hold | 0 ps at SS and FF, both modes | sign-off: hsr_slice +8.4 ps, hsr_coarse +3.9 ps at FF (S5); top +8.1 ps (R16); flat -0.04 ps at FF on two pins inside the F1 slices (R16) | S5, R16 | met on both partitions (S5); flat not yet run on S5 |
 | Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on the partitions | F1 | met on partitions |
 | Uncertainty | 27 ps setup, 8 ps hold | in every SDC | CI early run | met in SDC |
-| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; sign-off's port skew passes on both partitions (S1) and the top (R16) | S1, R16 | met |
+| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; sign-off's port skew passes on both partitions (S5: 32.6 ps and 34.1 ps at SS against 45.45) and the top (R16) | S5, R16 | met |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | budget in the specification's clocking section (80 ps a level and 5 ps on each level's mean at SS); flat over the registers 80.2 ps at SS and 57.6 ps at FF, 105.5 ps at SS with the F1 slices' old SRAM clock chains (R16); clock slew at TT: top 60.08 ps on one pin (R16), hsr_coarse 61.3 ps on five pins (S1), whose net the tree step now splits (S2) | R16, S1, S2 | not met (SRAM pins on F1, clock slew) |
+| Skew | 100 ps across the hierarchy | budget in the specification's clocking section (80 ps a level and 5 ps on each level's mean at SS); flat over the registers 80.2 ps at SS and 57.6 ps at FF, 105.5 ps at SS with the F1 slices' old SRAM clock chains (R16), not yet run on S5's partitions; clock slew at TT: hsr_slice 52.7 ps, hsr_coarse 52.5 ps (S5), top 60.08 ps on one pin (R16) | S5, R16 | not shown on S5 (flat timing and the top not run) |
 | Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.5% (hsr_coarse), 0.8% (top) | F1, R9 | met |
 | Utilization | 52% per partition at freeze | 51.7% (hsr_slice) and 52.0% (hsr_coarse) after placement repair; 54.6% and 53.8% with the clock tree and repairs | F1 | met at freeze |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | sign-off's ir check passes on both partitions (S1) and on the top (R13 to R16; 69.4% in R9 before the channel straps) | S1, R16 | met |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | sign-off's ir check passes on both partitions (S5: hsr_slice 0.90% VDD and 0.98% VSS, hsr_coarse 0.81% and 0.79%) and on the top (R13 to R16; 69.4% in R9 before the channel straps) | S5, R16 | met |
 | Cells | about 108,000 placed | 17,611 + 4 x 24,613 + 10,780 = 126,843 placed with buffers and taps | F1, R9 | recorded |
 | Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants caught: top 30 of 30 and 19 of 20, hsr_coarse 29 of 30 and 18 of 20, hsr_slice 29 of 30 and 16 of 20, with the directed partition runs | signoff --only design,bench,mutants on each level | met |
-| DRC, LVS, routing, antenna | clean | routing, LVS and DRC clean on the top (R16) , both partitions routed clean (S1, and S2's routes); the current round on hsr_coarse left 40 spacing markers on root clock nets and was in its clean-up pass at the stop (C4); the kit has no antenna rules | R16, S1, S2, C4 | not shown after the partitions' current round |
+| DRC, LVS, routing, antenna | clean | sign-off's routing, LVS and DRC pass on both partitions after their rounds (S5) and on the top (R16); hsr_coarse's router left one spacing marker that sign-off's checks do not find (S5); the kit has no antenna rules | S5, R16 | met on partitions (S5); top not yet on S5 |
 | Flat timing | across the hierarchy | every level's final netlist and SPEF (R16): func +6.08 ps setup at SS, -0.04 ps hold at FF, skew 80.2 ps; annotation complete; shift passes | R16 | not met by 0.04 ps |
 | ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | built on R16's base (E4): sign-off setup +4.9 ps and hold +8.2 ps with the stamp input at 55% and the dispatch output at 50%, 0 of 10,880 cells added or moved, frozen passes; grid failed on the fill's supply pins (fixed, not rebuilt); not built in build/ | E4 | not met (grid, clock slew) |
 
