@@ -249,3 +249,24 @@ runs/signoff.csv, which held F1's figures (hsr_slice 209,100 um against
 202,810; hsr_coarse 138,840 against 135,750). The rows were removed
 (commit d99cae5) and each partition's run was made again with
 ``--record``; those runs give the figures below.
+
+Weaknesses found during S5, not yet in the flow, so that S5 can be taken
+on with unchanged flow files:
+
+- The clock-net split (split_slow_clock_nets in flow/common.tcl) reads
+  slews that the session has not updated after its own edits. In S5's
+  tree step it split the same nets again at the same figures
+  (``clknet_1_0__leaf_u_scoreboard.pipe_clk at 93.0 ps`` three times), and
+  its copies, fed from the driver's input, loaded that input net: 114.9 ps
+  estimated at SS on hsr_slice's clknet_0_u_scoreboard.pipe_clk, 73.7 ps at
+  TT on S2's routed and extracted slice. Those are buffer input pins, which
+  sign-off's clock slew does not judge (register and SRAM clock pins: 52.7
+  ps at TT on S5's slice). A version with fresh timing for each split, which
+  undoes a split whose input net would read over the limit, was tried on
+  S5's tree-step databases: 3 splits on hsr_slice and 6 on hsr_coarse, the
+  same figures in the session as in a fresh one, and 59.5 ps at worst at SS
+  on hsr_coarse. It changes flow/common.tcl, which every level's floorplan
+  reads.
+- The round's clean-up passes cap the router at five iterations, and
+  hsr_coarse kept one marker through both (above). Run T4 laid the same net
+  again on S5's database with the router run to its end and left none.
