@@ -23,27 +23,27 @@ hsr_coarse,core_area_um2,6948.48
 hsr_coarse,die_area_um2,6973.21
 hsr_coarse,excepted_endpoints,396
 hsr_coarse,exceptions,5
-hsr_coarse,hold_slack_ns,-0.003706
+hsr_coarse,hold_slack_ns,0.003939
 hsr_coarse,max_delays_ns,0.909
 hsr_coarse,period_ns,0.909
-hsr_coarse,power_mw,43.1888
-hsr_coarse,setup_slack_ns,0.000976
+hsr_coarse,power_mw,43.0688
+hsr_coarse,setup_slack_ns,0.003575
 hsr_coarse,synth_cells,13750
 hsr_coarse,timed_endpoints,16034
-hsr_coarse,wire_length_um,135751
+hsr_coarse,wire_length_um,138839
 hsr_slice,bench_cycles,3872
 hsr_slice,bench_latency_cycles,139
 hsr_slice,bench_stamp_rate_pct,100
-hsr_slice,cell_area_um2,3904.55
+hsr_slice,cell_area_um2,3953.79
 hsr_slice,core_area_um2,9804.29
 hsr_slice,die_area_um2,9878.01
 hsr_slice,excepted_endpoints,268
 hsr_slice,exceptions,5
-hsr_slice,hold_slack_ns,-0.003039
+hsr_slice,hold_slack_ns,0.008383
 hsr_slice,max_delays_ns,0.909
 hsr_slice,period_ns,0.909
-hsr_slice,power_mw,54.5093
-hsr_slice,setup_slack_ns,0.006082
+hsr_slice,power_mw,54.4391
+hsr_slice,setup_slack_ns,0.005288
 hsr_slice,synth_cells,21169
 hsr_slice,timed_endpoints,22588
-hsr_slice,wire_length_um,202809
+hsr_slice,wire_length_um,209096
