@@ -18,10 +18,16 @@ partitions were routing (make kept the stages whose inputs were unchanged;
 later commits change records, documents and the pending list only). After
 the pending rows that S5 showed stale were removed, `signoff run --record`
 on S5's databases gave SIGNOFF PASS for hsr_slice and hsr_coarse, and
-runs/signoff.csv holds their figures. S5's top was in its routed repair
-round when this session stopped; the top's sign-off, the ECO revision and
-the project's own checks have not run on S5, and the top's last figures
-are those of R16 below.
+runs/signoff.csv holds their figures. S5's top, built on those partitions,
+routed clean in 27 minutes, and its round ended with 0 router markers
+(hold at FF from -7.5 to +10.1 ps on its extracted wires). Its sign-off
+run was still going at this stop: slack, electrical, routing, LVS, IR and
+the other checks that had ended passed, and clocks stayed open on two items,
+clock slew 62.14 ps at TT on u_core_reset.rst_l_reg/CLK and port skew
+46.3 ps at SS against 45.45 on one port register (signoff/pending). The
+ECO revision and the project's own checks have not run on S5, so the
+figures below for the top, flat timing and the revision are still R16's
+and E4's.
 
 What changed for S5, each traced on a named run:
 - The detailed router spent 40 to 65 minutes an iteration on hsr_slice
