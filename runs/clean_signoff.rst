@@ -250,6 +250,36 @@ runs/signoff.csv, which held F1's figures (hsr_slice 209,100 um against
 (commit d99cae5) and each partition's run was made again with
 ``--record``; those runs give the figures below.
 
+Both runs with ``--record`` (10:25 to 11:29, on a machine shared with the
+top's build) ended::
+
+    SIGNOFF PASS hsr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hsr_coarse: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+lock is not applicable there because the scratch clone has no lock folder
+beside it; ``signoff lock`` passes in the project. runs/signoff.csv holds
+their figures (commit 1e4f720): hsr_slice setup +5.3 ps and hold +8.4 ps,
+clock slew 52.7 ps at TT, port skew 32.6 ps at SS, IR 0.90% and 0.98%;
+hsr_coarse setup +3.6 ps and hold +3.9 ps, clock slew 52.5 ps, port skew
+34.1 ps, IR 0.81% and 0.79%.
+
+The top on S5's partitions: detailed route 27 minutes, 0 violations; its
+round (214 hold buffers, 0 router markers) took hold at FF from -7.5 to
++10.1 ps on its extracted wires, with the hierarchy balance leaving every
+partition within 3.6 ps of the top's mean (635.0 ps at SS). Its sign-off
+run started at 11:14 and was still going at the stop (drc, mutants and
+the levels and record checks). Slack, electrical, routing, LVS, IR and the
+other checks that had ended passed; clocks was open on two items::
+
+    fail port_skew/func/SS/clk: 0.046331 ns (at most 0.04545), u_dispatcher.disp_valid[2]_reg/CLK at 0.64, mean 0.5936; 1 of 1258 port registers over
+    fail slew/func/TT: 62.136 ps (at most 60), u_core_reset.rst_l_reg/CLK; 1 of 2196 pins over
+
+u_core_reset.rst_l_reg hangs on top_clock_pad_3, a BUFx12 at (69.1, 153.4)
+that the top's clock step placed for two registers 128 um apart
+(u_stamp_port.stamp_ready_reg at the west strip's north end); a net of two
+sinks is below the split's four. The ECO revision and the own checks had
+not started.
+
 Weaknesses found during S5, not yet in the flow, so that S5 can be taken
 on with unchanged flow files:
 
