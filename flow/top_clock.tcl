@@ -201,14 +201,30 @@ proc chain_heads {} {
   return $heads
 }
 
-# EARLY BRANCHES
+# CLOCK SLEW
+# As in the partitions' tree step (split_slow_clock_nets in common.tcl):
+# leaf nets whose farthest registers read over 62 ps at SS are split. The
+# split comes before the branch rounds below, since it moves arrivals: on
+# run S5 it came after them, and the 20 registers that it moved behind a
+# copy 77 um south of its input's driver (clock_split_1, the dispatch and
+# credit port registers) ended 53 ps after the port registers' mean on the
+# routed wires, where sign-off's port skew allows 45.45.
+puts "clock slew: [split_slow_clock_nets 62.0] nets split"
+
+# BRANCHES
 # Free registers near the root come out well before the top's mean (60 ps
-# for the north channel's in a first run). Four rounds follow. The
-# registers of a clock net that are more than 20 ps early move behind one
-# more BUFx12 pad at their centre, and a padded net that ends more than
-# 20 ps late loses its last pad. Several pads at once overshot by up to
-# 110 ps where the pad's wire was long.
+# for the north channel's in a first run), and a branch behind a split can
+# come out late. Six rounds follow. The registers of a clock net that are
+# more than 20 ps early move behind one more BUFx12 pad, one pad for each
+# group of them within 20 um. A padded net that ends more than 20 ps late
+# loses its last pad; any other net that late gets its driver a threshold
+# faster, or the first buffer up its branch that can still be made faster.
+# Several pads at once overshot by up to 110 ps where the pad's wire was
+# long. On run S5 one pad took two registers 128 um apart
+# (u_core_reset.rst_l_reg and u_stamp_port.stamp_ready_reg), and its wires
+# read 62.1 ps of clock slew at TT where sign-off allows 60.
 set pad_limit 20.0
+set pad_group_um 20.0
 set pads 0
 
 proc register_sinks {clock} {
@@ -222,26 +238,51 @@ proc register_sinks {clock} {
   return $sinks
 }
 
+# Groups of clock pins whose instances lie within pad_group_um of the
+# group's first one, the distance taken as the sum of x and y.
+proc location_groups {iterms} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed members
+      lassign $seed sx sy
+      if {[um [expr {abs($x - $sx) + abs($y - $sy)}]] <= $::pad_group_um} {
+        lset groups $index [list $seed [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list [list $x $y] [list $iterm]] }
+  }
+  set result {}
+  foreach group $groups { lappend result [lindex $group 1] }
+  return $result
+}
+
 proc add_pad {net iterms} {
   global block chain_master pads
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-  }
-  set pad [odb::dbInst_create $block $chain_master top_clock_pad_$pads]
-  [$pad findITerm A] connect $net
-  set output [odb::dbNet_create $block top_clock_pad_net_$pads]
-  $output setSigType CLOCK
-  [$pad findITerm Y] connect $output
-  $pad setLocation {*}[row_point [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-  $pad setPlacementStatus PLACED
-  incr pads
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
+  foreach group [location_groups $iterms] {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set pad [odb::dbInst_create $block $chain_master top_clock_pad_$pads]
+    [$pad findITerm A] connect $net
+    set output [odb::dbNet_create $block top_clock_pad_net_$pads]
+    $output setSigType CLOCK
+    [$pad findITerm Y] connect $output
+    $pad setLocation {*}[row_point [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    $pad setPlacementStatus PLACED
+    incr pads
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
   }
 }
 
@@ -259,7 +300,40 @@ proc remove_pad {net} {
   odb::dbNet_destroy $net
 }
 
-for {set round 0} {$round < 4} {incr round} {
+# The next threshold up from R to L to SL, as the routed round steps its
+# port registers' drivers (faster_master in eco.tcl).
+proc faster_threshold {name} {
+  if {[regexp {^(.*_ASAP7_75t_)R$} $name -> stem]} { return ${stem}L }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $name -> stem]} { return ${stem}SL }
+  return ""
+}
+
+# A late net's driver, or the first buffer up its branch, up to three
+# levels, while each net on the way drives at most three sinks, so that the
+# step reaches few other registers. The top's own chain buffers, which the
+# balance below sets, are left alone. Returns 1 when a buffer was stepped.
+proc speed_up_branch {net} {
+  for {set level 0} {$level < 3} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [string match top_clock_* [$driver getName]]} { return 0 }
+    set name [[$driver getMaster] getName]
+    if {![string match BUF* $name]} { return 0 }
+    set faster [faster_threshold $name]
+    if {$faster ne ""} {
+      $driver swapMaster [[ord::get_db] findMaster $faster]
+      puts "late branch: [$net getName] driven by [$driver getName] to $faster"
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 4} { return 0 }
+  }
+  return 0
+}
+
+for {set round 0} {$round < 6} {incr round} {
   set changes 0
   foreach clock $clocks {
     set mean [lindex [register_latency $clock] 1]
@@ -278,19 +352,16 @@ for {set round 0} {$round < 4} {incr round} {
       } elseif {$offset > $pad_limit && [string match top_clock_pad_net_* $name]} {
         remove_pad $net
         incr changes
+      } elseif {$offset > $pad_limit} {
+        incr changes [speed_up_branch $net]
       }
     }
   }
   detailed_placement
   estimate_parasitics -placement
-  puts "early branches round $round: $changes nets changed"
+  puts "branches round $round: $changes nets changed"
   if {$changes == 0} { break }
 }
-
-# CLOCK SLEW
-# As in the partitions' tree step (split_slow_clock_nets in common.tcl):
-# leaf nets whose farthest registers read over 62 ps at SS are split.
-puts "clock slew: [split_slow_clock_nets 62.0] nets split"
 
 # BALANCE
 # The centre of every level's register window, midway between its earliest
