@@ -333,6 +333,69 @@ proc speed_up_branch {net} {
   return 0
 }
 
+# FAR REGISTERS
+# A clock net whose registers read over 62 ps of slew at SS gets a pad of
+# its own for each group of them (within 20 um) that stands more than
+# 20 um from the net's driver. The split in common.tcl leaves such a net
+# alone when every register is far, since its near group is empty: on the
+# first run of these rounds, clkbuf_4_5__f_ring_clk in the north channel
+# drove five ring_clk registers 81 um south (79 ps at SS). The pads are
+# named apart from the early branches' pads, so that the rounds below step
+# a late one faster rather than take it out again, and the step runs once
+# more after them, since taking out a pad joins its registers to the net
+# that fed it.
+set far_pads 0
+proc pad_far_registers {limit_ps} {
+  global block chain_master far_pads pad_group_um
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver ""
+    set registers {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} { set driver $inst; continue }
+      if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+      set worst [expr {max($worst, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
+      lappend registers $iterm
+    }
+    if {$driver eq "" || $worst <= $limit_ps} { continue }
+    lassign [$driver getLocation] dx dy
+    foreach group [location_groups $registers] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] sx sy
+        incr x $sx
+        incr y $sy
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {[um [expr {abs($x - $dx) + abs($y - $dy)}]] <= $pad_group_um} { continue }
+      set pad [odb::dbInst_create $block $chain_master clock_far_pad_$far_pads]
+      [$pad findITerm A] connect $net
+      set output [odb::dbNet_create $block clock_far_pad_$far_pads]
+      $output setSigType CLOCK
+      [$pad findITerm Y] connect $output
+      $pad setLocation {*}[row_point $x $y]
+      $pad setPlacementStatus PLACED
+      incr far_pads
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      puts [format "far registers: %s at %.1f ps, %d registers %.1f um away behind %s" [$net getName] $worst \
+        [llength $group] [um [expr {abs($x - $dx) + abs($y - $dy)}]] [$pad getName]]
+      incr count
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $count
+}
+puts "far registers: [pad_far_registers 62.0] pads"
+
 for {set round 0} {$round < 6} {incr round} {
   set changes 0
   foreach clock $clocks {
@@ -362,6 +425,7 @@ for {set round 0} {$round < 6} {incr round} {
   puts "branches round $round: $changes nets changed"
   if {$changes == 0} { break }
 }
+puts "far registers: [pad_far_registers 62.0] pads"
 
 # BALANCE
 # The centre of every level's register window, midway between its earliest
