@@ -56,9 +56,19 @@ proc reestimate {} {
 # again once the wires are in and again after the clock steps, each time
 # followed by the parasitics, since a load set by a later SDC is timed
 # wrongly until they are read again.
+#
+# At the top, the D1 registers keep the tree step's 10 ps of extra hold
+# uncertainty (top_clock.tcl), which a new read of the SDC takes off: on run
+# S5 the round repaired them without it, and flat timing read -1.22 ps of
+# hold at FF from u_slice3's exit payload registers into
+# u_dispatcher.dead_payload, where the top's sign-off passed through the
+# views.
 proc reread_constraints {} {
   read_sdc $::env(SDC)
   set_false_path -from [get_ports scan_en]
+  if {$::level eq "adige_hsr"} {
+    set_clock_uncertainty -hold 18 [get_pins u_dispatcher.dead_*_reg/CLK]
+  }
   reestimate
 }
 reread_constraints
@@ -74,7 +84,12 @@ set before [eco_timing "eco before"]
 # registers 75.9 ps before the mean once routed (run R9).
 #
 # A register more than 35 ps late speeds up the buffer that drives its
-# clock pin by one threshold step. The port registers of a leaf net that
+# clock pin by one threshold step. Where that buffer is a pad of the top's
+# clock step or of this round and has no faster threshold left, the pad is
+# taken out: on run S5 u_stamp_port.stamp_ready_reg sat behind three pads
+# that the tree step had stacked on placement estimates, and read 53.6 ps
+# after the port registers' mean at SS in sign-off, with its last pad
+# already SLVT. The port registers of a leaf net that
 # are on average more than 35 ps early move behind pads of their own, one
 # per 50 ps, since a BUFx4 pad with its wires reads 54 ps at SS (run R10).
 proc is_register {inst} {
@@ -155,6 +170,7 @@ proc port_register_pins {} {
 }
 set clock_swaps 0
 set clock_pads 0
+set clock_pads_removed 0
 if {$level eq "adige_hsr"} {
   set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
   set port_clocks [port_register_pins]
@@ -163,6 +179,7 @@ if {$level eq "adige_hsr"} {
     foreach entry $port_clocks { lappend arrivals [get_property [lindex $entry 1] arrival_max_rise] }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set drivers {}
+    set late_pads {}
     set early [dict create]
     foreach entry $port_clocks arrival $arrivals {
       set net [[lindex $entry 0] getNet]
@@ -171,11 +188,26 @@ if {$level eq "adige_hsr"} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set inst [$iterm getInst]
-          if {[faster_master [[$inst getMaster] getName]] ne "" && [lsearch -exact $drivers $inst] < 0} {
-            lappend drivers $inst
+          if {[faster_master [[$inst getMaster] getName]] ne ""} {
+            if {[lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
+          } elseif {[string match top_clock_pad_* [$inst getName]] || [string match port_clock_pad_* [$inst getName]]} {
+            if {[lsearch -exact $late_pads $inst] < 0} { lappend late_pads $inst }
           }
         }
       }
+    }
+    foreach pad $late_pads {
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+      }
+      puts "port clock round $round: [$pad getName] taken out, [llength $loads] loads back on [$input getName]"
+      odb::dbInst_destroy $pad
+      foreach iterm $loads { $iterm connect $input }
+      odb::dbNet_destroy $output
+      incr clock_pads_removed
     }
     set padded 0
     dict for {net_name sinks} $early {
@@ -210,7 +242,7 @@ if {$level eq "adige_hsr"} {
     }
     puts [format "port clock round %d: %d port registers, mean %.1f ps, %d buffers to speed up, %d nets padded" \
       $round [llength $port_clocks] $mean [llength $drivers] $padded]
-    if {[llength $drivers] + $padded == 0} { break }
+    if {[llength $drivers] + [llength $late_pads] + $padded == 0} { break }
     foreach inst $drivers {
       $inst swapMaster [[ord::get_db] findMaster [faster_master [[$inst getMaster] getName]]]
       incr clock_swaps
@@ -461,6 +493,7 @@ puts $summary $before
 puts $summary "setup_swaps $setup_swaps"
 puts $summary "clock_swaps $clock_swaps"
 puts $summary "clock_pads $clock_pads"
+puts $summary "clock_pads_removed $clock_pads_removed"
 puts $summary "hierarchy_swaps $hierarchy_swaps"
 puts $summary "hierarchy_pads $hierarchy_pads"
 puts $summary $after
