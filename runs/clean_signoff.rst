@@ -300,3 +300,87 @@ on with unchanged flow files:
 - The round's clean-up passes cap the router at five iterations, and
   hsr_coarse kept one marker through both (above). Run T4 laid the same net
   again on S5's database with the router run to its end and left none.
+
+S5 taken on: the top's clock step (commits 36878ca and 62390ed)
+===============================================================
+
+S5's build was taken on a second time with the top rebuilt from its clock
+step at commit 36878ca, which changes flow/top_clock.tcl only; make kept
+every partition stage. The two clocks items of S5's top were read first on
+its scan, tree-step and routed databases with scratch probes (register
+clock pins, their nets' drivers and the wires between them):
+
+- u_core_reset.rst_l_reg (62.14 ps at TT): its pad top_clock_pad_3, a
+  BUFx12, drove it and u_stamp_port.stamp_ready_reg, 128 um apart; a net
+  of two sinks is below the split's four.
+- After the branch rounds, the split copy clock_split_1 fed a late leaf,
+  and clknet_4_5__leaf_ring_clk in the north channel drove five ring_clk
+  registers 81 um south at 79 ps of slew at SS; the split leaves a net
+  alone when none of its registers is near its driver.
+- u_dispatcher.disp_valid[2]_reg (port skew 46.3 ps at SS) sat on the
+  late end of the port registers, on a branch that the rounds had not
+  stepped.
+
+Commit 36878ca splits the slow clock nets before the branch rounds, gives
+one pad to each 20 um group of early registers, steps late branches that
+have no pad a threshold faster (up to three steps, nets of three sinks at
+most), and gives registers more than 20 um from a slow net's driver pads
+of their own (clock_far_pad_N), before and after the rounds. On S5's scan
+database the tree step's top registers then lay between 628.8 and 663.7 ps
+at SS on placement estimates (before: 623.5 to 702.3), the worst register
+clock pin read 37.9 ps of slew, and the port registers lay within -14.3
+and +15.8 ps of their mean.
+
+The top at 36878ca: 621 hold buffers in the round, hold at FF from -30.6
+to +10.0 ps and setup +93.3 ps on the extracted wires, 0 router markers;
+the flow's final report read setup +61.2 ps and hold +9.2 ps. make's own
+sign-off runs of the partitions on the same databases gave::
+
+    SIGNOFF PASS hsr_slice: 28 passed
+    SIGNOFF PASS hsr_coarse: 28 passed
+
+(record included, since runs/signoff.csv held their figures). The top's
+sign-off run passed every check that ended, clock slew among them, and
+clocks stayed open on port skew::
+
+    port_skew/func/SS/clk: 53.6 ps (at most 45.45), u_stamp_port.stamp_ready_reg/CLK
+
+(49.6 ps at TT). stamp_ready_reg hung behind three pads in a row
+(top_clock_pad_11, _26 and _28) after the split copy clock_split_3, whose
+input wire is 129 um long: the tree step stacked them on placement
+estimates, which read that wire short. drc, mutants, levels and record had
+not ended when the machine was replaced, and the build was lost with it.
+
+The project's own checks on the same build:
+
+- flat timing, func at SS: fail, skew 103.4 ps over the clk register clock
+  pins (553.8 ps at a u_slice2 register to 657.2 ps at
+  u_stamp_port.stamp_ready_reg; the SRAM clock pins 565.3 to 616.7 ps);
+  setup met.
+- flat timing, func at FF: fail, hold -1.22 ps from u_slice3's exit_payload
+  into u_dispatcher.dead_payload (-7.56 ps in all), skew 73.8 ps. The
+  round had read the SDC again and so lost the tree step's extra hold
+  uncertainty on those registers.
+- flat timing, shift at SS and FF: pass; annotation complete.
+- check-targets: adige_hsr pass (port skew 36.2 ps), hsr_coarse pass,
+  hsr_slice fail on utilization, 55.1% against the project's band of 49 to
+  55% (signoff/pending, slice_utilization).
+- four-state simulation and the partitions' scan shift simulations: pass.
+
+Commit 62390ed answers both flat misses in the top's round: a late port
+register whose pad is already at its fastest threshold loses the pad (the
+removed pads are counted in the round's summary), and the round applies
+the 18 ps hold uncertainty on u_dispatcher's dead_* registers again after
+each new read of the SDC. Its run was cut off by the machine's
+replacement, and the clean run S6 below is its first.
+
+Weaknesses found in S5 and its take-on, not in the flow:
+
+- The split ignores nets whose sinks all lie far from the driver, and the
+  tree step's placement estimates read long clock wires short; the far
+  pads answer the first for registers only.
+- The split reads slews that its own edits have made stale (above).
+- The round's clean-up passes cap the router at five iterations (above).
+- flow/top_clock.tcl creates pads in two places (pad_far_registers and
+  add_pad) with repeated code, and its faster_threshold repeats the
+  round's faster_master.
