@@ -85,7 +85,13 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
 read_kit {*}[partition_lefs]
 read_corners {ss ff} [partition_libs]
-read_db $out_dir/5_5_eco.odb
+# The base's levels finish from the fix round (5_6_fix.odb); the ECO
+# revision, which has none, from its own round.
+if {[info exists ::env(FINISH_ODB)]} {
+  read_db $::env(FINISH_ODB)
+} else {
+  read_db $out_dir/5_5_eco.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set block [ord::get_db_block]

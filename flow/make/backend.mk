@@ -46,8 +46,15 @@ build/$(1)/5_5_eco.odb: build/$(1)/5_4_route.odb build/$(1)/backend_logs/stamps/
 	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco_extract,ECO_STEP=extract)
 	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco)
 
-build/$(1)/6_final.odb: build/$(1)/5_5_eco.odb build/$(1)/backend_logs/stamps/finish.sha
-	$(call backend_stage,$(1),flow/finish.tcl,6_final)
+# The fix round repairs what the round's database misses on its wires
+# extracted anew, and keeps the database where nothing misses.
+build/$(1)/5_6_fix.odb: build/$(1)/5_5_eco.odb build/$(1)/backend_logs/stamps/eco_fix.sha \
+  build/$(1)/backend_logs/stamps/eco_round.sha
+	$(call backend_stage,$(1),flow/eco_fix.tcl,5_6_fix_extract,ECO_STEP=extract)
+	$(call backend_stage,$(1),flow/eco_fix.tcl,5_6_fix)
+
+build/$(1)/6_final.odb: build/$(1)/5_6_fix.odb build/$(1)/backend_logs/stamps/finish.sha
+	$(call backend_stage,$(1),flow/finish.tcl,6_final,FINISH_ODB=build/$(1)/5_6_fix.odb)
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: build/$(1)/6_final.odb
 
@@ -136,8 +143,13 @@ build/$(TOP)/5_5_eco.odb: build/$(TOP)/5_4_route.odb build/$(TOP)/backend_logs/s
 	$(call backend_stage,$(TOP),flow/eco.tcl,5_5_eco_extract,$(top_sdc) ECO_STEP=extract)
 	$(call backend_stage,$(TOP),flow/eco.tcl,5_5_eco,$(top_sdc))
 
-build/$(TOP)/6_final.odb: build/$(TOP)/5_5_eco.odb build/$(TOP)/backend_logs/stamps/finish.sha
-	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc))
+build/$(TOP)/5_6_fix.odb: build/$(TOP)/5_5_eco.odb build/$(TOP)/backend_logs/stamps/eco_fix.sha \
+  build/$(TOP)/backend_logs/stamps/eco_round.sha
+	$(call backend_stage,$(TOP),flow/eco_fix.tcl,5_6_fix_extract,$(top_sdc) ECO_STEP=extract)
+	$(call backend_stage,$(TOP),flow/eco_fix.tcl,5_6_fix,$(top_sdc))
+
+build/$(TOP)/6_final.odb: build/$(TOP)/5_6_fix.odb build/$(TOP)/backend_logs/stamps/finish.sha
+	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc) FINISH_ODB=build/$(TOP)/5_6_fix.odb)
 
 build/$(TOP)/6_final.def build/$(TOP)/6_final.gds build/$(TOP)/views/$(TOP).v build/$(TOP)/views/$(TOP).spef: build/$(TOP)/6_final.odb
 
