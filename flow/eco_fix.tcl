@@ -40,22 +40,23 @@ set ::scan_en_free 1
 set ::clock_tree_built 1
 set_dont_use $dont_use_cells
 
-# Constraints as the round reads them: the SDC after the wires, since the
-# port budgets count from the register nearest the mean clock arrival, and
-# the top's D1 registers with the tree step's extra hold uncertainty.
-proc fix_constraints {} {
-  global spef
-  read_sdc $::env(SDC)
-  set_false_path -from [get_ports scan_en]
-  if {$::level eq "adige_hsr"} {
-    set_clock_uncertainty -hold 18 [get_pins u_dispatcher.dead_*_reg/CLK]
-  }
-  set_parasitics
-  estimate_parasitics -placement
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
+# Constraints and parasitics in the round's order (eco.tcl): the SDC, the
+# wire settings once, the round's begin, then the SDC again after the
+# wires, since the port budgets count from the register nearest the mean
+# clock arrival; the top's D1 registers keep the tree step's extra hold
+# uncertainty.
+read_sdc $::env(SDC)
+set_false_path -from [get_ports scan_en]
+set_parasitics
+eco_round_begin $spef
+read_sdc $::env(SDC)
+set_false_path -from [get_ports scan_en]
+if {$::level eq "adige_hsr"} {
+  set_clock_uncertainty -hold 18 [get_pins u_dispatcher.dead_*_reg/CLK]
 }
-fix_constraints
+estimate_parasitics -placement
+read_spef -corner ss $spef
+read_spef -corner ff $spef
 set before [eco_timing "fix before"]
 set setup_ss [sta::worst_slack -max -scene ss]
 set hold_ff [sta::worst_slack -min -scene ff]
@@ -90,9 +91,6 @@ if {!$timing_miss && [llength $offenders] == 0} {
   stage_log "done"
   exit
 }
-
-eco_round_begin $spef
-fix_constraints
 
 # REPAIR
 # The round's margins (eco.tcl): 8 ps in a partition, 10 at the top. Setup
