@@ -157,8 +157,12 @@ proc fix_setup_swaps {} {
   return $swaps
 }
 
+# Slew and capacitance first, as in the round: on the extracted wires the
+# swaps and hold repair stopped with EST-0104 (inconsistent parasitics
+# state) when repair_design had not run in the session.
 set swaps 0
 if {$timing_miss} {
+  repair_design -slew_margin 10 -cap_margin 10
   incr swaps [fix_setup_swaps]
   if {$hold_ff < 0.0 || $hold_ss < 0.0} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -allow_setup_violations
