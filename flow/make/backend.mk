@@ -53,8 +53,14 @@ build/$(1)/5_6_fix.odb: build/$(1)/5_5_eco.odb build/$(1)/backend_logs/stamps/ec
 	$(call backend_stage,$(1),flow/eco_fix.tcl,5_6_fix_extract,ECO_STEP=extract)
 	$(call backend_stage,$(1),flow/eco_fix.tcl,5_6_fix)
 
-build/$(1)/6_final.odb: build/$(1)/5_6_fix.odb build/$(1)/backend_logs/stamps/finish.sha
-	$(call backend_stage,$(1),flow/finish.tcl,6_final,FINISH_ODB=build/$(1)/5_6_fix.odb)
+# Nets that the fix round leaves with markers at a block pin's end are laid
+# again with the layer below kept off that end.
+build/$(1)/5_7_access.odb: build/$(1)/5_6_fix.odb build/$(1)/backend_logs/stamps/eco_access.sha \
+  build/$(1)/backend_logs/stamps/eco_round.sha
+	$(call backend_stage,$(1),flow/eco_access.tcl,5_7_access)
+
+build/$(1)/6_final.odb: build/$(1)/5_7_access.odb build/$(1)/backend_logs/stamps/finish.sha
+	$(call backend_stage,$(1),flow/finish.tcl,6_final,FINISH_ODB=build/$(1)/5_7_access.odb)
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: build/$(1)/6_final.odb
 
@@ -148,8 +154,12 @@ build/$(TOP)/5_6_fix.odb: build/$(TOP)/5_5_eco.odb build/$(TOP)/backend_logs/sta
 	$(call backend_stage,$(TOP),flow/eco_fix.tcl,5_6_fix_extract,$(top_sdc) ECO_STEP=extract)
 	$(call backend_stage,$(TOP),flow/eco_fix.tcl,5_6_fix,$(top_sdc))
 
-build/$(TOP)/6_final.odb: build/$(TOP)/5_6_fix.odb build/$(TOP)/backend_logs/stamps/finish.sha
-	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc) FINISH_ODB=build/$(TOP)/5_6_fix.odb)
+build/$(TOP)/5_7_access.odb: build/$(TOP)/5_6_fix.odb build/$(TOP)/backend_logs/stamps/eco_access.sha \
+  build/$(TOP)/backend_logs/stamps/eco_round.sha
+	$(call backend_stage,$(TOP),flow/eco_access.tcl,5_7_access,$(top_sdc))
+
+build/$(TOP)/6_final.odb: build/$(TOP)/5_7_access.odb build/$(TOP)/backend_logs/stamps/finish.sha
+	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc) FINISH_ODB=build/$(TOP)/5_7_access.odb)
 
 build/$(TOP)/6_final.def build/$(TOP)/6_final.gds build/$(TOP)/views/$(TOP).v build/$(TOP)/views/$(TOP).spef: build/$(TOP)/6_final.odb
 
