@@ -33,6 +33,7 @@ if {$markers == 0} {
 # the pin's layer, within 0.2 um of the pin.
 set um [expr {double([$tech getDbUnitsPerMicron])}]
 set obstructions {}
+set keep_off [dict create]
 set nets [dict create]
 set other 0
 foreach {match srcs x1 y1 x2 y2 layer_name} [regexp -all -inline \
@@ -81,12 +82,16 @@ foreach {match srcs x1 y1 x2 y2 layer_name} [regexp -all -inline \
             }
           }
           set below [$tech findRoutingLayer [expr {[[$box getTechLayer] getRoutingLevel] - 1}]]
+          set placed 1
+          set key [format "%s %.3f %.3f %.3f %.3f" [$below getName] $ox1 $oy1 $ox2 $oy2]
+          if {[dict exists $keep_off $key]} { continue }
+          dict set keep_off $key [list [$below getName] [expr {round($ox1 * $um)}] [expr {round($oy1 * $um)}] \
+            [expr {round($ox2 * $um)}] [expr {round($oy2 * $um)}]]
           lappend obstructions [odb::dbObstruction_create $block $below \
             [expr {round($ox1 * $um)}] [expr {round($oy1 * $um)}] [expr {round($ox2 * $um)}] [expr {round($oy2 * $um)}]]
           puts [format "access: %s at its %s pin end, %s kept off %.3f %.3f %.3f %.3f" \
             [$signal getName] $layer_name [$below getName] $ox1 $oy1 $ox2 $oy2]
           dict set nets [$signal getName] 1
-          set placed 1
         }
       }
     }
@@ -94,6 +99,52 @@ foreach {match srcs x1 y1 x2 y2 layer_name} [regexp -all -inline \
   if {!$placed} { incr other }
 }
 puts "access: [dict size $nets] nets at a pin end, $other markers elsewhere"
+
+# Other nets' wires or vias on the kept-off layer inside a kept-off box
+# would short the obstruction (run S6: 8 shorts and 32 spacing markers on
+# M4 when they stayed), so those nets are laid again too.
+set crossing 0
+if {[dict size $keep_off] > 0} {
+  set path_itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set hit 0
+    odb::dbWirePathItr_begin $path_itr $wire
+    while {!$hit && [odb::dbWirePathItr_getNextPath $path_itr $path]} {
+      while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        dict for {key area} $keep_off {
+          lassign $area layer bx1 by1 bx2 by2
+          if {$layer in $layers && [$shape xMin] < $bx2 && [$shape xMax] > $bx1 &&
+              [$shape yMin] < $by2 && [$shape yMax] > $by1} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} { break }
+      }
+    }
+    if {$hit} {
+      dict set nets [$net getName] 1
+      incr crossing
+    }
+  }
+  odb::delete_dbWirePathItr $path_itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+}
+puts "access: [llength $obstructions] kept-off boxes, $crossing nets crossing them laid again"
 
 if {[dict size $nets] > 0} {
   dict for {name flag} $nets {
