@@ -144,10 +144,12 @@ build/$(TOP)/5_3_grt.odb: build/$(TOP)/5_2_cts.odb build/$(TOP)/backend_logs/sta
 build/$(TOP)/5_4_route.odb: build/$(TOP)/5_3_grt.odb build/$(TOP)/backend_logs/stamps/route.sha
 	$(call backend_stage,$(TOP),flow/route.tcl,5_4_route,$(top_sdc) ROUTE_STEP=detail)
 
+# The top's round is flow/eco.tcl with more room for hold buffers
+# (flow/top_eco.tcl).
 build/$(TOP)/5_5_eco.odb: build/$(TOP)/5_4_route.odb build/$(TOP)/backend_logs/stamps/eco.sha \
-  build/$(TOP)/backend_logs/stamps/eco_round.sha
-	$(call backend_stage,$(TOP),flow/eco.tcl,5_5_eco_extract,$(top_sdc) ECO_STEP=extract)
-	$(call backend_stage,$(TOP),flow/eco.tcl,5_5_eco,$(top_sdc))
+  build/$(TOP)/backend_logs/stamps/eco_round.sha build/$(TOP)/backend_logs/stamps/top_eco.sha
+	$(call backend_stage,$(TOP),flow/top_eco.tcl,5_5_eco_extract,$(top_sdc) ECO_STEP=extract)
+	$(call backend_stage,$(TOP),flow/top_eco.tcl,5_5_eco,$(top_sdc))
 
 build/$(TOP)/5_6_fix.odb: build/$(TOP)/5_5_eco.odb build/$(TOP)/backend_logs/stamps/eco_fix.sha \
   build/$(TOP)/backend_logs/stamps/eco_round.sha
