@@ -47,17 +47,20 @@ build/$(1)/5_5_eco.odb: build/$(1)/5_4_route.odb build/$(1)/backend_logs/stamps/
 	$(call backend_stage,$(1),flow/eco.tcl,5_5_eco)
 
 # The fix round repairs what the round's database misses on its wires
-# extracted anew, and keeps the database where nothing misses.
+# extracted anew, and keeps the database where nothing misses. A kept
+# database is a copy that keeps the round's date, so the stage touches it.
 build/$(1)/5_6_fix.odb: build/$(1)/5_5_eco.odb build/$(1)/backend_logs/stamps/eco_fix.sha \
   build/$(1)/backend_logs/stamps/eco_round.sha
 	$(call backend_stage,$(1),flow/eco_fix.tcl,5_6_fix_extract,ECO_STEP=extract)
 	$(call backend_stage,$(1),flow/eco_fix.tcl,5_6_fix)
+	@touch $@
 
 # Nets that the fix round leaves with markers at a block pin's end are laid
 # again with the layer below kept off that end.
 build/$(1)/5_7_access.odb: build/$(1)/5_6_fix.odb build/$(1)/backend_logs/stamps/eco_access.sha \
   build/$(1)/backend_logs/stamps/eco_round.sha
 	$(call backend_stage,$(1),flow/eco_access.tcl,5_7_access)
+	@touch $@
 
 build/$(1)/6_final.odb: build/$(1)/5_7_access.odb build/$(1)/backend_logs/stamps/finish.sha
 	$(call backend_stage,$(1),flow/finish.tcl,6_final,FINISH_ODB=build/$(1)/5_7_access.odb)
@@ -155,10 +158,12 @@ build/$(TOP)/5_6_fix.odb: build/$(TOP)/5_5_eco.odb build/$(TOP)/backend_logs/sta
   build/$(TOP)/backend_logs/stamps/eco_round.sha
 	$(call backend_stage,$(TOP),flow/eco_fix.tcl,5_6_fix_extract,$(top_sdc) ECO_STEP=extract)
 	$(call backend_stage,$(TOP),flow/eco_fix.tcl,5_6_fix,$(top_sdc))
+	@touch $@
 
 build/$(TOP)/5_7_access.odb: build/$(TOP)/5_6_fix.odb build/$(TOP)/backend_logs/stamps/eco_access.sha \
   build/$(TOP)/backend_logs/stamps/eco_round.sha
 	$(call backend_stage,$(TOP),flow/eco_access.tcl,5_7_access,$(top_sdc))
+	@touch $@
 
 build/$(TOP)/6_final.odb: build/$(TOP)/5_7_access.odb build/$(TOP)/backend_logs/stamps/finish.sha
 	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc) FINISH_ODB=build/$(TOP)/5_7_access.odb)
