@@ -14,14 +14,19 @@ source $flow_dir/eco_round.tcl
 set report_dir $out_dir/backend_logs
 set in_odb $out_dir/5_6_fix.odb
 set out_odb $out_dir/5_7_access.odb
-set report $report_dir/eco_drt_violations.rpt
+# The fix round's markers, which make keeps beside its database; this
+# step's own router writes a report of its own, so that a second run reads
+# the same markers.
+set fix_report $report_dir/fix_drt_violations.rpt
+set report $report_dir/access_drt_violations.rpt
+file delete -force $report
 
 read_kit {*}[partition_lefs]
 read_db $in_odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-set markers [eco_markers $report]
+set markers [eco_markers $fix_report]
 puts "access: $markers router markers after the fix round"
 if {$markers == 0} {
   file copy -force $in_odb $out_odb
@@ -38,7 +43,7 @@ set nets [dict create]
 set other 0
 foreach {match srcs x1 y1 x2 y2 layer_name} [regexp -all -inline \
     {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
-    [read_file $report]] {
+    [read_file $fix_report]] {
   set signal ""
   set supply 0
   foreach word $srcs {
@@ -58,27 +63,32 @@ foreach {match srcs x1 y1 x2 y2 layer_name} [regexp -all -inline \
           set px2 [expr {[$box xMax] / $um}]
           set py2 [expr {[$box yMax] / $um}]
           if {$x2 < $px1 - 0.2 || $x1 > $px2 + 0.2 || $y2 < $py1 - 0.2 || $y1 > $py2 + 0.2} { continue }
-          # The pin's end next to the marker, along its long side, and 60 nm
-          # into the pin, across its width and 0.1 um to each side.
+          # The pin's end next to the marker: from the marker to 12 nm into
+          # the pin along its long side, which covers the lower layer's via
+          # enclosure on the track under that end and leaves the next track
+          # free, and 20 nm past the pin across it. A box that reached the
+          # next track (run S6: 60 nm into the pin, 0.1 um to each side)
+          # sent the net up to M6 beside a VSS strap (two M6.S.1 errors) and
+          # its neighbours into spacing markers against the box.
           if {$py2 - $py1 >= $px2 - $px1} {
-            set ox1 [expr {$px1 - 0.1}]
-            set ox2 [expr {$px2 + 0.1}]
+            set ox1 [expr {$px1 - 0.02}]
+            set ox2 [expr {$px2 + 0.02}]
             if {abs($y1 - $py1) <= abs($y2 - $py2)} {
-              set oy1 [expr {min($y1, $py1) - 0.05}]
-              set oy2 [expr {$py1 + 0.06}]
+              set oy1 [expr {min($y1, $py1) - 0.01}]
+              set oy2 [expr {$py1 + 0.012}]
             } else {
-              set oy1 [expr {$py2 - 0.06}]
-              set oy2 [expr {max($y2, $py2) + 0.05}]
+              set oy1 [expr {$py2 - 0.012}]
+              set oy2 [expr {max($y2, $py2) + 0.01}]
             }
           } else {
-            set oy1 [expr {$py1 - 0.1}]
-            set oy2 [expr {$py2 + 0.1}]
+            set oy1 [expr {$py1 - 0.02}]
+            set oy2 [expr {$py2 + 0.02}]
             if {abs($x1 - $px1) <= abs($x2 - $px2)} {
-              set ox1 [expr {min($x1, $px1) - 0.05}]
-              set ox2 [expr {$px1 + 0.06}]
+              set ox1 [expr {min($x1, $px1) - 0.01}]
+              set ox2 [expr {$px1 + 0.012}]
             } else {
-              set ox1 [expr {$px2 - 0.06}]
-              set ox2 [expr {max($x2, $px2) + 0.05}]
+              set ox1 [expr {$px2 - 0.012}]
+              set ox2 [expr {max($x2, $px2) + 0.01}]
             }
           }
           set below [$tech findRoutingLayer [expr {[[$box getTechLayer] getRoutingLevel] - 1}]]

@@ -85,7 +85,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
 read_kit {*}[partition_lefs]
 read_corners {ss ff} [partition_libs]
-# The base's levels finish from the pin-access step (5_7_access.odb); the ECO
+# The base's levels finish from the last swaps (5_8_swap.odb); the ECO
 # revision, which has none, from its own round.
 if {[info exists ::env(FINISH_ODB)]} {
   read_db $::env(FINISH_ODB)

@@ -54,6 +54,8 @@ build/$(1)/5_6_fix.odb: build/$(1)/5_5_eco.odb build/$(1)/backend_logs/stamps/ec
 	$(call backend_stage,$(1),flow/eco_fix.tcl,5_6_fix_extract,ECO_STEP=extract)
 	$(call backend_stage,$(1),flow/eco_fix.tcl,5_6_fix)
 	@touch $@
+	@if [ -f build/$(1)/backend_logs/eco_drt_violations.rpt ]; then cp build/$(1)/backend_logs/eco_drt_violations.rpt build/$(1)/backend_logs/fix_drt_violations.rpt; \
+	  else rm -f build/$(1)/backend_logs/fix_drt_violations.rpt; fi
 
 # Nets that the fix round leaves with markers at a block pin's end are laid
 # again with the layer below kept off that end.
@@ -62,8 +64,16 @@ build/$(1)/5_7_access.odb: build/$(1)/5_6_fix.odb build/$(1)/backend_logs/stamps
 	$(call backend_stage,$(1),flow/eco_access.tcl,5_7_access)
 	@touch $@
 
-build/$(1)/6_final.odb: build/$(1)/5_7_access.odb build/$(1)/backend_logs/stamps/finish.sha
-	$(call backend_stage,$(1),flow/finish.tcl,6_final,FINISH_ODB=build/$(1)/5_7_access.odb)
+# Threshold swaps on the extracted wires of the repaired database, where
+# setup still misses; a swap keeps the wires.
+build/$(1)/5_8_swap.odb: build/$(1)/5_7_access.odb build/$(1)/backend_logs/stamps/eco_swap.sha \
+  build/$(1)/backend_logs/stamps/eco_round.sha
+	$(call backend_stage,$(1),flow/eco_swap.tcl,5_8_swap_extract,ECO_STEP=extract)
+	$(call backend_stage,$(1),flow/eco_swap.tcl,5_8_swap)
+	@touch $@
+
+build/$(1)/6_final.odb: build/$(1)/5_8_swap.odb build/$(1)/backend_logs/stamps/finish.sha
+	$(call backend_stage,$(1),flow/finish.tcl,6_final,FINISH_ODB=build/$(1)/5_8_swap.odb)
 
 build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: build/$(1)/6_final.odb
 
@@ -159,14 +169,22 @@ build/$(TOP)/5_6_fix.odb: build/$(TOP)/5_5_eco.odb build/$(TOP)/backend_logs/sta
 	$(call backend_stage,$(TOP),flow/eco_fix.tcl,5_6_fix_extract,$(top_sdc) ECO_STEP=extract)
 	$(call backend_stage,$(TOP),flow/eco_fix.tcl,5_6_fix,$(top_sdc))
 	@touch $@
+	@if [ -f build/$(TOP)/backend_logs/eco_drt_violations.rpt ]; then cp build/$(TOP)/backend_logs/eco_drt_violations.rpt build/$(TOP)/backend_logs/fix_drt_violations.rpt; \
+	  else rm -f build/$(TOP)/backend_logs/fix_drt_violations.rpt; fi
 
 build/$(TOP)/5_7_access.odb: build/$(TOP)/5_6_fix.odb build/$(TOP)/backend_logs/stamps/eco_access.sha \
   build/$(TOP)/backend_logs/stamps/eco_round.sha
 	$(call backend_stage,$(TOP),flow/eco_access.tcl,5_7_access,$(top_sdc))
 	@touch $@
 
-build/$(TOP)/6_final.odb: build/$(TOP)/5_7_access.odb build/$(TOP)/backend_logs/stamps/finish.sha
-	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc) FINISH_ODB=build/$(TOP)/5_7_access.odb)
+build/$(TOP)/5_8_swap.odb: build/$(TOP)/5_7_access.odb build/$(TOP)/backend_logs/stamps/eco_swap.sha \
+  build/$(TOP)/backend_logs/stamps/eco_round.sha
+	$(call backend_stage,$(TOP),flow/eco_swap.tcl,5_8_swap_extract,$(top_sdc) ECO_STEP=extract)
+	$(call backend_stage,$(TOP),flow/eco_swap.tcl,5_8_swap,$(top_sdc))
+	@touch $@
+
+build/$(TOP)/6_final.odb: build/$(TOP)/5_8_swap.odb build/$(TOP)/backend_logs/stamps/finish.sha
+	$(call backend_stage,$(TOP),flow/finish.tcl,6_final,$(top_sdc) FINISH_ODB=build/$(TOP)/5_8_swap.odb)
 
 build/$(TOP)/6_final.def build/$(TOP)/6_final.gds build/$(TOP)/views/$(TOP).v build/$(TOP)/views/$(TOP).spef: build/$(TOP)/6_final.odb
 
