@@ -110,10 +110,13 @@ foreach {match srcs x1 y1 x2 y2 layer_name} [regexp -all -inline \
 }
 puts "access: [dict size $nets] nets at a pin end, $other markers elsewhere"
 
-# Other nets' wires or vias on the kept-off layer inside a kept-off box
-# would short the obstruction (run S6: 8 shorts and 32 spacing markers on
-# M4 when they stayed), so those nets are laid again too.
+# Other nets' wires or vias on the kept-off layer within 0.2 um of a
+# kept-off box are laid again too, so that the router can make room beside
+# the box: run S6's first box shorted the wires that crossed it (8 shorts
+# and 32 spacing markers on M4), and once those were laid again the pin's
+# net shorted tile_upd_in[13], two tracks above, which had kept its wires.
 set crossing 0
+set reach [expr {round(0.2 * $um)}]
 if {[dict size $keep_off] > 0} {
   set path_itr [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
@@ -136,8 +139,8 @@ if {[dict size $keep_off] > 0} {
         }
         dict for {key area} $keep_off {
           lassign $area layer bx1 by1 bx2 by2
-          if {$layer in $layers && [$shape xMin] < $bx2 && [$shape xMax] > $bx1 &&
-              [$shape yMin] < $by2 && [$shape yMax] > $by1} {
+          if {$layer in $layers && [$shape xMin] < $bx2 + $reach && [$shape xMax] > $bx1 - $reach &&
+              [$shape yMin] < $by2 + $reach && [$shape yMax] > $by1 - $reach} {
             set hit 1
             break
           }
@@ -154,7 +157,7 @@ if {[dict size $keep_off] > 0} {
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $path_shape
 }
-puts "access: [llength $obstructions] kept-off boxes, $crossing nets crossing them laid again"
+puts "access: [llength $obstructions] kept-off boxes, $crossing nets beside them laid again"
 
 if {[dict size $nets] > 0} {
   dict for {name flag} $nets {

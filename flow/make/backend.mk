@@ -53,7 +53,7 @@ build/$(1)/5_6_fix.odb: build/$(1)/5_5_eco.odb build/$(1)/backend_logs/stamps/ec
   build/$(1)/backend_logs/stamps/eco_round.sha
 	$(call backend_stage,$(1),flow/eco_fix.tcl,5_6_fix_extract,ECO_STEP=extract)
 	$(call backend_stage,$(1),flow/eco_fix.tcl,5_6_fix)
-	@touch $@
+	@touch $$@
 	@if [ -f build/$(1)/backend_logs/eco_drt_violations.rpt ]; then cp build/$(1)/backend_logs/eco_drt_violations.rpt build/$(1)/backend_logs/fix_drt_violations.rpt; \
 	  else rm -f build/$(1)/backend_logs/fix_drt_violations.rpt; fi
 
@@ -62,7 +62,7 @@ build/$(1)/5_6_fix.odb: build/$(1)/5_5_eco.odb build/$(1)/backend_logs/stamps/ec
 build/$(1)/5_7_access.odb: build/$(1)/5_6_fix.odb build/$(1)/backend_logs/stamps/eco_access.sha \
   build/$(1)/backend_logs/stamps/eco_round.sha
 	$(call backend_stage,$(1),flow/eco_access.tcl,5_7_access)
-	@touch $@
+	@touch $$@
 
 # Threshold swaps on the extracted wires of the repaired database, where
 # setup still misses; a swap keeps the wires.
@@ -70,7 +70,7 @@ build/$(1)/5_8_swap.odb: build/$(1)/5_7_access.odb build/$(1)/backend_logs/stamp
   build/$(1)/backend_logs/stamps/eco_round.sha
 	$(call backend_stage,$(1),flow/eco_swap.tcl,5_8_swap_extract,ECO_STEP=extract)
 	$(call backend_stage,$(1),flow/eco_swap.tcl,5_8_swap)
-	@touch $@
+	@touch $$@
 
 build/$(1)/6_final.odb: build/$(1)/5_8_swap.odb build/$(1)/backend_logs/stamps/finish.sha
 	$(call backend_stage,$(1),flow/finish.tcl,6_final,FINISH_ODB=build/$(1)/5_8_swap.odb)
