@@ -295,17 +295,25 @@ revision adds no flop and leaves the chains as they are.
 Open items
 ----------
 
-These items of the sign-off's pending list are open:
+These items of the sign-off's pending list are open (run S6 and S5 taken
+on at commit 36878ca, runs/clean_signoff.rst):
 
-- Top hold misses by up to 3.8 ps at TT on 9 endpoints, clock slew 64.6 ps
-  against 60 ps at TT on 8 stamp port registers, and 8 clock nets left open
-  by the routed repair round, R13 on the F1 partitions.
-- hsr_coarse clock slew 61.3 ps at TT, setup -6.4 ps at an output, hold
-  -3.0 ps; hsr_slice hold -4.6 ps; slew on a few high-fanout nets in both,
-  S1. The top's levels check stays open until they close.
-- Skew across the hierarchy of 119.5 ps at SS against 100 ps, R13.
-- Flat timing across the levels, -2.76 ps hold at FF, R13.
-- The ECO revision is built only in a scratch clone (E3). Its sign-off run
-  is not yet made.
+- Both partitions are signed off (S6). The top has no sign-off run of the
+  current flow; its last whole run (S5 taken on at commit 36878ca) left
+  port skew at 53.6 ps at SS against 45.45 on
+  u_stamp_port.stamp_ready_reg, and its figures are not yet recorded.
+- Skew across the hierarchy of 103.4 ps at SS against 100 ps, and flat
+  timing -1.22 ps hold at FF into u_dispatcher.dead_payload (S5 taken on
+  at commit 36878ca); not run on S6.
+- hsr_slice's finished utilization, 55.1% against the project's band of
+  49 to 55%.
+- The ECO revision is built only in scratch builds (E0 to E4); its sign-off
+  run and the hand-off views of both revisions are not yet made in a clean
+  build.
 - Mutants that survive signoff's draws, with the reasons in the pending
   list.
+
+The insertion-delay and skew figures above are those of the runs that
+they name. For S6's partitions sign-off reports a clk arrival at SS of
+392.9 ps (hsr_slice) and 321.0 ps (hsr_coarse), and a clock skew of
+83.4 ps and 74.0 ps.

@@ -355,8 +355,7 @@ The project's own checks on the same build:
 
 - flat timing, func at SS: fail, skew 103.4 ps over the clk register clock
   pins (553.8 ps at a u_slice2 register to 657.2 ps at
-  u_stamp_port.stamp_ready_reg; the SRAM clock pins 565.3 to 616.7 ps);
-  setup met.
+  u_stamp_port.stamp_ready_reg; the SRAM clock pins 565.3 to 616.7 ps).
 - flat timing, func at FF: fail, hold -1.22 ps from u_slice3's exit_payload
   into u_dispatcher.dead_payload (-7.56 ps in all), skew 73.8 ps. The
   round had read the SDC again and so lost the tree step's extra hold
@@ -384,3 +383,151 @@ Weaknesses found in S5 and its take-on, not in the flow:
 - flow/top_clock.tcl creates pads in two places (pad_far_registers and
   add_pad) with repeated code, and its faster_threshold repeats the
   round's faster_master.
+
+Clean run S6: commit 62390ed and the stages after the round
+===========================================================
+
+The machine was replaced after S5, and its build went with it. ``make
+signoff`` started from a clean clone of commit 62390ed at 13:27 (build/
+linked to an empty folder under /var/cache, HOME an empty folder), at the
+flow's pinned thread counts (slice 8, coarse 6, top 8). Its log of
+take-ons lies beside the build (start.txt); each is listed here.
+
+Partitions: hsr_coarse routed in 28 minutes and hsr_slice in 34, both with
+no router violation. The rounds, on the extracted wires::
+
+    hsr_slice   eco before: setup_ss_ps -3.2 hold_ff_ps 0.1 hold_ss_ps 20.7
+                eco after: setup_ss_ps 4.4 hold_ff_ps 8.1 hold_ss_ps 29.3
+                eco round: 41 cells new, moved or resized, 138 nets changed, 56 wires removed
+                eco round: 0 router markers
+    hsr_coarse  eco before: setup_ss_ps 0.4 hold_ff_ps -9.0 hold_ss_ps -16.5
+                [INFO RSZ-0032] Inserted 100 hold buffers.
+                eco after: setup_ss_ps 3.1 hold_ff_ps 8.0 hold_ss_ps 12.7
+                eco round: 101 cells new, moved or resized, 330 nets changed, 229 wires removed
+                eco round: 6 router markers
+
+S5's rounds on the same scripts had begun from other figures (hsr_slice
+-0.4 and +1.5 ps, hsr_coarse +3.8 and -5.5 ps, 28 and 70 new cells): the
+detailed routes of S5 and S6 differ, so a route at a pinned thread count
+did not repeat between the two machines and loads.
+
+make's own sign-off runs::
+
+    SIGNOFF PASS hsr_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL hsr_coarse (not signed off): 24 passed; failed: routing, drc, slack, record
+
+hsr_coarse missed setup by 14.6 ps at SS (c1_stamp[66]_reg to
+c2_min_depth[18]_reg, 5 endpoints), hold by 5.8 ps at FF (stamp_in[64] to
+c1_stamp[64]_reg, 48 endpoints), and routing and drc on the round's six
+markers, all between tile_upd_in[17] and VSS on M5. The round had judged
+its edits on placement estimates of the nets it changed; the flow's own
+final report, on the extracted wires, read -14.6 ps and -1.9 ps.
+
+The top's round at 62390ed, which keeps the tree step's extra hold
+uncertainty on u_dispatcher's dead_* registers, found 866 endpoints under
+its 10 ps margin at FF and stopped::
+
+    [INFO RSZ-0032] Inserted 656 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Stages added after the round, each run on S6's databases as it was
+written (commits a527207 to the last of this run):
+
+- 5_6_fix (flow/eco_fix.tcl): the round's database with its wires
+  extracted anew; where setup or hold misses, or the round left router
+  markers, it repairs (repair_design, threshold swaps, hold buffers at the
+  round's margins) and lays the changed nets again. On hsr_coarse::
+
+      fix before: setup_ss_ps -14.6 hold_ff_ps -6.5 hold_ss_ps 13.2
+      [INFO RSZ-0032] Inserted 174 hold buffers.
+      fix after: setup_ss_ps 3.4 hold_ff_ps 8.0 hold_ss_ps 13.2
+
+  Its router, capped and then run free, left 8 markers on tile_upd_in[17].
+  hsr_slice keeps its database (setup +3.1 ps, hold +5.3 ps at FF).
+- 5_7_access (flow/eco_access.tcl): tile_upd_in[17]'s M5 pin starts 55 nm
+  above the end of a VSS strap on M5, and every route reached it by the M4
+  track under that end. The step lays such a net again with M4 kept off
+  the via's place under the pin's end, and the nets beside that box with
+  it. Its first box (60 nm into the pin, 0.1 um to each side) sent the net
+  up to M6 beside a VSS strap: make's second sign-off of hsr_coarse, on
+  that database, failed routing and drc on two M6.S.1 errors there, and
+  setup by 0.46 ps on one path (c1_stamp[104]_reg to c2_min_depth[13]_reg);
+  hold, record and every other check passed. A narrower box then shorted
+  tile_upd_in[13], which had kept its wires.
+- 5_8_swap (flow/eco_swap.tcl): threshold swaps on the extracted wires
+  where setup still misses, only on stages with 8 ps of hold left at FF
+  and SS; the wires stay. On the database of that sign-off it moved two
+  stages, setup -0.5 to +3.3 ps, hold unchanged.
+- The top's round runs through flow/top_eco.tcl, which lets repair_timing
+  insert hold buffers up to 15% of the instances.
+
+The fix round's own report was overwritten by the access step's first
+version in S6's build; the access step now reads a copy that make keeps
+(fix_drt_violations.rpt), and in S6's build that copy was written by hand
+with the eight markers that the fix round's log and report had shown
+(tile_upd_in[17] against VSS on M5).
+
+With those stages, hsr_coarse's pin-access step laid tile_upd_in[17] and
+the seven nets beside its box again with no router marker, and the swap
+step moved the two stages above. make's sign-off runs on the databases of
+the current flow (hsr_coarse at commit cf0240f; hsr_slice's run of the
+same make, whose final database is byte for byte the one that the current
+flow writes, since its fix, access and swap steps keep the round's
+database)::
+
+    SIGNOFF PASS hsr_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hsr_coarse: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Clock slew (ps)
+     - Port skew at SS (ps)
+     - IR drop
+     - Wire (um)
+     - Utilization
+   * - hsr_slice
+     - +5.5
+     - +7.2
+     - 49.0
+     - 32.8
+     - 0.98%
+     - 209,044
+     - 55.1%
+   * - hsr_coarse
+     - +3.3
+     - +8.2
+     - 50.1
+     - 39.8
+     - 0.86%
+     - 140,176
+     - 54.1%
+
+record passed on both against runs/signoff.csv (S5's figures), within 2%.
+lock is not applicable in the clone, which has no lock folder beside it;
+``signoff lock`` passes in the project.
+
+The top: its first build in S6 ran on the hsr_coarse views of the first
+pin-access version. Its round through flow/top_eco.tcl::
+
+    eco before: setup_ss_ps 59.4 hold_ff_ps -15.8 hold_ss_ps -2.6
+    port clock round 2: top_clock_pad_10 taken out, 19 loads back on clknet_leaf_7_clk_regs
+    eco after: setup_ss_ps 75.8 hold_ff_ps 10.0 hold_ss_ps 27.5
+    eco round: 984 cells new, moved or resized, 2663 nets changed, 1679 wires removed
+    eco round: 0 router markers
+
+and the fix step read setup +79.1 ps and hold +8.0 ps at FF on the
+extracted wires and kept the database. The top's scan shift simulation
+passed (2,196 scan flops). Since hsr_coarse's views then changed, make
+began the top again from its floorplan, and that build was in its clock
+tree step at the stop: the top has no sign-off run in S6, nor have the
+ECO revision and the flat timing. A run of signoff's clocks and slack
+checks on the first build (on the partitions' current databases) is
+below where it ended before the stop.
+
+Layout pictures of S6's partitions, from their final databases:
+runs/images/hsr_slice_routed.png and runs/images/hsr_coarse_routed.png
+(``make picture-hsr_slice picture-hsr_coarse``).

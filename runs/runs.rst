@@ -321,6 +321,26 @@ count.
      - 8,975 after one iteration
      -
      - clean_signoff.rst
+   * - S6
+     - hsr_slice
+     - sign-off, SIGNOFF PASS
+     - +5.5
+     - 0
+     - +7.2
+     -
+     - 0
+     - 3,957
+     - clean_signoff.rst
+   * - S6
+     - hsr_coarse
+     - sign-off, SIGNOFF PASS
+     - +3.3
+     - 0
+     - +8.2
+     -
+     - 0
+     - 2,571
+     - clean_signoff.rst
 
 R1 to R9 ran the top with ``make`` on the partitions' views of F1, held as
 they are (``make -o`` on the views). Slack for R1 is after its clock tree,
@@ -354,3 +374,8 @@ section.
 T1 and T3 ran the round on a copy of S2's slice route with the neighbour
 rule of commit 14fa7b4, T3 with the tree's non-default rules taken off
 (eco_round.rst); their slack is the round's own estimate.
+
+S6 is ``make signoff`` from a clean clone of commit 62390ed, taken on in
+the same build with the stages after the routed round (commits a527207 to
+cf0240f, clean_signoff.rst); its slack is the sign-off command's, worst
+over the corners.

@@ -11,35 +11,39 @@ holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
 The design is **not signed off** as a whole, and release 1.0 is not made.
 The RTL is frozen (commit 50d3bc2, see the specification's RTL freeze
-section). **Both partitions are signed off** in run S5
+section). **Both partitions are signed off** in run S6
 (runs/clean_signoff.rst): `make signoff` from a clean clone, started at
-commit 701daca and taken on at commit 14fa7b4 in the same build while the
-partitions were routing (make kept the stages whose inputs were unchanged;
-later commits change records, documents and the pending list only). After
-the pending rows that S5 showed stale were removed, `signoff run --record`
-on S5's databases gave SIGNOFF PASS for hsr_slice and hsr_coarse, and
-runs/signoff.csv holds their figures. S5's top, built on those partitions,
-routed clean in 27 minutes, and its round ended with 0 router markers
-(hold at FF from -7.5 to +10.1 ps on its extracted wires). Its sign-off
-run was still going at this stop: slack, electrical, routing, LVS, IR and
-the other checks that had ended passed, and clocks stayed open on two items,
-clock slew 62.14 ps at TT on u_core_reset.rst_l_reg/CLK and port skew
-46.3 ps at SS against 45.45 on one port register (signoff/pending). The
-ECO revision and the project's own checks have not run on S5, so the
-figures below for the top, flat timing and the revision are still R16's
-and E4's.
+commit 62390ed and taken on in the same build with the stages that now
+follow the routed repair round (commits a527207 to cf0240f; make kept
+every stage whose inputs were unchanged). make's own sign-off runs gave
+SIGNOFF PASS for hsr_slice (setup +5.5 ps, hold +7.2 ps) and hsr_coarse
+(setup +3.3 ps, hold +8.2 ps), 28 checks passed each, record included.
+The top has no sign-off run of the current flow: S6's first top build
+routed and repaired clean (round and fix step: setup +79.1 ps, hold +8.0
+ps at FF on extracted wires, 0 router markers), and once hsr_coarse's
+views changed make began it again; that build was in its clock tree step
+at this stop. The top's last whole sign-off (S5 taken on at commit
+36878ca) left clocks open on port skew, 53.6 ps at SS against 45.45 at
+u_stamp_port.stamp_ready_reg; the ECO revision and flat timing have not
+run on S6.
 
-What changed for S5, each traced on a named run:
-- The detailed router spent 40 to 65 minutes an iteration on hsr_slice
-  (S2: 3 h 10 min), because the tree builder gives each gated tree's root
-  a non-default rule of its own (262 on the slice). The flow now takes
-  them off before global routing on every level, as it did at the top:
-  S5 routed the slice in 41 minutes and the top in 27 (runs T1, T3 and S5,
-  runs/eco_round.rst).
-- The routed repair round lays again only the nets whose M1 or M2 wires
-  lie on its new cells (88 against 2,559 on the same route, runs S4 and
-  T1). S5's rounds took the slice's hold from +1.5 to +8.1 ps and
-  hsr_coarse's from -5.5 to +8.1 ps at FF on the extracted wires.
+What changed for S6, each traced on a named run:
+- The routed round judges its edits on placement estimates of the nets
+  that it changes. On S6's hsr_coarse it read setup +3.1 ps and hold +8.0
+  ps, and sign-off -14.6 ps and -5.8 ps. A fix step now reads the round's
+  database with its wires extracted anew and repairs what misses there
+  (hsr_coarse: 174 hold buffers, setup +3.4 ps and hold +8.0 ps at FF);
+  a last swap step makes threshold swaps on the extracted wires where
+  setup still misses (two stages, -0.5 to +3.3 ps).
+- hsr_coarse's tile_upd_in[17] pin starts 55 nm above the end of a VSS
+  strap on M5, and each route after a hold buffer reached it by the M4
+  track under that end (six to eight spacing markers). A pin-access step
+  lays such a net again with M4 kept off the via's place there, with the
+  nets beside it: 0 markers.
+- The top's round keeps the tree step's hold uncertainty on the
+  dispatcher's D1 registers (commit 62390ed) and then needed more hold
+  buffers than the 5% that the round allows (RSZ-0060 at 656); the top's
+  round now allows 15% (flow/top_eco.tcl).
 
 What the flow has shown before, each in a scratch build and named by run
 (runs/eco_round.rst):
@@ -63,30 +67,32 @@ signoff/pending lists every open item.
 
 ## Targets and results
 
-Layout figures come from the runs named in each row: S5 (the clean `make
-signoff` of commit 14fa7b4, partitions signed off), R16 (the top on the F1
-partitions' views) and E4 (the ECO revision on R16). The function figures come from
+Layout figures come from the runs named in each row: S6 (the clean `make
+signoff` of commit 62390ed taken on to commit cf0240f, partitions signed
+off), S5 taken on at commit 36878ca (the top's last whole sign-off run),
+R16 (the top on the F1 partitions' views) and E4 (the ECO revision on
+R16). The function figures come from
 signoff's bench, coverage and mutant checks, which `make ci` repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | sign-off: hsr_slice +5.3 ps, hsr_coarse +3.6 ps (S5); top +81.9 ps (R16); flat across the levels +6.08 ps (R16) | S5, R16 | met on both partitions (S5); top not yet signed off on S5 |
-| Hold | 0 ps at SS and FF, both modes | sign-off: hsr_slice +8.4 ps, hsr_coarse +3.9 ps at FF (S5); top +8.1 ps (R16); flat -0.04 ps at FF on two pins inside the F1 slices (R16) | S5, R16 | met on both partitions (S5); flat not yet run on S5 |
+| Core clock | 909 ps at SS | sign-off: hsr_slice +5.5 ps, hsr_coarse +3.3 ps (S6); top +81.9 ps (R16), slack passed on S5 taken on at 36878ca; flat across the levels +6.08 ps (R16) | S6, S5, R16 | met on both partitions (S6); top not signed off |
+| Hold | 0 ps at SS and FF, both modes | sign-off: hsr_slice +7.2 ps, hsr_coarse +8.2 ps at FF (S6); top +8.1 ps (R16); flat -1.22 ps at FF into u_dispatcher.dead_payload (S5 taken on at 36878ca) | S6, S5 | met on both partitions (S6); flat not met, not run on S6 |
 | Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on the partitions | F1 | met on partitions |
 | Uncertainty | 27 ps setup, 8 ps hold | in every SDC | CI early run | met in SDC |
-| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; sign-off's port skew passes on both partitions (S5: 32.6 ps and 34.1 ps at SS against 45.45) and the top (R16) | S5, R16 | met |
+| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; sign-off's port skew passes on both partitions (S6: 32.8 ps and 39.8 ps at SS against 45.45); the top missed it at 53.6 ps on u_stamp_port.stamp_ready_reg (S5 taken on at 36878ca) | S6, S5 | met on partitions; not met at the top |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | budget in the specification's clocking section (80 ps a level and 5 ps on each level's mean at SS); flat over the registers 80.2 ps at SS and 57.6 ps at FF, 105.5 ps at SS with the F1 slices' old SRAM clock chains (R16), not yet run on S5's partitions; clock slew at TT: hsr_slice 52.7 ps, hsr_coarse 52.5 ps (S5), top 60.08 ps on one pin (R16) | S5, R16 | not shown on S5 (flat timing and the top not run) |
+| Skew | 100 ps across the hierarchy | budget in the specification's clocking section (80 ps a level and 5 ps on each level's mean at SS); flat over the clk registers 103.4 ps at SS and 73.8 ps at FF, with the SRAM clock pins inside that window (S5 taken on at 36878ca); clock slew: hsr_slice 49.0 ps, hsr_coarse 50.1 ps (S6), the top passed (S5 taken on at 36878ca) | S6, S5 | not met (flat 103.4 ps at SS); not run on S6 |
 | Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.5% (hsr_coarse), 0.8% (top) | F1, R9 | met |
-| Utilization | 52% per partition at freeze | 51.7% (hsr_slice) and 52.0% (hsr_coarse) after placement repair; 54.6% and 53.8% with the clock tree and repairs | F1 | met at freeze |
+| Utilization | 52% per partition at freeze | 51.7% (hsr_slice) and 52.0% (hsr_coarse) after placement repair (F1); finished 55.1% and 54.1% (S6), against the project's band of 49 to 55% for the finished slice | F1, S6 | met at freeze; the slice's finished figure is over the project's band (pending) |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | sign-off's ir check passes on both partitions (S5: hsr_slice 0.90% VDD and 0.98% VSS, hsr_coarse 0.81% and 0.79%) and on the top (R13 to R16; 69.4% in R9 before the channel straps) | S5, R16 | met |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | sign-off's ir check passes on both partitions (S6: hsr_slice 0.98%, hsr_coarse 0.86% at the worse rail) and on the top (R13 to R16 and S5; 69.4% in R9 before the channel straps) | S6, R16 | met |
 | Cells | about 108,000 placed | 17,611 + 4 x 24,613 + 10,780 = 126,843 placed with buffers and taps | F1, R9 | recorded |
 | Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants caught: top 30 of 30 and 19 of 20, hsr_coarse 29 of 30 and 18 of 20, hsr_slice 29 of 30 and 16 of 20, with the directed partition runs | signoff --only design,bench,mutants on each level | met |
-| DRC, LVS, routing, antenna | clean | sign-off's routing, LVS and DRC pass on both partitions after their rounds (S5) and on the top (R16); hsr_coarse's router left one spacing marker that sign-off's checks do not find (S5); the kit has no antenna rules | S5, R16 | met on partitions (S5); top not yet on S5 |
-| Flat timing | across the hierarchy | every level's final netlist and SPEF (R16): func +6.08 ps setup at SS, -0.04 ps hold at FF, skew 80.2 ps; annotation complete; shift passes | R16 | not met by 0.04 ps |
+| DRC, LVS, routing, antenna | clean | sign-off's routing, LVS and DRC pass on both partitions (S6, 0 router markers after the pin-access step) and on the top (R16); the kit has no antenna rules | S6, R16 | met on partitions (S6); top not signed off |
+| Flat timing | across the hierarchy | every level's final netlist and SPEF (S5 taken on at 36878ca): func at SS failed on skew (103.4 ps), func at FF on hold (-1.22 ps); annotation complete; shift passes | S5 | not met; not run on S6 |
 | ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | built on R16's base (E4): sign-off setup +4.9 ps and hold +8.2 ps with the stamp input at 55% and the dispatch output at 50%, 0 of 10,880 cells added or moved, frozen passes; grid failed on the fill's supply pins (fixed, not rebuilt); not built in build/ | E4 | not met (grid, clock slew) |
 
 ## Test
