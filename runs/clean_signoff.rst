@@ -531,3 +531,20 @@ below where it ended before the stop.
 Layout pictures of S6's partitions, from their final databases:
 runs/images/hsr_slice_routed.png and runs/images/hsr_coarse_routed.png
 (``make picture-hsr_slice picture-hsr_coarse``).
+
+Weaknesses found in S6, not yet in the flow:
+
+- The fix step (flow/eco_fix.tcl) and the swap step (flow/eco_swap.tcl)
+  repeat the round's threshold-swap procedures (faster_master,
+  drives_clock, pick_stage and setup_swaps in flow/eco.tcl), since a
+  change to flow/eco.tcl makes every level's round run again; they belong
+  in one file that all three source.
+- The round still judges its own edits on placement estimates; the fix
+  step catches what that misses, at the cost of a second router pass on
+  the level (56 minutes on S6's hsr_coarse).
+- The pin-access step answers a floorplan fault: block pins on the same
+  layer as a supply strap and just past its end. The floorplan should keep
+  the straps' ends away from the pins.
+- Routes did not repeat between S5 and S6 at the same thread counts, so a
+  level that signs off in one run can miss in the next; the flow's margins
+  and the fix step are what hold it.
