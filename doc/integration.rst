@@ -301,7 +301,8 @@ on at commit 36878ca, runs/clean_signoff.rst):
 - Both partitions are signed off (S6). The top has no sign-off run of the
   current flow; its last whole run (S5 taken on at commit 36878ca) left
   port skew at 53.6 ps at SS against 45.45 on
-  u_stamp_port.stamp_ready_reg, and its figures are not yet recorded.
+  u_stamp_port.stamp_ready_reg, which signoff's clocks check alone on
+  S6's first top build met at 44.6 ps; its figures are not yet recorded.
 - Skew across the hierarchy of 103.4 ps at SS against 100 ps, and flat
   timing -1.22 ps hold at FF into u_dispatcher.dead_payload (S5 taken on
   at commit 36878ca); not run on S6.

@@ -524,9 +524,21 @@ extracted wires and kept the database. The top's scan shift simulation
 passed (2,196 scan flops). Since hsr_coarse's views then changed, make
 began the top again from its floorplan, and that build was in its clock
 tree step at the stop: the top has no sign-off run in S6, nor have the
-ECO revision and the flat timing. A run of signoff's clocks and slack
-checks on the first build (on the partitions' current databases) is
-below where it ended before the stop.
+ECO revision and the flat timing. signoff's clocks and slack checks
+alone (``signoff run signoff/adige_hsr.toml --only clocks,slack`` with an
+--out of its own), on that first build and the partitions' final
+databases, passed every item but the pending row, which then named no
+miss::
+
+    PASS  slack        30 of 30 items passed
+    FAIL  clocks       16 of 17 items passed
+          fail pending/*: nothing fails under the pending row adige_hsr:clocks: remove the row
+    figures: setup_slack_ns=0.079133 hold_slack_ns=0.008253 port_skew_ns=0.04456 clock_slew_ps=40.864
+
+Port skew is 44.6 ps against 45.45, a margin of 0.9 ps, so the row is
+taken out and a rebuilt top may still miss it. The first build's top used
+hsr_coarse's views of the first pin-access version, which differ from the
+final ones in one net's wires.
 
 Layout pictures of S6's partitions, from their final databases:
 runs/images/hsr_slice_routed.png and runs/images/hsr_coarse_routed.png

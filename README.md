@@ -22,10 +22,12 @@ The top has no sign-off run of the current flow: S6's first top build
 routed and repaired clean (round and fix step: setup +79.1 ps, hold +8.0
 ps at FF on extracted wires, 0 router markers), and once hsr_coarse's
 views changed make began it again; that build was in its clock tree step
-at this stop. The top's last whole sign-off (S5 taken on at commit
-36878ca) left clocks open on port skew, 53.6 ps at SS against 45.45 at
-u_stamp_port.stamp_ready_reg; the ECO revision and flat timing have not
-run on S6.
+at this stop. signoff's clocks and slack checks alone, run on that
+first build with the partitions' final databases, passed: port skew
+44.6 ps at SS against 45.45, clock slew 40.9 ps, setup +79.1 ps, hold
++8.3 ps. The top's last whole sign-off (S5 taken on at commit 36878ca)
+had left clocks open on port skew, 53.6 ps at u_stamp_port.stamp_ready_reg.
+The ECO revision and flat timing have not run on S6.
 
 What changed for S6, each traced on a named run:
 - The routed round judges its edits on placement estimates of the nets
@@ -80,10 +82,10 @@ signoff's bench, coverage and mutant checks, which `make ci` repeats.
 | Hold | 0 ps at SS and FF, both modes | sign-off: hsr_slice +7.2 ps, hsr_coarse +8.2 ps at FF (S6); top +8.1 ps (R16); flat -1.22 ps at FF into u_dispatcher.dead_payload (S5 taken on at 36878ca) | S6, S5 | met on both partitions (S6); flat not met, not run on S6 |
 | Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on the partitions | F1 | met on partitions |
 | Uncertainty | 27 ps setup, 8 ps hold | in every SDC | CI early run | met in SDC |
-| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; sign-off's port skew passes on both partitions (S6: 32.8 ps and 39.8 ps at SS against 45.45); the top missed it at 53.6 ps on u_stamp_port.stamp_ready_reg (S5 taken on at 36878ca) | S6, S5 | met on partitions; not met at the top |
+| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; sign-off's port skew passes on both partitions (S6: 32.8 ps and 39.8 ps at SS against 45.45); the top missed it at 53.6 ps on u_stamp_port.stamp_ready_reg (S5 taken on at 36878ca) and met it at 44.6 ps in signoff's clocks check alone on S6's first top build | S6, S5 | met on partitions; the top has no whole run of the current flow |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | budget in the specification's clocking section (80 ps a level and 5 ps on each level's mean at SS); flat over the clk registers 103.4 ps at SS and 73.8 ps at FF, with the SRAM clock pins inside that window (S5 taken on at 36878ca); clock slew: hsr_slice 49.0 ps, hsr_coarse 50.1 ps (S6), the top passed (S5 taken on at 36878ca) | S6, S5 | not met (flat 103.4 ps at SS); not run on S6 |
+| Skew | 100 ps across the hierarchy | budget in the specification's clocking section (80 ps a level and 5 ps on each level's mean at SS); flat over the clk registers 103.4 ps at SS and 73.8 ps at FF, with the SRAM clock pins inside that window (S5 taken on at 36878ca); clock slew: hsr_slice 49.0 ps, hsr_coarse 50.1 ps (S6), the top 40.9 ps (clocks check alone on S6's first top build) | S6, S5 | not met (flat 103.4 ps at SS); not run on S6 |
 | Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.5% (hsr_coarse), 0.8% (top) | F1, R9 | met |
 | Utilization | 52% per partition at freeze | 51.7% (hsr_slice) and 52.0% (hsr_coarse) after placement repair (F1); finished 55.1% and 54.1% (S6), against the project's band of 49 to 55% for the finished slice | F1, S6 | met at freeze; the slice's finished figure is over the project's band (pending) |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
