@@ -15,6 +15,22 @@ adige_hsr,setup_slack_ns,0.087622
 adige_hsr,synth_cells,5664
 adige_hsr,timed_endpoints,14072
 adige_hsr,wire_length_um,67391.9
+adige_hsr_eco,bench_cycles,3872
+adige_hsr_eco,bench_latency_cycles,139
+adige_hsr_eco,bench_stamp_rate_pct,100
+adige_hsr_eco,cell_area_um2,1528.3
+adige_hsr_eco,core_area_um2,53928.7
+adige_hsr_eco,die_area_um2,54110.9
+adige_hsr_eco,excepted_endpoints,272
+adige_hsr_eco,exceptions,9
+adige_hsr_eco,hold_slack_ns,0.009433
+adige_hsr_eco,max_delays_ns,0.909
+adige_hsr_eco,period_ns,0.909
+adige_hsr_eco,power_mw,270.253
+adige_hsr_eco,setup_slack_ns,0.013852
+adige_hsr_eco,synth_cells,5664
+adige_hsr_eco,timed_endpoints,14072
+adige_hsr_eco,wire_length_um,68986.9
 hsr_coarse,bench_cycles,3872
 hsr_coarse,bench_latency_cycles,139
 hsr_coarse,bench_stamp_rate_pct,100
