@@ -10,12 +10,12 @@ base and the ECO revision, which follows the later cluster floorplan. The
 revisions differ only in the top's port budgets and the place of the
 tile-update pins. The partitions are the same in both.
 
-The design is not signed off. Figures below name the run that measured
-them: F1 for the partitions, R9 for the base top, E0 for the timing of the
-ECO budgets on R9's database, and E3 for a build of the ECO revision from
-a scratch copy, whose routed round had to be changed there (see the
-specification, ECO revision). No ECO database has been built in the
-project's own build folder yet.
+Every level of both revisions signs off in run S6 (runs/clean_signoff.rst);
+release 1.0 is not made. Figures below name the run that measured them:
+S6 for the levels of both revisions and the flat timing, E0 for the
+timing of the ECO budgets on R9's database and E3 for an earlier build of
+the ECO revision from a scratch copy (see the specification, ECO
+revision).
 
 Ports and budgets
 -----------------
@@ -134,6 +134,11 @@ routed top with its extracted parasitics:
      - +178.9
      - +8.9, +14.2
 
+In S6 the ECO revision's worst setup at SS is +13.9 ps, stamp_valid into
+u_stamp_port.stamp_taken_reg, and its worst hold +9.4 ps at FF; under the
+ECO's budgets, the base's final database read -48.0 ps before the
+revision's repair (five threshold swaps).
+
 Clocks
 ------
 
@@ -155,7 +160,8 @@ Clocks
 
 clk and ring_clk enter at the middle of the north edge. The top balances
 its own tree against the partitions' insertion delay. Arrivals at the top's
-registers from the clk and ring_clk pins (R9, extracted, func):
+registers from the clk and ring_clk pins (S6, flat timing on the final
+netlists and SPEF of every level, func):
 
 .. list-table::
    :header-rows: 1
@@ -167,31 +173,33 @@ registers from the clk and ring_clk pins (R9, extracted, func):
      - Latest (ps)
    * - clk
      - SS
-     - 534.0
-     - 615.4
-     - 661.3
+     - 581.3
+     - 615.7
+     - 645.0
    * - clk
      - FF
-     - 246.3
-     - 291.0
-     - 325.9
+     - 265.0
+     - 289.8
+     - 311.7
    * - ring_clk
      - SS
-     - 326.9
-     - 333.2
-     - 354.2
+     - 325.2
+     - 343.1
+     - 364.3
    * - ring_clk
      - FF
-     - 150.7
-     - 154.0
-     - 167.1
+     - 153.5
+     - 158.2
+     - 174.4
 
-Over the registers of every level together, clk arrives from 534.0 to
-674.5 ps at SS, a skew of 140.6 ps (79.6 ps at FF), against the 100 ps
-target (R9, flat timing). The stamp port registers arrive earliest and the
-slices latest. The ECO revision keeps the tree, so these figures should
-hold for it. E1, a first scratch build, gave the same arrivals at the
-top's registers (615.5 ps mean at SS, 291.0 ps at FF).
+Over the registers of every level together, clk arrives from 563.3 to
+654.9 ps at SS, a skew of 91.6 ps (54.0 ps at FF, 265.0 to 319.0 ps),
+against the 100 ps target; the 48 SRAM clock pins arrive from 578.3 to
+625.2 ps at SS, inside that window. The level means at SS lie from 609.6
+ps (u_coarse) to 615.7 ps (the top's own registers). The ECO revision
+keeps the tree: its final report gives the top's registers 583.3, 616.3
+and 645.0 ps at SS (earliest, mean, latest) and 266.1, 290.1 and 312.1 ps
+at FF (S6).
 
 Resets
 ------
@@ -295,26 +303,19 @@ revision adds no flop and leaves the chains as they are.
 Open items
 ----------
 
-These items of the sign-off's pending list are open (run S6 and S5 taken
-on at commit 36878ca, runs/clean_signoff.rst):
+Every level of both revisions signs off in run S6 (runs/clean_signoff.rst).
+These items of the pending list are open:
 
-- Both partitions are signed off (S6). The top has no sign-off run of the
-  current flow; its last whole run (S5 taken on at commit 36878ca) left
-  port skew at 53.6 ps at SS against 45.45 on
-  u_stamp_port.stamp_ready_reg, which signoff's clocks check alone on
-  S6's first top build met at 44.6 ps; its figures are not yet recorded.
-- Skew across the hierarchy of 103.4 ps at SS against 100 ps, and flat
-  timing -1.22 ps hold at FF into u_dispatcher.dead_payload (S5 taken on
-  at commit 36878ca); not run on S6.
 - hsr_slice's finished utilization, 55.1% against the project's band of
-  49 to 55%.
-- The ECO revision is built only in scratch builds (E0 to E4); its sign-off
-  run and the hand-off views of both revisions are not yet made in a clean
-  build.
+  49 to 55% (placed: 51.7%).
+- Release 1.0: S6 began clean at commit 62390ed and was taken on through
+  later commits; no single clean ``make signoff`` at one commit has
+  finished yet.
 - Mutants that survive signoff's draws, with the reasons in the pending
   list.
 
 The insertion-delay and skew figures above are those of the runs that
 they name. For S6's partitions sign-off reports a clk arrival at SS of
 392.9 ps (hsr_slice) and 321.0 ps (hsr_coarse), and a clock skew of
-83.4 ps and 74.0 ps.
+83.4 ps and 74.0 ps; for the top 575.1 ps and 61.8 ps, and for the ECO
+revision 59.9 ps of clock skew with the same tree.

@@ -895,3 +895,17 @@ because the base's final database is read back from its DEF and holds
 no global connection rules, so the revision's fill was left on no supply
 net (53,738 pins). The fill and the round now declare the rules again; the
 revision was not built again with that fix.
+
+Run S6 built the revision in the project's own build with ``make eco``,
+from the base top of S6 (the S6 partitions, signed off) at commit d4e0552.
+Under the ECO's budgets the base's final database read -48.0 ps of setup at
+SS; the repair made five threshold swaps, the round laid again the 47
+moved pins' nets and routed with no marker, and the count script read 0 of
+11,084 cells added or moved (5 resized). Its sign-off run gave SIGNOFF
+PASS with 29 checks: setup +13.9 ps (stamp_valid into
+u_stamp_port.stamp_taken_reg), hold +9.4 ps at FF, clock slew 40.0 ps, port
+skew 29.9 ps, grid passed with the fill on its supplies, and frozen passed
+with the 47 moved pins as its only changes. Its effective SDC holds
+stamp_valid at 499.95 ps (55%), disp_valid[0] at 454.5 ps (50%) and
+tile_upd_valid at 409.05 ps (45%). The RTL did not change, and signoff's
+equiv and rtl checks passed on the revision's netlist.

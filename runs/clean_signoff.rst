@@ -560,3 +560,131 @@ Weaknesses found in S6, not yet in the flow:
 - Routes did not repeat between S5 and S6 at the same thread counts, so a
   level that signs off in one run can miss in the next; the flow's margins
   and the fix step are what hold it.
+
+S6 taken on at commit d4e0552: the top, flat timing and the ECO revision
+========================================================================
+
+S6's build kept both signed-off partitions and the top's rebuild up to its
+detailed route (0 router violations). ``make signoff`` was called again in
+the same build at commit d4e0552, whose flow files are those of cf0240f;
+make kept every stage with unchanged inputs, ran the partitions' sign-off
+runs again (SIGNOFF PASS on both, the same figures) and began the top at
+its round. Later clones in the same build changed only signoff/pending and
+runs/ (start.txt lists each).
+
+The top's round through flow/top_eco.tcl::
+
+    eco before: setup_ss_ps 94.4 hold_ff_ps -16.7 hold_ss_ps -7.0
+    port clock round 0: 1258 port registers, mean 588.3 ps, 9 buffers to speed up, 27 nets padded
+    port clock round 2: 1258 port registers, mean 611.9 ps, 0 buffers to speed up, 0 nets padded
+    hierarchy round 3: top mean 616.0 ps, u_coarse +3.1, u_slice0 +3.2, u_slice1 +1.4, u_slice2 +0.5, u_slice3 +1.6
+    [INFO RSZ-0032] Inserted 585 hold buffers.
+    eco after: setup_ss_ps 88.0 hold_ff_ps 10.0 hold_ss_ps 24.5
+    eco round: 628 cells new, moved or resized, 1974 nets changed, 1346 wires removed
+    eco round: 0 router markers
+
+The fix step read setup +88.3 ps and hold +8.1 ps at FF on the extracted
+wires and kept the database; the swap step found no setup miss. make's
+sign-off run of the top::
+
+    FAIL  record       18 of 19 items passed
+          fail pending/*: nothing fails under the pending row adige_hsr:record: remove the row
+    SIGNOFF FAIL adige_hsr (not signed off): 28 passed; failed: record
+
+Every figure was within the record's bounds of run R9's; only the pending
+row, written for a miss, named none. With the row taken out (commit
+fbe13e9), ``signoff run signoff/adige_hsr.toml --record`` with an --out of
+its own::
+
+    SIGNOFF PASS adige_hsr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures are in runs/signoff.csv (commit 5e9be42).
+
+Flat timing (``make flat-timing``, first with a CHECKS folder of its own
+beside the top's sign-off, then make's own check in the same run, with the
+same figures), every level's final netlist and SPEF::
+
+    func SS   setup +3.36 ps; clk 563.3 to 654.9 ps over 25,261 register clock pins, 91.6 ps;
+              the 48 SRAM clock pins 578.3 to 625.2 ps
+    func FF   hold +4.80 ps; clk 265.0 to 319.0 ps, 54.0 ps; SRAM clock pins 274.6 to 298.2 ps
+    shift SS  setup +704.61 ps; clk 44.6 ps over the 1,148 free register clock pins
+    shift FF  hold +12.93 ps
+    annotation: 1595 unannotated drivers and 1595 listed, 0 with a load, 1455 unconnected and 140 without a load
+
+The skew across the hierarchy, SRAM clock pins included, is 91.6 ps at SS
+and 54.0 ps at FF against 100 ps. The clk level means at SS are 609.6 ps
+(u_coarse), 610.2 to 612.9 ps (the slices) and 615.7 ps (the top's own
+registers), within 6.1 ps of each other.
+
+The ECO revision (``make eco``, eco/adige_hsr_eco.tcl on the top's final
+database)::
+
+    before_setup_wns_ss_ps -48.0          (the ECO's budgets on the base)
+    moved_pins 47
+    [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
+    eco round: 0 cells new, moved or resized, 47 nets changed, 47 wires removed
+    eco round: 0 router markers
+    setup_wns_ss_ps 21.6 (estimate); 12.5 in the final report
+
+make's sign-off run of the revision failed only on record, since
+runs/signoff.csv had no row for adige_hsr_eco; ``signoff run
+signoff/adige_hsr_eco.toml --record`` with an --out of its own::
+
+    SIGNOFF PASS adige_hsr_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Its sign-off timing reads stamp_valid's input delay as 499.95 ps (55%),
+disp_valid[0]'s output delay as 454.5 ps (50%) and tile_upd_valid's
+input delay as 409.05 ps (45%) in its effective SDC; frozen passed its 7
+items with the 47 moved pins as its only changes. make's own count::
+
+    PASS adige_hsr: 0 of 11084 cells added or moved (0.00%, at most 3%)     (5 resized)
+
+and on the planted copy with 444 cells moved one site::
+
+    FAIL adige_hsr: 444 of 11084 cells added or moved (4.01%, at most 3%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Clock slew (ps)
+     - Port skew at SS (ps)
+     - IR drop
+     - Wire (um)
+   * - adige_hsr
+     - +87.6
+     - +9.4
+     - 40.0
+     - 31.2
+     - 0.68%
+     - 67,392
+   * - adige_hsr_eco
+     - +13.9
+     - +9.4
+     - 40.0
+     - 29.9
+     - 0.68%
+     - 68,987
+
+The project's own checks in the same make: the scan shift simulations of
+every level passed (hsr_slice 5,104, adige_hsr 2,196 scan flops; each also
+failed on a cut chain), the four-state simulation of the synthesized
+netlists passed (418 samples after reset, none unknown; with u_slice2's
+core reset cut it failed on unknown controls, as it must), flat
+timing and its two planted faults behaved as above, and the target checks
+passed on every database but one::
+
+    FAIL utilization: 55.1% of the core, allowed 49 to 55%      (hsr_slice, 6_final)
+
+so ``make signoff`` ended failed, on that check and on the two record
+items above. ``make handoff`` then wrote 52 files of both revisions into
+build/handoff with their checksums, and ``make pin-order`` the pin lists in
+runs/pins/ (the top's supply pins now name its last M7 strap pair).
+Layout picture of the top: runs/images/adige_hsr_routed.png.
+
+What this run is not: one ``make signoff`` from a clean checkout at a
+single commit. It began clean at 62390ed and was taken on through the
+commits above. A clean run at commit 5e9be42 (S7) was started in another
+build, at nice 19 beside this work; it had not finished at this stop.

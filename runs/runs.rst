@@ -341,6 +341,36 @@ count.
      - 0
      - 2,571
      - clean_signoff.rst
+   * - S6
+     - adige_hsr
+     - sign-off, SIGNOFF PASS
+     - +87.6
+     - 0
+     - +9.4
+     -
+     - 0
+     - 1,528
+     - clean_signoff.rst
+   * - S6
+     - adige_hsr_eco
+     - sign-off, SIGNOFF PASS
+     - +13.9
+     - 0
+     - +9.4
+     -
+     - 0
+     - 1,528
+     - clean_signoff.rst
+   * - S6
+     - flat, all levels
+     - flat timing, passed
+     - +3.36
+     - 0
+     - +4.80
+     -
+     -
+     -
+     - clean_signoff.rst
 
 R1 to R9 ran the top with ``make`` on the partitions' views of F1, held as
 they are (``make -o`` on the views). Slack for R1 is after its clock tree,
@@ -377,5 +407,7 @@ rule of commit 14fa7b4, T3 with the tree's non-default rules taken off
 
 S6 is ``make signoff`` from a clean clone of commit 62390ed, taken on in
 the same build with the stages after the routed round (commits a527207 to
-cf0240f, clean_signoff.rst); its slack is the sign-off command's, worst
-over the corners.
+cf0240f, clean_signoff.rst), and taken on again at commit d4e0552 for the
+top, the flat timing and the ECO revision (adige_hsr_eco); its slack is the
+sign-off command's, worst over the corners, and the flat row's is that of
+scripts/flat_timing.tcl (setup at SS, hold at FF, mode func).

@@ -9,59 +9,59 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-The design is **not signed off** as a whole, and release 1.0 is not made.
-The RTL is frozen (commit 50d3bc2, see the specification's RTL freeze
-section). **Both partitions are signed off** in run S6
-(runs/clean_signoff.rst): `make signoff` from a clean clone, started at
-commit 62390ed and taken on in the same build with the stages that now
-follow the routed repair round (commits a527207 to cf0240f; make kept
-every stage whose inputs were unchanged). make's own sign-off runs gave
-SIGNOFF PASS for hsr_slice (setup +5.5 ps, hold +7.2 ps) and hsr_coarse
-(setup +3.3 ps, hold +8.2 ps), 28 checks passed each, record included.
-The top has no sign-off run of the current flow: S6's first top build
-routed and repaired clean (round and fix step: setup +79.1 ps, hold +8.0
-ps at FF on extracted wires, 0 router markers), and once hsr_coarse's
-views changed make began it again; that build was in its clock tree step
-at this stop. signoff's clocks and slack checks alone, run on that
-first build with the partitions' final databases, passed: port skew
-44.6 ps at SS against 45.45, clock slew 40.9 ps, setup +79.1 ps, hold
-+8.3 ps. The top's last whole sign-off (S5 taken on at commit 36878ca)
-had left clocks open on port skew, 53.6 ps at u_stamp_port.stamp_ready_reg.
-The ECO revision and flat timing have not run on S6.
+Every level of both revisions is **signed off** in run S6
+(runs/clean_signoff.rst): SIGNOFF PASS from `signoff run` on hsr_slice,
+hsr_coarse, adige_hsr and the ECO revision adige_hsr_eco, and flat timing
+across the levels passes in both modes at SS and FF. **Release 1.0 is not
+made**: S6 is `make signoff` from a clean clone of commit 62390ed, taken
+on in the same build through later commits (the stages after the routed
+round, commits a527207 to cf0240f, then the pending list and run records
+up to commit ceb26c9), and not one clean run at a single commit. make
+kept every stage whose inputs were unchanged. The RTL is frozen (commit
+50d3bc2, see the specification's RTL freeze section).
 
-What changed for S6, each traced on a named run:
-- The routed round judges its edits on placement estimates of the nets
-  that it changes. On S6's hsr_coarse it read setup +3.1 ps and hold +8.0
-  ps, and sign-off -14.6 ps and -5.8 ps. A fix step now reads the round's
-  database with its wires extracted anew and repairs what misses there
-  (hsr_coarse: 174 hold buffers, setup +3.4 ps and hold +8.0 ps at FF);
-  a last swap step makes threshold swaps on the extracted wires where
-  setup still misses (two stages, -0.5 to +3.3 ps).
+S6's figures, from signoff's reports (worst over modes and corners):
+
+- hsr_slice: setup +5.5 ps, hold +7.2 ps, clock slew 49.0 ps, port skew
+  32.8 ps at SS, IR drop 0.98%.
+- hsr_coarse: setup +3.3 ps, hold +8.2 ps, clock slew 50.1 ps, port skew
+  39.8 ps, IR drop 0.86%.
+- adige_hsr: setup +87.6 ps, hold +9.4 ps, clock slew 40.0 ps, port skew
+  31.2 ps, IR drop 0.68%, 0 router and DRC markers.
+- adige_hsr_eco: setup +13.9 ps with the stamp input at 55% and the
+  dispatch output at 50%, hold +9.4 ps, 0 of 11,084 cells added or moved
+  (5 threshold swaps), frozen passes.
+- Flat timing: setup +3.36 ps at SS, hold +4.80 ps at FF, clk skew over
+  every register and SRAM clock pin 91.6 ps at SS and 54.0 ps at FF.
+
+What stays open (signoff/pending):
+- hsr_slice's finished utilization is 55.1%, over the project's band of
+  49 to 55% (placed: 51.7%, against the requirement's 52% at freeze), so
+  check-targets-hsr_slice fails and S6's `make signoff` ended failed on
+  it.
+- The release run: a clean `make signoff` of both revisions takes about
+  seven hours here. Run S7, clean at commit 5e9be42, was started beside
+  S6's last steps and had not finished at this stop.
+- Mutants that survive signoff's draws, each with its argument; every bar
+  is met.
+
+What changed for S6, each traced on a named run (runs/clean_signoff.rst):
+- A fix step reads the routed round's database with its wires extracted
+  anew and repairs what misses there: on S6's hsr_coarse the round had
+  read setup +3.1 ps and hold +8.0 ps on estimates, sign-off -14.6 ps and
+  -5.8 ps; the fix step's 174 hold buffers gave +3.4 ps and +8.0 ps.
+  A last swap step makes threshold swaps on the extracted wires where
+  setup still misses.
 - hsr_coarse's tile_upd_in[17] pin starts 55 nm above the end of a VSS
   strap on M5, and each route after a hold buffer reached it by the M4
-  track under that end (six to eight spacing markers). A pin-access step
-  lays such a net again with M4 kept off the via's place there, with the
-  nets beside it: 0 markers.
+  track under that end. A pin-access step lays such a net again with M4
+  kept off the via's place there, with the nets beside it: 0 markers.
 - The top's round keeps the tree step's hold uncertainty on the
-  dispatcher's D1 registers (commit 62390ed) and then needed more hold
-  buffers than the 5% that the round allows (RSZ-0060 at 656); the top's
-  round now allows 15% (flow/top_eco.tcl).
-
-What the flow has shown before, each in a scratch build and named by run
-(runs/eco_round.rst):
-- On the F1 partitions' views, the top built with the routed round of
-  commit b0f8e50 (run R16) passes sign-off slack at every mode and corner (hold +8.1 ps,
-  setup +81.9 ps), routing, LVS, parasitics, DRC, static IR drop and port
-  skew, and misses clock slew on one pin (60.08 ps at TT against 60).
-  Flat timing across the levels on R16 passes setup (+6.08 ps) and the
-  100 ps skew target over the registers (80.2 ps at SS, 57.6 ps at FF),
-  with complete annotation, and misses hold by 0.04 ps on two FIFO
-  write-data pins inside the F1 slices; with the F1 slices' old SRAM clock
-  chains the skew with SRAM clock pins is 105.5 ps.
-- The ECO revision built on R16's base (run E4) meets setup (+4.9 ps) and
-  hold (+8.2 ps) at sign-off with the stamp input at 55% and the dispatch
-  output at 50%, with 0 of 10,880 cells added or moved; it failed grid on
-  its fill's supply pins, fixed since and not rebuilt.
+  dispatcher's D1 registers (commit 62390ed; S5's flat hold miss, -1.22
+  ps at FF, was into those registers, and S6's flat hold is +4.80 ps),
+  and allows hold buffers up to 15% of the instances (flow/top_eco.tcl;
+  585 in S6). The top's port skew was 53.6 ps in S5 taken on at commit
+  36878ca and is 31.2 ps in S6.
 
 signoff/pending lists every open item.
 
@@ -69,33 +69,33 @@ signoff/pending lists every open item.
 
 ## Targets and results
 
-Layout figures come from the runs named in each row: S6 (the clean `make
-signoff` of commit 62390ed taken on to commit cf0240f, partitions signed
-off), S5 taken on at commit 36878ca (the top's last whole sign-off run),
-R16 (the top on the F1 partitions' views) and E4 (the ECO revision on
-R16). The function figures come from
-signoff's bench, coverage and mutant checks, which `make ci` repeats.
+Layout figures come from run S6 (`make signoff` from a clean clone of
+commit 62390ed, taken on to commit ceb26c9), from signoff's reports unless
+a row names the project's own check (the top channels and layers rows
+come from runs R9 and F1). The function figures come from signoff's bench, coverage
+and mutant checks, which `make ci` repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | sign-off: hsr_slice +5.5 ps, hsr_coarse +3.3 ps (S6); top +81.9 ps (R16), slack passed on S5 taken on at 36878ca; flat across the levels +6.08 ps (R16) | S6, S5, R16 | met on both partitions (S6); top not signed off |
-| Hold | 0 ps at SS and FF, both modes | sign-off: hsr_slice +7.2 ps, hsr_coarse +8.2 ps at FF (S6); top +8.1 ps (R16); flat -1.22 ps at FF into u_dispatcher.dead_payload (S5 taken on at 36878ca) | S6, S5 | met on both partitions (S6); flat not met, not run on S6 |
-| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on the partitions | F1 | met on partitions |
-| Uncertainty | 27 ps setup, 8 ps hold | in every SDC | CI early run | met in SDC |
-| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; sign-off's port skew passes on both partitions (S6: 32.8 ps and 39.8 ps at SS against 45.45); the top missed it at 53.6 ps on u_stamp_port.stamp_ready_reg (S5 taken on at 36878ca) and met it at 44.6 ps in signoff's clocks check alone on S6's first top build | S6, S5 | met on partitions; the top has no whole run of the current flow |
+| Core clock | 909 ps at SS | setup: hsr_slice +5.5 ps, hsr_coarse +3.3 ps, adige_hsr +87.6 ps, adige_hsr_eco +13.9 ps; flat across the levels +3.36 ps | S6 | met |
+| Hold | 0 ps at SS and FF, both modes | hsr_slice +7.2 ps, hsr_coarse +8.2 ps, adige_hsr +9.4 ps, adige_hsr_eco +9.4 ps at FF; flat +4.80 ps (func) and +12.93 ps (shift) at FF | S6 | met |
+| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +704.6 ps at SS) | S6 | met |
+| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S6 | met |
+| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew at SS 32.8 ps (hsr_slice), 39.8 ps (hsr_coarse), 31.2 ps (adige_hsr) against 45.45 | S6 | met |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | budget in the specification's clocking section (80 ps a level and 5 ps on each level's mean at SS); flat over the clk registers 103.4 ps at SS and 73.8 ps at FF, with the SRAM clock pins inside that window (S5 taken on at 36878ca); clock slew: hsr_slice 49.0 ps, hsr_coarse 50.1 ps (S6), the top 40.9 ps (clocks check alone on S6's first top build) | S6, S5 | not met (flat 103.4 ps at SS); not run on S6 |
-| Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.5% (hsr_coarse), 0.8% (top) | F1, R9 | met |
-| Utilization | 52% per partition at freeze | 51.7% (hsr_slice) and 52.0% (hsr_coarse) after placement repair (F1); finished 55.1% and 54.1% (S6), against the project's band of 49 to 55% for the finished slice | F1, S6 | met at freeze; the slice's finished figure is over the project's band (pending) |
+| Skew | 100 ps across the hierarchy | budget in the specification's clocking section; flat over every clk register clock pin 91.6 ps at SS and 54.0 ps at FF, the 48 SRAM clock pins inside that window; clock slew 49.0 ps (hsr_slice), 50.1 ps (hsr_coarse), 40.0 ps (top) against 60 | S6 | met |
+| Vt mix | SLVT at most 32% of cells | 3.8% (hsr_slice), 5.9% (hsr_coarse), 0.8% (top), check-targets on the final databases | S6 | met |
+| Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 55.1% and 54.1%, against the project's band of 49 to 55% for the finished level | S6 | met at freeze; the slice's finished figure is over the project's band (pending) |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | sign-off's ir check passes on both partitions (S6: hsr_slice 0.98%, hsr_coarse 0.86% at the worse rail) and on the top (R13 to R16 and S5; 69.4% in R9 before the channel straps) | S6, R16 | met |
-| Cells | about 108,000 placed | 17,611 + 4 x 24,613 + 10,780 = 126,843 placed with buffers and taps | F1, R9 | recorded |
-| Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants caught: top 30 of 30 and 19 of 20, hsr_coarse 29 of 30 and 18 of 20, hsr_slice 29 of 30 and 16 of 20, with the directed partition runs | signoff --only design,bench,mutants on each level | met |
-| DRC, LVS, routing, antenna | clean | sign-off's routing, LVS and DRC pass on both partitions (S6, 0 router markers after the pin-access step) and on the top (R16); the kit has no antenna rules | S6, R16 | met on partitions (S6); top not signed off |
-| Flat timing | across the hierarchy | every level's final netlist and SPEF (S5 taken on at 36878ca): func at SS failed on skew (103.4 ps), func at FF on hold (-1.22 ps); annotation complete; shift passes | S5 | not met; not run on S6 |
-| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | built on R16's base (E4): sign-off setup +4.9 ps and hold +8.2 ps with the stamp input at 55% and the dispatch output at 50%, 0 of 10,880 cells added or moved, frozen passes; grid failed on the fill's supply pins (fixed, not rebuilt); not built in build/ | E4 | not met (grid, clock slew) |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.86%, adige_hsr 0.68% at the worse rail | S6 | met |
+| Cells | about 108,000 placed | 17,998 + 4 x 25,585 + 11,079 = 131,417 in the final databases, as check-targets counts them | S6 | recorded |
+| Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants at the top 100% of the draw and 95% of the control draw by the design's own bench; every level meets signoff's bars | S6 | met |
+| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions, 0 router markers; the kit has no antenna rules | S6 | met |
+| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, annotation complete (1,595 drivers without parasitics, all unconnected or without a load) | S6 | met |
+| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | SIGNOFF PASS: setup +13.9 ps with the stamp input at 500 ps and the dispatch output at 455 ps, 47 pins moved, 0 of 11,084 cells added or moved (5 resized), equivalence and frozen pass | S6 | met |
+| Release 1.0 | one clean `make signoff` at the release commit | not made: S6 is taken on; S7 (clean, commit 5e9be42) not finished | S6, S7 | open |
 
 ## Test
 
