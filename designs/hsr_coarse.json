@@ -55,17 +55,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=11",
       "+test=depth_state",
       "+test=clear_in_flight",
       "+test=tile_updates +seed=5",
       "+test=revisit",
-      "+test=same_position +seed=7",
       "+test=core_reset +seed=3",
       "+test=ring_reset +seed=4",
       "+test=ring",
       "+test=stall_repeat +seed=9",
-      "+test=random +seed=21"
+      "+test=random +seed=21",
+      "+test=tile_sweep",
+      "+test=long_count"
     ],
     "instance": "dut.u_coarse"
   },

@@ -15,17 +15,20 @@ name = "shift"
 sdc = ["flow/sdc/hsr_coarse_shift.sdc"]
 
 # BENCH
-# designs/hsr_coarse.json holds the twelve runs that the bench allows.
-# tile_sweep writes and tests every tile and both half-words of each bank
-# word, and long_count carries the conflict counter past bit 17.
+# designs/hsr_coarse.json holds the twelve runs that the bench allows, and
+# only they count at a release. Among them, tile_sweep writes and tests
+# every tile and both half-words of each bank word, and long_count carries
+# the conflict counter past bit 17. The extra runs: backpressure and
+# same_position, which caught none of this level's drawn mutants in run S6;
 # carry_snapshot reads the miss counter in the handshake round of its carry
-# past 65,536, and miss_count carries it into bit 20 at four misses a cycle.
+# past 65,536, and miss_count carries it into bit 20 at four misses a cycle
+# (about 30 s on the RTL, over the bench's 40 s with the others).
 [[extra_bench]]
 top = "adige_hsr_tb"
 files = ["rtl/hsr_slice_scoreboard.sv", "rtl/hsr_slice_window.sv", "rtl/hsr_slice.sv", "rtl/hsr_reset_sync.sv",
          "rtl/hsr_stamp_port.sv", "rtl/hsr_top_tile_port.sv", "rtl/hsr_dispatcher.sv", "rtl/hsr_credit_unit.sv",
          "rtl/hsr_ring_master.sv", "rtl/adige_hsr.sv", "tb/hsr_tb_pkg.sv", "tb/adige_hsr_tb.sv"]
-plusargs = ["+test=tile_sweep", "+test=long_count", "+test=carry_snapshot", "+test=miss_count"]
+plusargs = ["+test=backpressure +seed=11", "+test=same_position +seed=7", "+test=carry_snapshot", "+test=miss_count"]
 
 [[macro]]
 name = "fakeregfile_128x64"
