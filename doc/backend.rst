@@ -147,7 +147,19 @@ loads a buffer tree (241 buffers in the slice).
      - margin 5 ps, 70% utilization at most
    * - global route
      - margin 5 ps
-     - margin 8 ps, 72% utilization at most
+     - margin 12 ps (15 ps at the top), 72% utilization at most
+
+In hsr_slice the hold repairs of the tree step, global routing, the routed
+round and its fix step may also use the kit's HB delay cells
+(HB1xp67 to HB4xp67, R flavour), which the platform's bar on *xp* cells
+otherwise excludes (flow/common.tcl, free_hold_delay_cells). Most of the
+slice's hold endpoints are shift paths into SI, and BUFx2 gives little
+delay for its area: in run S6 the slice took 2,321 BUFx2 after placement
+(169 um2, 1.7% of its core) and finished at 55.1% utilization, over the
+project's band. In run U1 (S6's scan database, the same scripts with the
+HB cells freed) the tree step met the same 697 endpoints with 692 HB4xp67
+in place of 1,259 BUFx2, the slice finished at 54.9% and signed off alone
+(setup +5.9 ps, hold +8.1 ps). The other levels keep BUFx2.
 
 Routing
 -------

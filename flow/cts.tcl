@@ -393,6 +393,7 @@ stage_log "design repair"
 # partition's hold reads a few ps worse than alone.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -verbose
 stage_log "setup repair"
+free_hold_delay_cells
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40 -verbose
 stage_log "hold repair"
 detailed_placement

@@ -478,6 +478,7 @@ proc setup_swaps {} {
 # they are.
 set setup_swaps [setup_swaps]
 puts "setup: $setup_swaps threshold swaps before hold repair"
+free_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -allow_setup_violations
 set ::skip_hold_buffers 1
 set late_swaps [setup_swaps]

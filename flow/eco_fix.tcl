@@ -165,6 +165,7 @@ if {$timing_miss} {
   repair_design -slew_margin 10 -cap_margin 10
   incr swaps [fix_setup_swaps]
   if {$hold_ff < 0.0 || $hold_ss < 0.0} {
+    free_hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -allow_setup_violations
     incr swaps [fix_setup_swaps]
   }

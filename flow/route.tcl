@@ -209,6 +209,7 @@ if {$step eq "global"} {
     set core [$block getCoreArea]
     set hold_utilization [expr {100.0 * ($block_area + 0.72 * $row_area) / ([um [$core dx]] * [um [$core dy]])}]
   }
+  free_hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization -max_buffer_percent 40
   if {!$top} { global_route -start_incremental }
   move_cut_off_cells

@@ -687,4 +687,70 @@ Layout picture of the top: runs/images/adige_hsr_routed.png.
 What this run is not: one ``make signoff`` from a clean checkout at a
 single commit. It began clean at 62390ed and was taken on through the
 commits above. A clean run at commit 5e9be42 (S7) was started in another
-build, at nice 19 beside this work; it had not finished at this stop.
+build, at nice 19 beside this work, and stopped in hsr_coarse's round when
+the slice's hold cells changed (run U1 below); S8 began clean at the
+commit of that change.
+
+Run U1: hsr_slice's hold buffers and its utilization
+====================================================
+
+S6's hsr_slice finished at 55.1% of its core, over the project's band of
+49 to 55% (check-targets-hsr_slice failed in S6's ``make signoff``). Its
+area by kind of cell, read from S6's databases (standard cells, taps and
+SRAMs; fill left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Clock tree (um2)
+     - Hold buffers (um2)
+     - Other cells (um2)
+     - Utilization
+   * - 4_place
+     - 0
+     - 26.2 (359 BUFx2)
+     - 5,046.0
+     - 51.7%
+   * - 5_2_cts
+     - 249.9 (1,327 cells, 978 BUFx12)
+     - 118.0 (1,618 BUFx2)
+     - 4,959.8
+     - 54.3%
+   * - 5_4_route
+     - 249.9
+     - 192.4 (2,639 BUFx2)
+     - 4,960.4
+     - 55.1%
+
+So hold buffers took 169 um2 after placement, 1.7% of the core, and the
+clock tree 2.5%. Of the hold buffers' last sinks, 980 are scan inputs
+(SI), 357 and 161 logic and D pins, the rest SRAM write data; 1,075 drive
+another hold buffer. The platform's bar on *xp* cells (flow/common.tcl)
+also bars the HB delay cells, which give more delay for their area
+(HB4xp67 0.102 um2, HB1xp67 0.058 um2, BUFx2 0.073 um2).
+
+U1 (scratch build, S6's 5_1_scan.odb, the scripts of commit 200034d with
+the HB cells of R flavour freed before each hold repair of the tree step,
+global routing, the routed round and the fix step)::
+
+    tree step:   [INFO RSZ-0046] Found 697 endpoints with hold violations.
+                 [INFO RSZ-0032] Inserted 693 hold buffers.          (S6: 1259)
+                 692 HB4xp67, 70.7 um2                               (S6: 1,259 BUFx2, 91.8 um2)
+    global route:[INFO RSZ-0032] Inserted 685 hold buffers.          (S6: 1021 BUFx2)
+    5_4_route:   54.84% of the core                                  (S6: 55.11%)
+    eco round:   setup_ss_ps 2.0 -> 5.9, hold_ff_ps 1.9 -> 8.1, 20 cells, 0 router markers
+    fix, access and swap steps: nothing to repair
+    check_targets: PASS utilization: 54.9% of the core, allowed 49 to 55%
+    SIGNOFF PASS hsr_slice: 28 passed          setup +5.9 ps, hold +8.1 ps, wire about 206,800 um
+
+record passed against runs/signoff.csv. The finishing stage's own summary
+read -2.0 ps and +1.7 ps (S6: +3.1 ps and +5.3 ps) where the swap step and
+sign-off read +5.9 and +8.1; that report is not sign-off's, and in S6 it
+also read lower (+3.1 and +5.3 ps against sign-off's +5.5 and +7.2 ps).
+
+The change went into the flow at the commit after 200034d (hsr_slice only,
+the other levels keep their signed-off databases' settings). The top, the
+ECO revision and flat timing have not run on U1's slice, and the margin to
+the band is 0.1 point on a route that does not repeat exactly between
+runs.

@@ -371,6 +371,16 @@ count.
      -
      -
      - clean_signoff.rst
+   * - U1
+     - hsr_slice
+     - sign-off, SIGNOFF PASS
+     - +5.9
+     - 0
+     - +8.1
+     -
+     - 0
+     - 3,930
+     - clean_signoff.rst
 
 R1 to R9 ran the top with ``make`` on the partitions' views of F1, held as
 they are (``make -o`` on the views). Slack for R1 is after its clock tree,
@@ -410,4 +420,6 @@ the same build with the stages after the routed round (commits a527207 to
 cf0240f, clean_signoff.rst), and taken on again at commit d4e0552 for the
 top, the flat timing and the ECO revision (adige_hsr_eco); its slack is the
 sign-off command's, worst over the corners, and the flat row's is that of
-scripts/flat_timing.tcl (setup at SS, hold at FF, mode func).
+scripts/flat_timing.tcl (setup at SS, hold at FF, mode func). U1 took S6's
+scan database of hsr_slice through the back end with the hold repairs
+allowed the HB delay cells (clean_signoff.rst), in a scratch build.

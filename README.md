@@ -34,14 +34,25 @@ S6's figures, from signoff's reports (worst over modes and corners):
 - Flat timing: setup +3.36 ps at SS, hold +4.80 ps at FF, clk skew over
   every register and SRAM clock pin 91.6 ps at SS and 54.0 ps at FF.
 
+`signoff run --release` (the release bars, nothing open) passes on S6's
+databases at every level: hsr_slice, hsr_coarse, adige_hsr and
+adige_hsr_eco. hsr_coarse passed only after its own bench took the
+directed runs tile_sweep and long_count, since at a release only the own
+bench counts (20 of 30 drawn mutants caught before, 29 after; doc/checks.rst).
+
 What stays open (signoff/pending):
-- hsr_slice's finished utilization is 55.1%, over the project's band of
-  49 to 55% (placed: 51.7%, against the requirement's 52% at freeze), so
-  check-targets-hsr_slice fails and S6's `make signoff` ended failed on
-  it.
-- The release run: a clean `make signoff` of both revisions takes about
-  seven hours here. Run S7, clean at commit 5e9be42, was started beside
-  S6's last steps and had not finished at this stop.
+- hsr_slice's finished utilization was 55.1% in S6, over the project's
+  band of 49 to 55% (placed: 51.7%, against the requirement's 52% at
+  freeze), so check-targets-hsr_slice failed and S6's `make signoff`
+  ended failed on it. Since S6, the slice's hold repair may use the HB
+  delay cells (runs/clean_signoff.rst, run U1): the slice alone then
+  finished at 54.9% and signed off (setup +5.9 ps, hold +8.1 ps). The top,
+  the ECO revision and flat timing have not been rebuilt on that slice,
+  so S6's figures are those of the flow before this change.
+- The release run: one clean `make signoff` of both revisions at one
+  commit, which takes about seven hours here. Run S8, clean at the commit
+  with the slice's change, was started at the end of this work and had
+  not finished.
 - Mutants that survive signoff's draws, each with its argument; every bar
   is met.
 
@@ -86,7 +97,7 @@ and mutant checks, which `make ci` repeats.
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
 | Skew | 100 ps across the hierarchy | budget in the specification's clocking section; flat over every clk register clock pin 91.6 ps at SS and 54.0 ps at FF, the 48 SRAM clock pins inside that window; clock slew 49.0 ps (hsr_slice), 50.1 ps (hsr_coarse), 40.0 ps (top) against 60 | S6 | met |
 | Vt mix | SLVT at most 32% of cells | 3.8% (hsr_slice), 5.9% (hsr_coarse), 0.8% (top), check-targets on the final databases | S6 | met |
-| Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 55.1% and 54.1%, against the project's band of 49 to 55% for the finished level | S6 | met at freeze; the slice's finished figure is over the project's band (pending) |
+| Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 55.1% and 54.1% (S6), against the project's band of 49 to 55% for the finished level; the slice with HB delay cells for hold 54.9% (U1, slice alone) | S6, U1 | met at freeze; the slice's finished figure is inside the band only in U1 (pending) |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
 | Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.86%, adige_hsr 0.68% at the worse rail | S6 | met |
@@ -95,7 +106,7 @@ and mutant checks, which `make ci` repeats.
 | DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions, 0 router markers; the kit has no antenna rules | S6 | met |
 | Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, annotation complete (1,595 drivers without parasitics, all unconnected or without a load) | S6 | met |
 | ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | SIGNOFF PASS: setup +13.9 ps with the stamp input at 500 ps and the dispatch output at 455 ps, 47 pins moved, 0 of 11,084 cells added or moved (5 resized), equivalence and frozen pass | S6 | met |
-| Release 1.0 | one clean `make signoff` at the release commit | not made: S6 is taken on; S7 (clean, commit 5e9be42) not finished | S6, S7 | open |
+| Release 1.0 | one clean `make signoff` at the release commit | not made: S6 is taken on; `signoff run --release` passes on S6's databases at every level; the clean run S8 not finished | S6, S8 | open |
 
 ## Test
 
