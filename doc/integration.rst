@@ -306,11 +306,14 @@ Open items
 Every level of both revisions signs off in run S6 (runs/clean_signoff.rst).
 These items of the pending list are open:
 
-- hsr_slice's finished utilization, 55.1% against the project's band of
-  49 to 55% (placed: 51.7%).
+- hsr_slice's finished utilization, 55.1% in S6 against the project's
+  band of 49 to 55% (placed: 51.7%). With HB delay cells for its hold
+  repair (commit 1c2ec04) the slice alone finished at 54.9% and signed off
+  (run U1); the top has not been rebuilt on that slice.
 - Release 1.0: S6 began clean at commit 62390ed and was taken on through
   later commits; no single clean ``make signoff`` at one commit has
-  finished yet.
+  finished yet. ``signoff run --release`` passes on S6's databases at
+  every level of both revisions.
 - Mutants that survive signoff's draws, with the reasons in the pending
   list.
 

@@ -688,8 +688,8 @@ What this run is not: one ``make signoff`` from a clean checkout at a
 single commit. It began clean at 62390ed and was taken on through the
 commits above. A clean run at commit 5e9be42 (S7) was started in another
 build, at nice 19 beside this work, and stopped in hsr_coarse's round when
-the slice's hold cells changed (run U1 below); S8 began clean at the
-commit of that change.
+the slice's hold cells changed (run U1 below); S8 began clean at commit
+1c2ec04, which brought that change.
 
 Run U1: hsr_slice's hold buffers and its utilization
 ====================================================
@@ -749,7 +749,7 @@ read -2.0 ps and +1.7 ps (S6: +3.1 ps and +5.3 ps) where the swap step and
 sign-off read +5.9 and +8.1; that report is not sign-off's, and in S6 it
 also read lower (+3.1 and +5.3 ps against sign-off's +5.5 and +7.2 ps).
 
-The change went into the flow at the commit after 200034d (hsr_slice only,
+The change went into the flow at commit 1c2ec04 (hsr_slice only,
 the other levels keep their signed-off databases' settings). The top, the
 ECO revision and flat timing have not run on U1's slice, and the margin to
 the band is 0.1 point on a route that does not repeat exactly between

@@ -50,9 +50,9 @@ What stays open (signoff/pending):
   the ECO revision and flat timing have not been rebuilt on that slice,
   so S6's figures are those of the flow before this change.
 - The release run: one clean `make signoff` of both revisions at one
-  commit, which takes about seven hours here. Run S8, clean at the commit
-  with the slice's change, was started at the end of this work and had
-  not finished.
+  commit, which takes about seven hours here. Run S8, clean at commit
+  1c2ec04 (the slice's change), was started at the end of this work and
+  had not finished.
 - Mutants that survive signoff's draws, each with its argument; every bar
   is met.
 
