@@ -691,6 +691,28 @@ build, at nice 19 beside this work, and stopped in hsr_coarse's round when
 the slice's hold cells changed (run U1 below); S8 began clean at commit
 1c2ec04, which brought that change.
 
+Release bars on S6's databases
+==============================
+
+``signoff run CONFIG --release`` (own --out each) on S6's final databases::
+
+    SIGNOFF PASS hsr_slice: 28 passed
+    SIGNOFF FAIL hsr_coarse (not signed off): 27 passed; failed: mutants
+          fail all: 66.667 % (at least 85), 20 of 30 caught
+    SIGNOFF PASS adige_hsr: 29 passed
+    SIGNOFF PASS adige_hsr_eco: 30 passed
+
+At a release only the design's own bench counts. hsr_coarse's extra runs
+had caught its survivors: tile_sweep eight of them (the tile-valid set
+and read logic, a bank's write mask, two terms of the grouped depth
+compare) and long_count one (bit 17 of the ring node's read value). Its own
+bench (designs/hsr_coarse.json) now holds those two runs in place of
+backpressure and same_position, which caught none of its drawn mutants
+and now run as extra runs (commit 78673b8). The release run again::
+
+    PASS  mutants      2 of 2 items passed    (29 of 30, and 17 of 20 in control logic)
+    SIGNOFF PASS hsr_coarse: 28 passed
+
 Run U1: hsr_slice's hold buffers and its utilization
 ====================================================
 
