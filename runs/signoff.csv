@@ -2,19 +2,19 @@ name,figure,value
 adige_hsr,bench_cycles,3872
 adige_hsr,bench_latency_cycles,139
 adige_hsr,bench_stamp_rate_pct,100
-adige_hsr,cell_area_um2,1528.3
+adige_hsr,cell_area_um2,1524.11
 adige_hsr,core_area_um2,53928.7
 adige_hsr,die_area_um2,54110.9
 adige_hsr,excepted_endpoints,272
 adige_hsr,exceptions,9
-adige_hsr,hold_slack_ns,0.009433
+adige_hsr,hold_slack_ns,0.002718
 adige_hsr,max_delays_ns,0.909
 adige_hsr,period_ns,0.909
-adige_hsr,power_mw,270.25
-adige_hsr,setup_slack_ns,0.087622
+adige_hsr,power_mw,269.181
+adige_hsr,setup_slack_ns,0.04838
 adige_hsr,synth_cells,5664
 adige_hsr,timed_endpoints,14072
-adige_hsr,wire_length_um,67391.9
+adige_hsr,wire_length_um,67047.4
 adige_hsr_eco,bench_cycles,3872
 adige_hsr_eco,bench_latency_cycles,139
 adige_hsr_eco,bench_stamp_rate_pct,100
