@@ -159,7 +159,9 @@ delay for its area: in run S6 the slice took 2,321 BUFx2 after placement
 project's band. In run U1 (S6's scan database, the same scripts with the
 HB cells freed) the tree step met the same 697 endpoints with 692 HB4xp67
 in place of 1,259 BUFx2, the slice finished at 54.9% and signed off alone
-(setup +5.9 ps, hold +8.1 ps). The other levels keep BUFx2.
+(setup +5.9 ps, hold +8.1 ps). In the clean rebuild S8 the tree step again
+inserted 693 hold buffers on 697 endpoints and the slice finished at 54.8%
+(SIGNOFF PASS, setup +4.5 ps, hold +8.2 ps). The other levels keep BUFx2.
 
 Routing
 -------

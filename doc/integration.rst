@@ -15,7 +15,9 @@ release 1.0 is not made. Figures below name the run that measured them:
 S6 for the levels of both revisions and the flat timing, E0 for the
 timing of the ECO budgets on R9's database and E3 for an earlier build of
 the ECO revision from a scratch copy (see the specification, ECO
-revision).
+revision). Run S8, a clean rebuild with the slice's later hold repair,
+signs off the partitions and the base top, but its flat clk skew at SS is
+112.9 ps, over the 100 ps that this note promises (Open items).
 
 Ports and budgets
 -----------------
@@ -304,16 +306,21 @@ Open items
 ----------
 
 Every level of both revisions signs off in run S6 (runs/clean_signoff.rst).
-These items of the pending list are open:
+The clean rebuild S8 (commit 1c2ec04, the slice's hold repair with HB
+delay cells, which brought its finished utilization to 54.8%) signs off
+hsr_slice, hsr_coarse and adige_hsr. These items of the pending list are
+open:
 
-- hsr_slice's finished utilization, 55.1% in S6 against the project's
-  band of 49 to 55% (placed: 51.7%). With HB delay cells for its hold
-  repair (commit 1c2ec04) the slice alone finished at 54.9% and signed off
-  (run U1); the top has not been rebuilt on that slice.
-- Release 1.0: S6 began clean at commit 62390ed and was taken on through
-  later commits; no single clean ``make signoff`` at one commit has
-  finished yet. ``signoff run --release`` passes on S6's databases at
-  every level of both revisions.
+- The skew across the hierarchy in S8: 112.9 ps at SS over every clk
+  register clock pin (69.7 ps at FF), against 100 ps. The top's own
+  registers span 576.0 to 672.9 ps there; the late ones are one register
+  behind a tree pad and 16 behind the slew split clock_split_1. S6's
+  databases meet it (91.6 ps).
+- The ECO revision in S8: its round left 12 router markers between VSS
+  and three moved tile-update pins, and had not finished when the work
+  stopped; S6's build of the revision signs off.
+- Release 1.0: no clean ``make signoff`` at one commit has passed; S8's
+  had failed on that skew and had not finished.
 - Mutants that survive signoff's draws, with the reasons in the pending
   list.
 

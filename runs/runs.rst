@@ -381,6 +381,46 @@ count.
      - 0
      - 3,930
      - clean_signoff.rst
+   * - S8
+     - hsr_slice
+     - sign-off, SIGNOFF PASS
+     - +4.5
+     - 0
+     - +8.2
+     -
+     - 0
+     - 3,927
+     - clean_signoff.rst
+   * - S8
+     - hsr_coarse
+     - sign-off, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +7.4
+     -
+     - 0
+     - 2,572
+     - clean_signoff.rst
+   * - S8
+     - adige_hsr
+     - sign-off, SIGNOFF PASS (record run)
+     - +48.4
+     - 0
+     - +2.7
+     -
+     - 0
+     - 1,524
+     - clean_signoff.rst
+   * - S8
+     - flat, all levels
+     - flat timing, failed (clk skew 112.9 ps at SS)
+     - +4.45
+     - 0
+     - +1.09
+     -
+     -
+     -
+     - clean_signoff.rst
 
 R1 to R9 ran the top with ``make`` on the partitions' views of F1, held as
 they are (``make -o`` on the views). Slack for R1 is after its clock tree,
@@ -423,3 +463,8 @@ sign-off command's, worst over the corners, and the flat row's is that of
 scripts/flat_timing.tcl (setup at SS, hold at FF, mode func). U1 took S6's
 scan database of hsr_slice through the back end with the hold repairs
 allowed the HB delay cells (clean_signoff.rst), in a scratch build.
+
+S8 is ``make signoff`` from a clean clone of commit 1c2ec04, called again
+in the same build at commit 13db38d after a stop (clean_signoff.rst); its
+slack is the sign-off command's, worst over the corners, and the flat
+row's that of scripts/flat_timing.tcl.

@@ -9,52 +9,69 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-Every level of both revisions is **signed off** in run S6
-(runs/clean_signoff.rst): SIGNOFF PASS from `signoff run` on hsr_slice,
-hsr_coarse, adige_hsr and the ECO revision adige_hsr_eco, and flat timing
-across the levels passes in both modes at SS and FF. **Release 1.0 is not
-made**: S6 is `make signoff` from a clean clone of commit 62390ed, taken
-on in the same build through later commits (the stages after the routed
-round, commits a527207 to cf0240f, then the pending list and run records
-up to commit ceb26c9), and not one clean run at a single commit. make
-kept every stage whose inputs were unchanged. The RTL is frozen (commit
-50d3bc2, see the specification's RTL freeze section).
+**Release 1.0 is not made.** Run S8 (runs/clean_signoff.rst) is `make
+signoff` from a clean clone of commit 1c2ec04, with build/ linked to an
+empty folder and HOME empty, called again in the same build at commit
+13db38d after a stop of the machine's work session (the commits between
+changed run records, documents and the pending list, which no build stage
+reads; make kept every finished stage). It rebuilt hsr_slice, hsr_coarse
+and adige_hsr from committed files and began the ECO revision. On its
+databases:
 
-S6's figures, from signoff's reports (worst over modes and corners):
+- hsr_slice: **SIGNOFF PASS**, setup +4.5 ps, hold +8.2 ps, clock slew
+  57.4 ps, port skew 34.0 ps, IR drop 0.98%, utilization 54.8%; the
+  release bars pass.
+- hsr_coarse: **SIGNOFF PASS**, setup +8.2 ps, hold +7.4 ps, clock slew
+  48.7 ps, port skew 36.7 ps, IR drop 0.86%, utilization 54.1%; the
+  release bars pass.
+- adige_hsr: **SIGNOFF PASS** in a run with `--record` on S8's databases
+  (28 passed): setup +48.4 ps, hold +2.7 ps, clock slew 39.4 ps, port
+  skew 39.5 ps at SS (39.7 ps at TT), IR drop 0.68%, 0 router and DRC
+  markers. make's own run of the top failed only on record, whose figures
+  were still S6's (setup +87.6 ps); the record run wrote S8's into
+  runs/signoff.csv. `signoff run --release` then passed on the same
+  databases (29 passed).
+- adige_hsr_eco (the ECO revision, `make eco` on S8's base top, run
+  beside the top's sign-off in the same build): its round moved the 47
+  pins and read setup -18.0 ps before and +23.9 ps after its repair (two
+  threshold swaps, estimates), but its router left 12 markers, three of
+  them M5 shorts between VSS and the moved pins tile_upd_valid,
+  tile_upd_data[33] and tile_upd_data[44] at the north edge, where S6's
+  build of the same script left none. Its router was still running when
+  this work stopped, so the revision has no sign-off run from S8; S6's
+  databases of it sign off (runs/clean_signoff.rst).
+- Flat timing across the levels **fails** the hierarchy skew at SS:
+  112.9 ps over every clk register clock pin against 100 ps (69.7 ps at
+  FF). Setup (+4.45 ps at SS) and hold (+1.09 ps at FF) pass in func, and
+  shift passes. The top's own registers span 97 ps at SS, where S6's
+  spanned 64 ps; no routed stage bounds them against the window of the
+  whole hierarchy (signoff/pending, skew_hierarchy).
+- The project's other checks that read only the base pass in S8's build: the target checks on
+  every level (the slice's finished utilization 54.8%, inside the band of
+  49 to 55% where S6 read 55.1%), the scan shift and four-state
+  simulations, and the planted faults of each fail as they must.
 
-- hsr_slice: setup +5.5 ps, hold +7.2 ps, clock slew 49.0 ps, port skew
-  32.8 ps at SS, IR drop 0.98%.
-- hsr_coarse: setup +3.3 ps, hold +8.2 ps, clock slew 50.1 ps, port skew
-  39.8 ps, IR drop 0.86%.
-- adige_hsr: setup +87.6 ps, hold +9.4 ps, clock slew 40.0 ps, port skew
-  31.2 ps, IR drop 0.68%, 0 router and DRC markers.
-- adige_hsr_eco: setup +13.9 ps with the stamp input at 55% and the
-  dispatch output at 50%, hold +9.4 ps, 0 of 11,084 cells added or moved
-  (5 threshold swaps), frozen passes.
-- Flat timing: setup +3.36 ps at SS, hold +4.80 ps at FF, clk skew over
-  every register and SRAM clock pin 91.6 ps at SS and 54.0 ps at FF.
+Run S6, an earlier build taken on through several commits with the
+slice's earlier hold repair, signed off every level of both revisions
+and passed flat timing (skew 91.6 ps at SS; runs/clean_signoff.rst), but
+its slice finished at 55.1% utilization, over the band.
 
-`signoff run --release` (the release bars, nothing open) passes on S6's
-databases at every level: hsr_slice, hsr_coarse, adige_hsr and
-adige_hsr_eco. hsr_coarse passed only after its own bench took the
-directed runs tile_sweep and long_count, since at a release only the own
-bench counts (20 of 30 drawn mutants caught before, 29 after; doc/checks.rst).
+S8's `make signoff` had not reached its end when this work stopped (it was
+in the ECO revision's round), and it had already failed on the flat skew
+and on the top's record item. What stays open (signoff/pending): the
+hierarchy skew, the ECO revision's router markers in S8, the release run,
+and mutants that survive signoff's draws, each with its argument (every
+bar is met). A clean run S9 at commit a113d1e was started near the end of
+this work and had not passed the partitions' clock trees.
 
-What stays open (signoff/pending):
-- hsr_slice's finished utilization was 55.1% in S6, over the project's
-  band of 49 to 55% (placed: 51.7%, against the requirement's 52% at
-  freeze), so check-targets-hsr_slice failed and S6's `make signoff`
-  ended failed on it. Since S6, the slice's hold repair may use the HB
-  delay cells (runs/clean_signoff.rst, run U1): the slice alone then
-  finished at 54.9% and signed off (setup +5.9 ps, hold +8.1 ps). The top,
-  the ECO revision and flat timing have not been rebuilt on that slice,
-  so S6's figures are those of the flow before this change.
-- The release run: one clean `make signoff` of both revisions at one
-  commit, which takes about seven hours here. Run S8, clean at commit
-  1c2ec04 (the slice's change), was started at the end of this work and
-  had not finished.
-- Mutants that survive signoff's draws, each with its argument; every bar
-  is met.
+What changed for S8 against S6: hsr_slice's hold repair may use the HB
+delay cells (commit 1c2ec04), so its finished utilization went from 55.1%
+(S6, over the project's band of 49 to 55%) to 54.8%, and hsr_coarse's own
+bench took the directed runs tile_sweep and long_count (commit 78673b8),
+since at a release only the own bench counts. The other stages' scripts
+are those that S6 ran. The routes differ between the two runs, as they do
+between any two runs here: the top's setup read +48.4 ps where S6's read
++87.6 ps, and its own clock window 96.9 ps where S6's was 63.7 ps.
 
 What changed for S6, each traced on a named run (runs/clean_signoff.rst):
 - A fix step reads the routed round's database with its wires extracted
@@ -69,10 +86,8 @@ What changed for S6, each traced on a named run (runs/clean_signoff.rst):
   kept off the via's place there, with the nets beside it: 0 markers.
 - The top's round keeps the tree step's hold uncertainty on the
   dispatcher's D1 registers (commit 62390ed; S5's flat hold miss, -1.22
-  ps at FF, was into those registers, and S6's flat hold is +4.80 ps),
-  and allows hold buffers up to 15% of the instances (flow/top_eco.tcl;
-  585 in S6). The top's port skew was 53.6 ps in S5 taken on at commit
-  36878ca and is 31.2 ps in S6.
+  ps at FF, was into those registers), and allows hold buffers up to 15%
+  of the instances (flow/top_eco.tcl).
 
 signoff/pending lists every open item.
 
@@ -80,33 +95,34 @@ signoff/pending lists every open item.
 
 ## Targets and results
 
-Layout figures come from run S6 (`make signoff` from a clean clone of
-commit 62390ed, taken on to commit ceb26c9), from signoff's reports unless
-a row names the project's own check (the top channels and layers rows
-come from runs R9 and F1). The function figures come from signoff's bench, coverage
-and mutant checks, which `make ci` repeats.
+Layout figures come from run S8 (`make signoff` from a clean clone of
+commit 1c2ec04, called again at commit 13db38d), from
+signoff's reports unless a row names the project's own check (the top
+channels and layers rows come from runs R9 and F1, whose floorplan S8
+keeps). The function figures come from signoff's bench, coverage and
+mutant checks, which `make ci` repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | setup: hsr_slice +5.5 ps, hsr_coarse +3.3 ps, adige_hsr +87.6 ps, adige_hsr_eco +13.9 ps; flat across the levels +3.36 ps | S6 | met |
-| Hold | 0 ps at SS and FF, both modes | hsr_slice +7.2 ps, hsr_coarse +8.2 ps, adige_hsr +9.4 ps, adige_hsr_eco +9.4 ps at FF; flat +4.80 ps (func) and +12.93 ps (shift) at FF | S6 | met |
-| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +704.6 ps at SS) | S6 | met |
-| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S6 | met |
-| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew at SS 32.8 ps (hsr_slice), 39.8 ps (hsr_coarse), 31.2 ps (adige_hsr) against 45.45 | S6 | met |
+| Core clock | 909 ps at SS | setup: hsr_slice +4.5 ps, hsr_coarse +8.2 ps, adige_hsr +48.4 ps; flat across the levels +4.45 ps | S8 | met |
+| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.2 ps, hsr_coarse +7.4 ps, adige_hsr +2.7 ps at FF; flat +1.09 ps (func) and +9.16 ps (shift) at FF | S8 | met |
+| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +704.1 ps at SS) | S8 | met |
+| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S8 | met |
+| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 34.0 ps (hsr_slice), 36.7 ps (hsr_coarse), 39.7 ps (adige_hsr, worst corner) against 45.45 | S8 | met |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | budget in the specification's clocking section; flat over every clk register clock pin 91.6 ps at SS and 54.0 ps at FF, the 48 SRAM clock pins inside that window; clock slew 49.0 ps (hsr_slice), 50.1 ps (hsr_coarse), 40.0 ps (top) against 60 | S6 | met |
-| Vt mix | SLVT at most 32% of cells | 3.8% (hsr_slice), 5.9% (hsr_coarse), 0.8% (top), check-targets on the final databases | S6 | met |
-| Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 55.1% and 54.1% (S6), against the project's band of 49 to 55% for the finished level; the slice with HB delay cells for hold 54.9% (U1, slice alone) | S6, U1 | met at freeze; the slice's finished figure is inside the band only in U1 (pending) |
+| Skew | 100 ps across the hierarchy | budget in the specification's clocking section; flat over every clk register clock pin **112.9 ps at SS** (560.0 to 672.9 ps) and 69.7 ps at FF, the 48 SRAM clock pins inside that window (573.8 to 625.1 ps at SS); clock slew 57.4 ps (hsr_slice), 48.7 ps (hsr_coarse), 39.4 ps (top) against 60 | S8 | not met at SS (pending) |
+| Vt mix | SLVT at most 32% of cells | 4.0% (hsr_slice), 6.0% (hsr_coarse), 0.9% (top), check-targets on the final databases | S8 | met |
+| Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 54.8% and 54.1%, against the project's band of 49 to 55% for the finished level | S8 | met |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.86%, adige_hsr 0.68% at the worse rail | S6 | met |
-| Cells | about 108,000 placed | 17,998 + 4 x 25,585 + 11,079 = 131,417 in the final databases, as check-targets counts them | S6 | recorded |
-| Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2%; mutants at the top 100% of the draw and 95% of the control draw by the design's own bench; every level meets signoff's bars | S6 | met |
-| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions, 0 router markers; the kit has no antenna rules | S6 | met |
-| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, annotation complete (1,595 drivers without parasitics, all unconnected or without a load) | S6 | met |
-| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | SIGNOFF PASS: setup +13.9 ps with the stamp input at 500 ps and the dispatch output at 455 ps, 47 pins moved, 0 of 11,084 cells added or moved (5 resized), equivalence and frozen pass | S6 | met |
-| Release 1.0 | one clean `make signoff` at the release commit | not made: S6 is taken on; `signoff run --release` passes on S6's databases at every level; the clean run S8 not finished | S6, S8 | open |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.86%, adige_hsr 0.68% at the worse rail | S8 | met |
+| Cells | about 108,000 placed | 18,016 + 4 x 24,636 + 11,034 = 127,594 in the final databases, as check-targets counts them | S8 | recorded |
+| Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2% at the top (100% in each partition); mutants at the top 100% of the draw and 95% of the control draw by the design's own bench; every level meets signoff's bars, release bars included | S8 | met |
+| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on hsr_slice, hsr_coarse and adige_hsr in S8 (the ECO revision in S6) with 0 router and DRC markers in signoff's checks (the flow's own router reports list 2 markers on hsr_coarse and 4 on the top that those checks do not find; runs/clean_signoff.rst); the kit has no antenna rules | S8 | met |
+| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF, annotation complete (1,592 drivers without parasitics, all unconnected or without a load); setup and hold pass, clk skew at SS fails (see Skew) | S8 | not met (skew) |
+| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | S6: SIGNOFF PASS, setup +13.9 ps with the stamp input at 500 ps and the dispatch output at 455 ps, 47 pins moved, 0 of 11,084 cells added or moved (5 resized), equivalence and frozen pass. S8: the round left 12 router markers at the moved pins and was not finished (no sign-off) | S6, S8 | met in S6; open in S8 |
+| Release 1.0 | one clean `make signoff` at the release commit | not made: S8 rebuilt both revisions from a clean clone, but its flat skew misses at SS and make's run of the top failed on its record item (signoff/pending) | S8 | open |
 
 ## Test
 
