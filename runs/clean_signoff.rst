@@ -959,7 +959,9 @@ registers (mean + 35 ps), so no routed stage holds the top's own late
 registers to the window that the slices leave. With clock_split_1 and
 clkbuf_leaf_11_clk_regs set to the SL flavour in the same STA session
 (nothing written back), those 16 registers read 630.2 ps in place of
-662.9 ps. A routed bound on every top register, from the clocking budget
+662.9 ps. At FF, read the same way, the worst hold from the 58 registers
+of u_credit_unit.credits, u_ring_master.u_node.count_low, decided and
+adv_next stays +24.4 ps with the swap (credits[3]_reg/SI). A routed bound on every top register, from the clocking budget
 of the specification, is the fix to make (signoff/pending,
 skew_hierarchy).
 
@@ -1013,8 +1015,8 @@ three M5 shorts at the north edge (y 160.12 um) on tile_upd_valid,
 tile_upd_data[33] and tile_upd_data[44], five end-of-line keep-out, two
 spacing and two cut-spacing markers. S6's build of the same script left
 none. The router's passes over the whole top took 27 minutes each beside
-the other runs, and the round was still in a further router pass when the
-work stopped, so S8 has no sign-off run of the revision, no cell count and
+the other runs, and the round was still in a further router pass when S8
+was stopped at 06:01 (start.txt) to leave the machine to CI and S9, so S8 has no sign-off run of the revision, no cell count and
 no hand-off views; the cause is not yet traced (signoff/pending,
 eco_markers_s8).
 

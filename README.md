@@ -38,8 +38,8 @@ databases:
   them M5 shorts between VSS and the moved pins tile_upd_valid,
   tile_upd_data[33] and tile_upd_data[44] at the north edge, where S6's
   build of the same script left none. Its router was still running when
-  this work stopped, so the revision has no sign-off run from S8; S6's
-  databases of it sign off (runs/clean_signoff.rst).
+  S8 was stopped at the end of this work, so the revision has no sign-off
+  run from S8; S6's databases of it sign off (runs/clean_signoff.rst).
 - Flat timing across the levels **fails** the hierarchy skew at SS:
   112.9 ps over every clk register clock pin against 100 ps (69.7 ps at
   FF). Setup (+4.45 ps at SS) and hold (+1.09 ps at FF) pass in func, and
@@ -56,9 +56,9 @@ slice's earlier hold repair, signed off every level of both revisions
 and passed flat timing (skew 91.6 ps at SS; runs/clean_signoff.rst), but
 its slice finished at 55.1% utilization, over the band.
 
-S8's `make signoff` had not reached its end when this work stopped (it was
-in the ECO revision's round), and it had already failed on the flat skew
-and on the top's record item. What stays open (signoff/pending): the
+S8's `make signoff` was stopped in the ECO revision's round at the end of
+this work, after it had already failed on the flat skew and on the top's
+record item. What stays open (signoff/pending): the
 hierarchy skew, the ECO revision's router markers in S8, the release run,
 and mutants that survive signoff's draws, each with its argument (every
 bar is met). A clean run S9 at commit a113d1e was started near the end of
