@@ -201,6 +201,26 @@ extracted wires loaded (signal 11). Hold is repaired with buffers and a
 and a new global route gives them guides. The detailed router keeps every
 other net's wires and routes these.
 
+At the top the round (flow/top_eco.tcl around flow/eco.tcl) also works on
+the clock, on its own extraction at SS, before any repair:
+
+- port registers more than 35 ps late or early against their mean get a
+  faster leaf buffer, lose a late pad or get pads of their own;
+- each partition's mean (clock pin plus its own mean latency) is matched
+  to the top's within 5 ps;
+- every top clk register is then held inside the partitions' union window
+  and no later than the union's earliest pin plus the 90 ps that the
+  clocking budget of the specification gives the skew across the
+  hierarchy, less a 12 ps guard. A late register's pad is taken out where
+  its loads stay inside the window and within 35 ps of the port registers'
+  mean; any other leaf buffer, or the buffer that feeds it, steps one
+  threshold faster. On run S8 no stage bounded the top's non-port
+  registers, and flat timing read 112.9 ps of skew: the latest top
+  register was the single load of a tree pad placed on estimates. Applied
+  to S8's final top with its SPEF (STA only), this step took four pads out
+  and stepped two buffers, and the top's registers ran from 576.0 to
+  642.0 ps instead of 672.9 ps, inside the slices' 560.0 to 650.9 ps.
+
 Fill, GDS and extraction
 ------------------------
 

@@ -104,10 +104,15 @@ of its clock in both revisions.
 
 rst_n and ring_rst_n are asynchronous. Each is bounded to 909 ps from the
 pin to the first stage of its synchronizer and has no hold check. In the
-ECO revision the tile-update pins lie on M5 from x 302.652 um
-(tile_upd_valid) to 324.732 um (tile_upd_data[45]), one every 0.48 um in
-bit order. The pin order of every level and revision is kept in the pin
-order lists under runs/pins/.
+ECO revision the tile-update pins lie on M5 from x 302.028 um
+(tile_upd_valid) to 324.684 um (tile_upd_data[45]) in bit order, at least
+0.48 um apart. eco/move_tile_pins.tcl lays them from the east end and
+skips every M5 track within 0.12 um of a supply strap of the north
+channel, 12 tracks in all on the base of run S8; runs S6 and S8 had them
+one every 0.48 um from x 302.652 um, three of them right above VSS straps
+(see the open items). The pin order of every level and revision is kept in
+the pin order lists under runs/pins/; the ECO revision's list there is
+still S6's until the revision is built again.
 
 Slack at the port groups that the revisions change, in func, on the
 routed top with its extracted parasitics:
@@ -315,10 +320,19 @@ open:
   register clock pin (69.7 ps at FF), against 100 ps. The top's own
   registers span 576.0 to 672.9 ps there; the late ones are one register
   behind a tree pad and 16 behind the slew split clock_split_1. S6's
-  databases meet it (91.6 ps).
+  databases meet it (91.6 ps). The top's routed round now bounds every top
+  register to the partitions' window (doc/backend.rst, Routed repair); on
+  S8's final top, in STA alone, that step put the top's registers at 576.0
+  to 642.0 ps. No full run has yet measured it.
 - The ECO revision in S8: its round left 12 router markers between VSS
   and three moved tile-update pins, and had not finished when the work
-  stopped; S6's build of the revision signs off.
+  stopped; S6's build of the revision signs off. The cause is the pins'
+  places: those three stood right above VSS straps of the north channel
+  on M5, so their wires had no way straight down (S6's router cleared the
+  same geometry only in its last iteration). eco/move_tile_pins.tcl now
+  keeps every tile-update pin 0.12 um clear of those straps and fails on a
+  pin above one; on S8's base the placement of S6 and S8 fails that check
+  on six pins. No ECO round has yet run with the new places.
 - Release 1.0: no clean ``make signoff`` at one commit has passed; S8's
   had failed on that skew and had not finished.
 - Mutants that survive signoff's draws, with the reasons in the pending
