@@ -464,6 +464,9 @@ scripts/flat_timing.tcl (setup at SS, hold at FF, mode func). U1 took S6's
 scan database of hsr_slice through the back end with the hold repairs
 allowed the HB delay cells (clean_signoff.rst), in a scratch build.
 
+S10 is ``make signoff`` from a clean clone of commit e19ac46 on a new machine
+(clean_signoff.rst); its slack is the sign-off command's.
+
 S8 is ``make signoff`` from a clean clone of commit 1c2ec04, called again
 in the same build at commit 13db38d after a stop (clean_signoff.rst); its
 slack is the sign-off command's, worst over the corners, and the flat

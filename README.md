@@ -9,60 +9,33 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-**Release 1.0 is not made.** Run S8 (runs/clean_signoff.rst) is `make
-signoff` from a clean clone of commit 1c2ec04, with build/ linked to an
-empty folder and HOME empty, called again in the same build at commit
-13db38d after a stop of the machine's work session (the commits between
-changed run records, documents and the pending list, which no build stage
-reads; make kept every finished stage). It rebuilt hsr_slice, hsr_coarse
-and adige_hsr from committed files and began the ECO revision. On its
-databases:
+**Release 1.0 is not made.** Run S10 (runs/clean_signoff.rst) is `make
+signoff` from a clean clone of commit e19ac46, with build/ linked to an
+empty folder and HOME empty; it rebuilt every level of both revisions and
+ran every own check in 1 h 32 min on an idle machine. On its databases:
 
-- hsr_slice: **SIGNOFF PASS**, setup +4.5 ps, hold +8.2 ps, clock slew
-  57.4 ps, port skew 34.0 ps, IR drop 0.98%, utilization 54.8%; the
-  release bars pass.
-- hsr_coarse: **SIGNOFF PASS**, setup +8.2 ps, hold +7.4 ps, clock slew
-  48.7 ps, port skew 36.7 ps, IR drop 0.86%, utilization 54.1%; the
-  release bars pass.
-- adige_hsr: **SIGNOFF PASS** in a run with `--record` on S8's databases
-  (28 passed): setup +48.4 ps, hold +2.7 ps, clock slew 39.4 ps, port
-  skew 39.5 ps at SS (39.7 ps at TT), IR drop 0.68%, 0 router and DRC
-  markers. make's own run of the top failed only on record, whose figures
-  were still S6's (setup +87.6 ps); the record run wrote S8's into
-  runs/signoff.csv. `signoff run --release` then passed on the same
-  databases (29 passed).
-- adige_hsr_eco (the ECO revision, `make eco` on S8's base top, run
-  beside the top's sign-off in the same build): its round moved the 47
-  pins and read setup -18.0 ps before and +23.9 ps after its repair (two
-  threshold swaps, estimates), but its router left 12 markers, three of
-  them M5 shorts between VSS and the moved pins tile_upd_valid,
-  tile_upd_data[33] and tile_upd_data[44] at the north edge, where S6's
-  build of the same script left none. Its router was still running when
-  S8 was stopped at the end of this work, so the revision has no sign-off
-  run from S8; S6's databases of it sign off (runs/clean_signoff.rst).
-- Flat timing across the levels **fails** the hierarchy skew at SS:
-  112.9 ps over every clk register clock pin against 100 ps (69.7 ps at
-  FF). Setup (+4.45 ps at SS) and hold (+1.09 ps at FF) pass in func, and
-  shift passes. The top's own registers span 97 ps at SS, where S6's
-  spanned 64 ps; no routed stage bounds them against the window of the
-  whole hierarchy (signoff/pending, skew_hierarchy).
-- The project's other checks that read only the base pass in S8's build: the target checks on
-  every level (the slice's finished utilization 54.8%, inside the band of
-  49 to 55% where S6 read 55.1%), the scan shift and four-state
-  simulations, and the planted faults of each fail as they must.
+- hsr_slice: **SIGNOFF PASS**, setup +6.2 ps, hold +7.7 ps.
+- hsr_coarse: **SIGNOFF PASS**, setup +4.9 ps, hold +6.3 ps.
+- adige_hsr: make's run failed only on record, against run S8's figures
+  (cell area 1,559 against 1,524.1 um2 within 30.5; wire 69,901 against
+  67,047 um within 1,340); setup +40.9 ps, hold +9.2 ps, every other check
+  passed. A run with `--record` on S10's databases: **SIGNOFF PASS**.
+- adige_hsr_eco: make's run failed only on record, against run S6's
+  figures; setup +14.8 ps, hold +9.2 ps, 0 router markers (the ECO pins
+  now keep off the north channel's VSS straps), 0 of 11,558 cells added or
+  moved. A run with `--record` on S10's databases: **SIGNOFF PASS**.
+- Flat timing passes in both modes at SS and FF: clk skew **94.9 ps at
+  SS** (557.4 to 652.3 ps) and 69.3 ps at FF, setup +5.78 ps, hold +4.72
+  ps, annotation complete (1,596 drivers without parasitics, none with a
+  load). The target checks, four-state and scan shift simulations, the
+  cell count and every planted fault behave as they must.
 
-Run S6, an earlier build taken on through several commits with the
-slice's earlier hold repair, signed off every level of both revisions
-and passed flat timing (skew 91.6 ps at SS; runs/clean_signoff.rst), but
-its slice finished at 55.1% utilization, over the band.
-
-S8's `make signoff` was stopped in the ECO revision's round at the end of
-this work, after it had already failed on the flat skew and on the top's
-record item. What stays open (signoff/pending): the
-hierarchy skew, the ECO revision's router markers in S8, the release run,
-and mutants that survive signoff's draws, each with its argument (every
-bar is met). A clean run S9 at commit a113d1e was started near the end of
-this work and had not passed the partitions' clock trees.
+runs/signoff.csv now holds S10's figures. No clean `make signoff` at a
+commit that carries this record has been run, so release 1.0 is not made.
+Open (signoff/pending): the release run; hsr_slice's own clock window of
+86.8 ps against the specification's budget of 80 ps (the flat skew keeps
+5.1 ps of margin where the budget keeps 10; cause traced, fix proposed);
+mutants that survive signoff's draws, each with its argument.
 
 What changed for S8 against S6: hsr_slice's hold repair may use the HB
 delay cells (commit 1c2ec04), so its finished utilization went from 55.1%
