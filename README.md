@@ -68,7 +68,8 @@ signoff/pending lists every open item.
 
 ## Targets and results
 
-Layout figures come from run S8 (`make signoff` from a clean clone of
+Skew, flat timing, ECO and release rows come from run S10 (commit e19ac46); the
+other layout figures come from run S8 (`make signoff` from a clean clone of
 commit 1c2ec04, called again at commit 13db38d), from
 signoff's reports unless a row names the project's own check (the top
 channels and layers rows come from runs R9 and F1, whose floorplan S8
@@ -84,7 +85,7 @@ mutant checks, which `make ci` repeats.
 | Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 34.0 ps (hsr_slice), 36.7 ps (hsr_coarse), 39.7 ps (adige_hsr, worst corner) against 45.45 | S8 | met |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | budget in the specification's clocking section; flat over every clk register clock pin **112.9 ps at SS** (560.0 to 672.9 ps) and 69.7 ps at FF, the 48 SRAM clock pins inside that window (573.8 to 625.1 ps at SS); clock slew 57.4 ps (hsr_slice), 48.7 ps (hsr_coarse), 39.4 ps (top) against 60 | S8 | not met at SS (pending) |
+| Skew | 100 ps across the hierarchy | flat over every clk register clock pin 94.9 ps at SS (557.4 to 652.3 ps) and 69.3 ps at FF; hsr_slice's own window 86.8 ps against the specification's budget of 80 ps (signoff/pending) | S10 | met (budget margin 5.1 ps, not 10) |
 | Vt mix | SLVT at most 32% of cells | 4.0% (hsr_slice), 6.0% (hsr_coarse), 0.9% (top), check-targets on the final databases | S8 | met |
 | Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 54.8% and 54.1%, against the project's band of 49 to 55% for the finished level | S8 | met |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
@@ -93,9 +94,9 @@ mutant checks, which `make ci` repeats.
 | Cells | about 108,000 placed | 18,016 + 4 x 24,636 + 11,034 = 127,594 in the final databases, as check-targets counts them | S8 | recorded |
 | Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2% at the top (100% in each partition); mutants at the top 100% of the draw and 95% of the control draw by the design's own bench; every level meets signoff's bars, release bars included | S8 | met |
 | DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on hsr_slice, hsr_coarse and adige_hsr in S8 (the ECO revision in S6) with 0 router and DRC markers in signoff's checks (the flow's own router reports list 2 markers on hsr_coarse and 4 on the top that those checks do not find; runs/clean_signoff.rst); the kit has no antenna rules | S8 | met |
-| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF, annotation complete (1,592 drivers without parasitics, all unconnected or without a load); setup and hold pass, clk skew at SS fails (see Skew) | S8 | not met (skew) |
-| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | S6: SIGNOFF PASS, setup +13.9 ps with the stamp input at 500 ps and the dispatch output at 455 ps, 47 pins moved, 0 of 11,084 cells added or moved (5 resized), equivalence and frozen pass. S8: the round left 12 router markers at the moved pins and was not finished (no sign-off) | S6, S8 | met in S6; open in S8 |
-| Release 1.0 | one clean `make signoff` at the release commit | not made: S8 rebuilt both revisions from a clean clone, but its flat skew misses at SS and make's run of the top failed on its record item (signoff/pending) | S8 | open |
+| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, setup +5.78 ps, hold +4.72 ps, annotation complete (1,596 drivers without parasitics, none with a load) | S10 | met |
+| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | S10: setup +14.8 ps, hold +9.2 ps, 47 pins moved, 0 router markers, 0 of 11,558 cells added or moved; SIGNOFF PASS in a record run on S10's databases (make's run failed only on record against S6) | S10 | met |
+| Release 1.0 | one clean `make signoff` at the release commit | not made: S10 passed every check at every level except record, which it then wrote; no clean run at a commit with that record yet | S10 | open |
 
 ## Test
 
