@@ -614,7 +614,9 @@ hsr_coarse's (38.1 and 21.4 ps) around a common mean. We budget:
 The margin covers the difference between the extracted arrivals on which
 the routed repair rounds balance and those of the final extraction. The top
 matches the means on extracted wires in its routed repair round, and each
-partition keeps its own window in its tree step. A partition's mean counts
+partition keeps its own window in its tree step and, on extracted wires, in
+its routed repair round, which steps the clock cells that drive pins later
+than the partition's earliest pin plus W less 6 ps one threshold faster. A partition's mean counts
 from its clock pin through its view's insertion delay, which is written at
 the transition that the top delivers at that pin and scaled by the 5%
 derate that the view leaves out (doc/constraints.rst). Matching the

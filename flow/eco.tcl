@@ -266,6 +266,129 @@ if {$level eq "adige_hsr"} {
 puts "clock slew: [split_slow_clock_nets 66.0 1 * reestimate 0 1] nets split on the extracted wires"
 stage_log "port clocks"
 
+# PARTITION WINDOW
+# The clocking section of the specification gives each level's own window
+# of clk arrivals, register and SRAM clock pins together, at most 80 ps at
+# SS (W). The tree step balances on placement estimates, and on run S10's
+# final hsr_slice the window read 86.8 ps (376.0 to 462.8 ps over 4,998
+# pins): early at the u_window.pipe_clk leaves and u_through_gate's branch,
+# late at the clock-gate branches of the scoreboard's tag registers and the
+# window's index registers, each behind a delay buffer of the tree builder.
+# So, on the extracted wires, a partition's pins later than its earliest
+# pin plus W less a guard of 6 ps step the cell that drives them one
+# threshold faster; where it has none left, the buffer or clock gate that
+# feeds it does, if that drives no more than four clock pins, so that no
+# branch of early pins moves with it. A threshold step changes no wire, so
+# the guard covers only the later steps' small changes. In STA on S10's
+# slice the same bound took 130 steps in three rounds and gave 376.0 to
+# 450.0 ps, with setup at SS and hold at FF unchanged.
+set partition_window_budget 80.0
+set partition_window_guard 6.0
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc clock_fanout {inst} {
+  set fanout 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isOutputSignal]} { incr fanout }
+    }
+  }
+  return $fanout
+}
+
+# The clock input of a tree cell: A of a buffer, CLK of a clock gate.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc window_sinks {} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set pins {CLK}
+    } elseif {$master eq $::sram_master} {
+      set pins {wclk rclk}
+    } else {
+      continue
+    }
+    foreach name $pins {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+      set pin [get_pins [$inst getName]/$name]
+      set clocks [get_property $pin clocks]
+      if {$clocks eq "" || [get_property $clocks name] ne "clk"} { continue }
+      lappend sinks [list $iterm $pin]
+    }
+  }
+  return $sinks
+}
+
+proc partition_window {} {
+  set sinks [window_sinks]
+  if {[llength $sinks] == 0} { error "partition window: no clk pins found" }
+  set steps 0
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [lmap sink $sinks {get_property [lindex $sink 1] arrival_max_rise}]
+    set sorted [lsort -real $arrivals]
+    set low [lindex $sorted 0]
+    set late [expr {$low + $::partition_window_budget - $::partition_window_guard}]
+    puts [format "partition window round %d: %d pins, %.1f to %.1f ps, late bound %.1f" \
+      $round [llength $sinks] $low [lindex $sorted end] $late]
+    set drivers {}
+    foreach sink $sinks arrival $arrivals {
+      if {$arrival <= $late} { continue }
+      set driver [clock_driver [[lindex $sink 0] getNet]]
+      if {$driver ne "" && [lsearch -exact $drivers $driver] < 0} { lappend drivers $driver }
+    }
+    if {[llength $drivers] == 0} { break }
+    set chosen {}
+    foreach driver $drivers {
+      if {[faster_master [[$driver getMaster] getName]] ne ""} {
+        if {[lsearch -exact $chosen $driver] < 0} { lappend chosen $driver }
+        continue
+      }
+      set input [clock_input $driver]
+      set feeder [expr {$input eq "NULL" ? "" : [clock_driver $input]}]
+      if {$feeder ne "" && [faster_master [[$feeder getMaster] getName]] ne "" &&
+          [clock_fanout $feeder] <= 4} {
+        if {[lsearch -exact $chosen $feeder] < 0} { lappend chosen $feeder }
+        continue
+      }
+      puts "partition window round $round: [$driver getName] has no step left"
+    }
+    if {[llength $chosen] == 0} { break }
+    foreach inst $chosen {
+      $inst swapMaster [[ord::get_db] findMaster [faster_master [[$inst getMaster] getName]]]
+      incr steps
+    }
+    reestimate
+  }
+  set arrivals [lsort -real [lmap sink $sinks {get_property [lindex $sink 1] arrival_max_rise}]]
+  set early [lsort -real [lmap sink $sinks {get_property [lindex $sink 1] arrival_min_rise}]]
+  puts [format "partition window: %d threshold steps, clk pins %.1f to %.1f ps at SS (%.1f), %.1f to %.1f ps at FF (%.1f)" \
+    $steps [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+    [lindex $early 0] [lindex $early end] [expr {[lindex $early end] - [lindex $early 0]}]]
+  return $steps
+}
+
+set window_steps 0
+if {$level ne "adige_hsr"} {
+  set window_steps [partition_window]
+  stage_log "partition window"
+}
+
 # HIERARCHY BALANCE
 # Each level's mean clk arrival at SS is matched to the top's own, as the
 # clocking section of the specification budgets (5 ps). A partition's mean
@@ -497,6 +620,7 @@ puts $summary "clock_pads $clock_pads"
 puts $summary "clock_pads_removed $clock_pads_removed"
 puts $summary "hierarchy_swaps $hierarchy_swaps"
 puts $summary "hierarchy_pads $hierarchy_pads"
+puts $summary "window_steps $window_steps"
 puts $summary $after
 close $summary
 

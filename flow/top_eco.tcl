@@ -75,12 +75,7 @@ proc top_clock_registers {} {
   return $rows
 }
 
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
+# clock_driver is defined in flow/eco.tcl, which the window calls into.
 
 proc pin_delay {inst} {
   set in [get_property [get_pins [$inst getName]/A] arrival_max_rise]
