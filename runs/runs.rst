@@ -467,6 +467,11 @@ allowed the HB delay cells (clean_signoff.rst), in a scratch build.
 S10 is ``make signoff`` from a clean clone of commit e19ac46 on a new machine
 (clean_signoff.rst); its slack is the sign-off command's.
 
+S11 is ``make signoff`` from a clean clone of commit 4bba7e9 on a new
+machine, and W1 the partition window step of commit 527cda2 run on a copy
+of S11's routed hsr_slice up to the round's first repair (clean_signoff.rst);
+S11's slack is the sign-off command's.
+
 S8 is ``make signoff`` from a clean clone of commit 1c2ec04, called again
 in the same build at commit 13db38d after a stop (clean_signoff.rst); its
 slack is the sign-off command's, worst over the corners, and the flat
