@@ -472,6 +472,10 @@ machine, and W1 the partition window step of commit 527cda2 run on a copy
 of S11's routed hsr_slice up to the round's first repair (clean_signoff.rst);
 S11's slack is the sign-off command's.
 
+S12 is ``make signoff`` from a clean clone of commit 527cda2, the first
+with the partition window step (clean_signoff.rst); its slack is the
+sign-off command's, and runs/signoff.csv holds its figures.
+
 S8 is ``make signoff`` from a clean clone of commit 1c2ec04, called again
 in the same build at commit 13db38d after a stop (clean_signoff.rst); its
 slack is the sign-off command's, worst over the corners, and the flat
