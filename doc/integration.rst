@@ -10,14 +10,15 @@ base and the ECO revision, which follows the later cluster floorplan. The
 revisions differ only in the top's port budgets and the place of the
 tile-update pins. The partitions are the same in both.
 
-Every level of both revisions signs off in run S6 (runs/clean_signoff.rst);
-release 1.0 is not made. Figures below name the run that measured them:
-S6 for the levels of both revisions and the flat timing, E0 for the
-timing of the ECO budgets on R9's database and E3 for an earlier build of
-the ECO revision from a scratch copy (see the specification, ECO
-revision). Run S8, a clean rebuild with the slice's later hold repair,
-signs off the partitions and the base top, but its flat clk skew at SS is
-112.9 ps, over the 100 ps that this note promises (Open items).
+Figures below name the run that measured them: S12 (``make signoff``
+from a clean clone of commit 527cda2, runs/clean_signoff.rst) for the
+levels of both revisions and the flat timing, E0 for the timing of the
+ECO budgets on R9's database and E3 for an earlier build of the ECO
+revision from a scratch copy (see the specification, ECO revision). In
+S12 hsr_slice and hsr_coarse sign off, and the top and the ECO revision
+sign off in runs with --record on S12's databases (make's own runs failed
+only on record, against an earlier run's figures); release 1.0 is not
+made (Open items).
 
 Ports and budgets
 -----------------
@@ -109,10 +110,10 @@ ECO revision the tile-update pins lie on M5 from x 302.028 um
 0.48 um apart. eco/move_tile_pins.tcl lays them from the east end and
 skips every M5 track within 0.12 um of a supply strap of the north
 channel, 12 tracks in all on the base of run S8; runs S6 and S8 had them
-one every 0.48 um from x 302.652 um, three of them right above VSS straps
-(see the open items). The pin order of every level and revision is kept in
-the pin order lists under runs/pins/; the ECO revision's list there is
-still S6's until the revision is built again.
+one every 0.48 um from x 302.652 um, three of them right above VSS straps,
+and S8's round left router markers there. The pin order of every level
+and revision is kept in the pin order lists under runs/pins/, written by
+``make pin-order`` from S12's final databases.
 
 Slack at the port groups that the revisions change, in func, on the
 routed top with its extracted parasitics:
@@ -141,10 +142,10 @@ routed top with its extracted parasitics:
      - +178.9
      - +8.9, +14.2
 
-In S6 the ECO revision's worst setup at SS is +13.9 ps, stamp_valid into
-u_stamp_port.stamp_taken_reg, and its worst hold +9.4 ps at FF; under the
-ECO's budgets, the base's final database read -48.0 ps before the
-revision's repair (five threshold swaps).
+In S12 the ECO revision's worst setup at SS is +18.8 ps and its worst
+hold +9.5 ps at FF, both from sign-off; under the ECO's budgets the base's
+final database read -49.5 ps at SS before the revision's repair, which
+resized six cells and added or moved none.
 
 Clocks
 ------
@@ -167,7 +168,7 @@ Clocks
 
 clk and ring_clk enter at the middle of the north edge. The top balances
 its own tree against the partitions' insertion delay. Arrivals at the top's
-registers from the clk and ring_clk pins (S6, flat timing on the final
+registers from the clk and ring_clk pins (S12, flat timing on the final
 netlists and SPEF of every level, func):
 
 .. list-table::
@@ -180,33 +181,33 @@ netlists and SPEF of every level, func):
      - Latest (ps)
    * - clk
      - SS
-     - 581.3
-     - 615.7
-     - 645.0
+     - 582.1
+     - 618.2
+     - 643.9
    * - clk
      - FF
-     - 265.0
-     - 289.8
-     - 311.7
+     - 266.6
+     - 292.6
+     - 321.9
    * - ring_clk
      - SS
-     - 325.2
-     - 343.1
-     - 364.3
+     - 327.2
+     - 344.0
+     - 364.5
    * - ring_clk
      - FF
-     - 153.5
-     - 158.2
-     - 174.4
+     - 154.5
+     - 158.6
+     - 174.6
 
-Over the registers of every level together, clk arrives from 563.3 to
-654.9 ps at SS, a skew of 91.6 ps (54.0 ps at FF, 265.0 to 319.0 ps),
-against the 100 ps target; the 48 SRAM clock pins arrive from 578.3 to
-625.2 ps at SS, inside that window. The level means at SS lie from 609.6
-ps (u_coarse) to 615.7 ps (the top's own registers). The ECO revision
-keeps the tree: its final report gives the top's registers 583.3, 616.3
-and 645.0 ps at SS (earliest, mean, latest) and 266.1, 290.1 and 312.1 ps
-at FF (S6).
+Over the registers of every level together, clk arrives from 564.3 to
+648.1 ps at SS, a skew of 83.9 ps (55.3 ps at FF, 266.6 to 321.9 ps),
+against the 100 ps target; the 48 SRAM clock pins arrive from 580.0 to
+633.6 ps at SS, inside that window. The level means at SS lie from 610.2
+ps (u_slice2) to 620.3 ps (u_slice3), the top's own at 618.2 ps. The ECO
+revision keeps the tree: its final report gives the top's registers
+584.5, 618.9 and 644.4 ps at SS (earliest, mean, latest) and 267.9, 292.9
+and 322.1 ps at FF (S12).
 
 Resets
 ------
@@ -310,36 +311,27 @@ revision adds no flop and leaves the chains as they are.
 Open items
 ----------
 
-Every level of both revisions signs off in run S6 (runs/clean_signoff.rst).
-The clean rebuild S8 (commit 1c2ec04, the slice's hold repair with HB
-delay cells, which brought its finished utilization to 54.8%) signs off
-hsr_slice, hsr_coarse and adige_hsr. These items of the pending list are
-open:
+These items of the pending list are open after run S12:
 
-- The skew across the hierarchy in S8: 112.9 ps at SS over every clk
-  register clock pin (69.7 ps at FF), against 100 ps. The top's own
-  registers span 576.0 to 672.9 ps there; the late ones are one register
-  behind a tree pad and 16 behind the slew split clock_split_1. S6's
-  databases meet it (91.6 ps). The top's routed round now bounds every top
-  register to the partitions' window (doc/backend.rst, Routed repair); on
-  S8's final top, in STA alone, that step put the top's registers at 576.0
-  to 642.0 ps. No full run has yet measured it.
-- The ECO revision in S8: its round left 12 router markers between VSS
-  and three moved tile-update pins, and had not finished when the work
-  stopped; S6's build of the revision signs off. The cause is the pins'
-  places: those three stood right above VSS straps of the north channel
-  on M5, so their wires had no way straight down (S6's router cleared the
-  same geometry only in its last iteration). eco/move_tile_pins.tcl now
-  keeps every tile-update pin 0.12 um clear of those straps and fails on a
-  pin above one; on S8's base the placement of S6 and S8 fails that check
-  on six pins. No ECO round has yet run with the new places.
-- Release 1.0: no clean ``make signoff`` at one commit has passed; S8's
-  had failed on that skew and had not finished.
+- Release 1.0: no clean ``make signoff`` has yet given SIGNOFF PASS at
+  every level of both revisions in one run. S12's top and ECO revision
+  failed only on record, against the figures of S10, whose top lay about
+  4% apart from every other run's; the record now holds S12's figures.
+- Repeatability: two clean runs of the same scripts do not give the same
+  layout, so the record can fail between them (the top's wire length read
+  67,047 to 69,901 um over four runs). The first difference is in the
+  global placement's database, with every cell at the same place; its
+  cause is not traced.
+- The clocking budget of the specification: the skew across the hierarchy
+  (83.9 ps at SS, 55.3 ps at FF) meets the 100 ps target and each level's
+  own window at SS is within its 80 ps, but at FF the skew is over the
+  budget's 46 ps, and check-targets, on the top's database alone, reads
+  the top's own window as 87.3 ps where flat timing reads 61.8 ps.
 - Mutants that survive signoff's draws, with the reasons in the pending
   list.
 
 The insertion-delay and skew figures above are those of the runs that
-they name. For S6's partitions sign-off reports a clk arrival at SS of
-392.9 ps (hsr_slice) and 321.0 ps (hsr_coarse), and a clock skew of
-83.4 ps and 74.0 ps; for the top 575.1 ps and 61.8 ps, and for the ECO
-revision 59.9 ps of clock skew with the same tree.
+they name. For S12's partitions sign-off reports a clk arrival at SS of
+392.3 ps (hsr_slice) and 321.4 ps (hsr_coarse), and a clock skew of
+69.7 ps and 64.9 ps; for the top 577.5 ps and 60.6 ps, and for the ECO
+revision 58.7 ps of clock skew with the same tree.
