@@ -9,58 +9,37 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-**Release 1.0 is not made.** Run S10 (runs/clean_signoff.rst) is `make
-signoff` from a clean clone of commit e19ac46, with build/ linked to an
+**Release 1.0 is not made.** Run S12 (runs/clean_signoff.rst) is `make
+signoff` from a clean clone of commit 527cda2, with build/ linked to an
 empty folder and HOME empty; it rebuilt every level of both revisions and
-ran every own check in 1 h 32 min on an idle machine. On its databases:
+ran every own check. On its databases:
 
-- hsr_slice: **SIGNOFF PASS**, setup +6.2 ps, hold +7.7 ps.
-- hsr_coarse: **SIGNOFF PASS**, setup +4.9 ps, hold +6.3 ps.
-- adige_hsr: make's run failed only on record, against run S8's figures
-  (cell area 1,559 against 1,524.1 um2 within 30.5; wire 69,901 against
-  67,047 um within 1,340); setup +40.9 ps, hold +9.2 ps, every other check
-  passed. A run with `--record` on S10's databases: **SIGNOFF PASS**.
-- adige_hsr_eco: make's run failed only on record, against run S6's
-  figures; setup +14.8 ps, hold +9.2 ps, 0 router markers (the ECO pins
-  now keep off the north channel's VSS straps), 0 of 11,558 cells added or
-  moved. A run with `--record` on S10's databases: **SIGNOFF PASS**.
-- Flat timing passes in both modes at SS and FF: clk skew **94.9 ps at
-  SS** (557.4 to 652.3 ps) and 69.3 ps at FF, setup +5.78 ps, hold +4.72
+- hsr_slice: **SIGNOFF PASS**, setup +8.3 ps, hold +8.0 ps.
+- hsr_coarse: **SIGNOFF PASS**, setup +5.2 ps, hold +6.9 ps.
+- adige_hsr: make's run failed only on record, against run S10's figures
+  (cell area 1,522.5 against 1,559 um2 within 31.2; wire 66,853 against
+  69,901 um within 1,400); setup +38.3 ps, hold +9.6 ps, every other check
+  passed. A run with `--record` on S12's databases: **SIGNOFF PASS**.
+- adige_hsr_eco: make's run failed only on record, against S10's figures;
+  setup +18.8 ps, hold +9.5 ps, 0 router markers, 0 of 11,055 cells added
+  or moved. A run with `--record` on S12's databases: **SIGNOFF PASS**.
+- Flat timing passes in both modes at SS and FF: clk skew **83.9 ps at
+  SS** (564.3 to 648.1 ps) and 55.3 ps at FF, setup +8.28 ps, hold +3.35
   ps, annotation complete (1,596 drivers without parasitics, none with a
   load). The target checks, four-state and scan shift simulations, the
   cell count and every planted fault behave as they must.
 
-runs/signoff.csv now holds S10's figures. No clean `make signoff` at a
-commit that carries this record has been run, so release 1.0 is not made.
-Open (signoff/pending): the release run; hsr_slice's own clock window of
-86.8 ps against the specification's budget of 80 ps (the flat skew keeps
-5.1 ps of margin where the budget keeps 10; cause traced, fix proposed);
-mutants that survive signoff's draws, each with its argument.
-
-What changed for S8 against S6: hsr_slice's hold repair may use the HB
-delay cells (commit 1c2ec04), so its finished utilization went from 55.1%
-(S6, over the project's band of 49 to 55%) to 54.8%, and hsr_coarse's own
-bench took the directed runs tile_sweep and long_count (commit 78673b8),
-since at a release only the own bench counts. The other stages' scripts
-are those that S6 ran. The routes differ between the two runs, as they do
-between any two runs here: the top's setup read +48.4 ps where S6's read
-+87.6 ps, and its own clock window 96.9 ps where S6's was 63.7 ps.
-
-What changed for S6, each traced on a named run (runs/clean_signoff.rst):
-- A fix step reads the routed round's database with its wires extracted
-  anew and repairs what misses there: on S6's hsr_coarse the round had
-  read setup +3.1 ps and hold +8.0 ps on estimates, sign-off -14.6 ps and
-  -5.8 ps; the fix step's 174 hold buffers gave +3.4 ps and +8.0 ps.
-  A last swap step makes threshold swaps on the extracted wires where
-  setup still misses.
-- hsr_coarse's tile_upd_in[17] pin starts 55 nm above the end of a VSS
-  strap on M5, and each route after a hold buffer reached it by the M4
-  track under that end. A pin-access step lays such a net again with M4
-  kept off the via's place there, with the nets beside it: 0 markers.
-- The top's round keeps the tree step's hold uncertainty on the
-  dispatcher's D1 registers (commit 62390ed; S5's flat hold miss, -1.22
-  ps at FF, was into those registers), and allows hold buffers up to 15%
-  of the instances (flow/top_eco.tcl).
+S12 is the first run with the partitions' window step (commit 527cda2),
+which took hsr_slice's own clk window from 93.3 ps (run S11) to 77.9 ps,
+inside the specification's budget of 80 ps, and the flat skew from 96.6 to
+83.9 ps. runs/signoff.csv now holds S12's figures. S10's top, against
+which S11 and S12 failed, lay about 4% from the top of every other run
+(S8, S11, S12): two clean runs of the same scripts do not give the same
+layout, and the first difference is in the global placement's database,
+with every cell at the same place (signoff/pending, repeatability).
+Open (signoff/pending): the release run; repeatability; the clocking
+budget at FF (flat skew 55.3 ps against the budget's 46, the 100 ps target
+met); mutants that survive signoff's draws, each with its argument.
 
 signoff/pending lists every open item.
 
@@ -68,35 +47,33 @@ signoff/pending lists every open item.
 
 ## Targets and results
 
-Skew, flat timing, ECO and release rows come from run S10 (commit e19ac46); the
-other layout figures come from run S8 (`make signoff` from a clean clone of
-commit 1c2ec04, called again at commit 13db38d), from
-signoff's reports unless a row names the project's own check (the top
-channels and layers rows come from runs R9 and F1, whose floorplan S8
-keeps). The function figures come from signoff's bench, coverage and
-mutant checks, which `make ci` repeats.
+Every row comes from run S12 (`make signoff` from a clean clone of commit
+527cda2), from signoff's reports unless a row names the project's own
+check; the top channels and layers rows come from runs R9 and F1, whose
+floorplan S12 keeps. The function figures come from signoff's bench,
+coverage and mutant checks, which `make ci` repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | setup: hsr_slice +4.5 ps, hsr_coarse +8.2 ps, adige_hsr +48.4 ps; flat across the levels +4.45 ps | S8 | met |
-| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.2 ps, hsr_coarse +7.4 ps, adige_hsr +2.7 ps at FF; flat +1.09 ps (func) and +9.16 ps (shift) at FF | S8 | met |
-| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +704.1 ps at SS) | S8 | met |
-| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S8 | met |
-| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 34.0 ps (hsr_slice), 36.7 ps (hsr_coarse), 39.7 ps (adige_hsr, worst corner) against 45.45 | S8 | met |
+| Core clock | 909 ps at SS | setup: hsr_slice +8.3 ps, hsr_coarse +5.2 ps, adige_hsr +38.3 ps, ECO revision +18.8 ps; flat across the levels +8.28 ps | S12 | met |
+| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.0 ps, hsr_coarse +6.9 ps, adige_hsr +9.6 ps, ECO revision +9.5 ps; flat +3.35 ps (func) and +10.45 ps (shift) at FF | S12 | met |
+| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +707.9 ps at SS) | S12 | met |
+| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S12 | met |
+| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 30.4 ps (hsr_slice), 33.8 ps (hsr_coarse), 32.7 ps (adige_hsr, worst corner) against 45.45 | S12 | met |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | flat over every clk register clock pin 94.9 ps at SS (557.4 to 652.3 ps) and 69.3 ps at FF; hsr_slice's own window 86.8 ps against the specification's budget of 80 ps (signoff/pending) | S10 | met (budget margin 5.1 ps, not 10) |
-| Vt mix | SLVT at most 32% of cells | 4.0% (hsr_slice), 6.0% (hsr_coarse), 0.9% (top), check-targets on the final databases | S8 | met |
-| Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 54.8% and 54.1%, against the project's band of 49 to 55% for the finished level | S8 | met |
+| Skew | 100 ps across the hierarchy | flat over every clk register clock pin 83.9 ps at SS (564.3 to 648.1 ps) and 55.3 ps at FF; at SS every level's own window within the specification's budget of 80 ps (hsr_slice 77.9 ps with its SRAM clock pins); at FF the budget's 46 ps is exceeded (signoff/pending) | S12 | met (FF budget open) |
+| Vt mix | SLVT at most 32% of cells | 4.2% (hsr_slice), 5.9% (hsr_coarse), 0.9% (top), check-targets on the final databases | S12 | met |
+| Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 54.9% and 53.9%, against the project's band of 49 to 55% for the finished level | S12 | met |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.86%, adige_hsr 0.68% at the worse rail | S8 | met |
-| Cells | about 108,000 placed | 18,016 + 4 x 24,636 + 11,034 = 127,594 in the final databases, as check-targets counts them | S8 | recorded |
-| Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2% at the top (100% in each partition); mutants at the top 100% of the draw and 95% of the control draw by the design's own bench; every level meets signoff's bars, release bars included | S8 | met |
-| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on hsr_slice, hsr_coarse and adige_hsr in S8 (the ECO revision in S6) with 0 router and DRC markers in signoff's checks (the flow's own router reports list 2 markers on hsr_coarse and 4 on the top that those checks do not find; runs/clean_signoff.rst); the kit has no antenna rules | S8 | met |
-| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, setup +5.78 ps, hold +4.72 ps, annotation complete (1,596 drivers without parasitics, none with a load) | S10 | met |
-| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | S10: setup +14.8 ps, hold +9.2 ps, 47 pins moved, 0 router markers, 0 of 11,558 cells added or moved; SIGNOFF PASS in a record run on S10's databases (make's run failed only on record against S6) | S10 | met |
-| Release 1.0 | one clean `make signoff` at the release commit | not made: S10 passed every check at every level except record, which it then wrote; no clean run at a commit with that record yet | S10 | open |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.82%, adige_hsr 0.68% at the worse rail | S12 | met |
+| Cells | about 108,000 placed | 17,805 + 4 x 24,682 + 11,050 = 127,583 in the final databases, as check-targets counts them | S12 | recorded |
+| Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2% at the top (100% in each partition); mutants at the top 100% of the draw and 95% of the control draw by the design's own bench; every level meets signoff's bars | S12 | met |
+| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions with 0 router and DRC markers; the kit has no antenna rules | S12 | met |
+| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, setup +8.28 ps, hold +3.35 ps, annotation complete (1,596 drivers without parasitics, none with a load) | S12 | met |
+| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | setup +18.8 ps, hold +9.5 ps, 47 pins moved, 0 router markers, 0 of 11,055 cells added or moved (6 resized); SIGNOFF PASS in a record run on S12's databases (make's run failed only on record against S10) | S12 | met |
+| Release 1.0 | one clean `make signoff` at the release commit | not made: S12 passed every check at every level except the top's record, which it then wrote; no clean run at a commit with that record yet | S12 | open |
 
 ## Test
 
