@@ -43,7 +43,7 @@ met); mutants that survive signoff's draws, each with its argument.
 
 signoff/pending lists every open item.
 
-![Routed hsr_slice, run F1: five SRAMs along the north edge, the through lane along the south half](runs/images/hsr_slice_routed_small.png)
+![Routed hsr_slice, run S12: five SRAMs along the north edge, the through lane along the south half](runs/images/hsr_slice_routed_small.png)
 
 ## Targets and results
 
