@@ -61,8 +61,14 @@ foreach {edge depth} [set ::${level}::port_strips] {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region port_registers_$edge]
-  foreach inst [lsort -unique $members] { $group addInst $inst }
-  puts "port registers: [llength [lsort -unique $members]] cells in a $depth um strip on edge $edge"
+  # Members join the group in the order of their names. The legalizer takes
+  # a group's cells in the order of its list, and a list sorted by the Tcl
+  # handles (memory addresses) differed between two runs of the same inputs
+  # and placed the strip's cells differently (runs S11, S12 and S14).
+  set by_name [dict create]
+  foreach inst $members { dict set by_name [$inst getName] $inst }
+  foreach name [lsort [dict keys $by_name]] { $group addInst [dict get $by_name $name] }
+  puts "port registers: [dict size $by_name] cells in a $depth um strip on edge $edge"
 }
 
 # GLOBAL PLACEMENT
