@@ -102,8 +102,11 @@ if {$level in $partitions} {
 
 # CLOCK TREE
 # Insertion delay and skew at SS over every register clock pin and SRAM clock
-# pin of a clock. Wires are estimated from placement at every stage, as the
-# back end's own clock reports are.
+# pin of a clock. Wires are estimated from placement at the stages before
+# the final one, as the back end's own clock reports are. The final database
+# is read with its extraction: the estimates put the top's routed registers
+# 30 to 40 ps late (run S15: 594.0 to 671.3 ps estimated, 562.3 to 631.7 ps
+# extracted, the window that flat timing reads for the top's registers).
 if {$stage ni $clock_stages} {
   puts "NOTE clock_tree: $stage is before the clock tree, skew not measured"
   finish
@@ -113,7 +116,18 @@ read_corners ss [partition_libs]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_parasitics
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set spef $out_dir/views/$level.spef
+  if {![file readable $spef]} {
+    verdict parasitics 0 "no extraction '$spef' for the final database"
+    finish
+  }
+  read_spef $spef
+  puts "check_targets: wires extracted, $spef"
+} else {
+  estimate_parasitics -placement
+  puts "check_targets: wires estimated from placement"
+}
 
 set sinks [dict create]
 set unclocked {}
