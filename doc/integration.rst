@@ -10,15 +10,13 @@ base and the ECO revision, which follows the later cluster floorplan. The
 revisions differ only in the top's port budgets and the place of the
 tile-update pins. The partitions are the same in both.
 
-Figures below name the run that measured them: S12 (``make signoff``
-from a clean clone of commit 527cda2, runs/clean_signoff.rst) for the
-levels of both revisions and the flat timing, E0 for the timing of the
-ECO budgets on R9's database and E3 for an earlier build of the ECO
-revision from a scratch copy (see the specification, ECO revision). In
-S12 hsr_slice and hsr_coarse sign off, and the top and the ECO revision
-sign off in runs with --record on S12's databases (make's own runs failed
-only on record, against an earlier run's figures); release 1.0 is not
-made (Open items).
+Figures below name the run that measured them: S15 (``make signoff``
+from a clean clone of commit 858919c, release 1.0, runs/clean_signoff.rst)
+for the levels of both revisions and the flat timing, E0 for the timing of
+the ECO budgets on R9's database and E3 for an earlier build of the ECO
+revision from a scratch copy (see the specification, ECO revision). In S15
+every level of both revisions signs off, in make's own runs and in
+``signoff run --release``.
 
 Ports and budgets
 -----------------
@@ -113,7 +111,7 @@ channel, 12 tracks in all on the base of run S8; runs S6 and S8 had them
 one every 0.48 um from x 302.652 um, three of them right above VSS straps,
 and S8's round left router markers there. The pin order of every level
 and revision is kept in the pin order lists under runs/pins/, written by
-``make pin-order`` from S12's final databases.
+``make pin-order`` from S15's final databases.
 
 Slack at the port groups that the revisions change, in func, on the
 routed top with its extracted parasitics:
@@ -142,10 +140,10 @@ routed top with its extracted parasitics:
      - +178.9
      - +8.9, +14.2
 
-In S12 the ECO revision's worst setup at SS is +18.8 ps and its worst
+In S15 the ECO revision's worst setup at SS is +15.8 ps and its worst
 hold +9.5 ps at FF, both from sign-off; under the ECO's budgets the base's
-final database read -49.5 ps at SS before the revision's repair, which
-resized six cells and added or moved none.
+final database read -73.0 ps at SS before the revision's repair, which
+resized seven cells and added or moved none.
 
 Clocks
 ------
@@ -168,7 +166,7 @@ Clocks
 
 clk and ring_clk enter at the middle of the north edge. The top balances
 its own tree against the partitions' insertion delay. Arrivals at the top's
-registers from the clk and ring_clk pins (S12, flat timing on the final
+registers from the clk and ring_clk pins (S15, flat timing on the final
 netlists and SPEF of every level, func):
 
 .. list-table::
@@ -181,33 +179,33 @@ netlists and SPEF of every level, func):
      - Latest (ps)
    * - clk
      - SS
-     - 582.1
-     - 618.2
-     - 643.9
+     - 562.3
+     - 603.7
+     - 631.7
    * - clk
      - FF
-     - 266.6
-     - 292.6
-     - 321.9
+     - 255.7
+     - 285.2
+     - 318.3
    * - ring_clk
      - SS
-     - 327.2
-     - 344.0
-     - 364.5
+     - 325.5
+     - 346.0
+     - 365.6
    * - ring_clk
      - FF
-     - 154.5
-     - 158.6
-     - 174.6
+     - 153.5
+     - 159.6
+     - 174.8
 
-Over the registers of every level together, clk arrives from 564.3 to
-648.1 ps at SS, a skew of 83.9 ps (55.3 ps at FF, 266.6 to 321.9 ps),
-against the 100 ps target; the 48 SRAM clock pins arrive from 580.0 to
-633.6 ps at SS, inside that window. The level means at SS lie from 610.2
-ps (u_slice2) to 620.3 ps (u_slice3), the top's own at 618.2 ps. The ECO
+Over the registers of every level together, clk arrives from 549.9 to
+635.5 ps at SS, a skew of 85.6 ps (62.5 ps at FF, 255.7 to 318.3 ps),
+against the 100 ps target; the 48 SRAM clock pins arrive from 565.4 to
+618.3 ps at SS, inside that window. The level means at SS lie from 598.4
+ps (u_slice2) to 604.5 ps (u_slice0), the top's own at 603.7 ps. The ECO
 revision keeps the tree: its final report gives the top's registers
-584.5, 618.9 and 644.4 ps at SS (earliest, mean, latest) and 267.9, 292.9
-and 322.1 ps at FF (S12).
+562.3, 603.7 and 631.9 ps at SS (earliest, mean, latest) and 255.7, 285.2
+and 318.5 ps at FF (S15).
 
 Resets
 ------
@@ -311,27 +309,22 @@ revision adds no flop and leaves the chains as they are.
 Open items
 ----------
 
-These items of the pending list are open after run S12:
+These items of the pending list are open after run S15:
 
-- Release 1.0: no clean ``make signoff`` has yet given SIGNOFF PASS at
-  every level of both revisions in one run. S12's top and ECO revision
-  failed only on record, against the figures of S10, whose top lay about
-  4% apart from every other run's; the record now holds S12's figures.
-- Repeatability: two clean runs of the same scripts do not give the same
-  layout, so the record can fail between them (the top's wire length read
-  67,047 to 69,901 um over four runs). The first difference is in the
-  global placement's database, with every cell at the same place; its
-  cause is not traced.
 - The clocking budget of the specification: the skew across the hierarchy
-  (83.9 ps at SS, 55.3 ps at FF) meets the 100 ps target and each level's
+  (85.6 ps at SS, 62.5 ps at FF) meets the 100 ps target and each level's
   own window at SS is within its 80 ps, but at FF the skew is over the
-  budget's 46 ps, and check-targets, on the top's database alone, reads
-  the top's own window as 87.3 ps where flat timing reads 61.8 ps.
+  budget's 46 ps, the top's own window is 62.6 ps against 40, and
+  u_coarse's mean lies 8.3 ps from the top's against 3.
+- Repeatability: the cause of the differences between clean runs (the
+  order of the port-register groups) is removed at commit 858919c, and
+  stages repeated from S15's inputs are byte-equal to S15's; a whole clean
+  run compared with S15 is still to be made.
 - Mutants that survive signoff's draws, with the reasons in the pending
   list.
 
 The insertion-delay and skew figures above are those of the runs that
-they name. For S12's partitions sign-off reports a clk arrival at SS of
-392.3 ps (hsr_slice) and 321.4 ps (hsr_coarse), and a clock skew of
-69.7 ps and 64.9 ps; for the top 577.5 ps and 60.6 ps, and for the ECO
-revision 58.7 ps of clock skew with the same tree.
+they name. For S15's partitions sign-off reports a clk arrival at SS of
+389.2 ps (hsr_slice) and 324.7 ps (hsr_coarse), and a clock skew of
+70.8 ps and 64.4 ps; for the top 564.0 ps and 68.3 ps, and for the ECO
+revision 68.6 ps of clock skew with the same tree.

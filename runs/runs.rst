@@ -474,7 +474,14 @@ S11's slack is the sign-off command's.
 
 S12 is ``make signoff`` from a clean clone of commit 527cda2, the first
 with the partition window step (clean_signoff.rst); its slack is the
-sign-off command's, and runs/signoff.csv holds its figures.
+sign-off command's.
+
+S14 is ``make signoff`` from a clean clone of commit 294a467, stopped in
+the partitions' detailed route once the cause of the differences between
+runs was found in scratch repeats of its placement (clean_signoff.rst).
+S15 is ``make signoff`` from a clean clone of commit 858919c, release 1.0;
+its slack is the sign-off command's, and runs/signoff.csv holds its
+figures.
 
 S8 is ``make signoff`` from a clean clone of commit 1c2ec04, called again
 in the same build at commit 13db38d after a stop (clean_signoff.rst); its

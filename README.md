@@ -9,71 +9,70 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-**Release 1.0 is not made.** Run S12 (runs/clean_signoff.rst) is `make
-signoff` from a clean clone of commit 527cda2, with build/ linked to an
-empty folder and HOME empty; it rebuilt every level of both revisions and
-ran every own check. On its databases:
+**Release 1.0 is commit 858919c.** Run S15 (runs/clean_signoff.rst) is
+`make signoff` from a clean clone of that commit, with build/ linked to an
+empty folder and HOME empty; it rebuilt every level of both revisions from
+the committed files, ran every own check and ended with "make signoff:
+passed". On its databases make's own sign-off runs and `signoff run
+--release` at each level (an --out of its own each) give:
 
-- hsr_slice: **SIGNOFF PASS**, setup +8.3 ps, hold +8.0 ps.
-- hsr_coarse: **SIGNOFF PASS**, setup +5.2 ps, hold +6.9 ps.
-- adige_hsr: make's run failed only on record, against run S10's figures
-  (cell area 1,522.5 against 1,559 um2 within 31.2; wire 66,853 against
-  69,901 um within 1,400); setup +38.3 ps, hold +9.6 ps, every other check
-  passed. A run with `--record` on S12's databases: **SIGNOFF PASS**.
-- adige_hsr_eco: make's run failed only on record, against S10's figures;
-  setup +18.8 ps, hold +9.5 ps, 0 router markers, 0 of 11,055 cells added
-  or moved. A run with `--record` on S12's databases: **SIGNOFF PASS**.
-- Flat timing passes in both modes at SS and FF: clk skew **83.9 ps at
-  SS** (564.3 to 648.1 ps) and 55.3 ps at FF, setup +8.28 ps, hold +3.35
-  ps, annotation complete (1,596 drivers without parasitics, none with a
+- hsr_slice: **SIGNOFF PASS**, setup +7.4 ps, hold +8.2 ps.
+- hsr_coarse: **SIGNOFF PASS**, setup +2.2 ps, hold +8.0 ps.
+- adige_hsr: **SIGNOFF PASS**, setup +53.4 ps, hold +9.6 ps.
+- adige_hsr_eco (the ECO revision): **SIGNOFF PASS**, setup +15.8 ps,
+  hold +9.5 ps, 0 router markers, 0 of 11,438 cells added or moved. Its
+  first release run stopped in signoff's mutant check on a bench script
+  that could not be started ("Text file busy"); the second passed.
+- Flat timing passes in both modes at SS and FF: clk skew **85.6 ps at
+  SS** (549.9 to 635.5 ps) and 62.5 ps at FF, setup +7.03 ps, hold +5.58
+  ps, annotation complete (1,594 drivers without parasitics, none with a
   load). The target checks, four-state and scan shift simulations, the
   cell count and every planted fault behave as they must.
 
-S12 is the first run with the partitions' window step (commit 527cda2),
-which took hsr_slice's own clk window from 93.3 ps (run S11) to 77.9 ps,
-inside the specification's budget of 80 ps, and the flat skew from 96.6 to
-83.9 ps. runs/signoff.csv now holds S12's figures. S10's top, against
-which S11 and S12 failed, lay about 4% from the top of every other run
-(S8, S11, S12): two clean runs of the same scripts do not give the same
-layout, and the first difference is in the global placement's database,
-with every cell at the same place (signoff/pending, repeatability).
-Open (signoff/pending): the release run; repeatability; the clocking
-budget at FF (flat skew 55.3 ps against the budget's 46, the 100 ps target
-met); mutants that survive signoff's draws, each with its argument.
+Until S15, two clean runs of the same scripts gave different layouts, and
+the top's record failed between them: the port-register groups took their
+members in the order of their memory addresses, which the legalizer
+follows. Commit 858919c orders them by name; stages repeated from S15's
+inputs in scratch clones are byte-equal to S15's. runs/signoff.csv holds
+S15's figures. Open (signoff/pending): the clocking budget at FF (flat
+skew 62.5 ps against the budget's 46, the 100 ps target met); mutants that
+survive signoff's draws, each with its argument; a clean run that repeats
+S15 from a commit carrying its record.
 
 signoff/pending lists every open item.
 
-![Routed hsr_slice, run S12: five SRAMs along the north edge, the through lane along the south half](runs/images/hsr_slice_routed_small.png)
+![Routed hsr_slice, run S15: five SRAMs along the north edge, the through lane along the south half](runs/images/hsr_slice_routed_small.png)
 
 ## Targets and results
 
-Every row comes from run S12 (`make signoff` from a clean clone of commit
-527cda2), from signoff's reports unless a row names the project's own
-check; the top channels and layers rows come from runs R9 and F1, whose
-floorplan S12 keeps. The function figures come from signoff's bench,
+Every row comes from run S15 (`make signoff` from a clean clone of commit
+858919c, and `signoff run --release` at each level on its databases), from
+signoff's reports unless a row names the project's own check; the top
+channels and layers rows come from runs R9 and F1, whose floorplan S15
+keeps. The function figures come from signoff's bench,
 coverage and mutant checks, which `make ci` repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | setup: hsr_slice +8.3 ps, hsr_coarse +5.2 ps, adige_hsr +38.3 ps, ECO revision +18.8 ps; flat across the levels +8.28 ps | S12 | met |
-| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.0 ps, hsr_coarse +6.9 ps, adige_hsr +9.6 ps, ECO revision +9.5 ps; flat +3.35 ps (func) and +10.45 ps (shift) at FF | S12 | met |
-| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +707.9 ps at SS) | S12 | met |
-| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S12 | met |
-| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 30.4 ps (hsr_slice), 33.8 ps (hsr_coarse), 32.7 ps (adige_hsr, worst corner) against 45.45 | S12 | met |
+| Core clock | 909 ps at SS | setup: hsr_slice +7.4 ps, hsr_coarse +2.2 ps, adige_hsr +53.4 ps, ECO revision +15.8 ps; flat across the levels +7.03 ps | S15 | met |
+| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.2 ps, hsr_coarse +8.0 ps, adige_hsr +9.6 ps, ECO revision +9.5 ps; flat +5.58 ps (func) and +13.89 ps (shift) at FF | S15 | met |
+| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +699.3 ps at SS) | S15 | met |
+| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S15 | met |
+| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 30.2 ps (hsr_slice), 32.3 ps (hsr_coarse), 38.5 ps (adige_hsr, worst corner) against 45.45 | S15 | met |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | flat over every clk register clock pin 83.9 ps at SS (564.3 to 648.1 ps) and 55.3 ps at FF; at SS every level's own window within the specification's budget of 80 ps (hsr_slice 77.9 ps with its SRAM clock pins); at FF the budget's 46 ps is exceeded (signoff/pending) | S12 | met (FF budget open) |
-| Vt mix | SLVT at most 32% of cells | 4.2% (hsr_slice), 5.9% (hsr_coarse), 0.9% (top), check-targets on the final databases | S12 | met |
-| Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 54.9% and 53.9%, against the project's band of 49 to 55% for the finished level | S12 | met |
+| Skew | 100 ps across the hierarchy | flat over every clk register clock pin 85.6 ps at SS (549.9 to 635.5 ps) and 62.5 ps at FF; at SS every level's own window within the specification's budget of 80 ps (slices 75.3 ps, hsr_coarse 71.1, top 69.4; hsr_slice with its SRAM clock pins 75.3 by check-targets on extraction); at FF the budget's 46 ps is exceeded (signoff/pending) | S15 | met (FF budget open) |
+| Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.0% (hsr_coarse), 0.9% (top), check-targets on the final databases | S15 | met |
+| Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 54.9% and 53.9%, against the project's band of 49 to 55% for the finished level | S15 | met |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.82%, adige_hsr 0.68% at the worse rail | S12 | met |
-| Cells | about 108,000 placed | 17,805 + 4 x 24,682 + 11,050 = 127,583 in the final databases, as check-targets counts them | S12 | recorded |
-| Function | bench, coverage, mutants | 16 of 16 runs; lines 100%, branches 99.2% at the top (100% in each partition); mutants at the top 100% of the draw and 95% of the control draw by the design's own bench; every level meets signoff's bars | S12 | met |
-| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions with 0 router and DRC markers; the kit has no antenna rules | S12 | met |
-| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, setup +8.28 ps, hold +3.35 ps, annotation complete (1,596 drivers without parasitics, none with a load) | S12 | met |
-| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | setup +18.8 ps, hold +9.5 ps, 47 pins moved, 0 router markers, 0 of 11,055 cells added or moved (6 resized); SIGNOFF PASS in a record run on S12's databases (make's run failed only on record against S10) | S12 | met |
-| Release 1.0 | one clean `make signoff` at the release commit | not made: S12 passed every check at every level except the top's record, which it then wrote; no clean run at a commit with that record yet | S12 | open |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.85%, adige_hsr 0.68% at the worse rail | S15 | met |
+| Cells | about 108,000 placed | 17,857 + 4 x 24,662 + 11,433 = 128,938 in the final databases, as check-targets counts them | S15 | recorded |
+| Function | bench, coverage, mutants | 16 of 16 runs; lines 100% on every level, branches 99.2% at the top, 100% in hsr_coarse, 98.6% in hsr_slice by its own bench (100% with its extra runs); mutants by each level's own bench at the release: top 100% of the draw and 95% of the control draw, hsr_coarse 96.7% and 85%, hsr_slice 90% and 75%, against bars of 85% and 70% | S15 | met |
+| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions with 0 router and DRC markers; the kit has no antenna rules | S15 | met |
+| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, setup +7.03 ps, hold +5.58 ps, annotation complete (1,594 drivers without parasitics, none with a load) | S15 | met |
+| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | setup +15.8 ps (-73.0 ps before the round), hold +9.5 ps, 47 pins moved, 0 router markers, 0 of 11,438 cells added or moved (7 resized); SIGNOFF PASS in make's run and at the release | S15 | met |
+| Release 1.0 | one clean `make signoff` at the release commit | commit 858919c: S15 passed make signoff, and `signoff run --release` passed at hsr_slice, hsr_coarse, adige_hsr and adige_hsr_eco | S15 | met |
 
 ## Test
 
