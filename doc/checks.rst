@@ -70,13 +70,18 @@ Clock skew
 ----------
 
 Skew is measured on a clock-tree database (5_2_cts.odb or later). At SS with
-propagated clocks and wires estimated from placement, the script takes the
+propagated clocks, the script takes the
 latest clock arrival of every register clock pin and every SRAM clock pin
 (wclk, rclk) and groups them by clock. Insertion delay is reported as the
 earliest, mean and latest arrival, and skew as the latest less the earliest.
 The back end's own reports leave the SRAM pins out, so the figures for
 registers and SRAMs alone are given as well. The verdict applies the 100 ps
-limit to all pins of each clock.
+limit to all pins of each clock. Wires are estimated from placement at the
+stages before 6_final. 6_final is read with its extraction
+(build/<level>/views/<level>.spef), and a final database without one fails
+the check: on the estimates the top's routed registers read 30 to 40 ps
+late (run S15: 594.0 to 671.3 ps estimated, 562.3 to 631.7 ps extracted,
+the window that flat timing gives the top's registers).
 
 ``make check-targets-<level>`` runs the script on 4_place.odb, then on the
 furthest of 5_2_cts, 5_3_grt, 5_4_route and 6_final that is not older than
@@ -331,12 +336,12 @@ From the databases in build/ at the time of writing.
 Open items
 ----------
 
-- The top has no clock tree yet. Skew across the hierarchy needs the
-  partitions' insertion delays added to the top's arrival at their clk pins,
-  which the script does not do.
-- Wires of the clock are estimated from placement at every stage, as in the
-  back end's reports. Routed databases are not read with extracted
-  parasitics.
+- The script reads one level. Skew across the hierarchy, with the
+  partitions' insertion delays added to the top's arrival at their clk
+  pins, is read by flat timing (scripts/flat_timing.tcl) instead.
+- Wires of the clock are estimated from placement at every stage before
+  6_final, as in the back end's reports; a routed database before 6_final
+  (5_4_route) is not read with extracted parasitics.
 - The simulation covers zero-delay function after reset only, and scan_out
   is constant until the chains are stitched into a netlist that the bench
   reads.

@@ -317,9 +317,10 @@ These items of the pending list are open after run S15:
   budget's 46 ps, the top's own window is 62.6 ps against 40, and
   u_coarse's mean lies 8.3 ps from the top's against 3.
 - Repeatability: the cause of the differences between clean runs (the
-  order of the port-register groups) is removed at commit 858919c, and
-  stages repeated from S15's inputs are byte-equal to S15's; a whole clean
-  run compared with S15 is still to be made.
+  order of the port-register groups) is removed at commit 858919c, and run
+  S16 repeats S15 byte for byte in every final database; two hold buffers
+  of the top's clock-tree step stood at each other's places in S16 before
+  global routing, a difference that is not traced.
 - Mutants that survive signoff's draws, with the reasons in the pending
   list.
 

@@ -481,7 +481,9 @@ the partitions' detailed route once the cause of the differences between
 runs was found in scratch repeats of its placement (clean_signoff.rst).
 S15 is ``make signoff`` from a clean clone of commit 858919c, release 1.0;
 its slack is the sign-off command's, and runs/signoff.csv holds its
-figures.
+figures. S16 is ``make signoff`` from a clean clone of commit dd402ca,
+which carries S15's record; every final database is byte-equal to S15's
+(clean_signoff.rst).
 
 S8 is ``make signoff`` from a clean clone of commit 1c2ec04, called again
 in the same build at commit 13db38d after a stop (clean_signoff.rst); its

@@ -32,12 +32,14 @@ passed". On its databases make's own sign-off runs and `signoff run
 Until S15, two clean runs of the same scripts gave different layouts, and
 the top's record failed between them: the port-register groups took their
 members in the order of their memory addresses, which the legalizer
-follows. Commit 858919c orders them by name; stages repeated from S15's
-inputs in scratch clones are byte-equal to S15's. runs/signoff.csv holds
-S15's figures. Open (signoff/pending): the clocking budget at FF (flat
-skew 62.5 ps against the budget's 46, the 100 ps target met); mutants that
-survive signoff's draws, each with its argument; a clean run that repeats
-S15 from a commit carrying its record.
+follows. Commit 858919c orders them by name. Run S16, a clean `make
+signoff` at commit dd402ca (which carries S15's record), passed every level
+again with every final database byte-equal to S15's. runs/signoff.csv
+holds S15's figures. Open (signoff/pending): the clocking budget at FF
+(flat skew 62.5 ps against the budget's 46, the 100 ps target met);
+mutants that survive signoff's draws, each with its argument; six bytes of
+the top's clock-tree database that differed between S15 and S16 before
+global routing made them equal again.
 
 signoff/pending lists every open item.
 
