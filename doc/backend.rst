@@ -163,6 +163,12 @@ in place of 1,259 BUFx2, the slice finished at 54.9% and signed off alone
 inserted 693 hold buffers on 697 endpoints and the slice finished at 54.8%
 (SIGNOFF PASS, setup +4.5 ps, hold +8.2 ps). The other levels keep BUFx2.
 
+After each repair the cells are legalized by detailed_placement alone. The
+stock step after it, optimize_mirroring, is left out at every level. From
+one legalized database of the slice's tree step it flipped three cells
+differently in one of four runs (run D1), and that difference, not the host,
+made a second machine's slice depart from ours (Repeatability run record).
+
 Routing
 -------
 
@@ -363,14 +369,44 @@ partitions. The partitions fill 86% of the top's core, so the hold buffers
 are held to 70% of the channels' rows (72% after global routing) instead of
 a share of the core.
 
-Stamp inputs
-~~~~~~~~~~~~
+Stamp inputs and lanes
+~~~~~~~~~~~~~~~~~~~~~~
 
 The stamp inputs have a hold budget of 0 from the mean register arrival. The
 register nearest the mean and the stamp registers share only the clock port,
 and the 5% derates on about 300 ps of latency at FF leave each stamp register
-about 50 ps short of hold. The repair puts four to five BUFx2 on each of the
-560 bits, 2,784 in the west strip, whose rows are then 62% full.
+about 45 ps short of hold. The slices' east outputs into the dispatcher's D1
+registers (the lanes) met their hold margin within about 1 ps. Left to hold
+repair, the stamp inputs took four to five BUFx2 each, 2,213 to 2,574 in the
+west strip, and the lanes 297 to 700 in the east strip, the counts following
+a few ps of change in the slices' views (run W2). Legalized into the
+crowded strips, the west strip's share moved 3,300 um of wire, which is the
+top's jump between 66.8k and 69.3k um in earlier clean runs.
+
+Before global placement each such net therefore gets a fixed delay chain in
+its pin's row, placed in signal order from the strip's edge, FIRM and
+dont_touch with the nets into it (flow/place.tcl, PORT DELAY CHAINS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Chain
+     - Delay at FF
+     - Cells
+   * - stamp_data and stamp_valid
+     - HB4xp67, HB2xp67
+     - 57 ps
+     - 1,122
+   * - slice outputs on the east strip
+     - HB4xp67
+     - 36 ps
+     - 646
+
+The chains leave the stamp inputs about 20 ps and the lanes at least 20 ps
+above the repair margins, and their setup has over 300 ps to spare. The
+repairs may still buffer a chain's output net, which they did not on the
+runs in the table of the run record (Repeatability).
 
 Pin clearance
 ~~~~~~~~~~~~~

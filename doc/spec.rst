@@ -590,26 +590,51 @@ wide, where U is the largest distance from a level's mean to its latest pin
 and D the largest from a level's earliest pin to its mean. W below bounds
 U + D: the slices' windows (43.7 ps above their mean and 32.6 ps below it
 in flat timing of run R16) hold the top's (26.8 and 23.8 ps) and
-hsr_coarse's (38.1 and 21.4 ps) around a common mean. We budget:
+hsr_coarse's (38.1 and 21.4 ps) around a common mean. We budget at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - SS
-     - FF
    * - Own window of each level, SRAM clock pins included (W)
      - 80 ps
-     - 40 ps
    * - Mean of each level's arrivals against the common target (m)
      - 5 ps
-     - 3 ps
    * - Skew across the hierarchy (U + D + 2m, at most W + 2m)
      - 90 ps
-     - 46 ps
    * - Margin to the 100 ps target
      - 10 ps
-     - 54 ps
+
+At FF the skew protects hold alone, since setup is judged at SS. Inside a
+level, hold repair sees the level's own arrivals, so its window needs no
+budget there. Across a boundary, the top's repair sees every path through
+the partitions' views, so what it cannot see is the views' error, the hold
+that flat timing finds less than the top found through the views. The top
+adds 5% of each partition's latest insertion delay and 3 ps of input path
+as hold uncertainty at the partition's clock pin (Timing constraints,
+Clocks and modes), which covered the 11.5 ps of error seen into
+hsr_coarse (run R9). The budget at FF is therefore on that error and on
+flat hold, not on the windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - FF
+   * - Views' hold error at a partition's pins (flat less top)
+     - at most the extra uncertainty, 12 ps (hsr_coarse) and 14 ps (hsr_slice)
+   * - Hold across every boundary in flat timing
+     - at least 0 ps
+   * - Skew across the hierarchy
+     - 100 ps
+
+The windows at FF follow from those at SS. Cell delays at FF are about 55%
+of those at SS, but the extraction is the same at every corner, so the
+wire part of a branch keeps its delay, and the window shrinks less than the
+latencies do (the top's 69.3 ps at SS read 67.5 ps at FF on run S15). An
+earlier FF column with W = 40 ps and m = 3 ps scaled the SS items by the
+cell delays, and no hold path depends on it.
 
 The margin covers the difference between the extracted arrivals on which
 the routed repair rounds balance and those of the final extraction. The top

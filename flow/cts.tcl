@@ -397,7 +397,9 @@ free_hold_delay_cells
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 40 -verbose
 stage_log "hold repair"
 detailed_placement
-optimize_mirroring
+# optimize_mirroring is left out. From one legalized database it flipped
+# three cells differently in one of four runs (run D1), and the change
+# reached every later stage.
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -71,6 +71,69 @@ foreach {edge depth} [set ::${level}::port_strips] {
   puts "port registers: [dict size $by_name] cells in a $depth um strip on edge $edge"
 }
 
+# PORT DELAY CHAINS
+# A level may name nets that get a fixed chain of delay cells next to their
+# pin, in the pin's row, before global placement. Each chain is placed in
+# signal order from the given x eastward, past taps and earlier chains, FIRM
+# and dont_touch with the nets into its cells, so that neither placement nor
+# repair moves or resizes it. Repair can still buffer the chain's output net.
+if {[info procs ::${level}::delay_chains] ne ""} {
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set chain_insts {}
+  set chain_nets {}
+  foreach {net y x0 cells} [::${level}::delay_chains $block] {
+    set row NULL
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box yMin] <= [dbu $y] && [$box yMax] > [dbu $y] && [$box xMin] <= [dbu $x0] && [$box xMax] > [dbu $x0]} {
+        set row $candidate
+      }
+    }
+    if {$row eq "NULL"} { error "delay chains: no row at $x0 $y for [$net getName]" }
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    foreach cell $cells {
+      set master [[ord::get_db] findMaster $cell]
+      set x [expr {max([$row_box xMin], [dbu $x0])}]
+      set width [$master getWidth]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach span [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}] {
+          lassign $span low high
+          if {$low < $x + $width && $high > $x} { set x $high; set moved 1 }
+        }
+      }
+      if {$x + $width > [$row_box xMax]} { error "delay chains: row at $y is full for [$net getName]" }
+      set before [$net getName]
+      insert_buffer -net $before -buffer_cell $cell -buffer_name delay_chain_ -net_name delay_chain_net_
+      set inst NULL
+      foreach iterm [$net getITerms] {
+        if {[string match delay_chain_* [[$iterm getInst] getName]] && [[$iterm getInst] getPlacementStatus] ne "FIRM"} {
+          set inst [$iterm getInst]
+        }
+      }
+      if {$inst eq "NULL"} { error "delay chains: no cell inserted on $before" }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      lappend chain_insts [$inst getName]
+      lappend chain_nets [[[$inst findITerm A] getNet] getName]
+      dict lappend occupied $row_y [list $x [expr {$x + $width}]]
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+  set_dont_touch [get_cells $chain_insts]
+  set_dont_touch [get_nets $chain_nets]
+  puts "delay chains: [llength $chain_insts] cells"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
@@ -103,7 +166,9 @@ stage_log "setup repair"
 repair_timing -hold -hold_margin 10 -verbose
 stage_log "hold repair"
 detailed_placement
-optimize_mirroring
+# optimize_mirroring is left out. From one legalized database it flipped
+# three cells differently in one of four runs (run D1), and the change
+# reached every later stage.
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -18,8 +18,9 @@ name = "shift"
 sdc = ["flow/sdc/adige_hsr_shift.sdc"]
 
 # BENCH
-# design.json holds the twelve runs that the bench allows. guard_boundary
-# fails on the current RTL (DR-16).
+# design.json holds the twelve runs that the bench allows, so
+# guard_boundary, the test of the guard load of DR-16, runs here as an extra
+# bench. It passes on the current RTL.
 [[extra_bench]]
 top = "adige_hsr_tb"
 files = ["tb/hsr_tb_pkg.sv", "tb/adige_hsr_tb.sv"]

@@ -87,6 +87,44 @@ namespace eval adige_hsr {
     return [list {^u_stamp_port\.u_gate\.u_icg$} 1.512 [expr {$height - 0.27 - 2 * 0.27}]]
   }
 
+  # PORT DELAY CHAINS
+  # The stamp inputs need about 45 ps beyond their port buffers for hold at
+  # FF, since the stamp port's registers are clocked about 28 ps after the
+  # reference register of the input budgets. The slices' east outputs into
+  # the dispatcher's D1 registers stood within 1 ps of their hold margin.
+  # Hold repair met both with two to five buffers a net, legalized wherever
+  # the strips had room, and a few ps of change in the slices' views moved
+  # 400 of them from the east strip to the west strip and added 2,500 um of
+  # wire there (run W2). Each such net therefore gets a fixed chain at its
+  # pin, HB4 and HB2 after a stamp input (57 ps at FF) and HB4 after a
+  # slice's east output (36 ps). A BUFx2 there (13 ps) left 400 of the 640
+  # below the routed round's margin (run W3), while their setup has 329 ps
+  # to spare.
+  proc delay_chains {block} {
+    variable width
+    variable east_strip
+    variable halo
+    set chains {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" || ![string match stamp_* [$bterm getName]]} { continue }
+      set box [$bterm getBBox]
+      lappend chains [$bterm getNet] [um [expr {([$box yMin] + [$box yMax]) / 2}]] 0.0 \
+        {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+    }
+    set east_row [expr {$width - $east_strip + $halo}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} { continue }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        set box [$iterm getBBox]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[channel_of [um [$box xMax]] $y] ne "E"} { continue }
+        lappend chains [$iterm getNet] $y $east_row {HB4xp67_ASAP7_75t_R}
+      }
+    }
+    return $chains
+  }
+
   # CHANNELS
   # The channel that holds a point: W (west strip), N (north channel), M
   # (middle channel), E (east strip), or "" inside a partition. Points on a

@@ -167,7 +167,9 @@ picture-%:
 	  || { tail -20 build/$*/logs/picture.log; exit 1; }
 	@ls -la runs/images/$*_routed.png
 
+# The README's picture leaves out M4 to M7, so that the SRAMs show.
 readme-picture:
 	@$(call pnr_env,hsr_slice) PICTURE=runs/images/hsr_slice_routed_small.png PICTURE_WIDTH=600 \
+	  PICTURE_HIDDEN_LAYERS="M4 M5 M6 M7 V4 V5 V6" \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > build/hsr_slice/logs/picture.log 2>&1 \
 	  || { tail -20 build/hsr_slice/logs/picture.log; exit 1; }

@@ -1,0 +1,121 @@
+Repeatability across runs and machines
+======================================
+
+Release 1.0 (commit 858919c) was signed off on one machine, where two clean
+runs, S15 and S16, gave byte-equal databases. A clean ``make signoff`` of
+commit 702c776 on a second machine of the same kind (run X1: 15 cores,
+nothing else running, build/ empty, HOME empty) ended with "make signoff:
+failed" after 3 h 32 min. The top and its ECO revision failed the record
+on wire length, and every other check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - X1 verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Wire (um)
+   * - hsr_slice
+     - SIGNOFF PASS
+     - +3.5 (S15 +7.4)
+     - +7.8 (+8.2)
+     - 206,647 (206,653)
+   * - hsr_coarse
+     - SIGNOFF PASS
+     - +2.2 (equal)
+     - +8.0 (equal)
+     - 139,199 (equal)
+   * - adige_hsr
+     - FAIL, record
+     - +51.4 (+53.4)
+     - +7.7 (+9.6)
+     - 69,353 (66,806, 3.8% off)
+   * - adige_hsr_eco
+     - FAIL, record
+     - +17.1 (+15.8)
+     - +9.4 (+9.5)
+     - 70,965 (68,364, 3.8% off)
+
+Where the slice departs
+-----------------------
+
+X1 kept the md5 of every stage database. Against S16 on this machine the
+slice is equal up to its tree database (5_2_tree.odb) and differs from its
+clock-tree database (5_2_cts.odb) on. hsr_coarse differs from its placed
+database (4_place.odb) on, with every figure equal. The top differs from
+its global placement on, which reads the slices' timing views.
+
+Run D1 repeated the slice's clock-tree stage from S16's scan database on
+this machine, with a database written after each command that follows the
+tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeat
+     - After repair_design, setup and hold repair, detailed_placement
+     - 5_2_cts.odb (after optimize_mirroring)
+   * - 1 and 2
+     - equal
+     - 504b0267, X1's
+   * - 3, address randomization off
+     - equal
+     - 504b0267, X1's
+   * - 4
+     - equal
+     - 5c2c1dcc, S15's and S16's
+
+Every database up to detailed_placement was byte-equal in all four
+repeats. optimize_mirroring then gave one of two results, which differ in
+the orientation of three cells (_22775_, u_scoreboard.g_entry[10].tag[1]_reg
+and g_entry[14].tag[1]_reg). The slice's departure on X1 is therefore not
+a property of that machine: this machine makes X1's database too. The
+command's result varies between runs of one input at a fixed thread count,
+most often not at all, and the two machines drew different results. The
+same step ends hsr_coarse's placement stage, where X1 departs with equal
+figures, and the top's clock-tree stage, where S15 and S16 differed in six
+bytes. The flow now leaves optimize_mirroring out at every level (place,
+tree and top clock stages), with no other change in their order.
+
+Why the top's wire jumps
+------------------------
+
+Run W2 built the top of 702c776 on this machine from the placement on, on
+X1's slice views (LEF, Liberty and final summary) and S16's hsr_coarse.
+Its final wire summed net by net is 69,340.0 um, X1's to the last digit,
+so the top's stages repeat across the two machines and the jump follows
+the views alone. Against S16 (66,793 um by the same sum) the difference
+lies in the strips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree database
+     - West strip hold buffers
+     - East strip hold buffers
+     - West strip signal wire (um)
+   * - S16 (S16's slice views)
+     - 2,213
+     - 700
+     - 7,210
+   * - W2 (X1's slice views)
+     - 2,574
+     - 297
+     - 10,537
+
+The stamp inputs' hold is met by four to five BUFx2 each, and the lanes
+from the slices' east outputs into the dispatcher's D1 registers stood
+within 1 ps of their hold margin. A few ps of change in the slices' views
+(latest clk insertion 446.5 against 444.9 ps at SS) moved about 400 hold
+buffers out of the east strip and put 361 more into the west strip, whose
+rows were then full enough that legalization spread the stamp inputs'
+buffers up to 5 um from their pins: 528 of the 560 stamp_data nets grew,
+by 2.4 um on average, and 3,300 um of wire was added in the strip.
+
+The fix puts a fixed delay chain on each of these nets at its pin before
+global placement (flow/place.tcl and flow/levels/adige_hsr.tcl, PORT DELAY
+CHAINS): HB4xp67 and HB2xp67 after each stamp input, HB4xp67 after each
+slice output into the east strip, FIRM and dont_touch. A first trial with
+one BUFx2 on the lanes (run W3) left about 400 of them below the routed
+round's 10 ps margin, so the lanes take HB4xp67.
