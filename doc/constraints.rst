@@ -306,10 +306,9 @@ has its reason in a comment above it in the SDC.
        directions
      - all
      - The clocks are asynchronous. Every crossing ends on a two-flop
-       synchronizer (request, acknowledge, enable, clear toggle) or is data
-       held still until it is used (the snapshot by its handshake, the clear
-       target by the packet format). One clk period keeps the synchronizer latencies
-       that the ring's timing counts on.
+       synchronizer (request, acknowledge, enable) or is snapshot data that
+       the handshake holds still. One clk period keeps the synchronizer
+       latencies that the ring's timing counts on.
    * - set_false_path -hold between clk and ring_clk, both directions
      - all
      - No common edge, so there is no hold relation to check.
@@ -326,26 +325,6 @@ has its reason in a comment above it in the SDC.
 
 Inside the partitions, core_rst and ring_rst are synchronous. They come from
 the top's distribution registers and are timed as ordinary inputs.
-
-Counter clear crossing
-~~~~~~~~~~~~~~~~~~~~~~
-
-The counter clear of each ring node adds two paths from ring_clk to clk
-(specification, Counter clear). Both take the 909 ps bound of that direction,
-which already covers every path from ring_clk to clk, so the SDC gains no
-line and only the comment above the bound names them.
-
-- clear_toggle ends on the two flops of u_clear_sync. Reaching the first flop
-  within one clk period of its ring_clk edge, it is taken at the first or
-  second clk edge after it, and the counter is cleared at the third or
-  fourth. A looser bound would add an edge to that figure.
-- clear_target reaches the counters' resets through the clear pulse. It is
-  loaded four ring_clk cycles before the toggle, so at 10 ns any bound under
-  40 ns would have it settled at the pulse. It changes no earlier than one
-  ring_clk cycle after the toggle, which is after the pulse.
-
-Sign-off lists the toggle as a synchronizer and the target as qualified data.
-The clear adds no exception inside either clock.
 
 Synthesis mapping
 -----------------

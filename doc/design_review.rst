@@ -200,3 +200,95 @@ coarse-depth unit takes three register stages (input, read and test, output)
 instead of five, which gives 139 advances port to port where the plan
 expected 140. The bound of 144 and the matched attribute path are unaffected,
 and DR-5's run measures the figure.
+
+The counter clear of release 1.1 had its own review before RTL, and the
+faults below are fixed in the change specification (Release 1.1 counter
+clear).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - The clear's crossing entries went into the sign-off configurations of
+       hsr_slice, hsr_coarse and adige_hsr, which judge netlists built from
+       the frozen 1.0 RTL. Names that match no register fail the crossings
+       check, so none of the three levels would sign off again. In the ECO
+       revision's configuration the new flops, clock sinks and gates fail
+       [frozen] logic and clock_tree and equiv against the base netlist, and
+       no configuration judged the partitions with the clear.
+     - high
+     - The clear is an ECO with a sign-off configuration of its own for
+       hsr_slice, hsr_coarse and both revisions of the top. Each starts from
+       its 1.0 final database, keeps neither logic nor clock tree, and is
+       compared with the resynthesized 1.1 RTL. The crossing entries and the
+       SDC comment go there alone, and both tops read the clear partitions'
+       views. The 1.0 configurations, RTL and SDC stay as released.
+     - the sign-off runs of the four clear configurations with
+       test=clear_counters among their extra runs, and the 1.0
+       configurations, which must still pass
+   * - DR-18
+     - A packet cut by the end of a ring reset was resumed from the byte
+       where it stopped, as the bench's ring agent did. The nodes frame the
+       remainder as a new packet, and its data bytes with the next packet's
+       header and first byte can form a clear. A read of node 3 resumed in
+       this way cleared counter 1 of node 0, against the outcome that a ring
+       reset changes no counter.
+     - high
+     - After ring_rst_n rises, ring_in_valid is low at the first five rising
+       edges of ring_clk and the host starts again with a header. A cut
+       packet is sent again from its header, never resumed, and the ring
+       agent drops the rest of it.
+     - test=ring_reset_cut. With +resume_cut=1 the agent resumes the cut
+       packet, and the run must fail.
+   * - DR-19
+     - A clear taken at p+3 takes effect before the ring reset, but the
+       reset holds the snapshot handshake from p+4 to q+3. The first reads
+       after it return a snapshot from before the clear, however long after
+       the clear they come, so the bound of seven ring_clk cycles after the
+       clear held only with no ring reset between.
+     - medium
+     - A read returns a count taken after the clear from v - w of 7 on and,
+       with a ring reset between, from v of q+8 on. The handshake stays as
+       in release 1.0. A host that must see the clear sends the read's
+       header at the ninth rising edge of ring_clk after ring_rst_n rises or
+       later.
+     - test=clear_ring_reset
+   * - DR-20
+     - The requests that meet gave the count before the clear for a clear
+       and then a read of its counter in consecutive packets, at any gap.
+       With three or more idle cycles between them (v - w of 4 or more) the
+       read can return the count after the clear, and from v - w of 7 on it
+       always does, so a bench written from that row fails.
+     - medium
+     - The row gives the count before the clear only for v - w of 3 or less,
+       and longer gaps follow the table of reads after a clear.
+     - test=clear_read_gap
+   * - DR-21
+     - At power-up the ring registers hold their power-up values until p+4,
+       and with both resets at their shortest the core reset ends several
+       ring_clk cycles earlier. A toggle inverted with a nonzero target then
+       clears a counter after it has started counting, and the lost count is
+       never restored. In four-state simulation the counters stay unknown.
+     - high
+     - At power-up rst_n rises only after the sixth rising edge of ring_clk
+       after ring_rst_n goes low, which puts p+4 before h. The rule replaces
+       an example that claimed p+4 before h+1 for any run that holds both
+       resets low from the start.
+     - test=clear_power_up, and the four-state simulation of the 1.1
+       netlists at the same resets, which must fail with the core reset
+       ending before p+4
+   * - DR-22
+     - The 1.0 sentence that ring bytes sampled while a ring reset lasts are
+       lost stood beside the new window. A clear whose last byte is sampled
+       at p+2 reaches node 0 at p+3 and takes effect, and bytes sampled from
+       q to q+3 are lost with ring_rst_n already high.
+     - medium
+     - The sentence gives the window instead. At node n the bytes sampled at
+       ring_in from p+3-n to q+3 are lost.
+     - test=ring_reset_cut, test=clear_ring_reset

@@ -214,12 +214,12 @@ leaves the ring as it entered.
      - Content
    * - 0
      - 1
-     - read, clear
+     - read
      - 0
      - stamps accepted
    * - 0
      - 2
-     - read, clear
+     - read
      - 0
      - quads sent on disp_*
    * - 1
@@ -229,17 +229,17 @@ leaves the ring as it entered.
      - bit 0: coarse cull enable
    * - 1
      - 1
-     - read, clear
+     - read
      - 0
      - quads culled
    * - 1
      - 2
-     - read, clear
+     - read
      - 0
      - quads missed (tile invalid or tag mismatch)
    * - 1
      - 3
-     - read, clear
+     - read
      - 0
      - quads that met a bank conflict
    * - 2 to 5
@@ -249,67 +249,22 @@ leaves the ring as it entered.
      - bit 0: window kill enable
    * - 2 to 5
      - 1
-     - read, clear
+     - read
      - 0
      - pixels killed, by losses at the test and by kills in the window
    * - 2 to 5
      - 2
-     - read, clear
+     - read
      - 0
      - quads that entered the slice with coverage and left without
 
-Registers not listed read as 0, writes to them change nothing, and only bit 0
-of an enable register is stored. Counters are 32 bits and wrap. They are reset
-by the core reset and cleared by a write (`Counter clear`_). Enables are reset
-by the ring reset. The coarse
+Registers not listed read as 0, writes to them and to counters change nothing,
+and only bit 0 of an enable register is stored. Counters are 32 bits, wrap,
+and are reset by the core reset. Enables are reset by the ring reset. The coarse
 counters count only killer and killable quads with coverage: a conflict first,
 then a miss, then a cull. Such quads of a clear or poisoning stamp count as
 misses, or as conflicts when they meet one. The misses and conflicts are counted with the cull
 enable clear too.
-
-Counter clear
-~~~~~~~~~~~~~
-
-A write request to a counter register clears that counter, whatever its data
-bytes. Release 1.0 ignores such writes. The packet and its response are those
-of any other write, and a packet abandoned before its last data byte clears
-nothing. Writes to the enable registers and to registers not listed behave as
-before.
-
-Ring edges are counted at the node. A byte sampled at ring_in at ring_clk edge
-t reaches node n at edge t+1+n, so the distance between two bytes is the same
-at ring_in and at the node. Let w be the edge at which the node takes the
-clear's last data byte. The clear takes effect at one rising edge of clk (c),
-the third or the fourth after w. In zero-delay simulation it is always the
-third, where a clk edge at the same instant as w does not count as after it.
-c therefore comes at most four clk cycles (3.6 ns) after w, and before ring_clk
-edge w+1.
-
-At c both 16-bit halves of the counter and its pending carry are zeroed
-together. The events that the counter would have counted at c are lost, and
-those of later edges are counted from zero, so after any edge x from c on the
-counter holds the events of edges c+1 to x.
-
-A read returns a count taken at one clk edge, before c or after it, and never
-a mix of the two. With v the edge at which the read's header reaches the node,
-and no ring reset between w and v (`Resets`_):
-
-.. list-table::
-   :header-rows: 1
-
-   * - v - w (ring_clk cycles)
-     - Count returned
-   * - 3 or less
-     - taken before the clear, a value that the counter held before c
-   * - 4 to 6
-     - taken before or after the clear
-   * - 7 or more
-     - taken after the clear, the events of edges c+1 to a later edge
-
-A read in the packet right after a clear of its counter (v - w = 1) therefore
-returns the count before the clear. Events counted between the snapshot that
-a read returns and edge c are in no read, so a read followed by a clear loses
-them.
 
 Resets
 ------
@@ -337,44 +292,6 @@ r+4, the last one that disp_valid can show.
 Stamps accepted before r+4 are flushed and never sent. After the reset, tile
 updates are dropped for at least R_MAX cycles. A ring reset alone leaves the clk ports
 unaffected, and ring bytes sampled while it lasts are lost.
-
-Let p be the first rising edge of ring_clk that samples ring_rst_n low and q
-the first that samples it high again. The ring registers of every node are
-reset at every edge from p+4 to q+3. A byte still on its way to a node at p+4
-is lost, and the first packet served after the reset is one whose header is
-sampled at ring_in at q+4 or later. For the counters of node n and their
-clears the two resets give the following, with w, c and v as in
-`Counter clear`_:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - A core reset alone
-     - Every counter is zeroed at edges r+4 to h+3 and counts the events of
-       edge h+4 onward. The ring, its clears and its reads go on.
-   * - A core reset with a clear in flight
-     - A clear whose edge c falls from r+4 to h+3 leaves nothing pending, and
-       its counter counts from edge h+4. A clear with c at h+4 or later clears
-       as usual.
-   * - A clear in the first cycle after a core reset (c = h+4)
-     - The events of edge h+4 are lost and the counter counts from h+5.
-   * - A ring reset alone
-     - No counter changes, and every counter keeps counting. The enables are
-       set.
-   * - A ring reset with a clear in flight
-     - A clear whose last data byte reaches the node at p+3 or earlier takes
-       effect at its c, which comes before p+4, even if its response is lost.
-       A clear with any byte sampled at ring_in at an edge from p+3-n to q+3
-       is lost.
-   * - A ring access in the first cycle after a ring reset (header sampled at
-       ring_in at q+4)
-     - The packet is served as usual, and a clear in it follows
-       `Counter clear`_. A read whose header reaches the node at q+5 to q+7
-       returns a count taken at one clk edge between ring_clk edges p+1 and
-       p+5, which can be from before a clear made before the reset. From q+8
-       on a read returns a count taken after q+4.
 
 Requests that meet
 ------------------
@@ -406,23 +323,7 @@ Requests that meet
      - Dropped, since the invalidation wins.
    * - A ring read of a counter that is counting
      - Returns the counter's value at one clk edge, at most 16 ring_clk cycles
-       before the header reached the node. Reads in the first cycles after a
-       ring reset are the exception given under `Resets`_.
-   * - A clear and an event of the same counter at one clk edge
-     - The event is lost. Events of the next edge are counted.
-   * - A clear while a snapshot handshake is in flight
-     - The handshake goes on unchanged. Its snapshot holds the count before
-       the clear if it is taken at c or earlier and after the clear if it is
-       taken later. Which of them a read returns follows `Counter clear`_.
-   * - A clear while a carry into the upper half of its counter is pending
-     - The carry is lost with the count, and both halves are zero after c. A
-       carry pending in another counter of the node is added as usual.
-   * - Two clears to different counters of one node in consecutive packets
-     - Both take effect, each at its own edge c. Their last bytes are at least
-       five ring_clk cycles apart, far longer than the four clk cycles of a
-       crossing, so the packet format is the only spacing needed.
-   * - A clear and a read of the same counter in consecutive packets
-     - The read returns the count before the clear, in either order.
+       before the header reached the node.
    * - A credit return and a reservation, or a give-back, in one cycle
      - They add up. Order is free.
    * - A killable or observer quad at a pixel between a killer and a younger,

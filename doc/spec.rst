@@ -451,157 +451,7 @@ Counters count on clk. Each node refreshes a ring-domain snapshot of its
 counters through a request and acknowledge handshake (one toggle each way,
 through two-flop synchronizers), and a read returns the snapshot at the
 header's arrival. Enables are written on ring_clk and reach clk through
-two-flop synchronizers. A write to a counter clears it through a toggle that
-crosses to clk in the same way (`Counter clear`_).
-
-Counter clear
-~~~~~~~~~~~~~
-
-The ring side of a node decodes a write to one of its counters and inverts a
-clear toggle at the last data byte. The clk side synchronizes the toggle and
-turns each of its changes into a one-cycle clear of the counter that the
-packet named. The counter is cleared by its own synchronous reset, so both
-halves and the pending carry go to zero at one edge. The snapshot handshake
-is not changed. The registers of the clear, in every node:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Clock
-     - Reset
-     - Next state
-   * - clear_target[1:0]
-     - ring_clk
-     - ring reset, to 0
-     - at each header, the register field if the header is a write request
-       to this node and the register is 1 to COUNTERS, else 0
-   * - clear_toggle
-     - ring_clk
-     - ring reset, to 0
-     - inverted at an edge with ring_in_valid high, position 4 and
-       clear_target not 0
-   * - u_clear_sync (hsr_sync, two flops)
-     - clk
-     - none
-     - clear_toggle, giving clear_sync
-   * - clear_seen
-     - clk
-     - none
-     - clear_sync, at every edge
-
-clear_pulse is clear_sync XOR clear_seen, which is high for exactly one clk
-cycle after each change of clear_sync. Counter k (register k+1) is reset at an
-edge where rst is high, or where clear_pulse is high and clear_target equals
-k+1. The target is thus qualified data, held still by the packet format and
-used only under the synchronized toggle.
-
-The ring reset zeroes the toggle and the target together. Its own change of
-the toggle, when the toggle was set, therefore reaches clk with a target of 0
-and clears nothing. The clk registers have no reset. clear_seen follows
-clear_sync at every edge, so a change that arrives during a core reset is
-spent within it, and a core reset never holds a clear back.
-
-In four-state simulation of a netlist the toggle and the target are unknown
-until the first ring reset edge (p+4), and an unknown clear makes every
-counter unknown once the core reset ends. A four-state run must therefore
-bring ring edge p+4 before clk edge h+1, as one that holds both resets low
-from the start does.
-
-Clear timing
-^^^^^^^^^^^^
-
-The figures below use the clk period T of 909 ps, the ring_clk period P, the
-two flops of each synchronizer and the 909 ps bound on every crossing path
-(Timing constraints, Exceptions). They hold for any P of 10 ns or more, the
-period at which the ring is timed. Their derivation needs P above 8T
-(7.3 ns), which 10 ns exceeds by 2.7 ns. Ring edges are counted at the node.
-
-- Clear edge. clear_toggle changes at ring_clk edge w. Let e1 be the first
-  rising edge of clk after w, which comes at most T after it. The new value
-  reaches the first synchronizer flop within 909 ps of w, so e2 takes it for
-  certain and e1 may. clear_sync changes at e2 or e3 and clear_pulse is high
-  in the cycle after, so the counter is cleared at e3 or e4. In zero-delay
-  simulation e1 always takes it. The clear therefore comes at most 4T
-  (3.6 ns) after w, before ring_clk edge w+1 because P is above 4T.
-- Target held still. clear_target is loaded at the header, four ring_clk
-  cycles before w, and changes next at a header or a ring reset edge, no
-  earlier than w+1. It is therefore still while clear_pulse uses it.
-- Clears in a row. The last data bytes of two packets are at least five
-  ring_clk cycles apart, and the first edge of a ring reset comes at least
-  one cycle after the last byte before it. Every change of the toggle is
-  thus spent at clk before the next one starts, and each clear takes effect.
-  No spacing beyond the packet format is needed.
-- Handshake round. A request toggle at ring_clk edge R is taken at clk at e2
-  or e3 after R, and the acknowledge moves at the next edge without a pending
-  carry. Each counter's carry is pending for one cycle at a time and at most
-  once in 4,369 cycles, so that edge is at the latest e4 plus COUNTERS, e7 in
-  hsr_coarse, 7T after R. The acknowledge reaches ring_clk within another
-  909 ps, 8T after R, and is taken at R+1. acknowledge_sync follows at R+2,
-  and the ring_snapshot load and the next request toggle come at R+3. A
-  round therefore lasts exactly three ring_clk cycles, its snapshot is taken
-  between R and R+1, and it is loaded at R+3.
-- Read after a clear, with no ring reset between. A read whose header
-  reaches the node at v returns the ring_snapshot loaded at the last load
-  edge L, with L at most v-1. That snapshot was taken before L-2, the edge
-  at which the acknowledge entered its synchronizer. With v at most w+3, L-2 is at most w, so the snapshot
-  precedes w and the clear. The first round that starts at w+1 or later
-  starts by w+3, takes its snapshot after w+1 and so after the clear, and is
-  loaded by w+6, which every read with v of w+7 or more sees. Between the
-  two the snapshot depends on the phase of the round.
-- No mixed count. A snapshot is taken at one clk edge with no carry pending,
-  and the clear zeroes both halves and the carry at one edge, so every
-  snapshot holds the count from one side of the clear.
-- Ring reset. Edges p+4 to q+3 hold the request at 0 and block the
-  ring_snapshot load, and ring_rst_n low for four edges makes this at least
-  four edges. acknowledge_sync is back at 0 by p+6, so at q+4 the ring side
-  loads the newest snapshot and toggles the request. That snapshot was taken
-  between p+1 and p+5, in the last round before the reset or in the one that
-  the reset's change of the request started. The round started at q+4 is
-  loaded at q+7, so a read from q+8 on sees a snapshot taken after q+4. A
-  clear whose last byte the node takes at p+3 or earlier reaches clk before
-  p+4.
-
-The outcomes that the testbench checks are stated in the interface
-description (Register ring, Resets and Requests that meet).
-
-Clear as an ECO
-^^^^^^^^^^^^^^^
-
-The clear is the first change to the RTL since its freeze. Every level
-holds a ring node, so it is made as an ECO on the routed release database of
-each level, and the partitions change along with the top.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Node
-     - Level
-     - Instance
-     - Counters
-     - Counter flops moved to a new reset
-   * - 0
-     - adige_hsr
-     - u_ring_master.u_node
-     - 2
-     - 66
-   * - 1
-     - hsr_coarse
-     - u_ring_node
-     - 3
-     - 99
-   * - 2 to 5
-     - hsr_slice
-     - u_ring_node
-     - 2
-     - 66
-
-Each node adds six flops, clear_target[1:0] and clear_toggle on ring_clk and
-the two flops of u_clear_sync and clear_seen on clk. It adds about a dozen
-gates for the header decode, the toggle's enable and inverter, the pulse and,
-for each counter, the target decode and the OR into its reset. The 33 flops
-of each counter take that OR as their reset instead of rst. The new flops are
-SDFH cells like the others and join their level's chain of their clock.
+two-flop synchronizers.
 
 Clocks, resets and modes
 ------------------------
@@ -664,7 +514,7 @@ keeps its enables and its packets.
 
 A ring reset alone returns the enables to their defaults (set), empties the
 ring registers and idles the ring. The core keeps running, and its counters
-keep counting. A ring reset clears no counter (`Counter clear`_).
+keep counting.
 
 Modes
 ~~~~~
