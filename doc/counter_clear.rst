@@ -452,8 +452,9 @@ Each clear configuration is set up as follows.
   the ECO revision and of the top.
 - It names a design description for the clear (designs/hsr_slice_clear.json,
   designs/hsr_coarse_clear.json, and designs/adige_hsr_clear.json for both
-  tops). Each lists the 1.1 node, eco/clear/hsr_ring_node.sv, in place of
-  rtl/hsr_ring_node.sv.
+  tops). Each lists the 1.1 node in place of rtl/hsr_ring_node.sv. The node
+  is delivered as eco/clear/rtl.patch, a patch against rtl/ that is applied
+  to a copy of the repository, because rtl/ stays as released.
 - Its files.synth is the netlist that the project's synthesis writes from
   that RTL (build/<level>_clear/synth/netlist.v, the top's for both tops),
   which equiv compares with the final netlist.
