@@ -205,6 +205,47 @@ if {$markers > 0} {
   }
   detailed_route -output_drc $report -verbose 1
   set markers [eco_markers $report]
+
+  # A marker between a signal net and a supply strap can stand while the
+  # nets around it keep their wires: on the top's west strip the router
+  # left an M3 spacing marker beside the strap stack at x 3.3 um after every
+  # attempt on the marker's net alone (run W4). The signal nets of every
+  # cell within 1.5 um of a marker are then laid again with it, up to twice.
+  for {set widen 0} {$markers > 0 && $widen < 2} {incr widen} {
+    set names [dict create]
+    foreach {match words box} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([^)]*)\)} [read_file $report]] {
+      lassign [split [string map {" " ""} $box] ,] x0 y0
+      set reach [dbu 1.5]
+      set bx [dbu $x0]
+      set by [dbu $y0]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { continue }
+        set ibox [$inst getBBox]
+        if {[$ibox xMax] < $bx - $reach || [$ibox xMin] > $bx + $reach || \
+            [$ibox yMax] < $by - $reach || [$ibox yMin] > $by + $reach} { continue }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+          dict set names [$net getName] 1
+        }
+      }
+      foreach word $words {
+        if {[regexp {^net:(.+)$} $word -> name] && [$block findNet $name] ne "NULL" && \
+            [[$block findNet $name] getSigType] ni {POWER GROUND}} { dict set names $name 1 }
+      }
+    }
+    dict for {name flag} $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "fix: $markers router markers, [dict size $names] nets around them laid again"
+    global_route
+    foreach net [$block getNets] {
+      if {![dict exists $names [$net getName]]} { $net clearGuides }
+    }
+    detailed_route -output_drc $report -verbose 1
+    set markers [eco_markers $report]
+  }
   global_connect
   write_db $out_odb
 }

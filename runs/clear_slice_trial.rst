@@ -4,8 +4,9 @@ Counter clear ECO on hsr_slice, trial on run S16
 We tried the release 1.1 counter clear as an ECO on hsr_slice before the
 real run. The trial read a copy of run S16's final slice database, with its
 SPEF, and ran at three threads under nice. Nothing was implemented again.
-The real run will start from the S15 databases that the change
-specification names (Delivery). S16's databases are byte-equal to those.
+The real run will start from the release 1.0.1 databases that the change
+specification names (Delivery). S16's slice is release 1.0's, which
+release 1.0.1 rebuilds without the mirroring step (Back end, Timing repair).
 
 Steps
 -----
