@@ -13,6 +13,22 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set report_dir $out_dir/backend_logs
+
+# CHAIN SUPPLIES
+# global_connect passes over dont_touch cells, so the port delay chains of
+# the placement (flow/place.tcl) had no supply pins on VDD and VSS, and
+# sign-off's grid check failed on all 3,536 of them (run S17). Their
+# dont_touch is lifted for the connection and set again.
+set chain_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match delay_chain_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend chain_insts $inst
+  }
+}
+global_connect
+foreach inst $chain_insts { $inst setDoNotTouch 1 }
+puts "chain supplies: [llength $chain_insts] cells connected"
 file mkdir $report_dir
 set clocks {clk ring_clk}
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt

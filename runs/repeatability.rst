@@ -119,3 +119,47 @@ CHAINS): HB4xp67 and HB2xp67 after each stamp input, HB4xp67 after each
 slice output into the east strip, FIRM and dont_touch. A first trial with
 one BUFx2 on the lanes (run W3) left about 400 of them below the routed
 round's 10 ps margin, so the lanes take HB4xp67.
+
+Run W4 built the top with the fix from its placement on, once on S16's
+slice views and once on X1's, with S16's hsr_coarse in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top built on
+     - Hold buffers, tree step
+     - Routed round hold buffers
+     - Wire after the round (um)
+     - Final wire (um)
+     - Setup, hold after the fix stage (ps)
+   * - S16's slice views
+     - 319
+     - 924
+     - 64,828
+     - 64,828
+     - +45.9, +7.9
+   * - X1's slice views
+     - 326
+     - 455
+     - 64,884
+     - 64,885
+     - +45.9, +3.3
+
+The two finals are 0.09% apart in wire and equal in setup, against 3.8%
+and 2.0 ps between S16 and X1. No hold buffer lands in the west strip in
+either tree step, where S16 had 2,213. The routed round still repairs
+different numbers of scan-shift paths into SI (781 and 468 endpoints under
+its 10 ps margin), each with a buffer beside its flop, which moves little
+wire. Hold is read here by the flow's own extraction; the record compares
+sign-off's figures.
+
+Both W4 tops ended their fix stage with one or two M3 spacing markers
+beside the west strip's strap stack at x 3.3 um, between VSS and a scan
+enable net (net5962, net5964) whose register (u_stamp_port.stamp_out[550])
+stands under the strap. The routed round lays the nets around its new
+cells again, and with their neighbours kept the router found no legal
+path for these, even run to its own end. The fix stage now lays the
+signal nets of every cell within 1.5 um of a remaining marker again with
+it. Tried on the routed round's database of W4 (S16's views), with ten of
+its 41 markers given to the step, it laid 288 nets again and the router
+then left no marker anywhere.
