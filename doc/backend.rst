@@ -403,10 +403,12 @@ dont_touch with the nets into it (flow/place.tcl, PORT DELAY CHAINS):
      - 36 ps
      - 646
 
-The chains leave the stamp inputs about 20 ps and the lanes at least 20 ps
-above the repair margins, and their setup has over 300 ps to spare. The
-repairs may still buffer a chain's output net, which they did not on the
-runs in the table of the run record (Repeatability).
+With the chains no hold buffer lands in the west strip at the tree step,
+and their setup has over 300 ps to spare. The routed round still repairs
+scan-shift paths into SI beside their flops, in numbers that follow the
+slices' views (781 and 468 endpoints in run W4), which moves little wire.
+The chain cells are dont_touch, which global_connect passes over, so the
+top's clock step connects their supply pins.
 
 Pin clearance
 ~~~~~~~~~~~~~

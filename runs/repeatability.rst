@@ -163,3 +163,58 @@ signal nets of every cell within 1.5 um of a remaining marker again with
 it. Tried on the routed round's database of W4 (S16's views), with ten of
 its 41 markers given to the step, it laid 288 nets again and the router
 then left no marker anywhere.
+
+Run S17
+-------
+
+S17 began as a clean ``make signoff`` of commit e37299c. The slice's routed
+round was killed for want of memory while the W4 runs and an ECO trial
+shared the machine, and make was started again in the same build at
+7bbb4fe, which adds the fix stage's wider clean-up. The top's sign-off then
+failed its grid and IR checks: global_connect passes over dont_touch cells,
+so the 1,768 chain cells had their 3,536 supply pins on no net. The top's
+clock step now connects them (commit 245f76e), and make was started once
+more, rebuilding the top from its floorplan, since the partitions' views
+had been written again. The figures below are from that last part. Every
+check passed but the record, which then held release 1.0's figures, and
+runs/signoff.csv now holds S17's from ``signoff run --record`` on its
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Wire (um)
+     - S15 wire (um)
+   * - hsr_slice
+     - +4.5
+     - +7.7
+     - 206,394
+     - 206,653
+   * - hsr_coarse
+     - +3.6
+     - +5.7
+     - 139,670
+     - 139,199
+   * - adige_hsr
+     - +71.0
+     - +10.3
+     - 65,111
+     - 66,806
+   * - adige_hsr_eco
+     - +64.4
+     - +10.3
+     - 66,719
+     - 68,364
+
+Flat timing on S17 passes in both modes at SS and FF: clk skew 79.7 ps at
+SS (556.4 to 636.1 ps) and 52.6 ps at FF, setup +4.49 ps, hold +7.75 ps,
+shift hold +13.76 ps at FF. The ECO revision adds or moves 0 of 9,904 of the
+top's cells (3 resized), and the planted 3.29% fails the count.
+
+Not run: a second clean ``make signoff`` at the commit that carries S17's
+record, which must pass against it and give S17's databases, and
+``signoff run --release`` at each level. Until then release 1.0.1 is a
+candidate, and the repeatability row stays in the pending list.

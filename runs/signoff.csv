@@ -2,19 +2,19 @@ name,figure,value
 adige_hsr,bench_cycles,3872
 adige_hsr,bench_latency_cycles,139
 adige_hsr,bench_stamp_rate_pct,100
-adige_hsr,cell_area_um2,1549.8
+adige_hsr,cell_area_um2,1476.44
 adige_hsr,core_area_um2,53928.7
 adige_hsr,die_area_um2,54110.9
 adige_hsr,excepted_endpoints,272
 adige_hsr,exceptions,9
-adige_hsr,hold_slack_ns,0.009555
+adige_hsr,hold_slack_ns,0.010271
 adige_hsr,max_delays_ns,0.909
 adige_hsr,period_ns,0.909
-adige_hsr,power_mw,269.159
-adige_hsr,setup_slack_ns,0.053415
+adige_hsr,power_mw,268.707
+adige_hsr,setup_slack_ns,0.071006
 adige_hsr,synth_cells,5664
 adige_hsr,timed_endpoints,14072
-adige_hsr,wire_length_um,66806.3
+adige_hsr,wire_length_um,65111.4
 adige_hsr_eco,bench_cycles,3872
 adige_hsr_eco,bench_latency_cycles,139
 adige_hsr_eco,bench_stamp_rate_pct,100

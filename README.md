@@ -9,45 +9,69 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-**Release 1.0 is commit 858919c.** Run S15 (runs/clean_signoff.rst) is
-`make signoff` from a clean clone of that commit, with build/ linked to an
-empty folder and HOME empty; it rebuilt every level of both revisions from
-the committed files, ran every own check and ended with "make signoff:
-passed". On its databases make's own sign-off runs and `signoff run
---release` at each level (an --out of its own each) give:
+**Release 1.0.1 is prepared and not yet released.** Its candidate is the
+commit that carries run S17's record (named in the next commit). It
+rebuilds release 1.0 with two changes that make its results the same on
+every machine and in every run:
 
-- hsr_slice: **SIGNOFF PASS**, setup +7.4 ps, hold +8.2 ps.
-- hsr_coarse: **SIGNOFF PASS**, setup +2.2 ps, hold +8.0 ps.
-- adige_hsr: **SIGNOFF PASS**, setup +53.4 ps, hold +9.6 ps.
-- adige_hsr_eco (the ECO revision): **SIGNOFF PASS**, setup +15.8 ps,
-  hold +9.5 ps, 0 router markers, 0 of 11,438 cells added or moved. Its
-  first release run stopped in signoff's mutant check on a bench script
-  that could not be started ("Text file busy"); the second passed.
-- Flat timing passes in both modes at SS and FF: clk skew **85.6 ps at
-  SS** (549.9 to 635.5 ps) and 62.5 ps at FF, setup +7.03 ps, hold +5.58
-  ps, annotation complete (1,594 drivers without parasitics, none with a
-  load). The target checks, four-state and scan shift simulations, the
-  cell count and every planted fault behave as they must.
+- The top's stamp inputs and the slices' outputs into the dispatcher get
+  fixed delay chains at their pins, placed before global placement, in
+  place of the hold buffers that repair legalized into the crowded strips.
+- optimize_mirroring is left out at every level, since its result varied
+  between runs of one input.
 
-Until S15, two clean runs of the same scripts gave different layouts, and
-the top's record failed between them: the port-register groups took their
-members in the order of their memory addresses, which the legalizer
-follows. Commit 858919c orders them by name. Run S16, a clean `make
-signoff` at commit dd402ca (which carries S15's record), passed every level
-again with every final database byte-equal to S15's. runs/signoff.csv
-holds S15's figures. Open (signoff/pending): the clocking budget at FF
-(flat skew 62.5 ps against the budget's 46, the 100 ps target met);
-mutants that survive signoff's draws, each with its argument; six bytes of
-the top's clock-tree database that differed between S15 and S16 before
-global routing made them equal again.
+Run S17 (runs/repeatability.rst) is `make signoff` from a clean clone of
+commit e37299c with build/ linked to an empty folder and HOME empty. It was
+resumed twice in its own build, at 7bbb4fe after the slice's routed round
+was killed for want of memory and at 245f76e after the top's delay chains
+were found without supply connections, and make rebuilt every stage whose
+scripts or inputs had changed. Its last part ended with "make signoff: failed" on the record alone, since
+runs/signoff.csv then held release 1.0's figures. runs/signoff.csv now holds
+S17's, recorded with `signoff run --record` on its databases:
+
+- hsr_slice: **SIGNOFF PASS**, setup +4.5 ps, hold +7.7 ps.
+- hsr_coarse: **SIGNOFF PASS**, setup +3.6 ps, hold +5.7 ps.
+- adige_hsr: **SIGNOFF PASS** in the recording run, setup +71.0 ps, hold
+  +10.3 ps, wire 65,111 um (66,806 in S15).
+- adige_hsr_eco: every check but the record passed in make's run, setup
+  +64.4 ps, hold +10.3 ps, wire 66,719 um, 0 of 9,904 cells added or moved
+  (3 resized); its recording run is listed in runs/repeatability.rst.
+- Flat timing passes in both modes at SS and FF: clk skew **79.7 ps at
+  SS** (556.4 to 636.1 ps) and 52.6 ps at FF, setup +4.49 ps, hold +7.75
+  ps. The target checks, four-state and scan shift simulations, the cell
+  count and every planted fault behave as they must.
+
+Not yet run: a second clean `make signoff` at the candidate commit, which
+must pass against this record and repeat S17's databases before 1.0.1 is
+released, and `signoff run --release` at each level.
+
+**Release 1.0** (commit 858919c, run S15) passed a clean `make signoff` on
+the machine that built it, and run S16 repeated it byte for byte. A clean
+`make signoff` of commit 702c776 on a second machine of the same kind
+(run X1) failed: the top and its ECO revision left the record by 3.8% of
+wire (69,353 against 66,806 um), with every other check passed. The
+slice's clock-tree stage had drawn the other of optimize_mirroring's two
+results, three cells flipped, and the top's hold repair then moved about
+400 buffers between its strips on a few ps of change in the slice's views.
+The top built here on X1's views repeats X1 to the last digit, and with the
+delay chains the top built on either machine's views lies within 0.09% of
+wire and equal in setup (run W4).
+
+Open (signoff/pending): mutants that survive signoff's draws, each with its
+argument; the skew budget at FF, whose views' error is not measured path
+by path; repeatability until the second clean run at the candidate commit. Release 1.1 (a ring write clears an event
+counter) is specified, reviewed, written as RTL and bench patches in
+eco/clear/ and tried as an ECO on one level (doc/counter_clear.rst,
+runs/clear_slice_trial.rst), and is not yet built.
 
 signoff/pending lists every open item.
 
-![Routed hsr_slice, run S15: five SRAMs along the north edge, the through lane along the south half](runs/images/hsr_slice_routed_small.png)
+![Routed hsr_slice, run S17, with the supply nets and M4 to M7 left out: five SRAMs along the north edge](runs/images/hsr_slice_routed_small.png)
 
 ## Targets and results
 
-Every row comes from run S15 (`make signoff` from a clean clone of commit
+The table gives release 1.0's figures, and release 1.0.1's stand above and
+in runs/repeatability.rst. Every row comes from run S15 (`make signoff` from a clean clone of commit
 858919c, and `signoff run --release` at each level on its databases), from
 signoff's reports unless a row names the project's own check; the top
 channels and layers rows come from runs R9 and F1, whose floorplan S15
