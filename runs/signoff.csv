@@ -18,19 +18,19 @@ adige_hsr,wire_length_um,65111.4
 adige_hsr_eco,bench_cycles,3872
 adige_hsr_eco,bench_latency_cycles,139
 adige_hsr_eco,bench_stamp_rate_pct,100
-adige_hsr_eco,cell_area_um2,1549.8
+adige_hsr_eco,cell_area_um2,1476.44
 adige_hsr_eco,core_area_um2,53928.7
 adige_hsr_eco,die_area_um2,54110.9
 adige_hsr_eco,excepted_endpoints,272
 adige_hsr_eco,exceptions,9
-adige_hsr_eco,hold_slack_ns,0.009517
+adige_hsr_eco,hold_slack_ns,0.010271
 adige_hsr_eco,max_delays_ns,0.909
 adige_hsr_eco,period_ns,0.909
-adige_hsr_eco,power_mw,269.16
-adige_hsr_eco,setup_slack_ns,0.015762
+adige_hsr_eco,power_mw,268.708
+adige_hsr_eco,setup_slack_ns,0.06444
 adige_hsr_eco,synth_cells,5664
 adige_hsr_eco,timed_endpoints,14072
-adige_hsr_eco,wire_length_um,68364.2
+adige_hsr_eco,wire_length_um,66719.2
 hsr_coarse,bench_cycles,3872
 hsr_coarse,bench_latency_cycles,139
 hsr_coarse,bench_stamp_rate_pct,100

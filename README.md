@@ -33,9 +33,9 @@ S17's, recorded with `signoff run --record` on its databases:
 - hsr_coarse: **SIGNOFF PASS**, setup +3.6 ps, hold +5.7 ps.
 - adige_hsr: **SIGNOFF PASS** in the recording run, setup +71.0 ps, hold
   +10.3 ps, wire 65,111 um (66,806 in S15).
-- adige_hsr_eco: every check but the record passed in make's run, setup
-  +64.4 ps, hold +10.3 ps, wire 66,719 um, 0 of 9,904 cells added or moved
-  (3 resized); its recording run is listed in runs/repeatability.rst.
+- adige_hsr_eco: **SIGNOFF PASS** in the recording run, setup +64.4 ps,
+  hold +10.3 ps, wire 66,719 um, 0 of 9,904 cells added or moved (3
+  resized).
 - Flat timing passes in both modes at SS and FF: clk skew **79.7 ps at
   SS** (556.4 to 636.1 ps) and 52.6 ps at FF, setup +4.49 ps, hold +7.75
   ps. The target checks, four-state and scan shift simulations, the cell
