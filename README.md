@@ -9,8 +9,8 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-**Release 1.0.1 is prepared and not yet released.** Its candidate is the
-commit that carries run S17's record (named in the next commit). It
+**Release 1.0.1 is prepared and not yet released.** Its candidate is commit
+ea741b6, which carries run S17's record. It
 rebuilds release 1.0 with two changes that make its results the same on
 every machine and in every run:
 
