@@ -237,13 +237,10 @@ sampled from p-3 to q+3 are lost. This window replaces the interface's
 sentence that ring bytes sampled while a ring reset lasts are lost.
 
 From p+4 to q+3 the request of the snapshot handshake is held at 0 and the
-ring_snapshot load is blocked. The last round before the reset started at
-p+1 to p+3, and the reset's change of the request, when the request was set,
-starts one more at p+4. The newest snapshot at q+3 was therefore taken
-between p+1 and p+5. acknowledge_sync is 0 again by p+6, before q+4 because
-ring_rst_n is low for at least four edges. At q+4 the ring side loads that
-snapshot, however long the reset has lasted, and starts a round, which loads
-at q+7. The 1.0 ring behaves in the same way.
+ring_snapshot load is blocked. A round in flight at p+4 ends with
+acknowledge_sync at 0 by p+6, before q+4 because ring_rst_n is low for at
+least four edges. At q+4 the ring side starts a new round, which loads at
+q+7, and every counter reads as 0 until that load, as in release 1.0.
 
 With the host rules kept (`Host rules`_), the resets give:
 
@@ -273,8 +270,7 @@ With the host rules kept (`Host rules`_), the resets give:
    * - A packet whose header is sampled at ring_in at q+4 or later
      - Served as usual, a clear included.
    * - A read whose header reaches the node from q+5 to q+7
-     - Returns the snapshot taken between p+1 and p+5, which can be from
-       before a clear made before the reset.
+     - Returns 0.
    * - A read whose header reaches the node at q+8 or later
      - Returns a count taken after q+4, and so after any clear made before
        the reset.
@@ -321,8 +317,8 @@ take an edge one cycle late.
        edges are counted from power-up.
      - p+4 is at the latest the sixth edge. It then comes before the rise of
        rst_n and before h (`Power-up`_).
-   * - A read that must see a clear made before a ring reset has its header
-       sampled at ring_in at the ninth rising edge of ring_clk after
+   * - A read that must return a count taken after a clear made before a ring
+       reset has its header sampled at ring_in at the ninth rising edge of ring_clk after
        ring_rst_n rises, or later.
      - q+7 is at the latest the ninth edge, and the header then reaches each
        node at q+8 or later (`Resets`_).
@@ -503,8 +499,8 @@ zero-delay simulation gives it.
    * - test=clear_ring_reset
      - Clears whose last byte reaches nodes 0, 1 and 5 at p+1 to p+5, with
        ring resets of four and of 200 edges. A clear takes effect only with
-       w at p+3 or earlier. Reads from q+5 to q+7 may return the count before
-       it, and reads from q+8 on return the count after it.
+       w at p+3 or earlier. Reads from q+5 to q+7 return 0, and reads from
+       q+8 on return the count after it.
    * - test=ring_reset_cut
      - Traffic to all nodes across both edges of ring resets of four to
        eight edges, with packets cut at each edge. No counter is cleared, the

@@ -176,9 +176,9 @@ Register ring
 -------------
 
 A packet is five bytes on consecutive ring_clk cycles with ring_in_valid high.
-Byte 0 is the header, bytes 1 to 4 the data, least significant byte first. A
-cycle with ring_in_valid low between bytes abandons the packet, and each node
-then waits for a new header. Bytes leave ring_out 8 ring_clk cycles after they
+Byte 0 is the header, bytes 1 to 4 the data, least significant byte first. A cycle with ring_in_valid low between bytes abandons the packet, and each node
+then waits for a new header. Bytes that a node passed before the gap leave as
+it served them (op 2 or 3, and a read's data bytes replaced). Bytes leave ring_out 8 ring_clk cycles after they
 enter, with ring_out_valid, in the same order and spacing.
 
 .. list-table::
@@ -260,7 +260,11 @@ leaves the ring as it entered.
 
 Registers not listed read as 0, writes to them and to counters change nothing,
 and only bit 0 of an enable register is stored. Counters are 32 bits, wrap,
-and are reset by the core reset. Enables are reset by the ring reset. The coarse
+and are reset by the core reset. A counter adds a stamp at the clk edge after
+the one that accepts it, a quad sent at the edge at which the receiver samples
+it, and every other event at the second clk edge after the advance edge that
+loads C3 (the counters of node 1), loads R3 (a pixel lost at the test),
+applies a kill, or loads the exit register (a quad dropped). Enables are reset by the ring reset. The coarse
 counters count only killer and killable quads with coverage: a conflict first,
 then a miss, then a cull. Such quads of a clear or poisoning stamp count as
 misses, or as conflicts when they meet one. The misses and conflicts are counted with the cull
@@ -292,6 +296,13 @@ r+4, the last one that disp_valid can show.
 Stamps accepted before r+4 are flushed and never sent. After the reset, tile
 updates are dropped for at least R_MAX cycles. A ring reset alone leaves the clk ports
 unaffected, and ring bytes sampled while it lasts are lost.
+
+Let q be the first or the second rising edge of ring_clk after ring_rst_n
+rises, since its synchronizer can take an edge one cycle late. After a ring
+reset, and so at power-up, a counter read whose header reaches the node at
+q+7 or earlier returns 0, and one whose header reaches it at q+8 or later
+returns a count taken after q+4. A node takes a byte sampled at ring_in at
+edge t at edge t+1+k, where k is the node's number.
 
 Requests that meet
 ------------------

@@ -107,7 +107,7 @@ Within a quad, and within a dispatch lane, the fields are:
    * - blend
      - [100]
      - [100]
-     - the quad blends
+     - the quad blends, or its draw has a colour channel masked off
    * - discard
      - [101]
      - [101]
@@ -161,12 +161,12 @@ Each quad falls in one class, from the stamp header and its own flags.
      - no
      - yes
    * - observer
-     - ztest and zfail_effects
+     - zfail_effects
      - no
      - no
      - yes
    * - untested
-     - no ztest
+     - no ztest, no zfail_effects
      - no
      - no
      - no
@@ -176,10 +176,12 @@ test on or any stencil operation other than keep, whether for a failing stencil
 test, a failing depth test or a pass. The field keeps its name.
 A killer therefore has no stencil test and writes no stencil, so once it passes
 the depth test it writes its depth and colour for certain, and an older pixel
-that it removes leaves no stencil result behind. A tested quad with stencil
-state is an observer. It is never culled or killed, because its stencil writes
-count even where it is hidden, and it never kills or records depth, because it
-can fail its own stencil test (DR-14).
+that it removes leaves no stencil result behind. A quad with stencil state is an observer, whatever its depth test. ztest
+covers LESS and LEQUAL only, and a draw that tests GREATER, GEQUAL, EQUAL or
+NOTEQUAL with stencil on still takes its depth-fail or depth-pass stencil
+operation by the stored depth. An observer is never culled or killed, because
+its stencil writes count even where it is hidden, and it never kills or
+records depth, because it can fail its own stencil test (DR-14).
 
 A killable or observer quad can make an older pixel's depth count in the
 result, through a depth write that a later killer then fails against, or
@@ -312,7 +314,8 @@ untested.
 A clear or poisoning stamp clears every valid flop at its read edge, and its own
 quads are never culled (they count as misses). A clear also increments the
 epoch at that edge, and every stamp from the clear onward carries the new
-epoch. A poisoning stamp loads the guard counter at that edge.
+epoch. A poisoning stamp, and a clear that brings the epoch from 63 to 0,
+load the guard counter at that edge.
 
 Tile updates are never stalled. An update sampled at rising edge u moves into
 the coarse unit at u+1 and is written at u+2 (the write edge) when all of these
@@ -323,7 +326,8 @@ edge wins. A stamp sees an update written before its read edge, and never one
 written at or after it.
 
 The guard counter is loaded with R_MAX + 139 (2,187) at every core reset edge
-and at a poisoning stamp's read edge, and counts down by one in every cycle with
+and at the read edge of a poisoning stamp or of a clear from epoch 63 to 0,
+and counts down by one in every cycle with
 advance. The receiver samples a poisoning stamp's quads 137 advances after its
 read edge, and the late-depth unit sends no update that misses a dispatched
 quad's depth more than R_MAX cycles after the receiver sampled that quad. An
@@ -332,8 +336,13 @@ edge u+1, which takes the last two advances of the load. Advances never
 outnumber cycles, so the guard drops tile updates until at least R_MAX cycles
 after the poisoning stamp's quads have left, however long the pipeline stalls,
 and for at least R_MAX cycles after a reset (DR-8, DR-13, DR-16).
-The interface allows fewer than 64 clears within R_MAX cycles, so a late update
-of an earlier frame cannot meet a reused epoch.
+An update of frame k, which carries epoch k mod 64, can arrive late until the
+guard's count after clear k+1 ends, by the same argument as for a poisoning
+stamp. The epoch register holds k mod 64 again only from clear k+64, and
+exactly one of the clears k+1 to k+64 brings the epoch from 63 to 0. That
+clear comes no earlier than clear k+1 and starts the guard, so every late
+update of frame k that meets its reused epoch is dropped, at any rate of
+clears and under any stall.
 
 Window slice
 ------------
@@ -390,7 +399,8 @@ i, with the kill enable set:
 
 With the kill enable clear, nothing is lost or killed, and killers still
 replace and take as above, and releases still happen. A quad without coverage, and an untested quad, reads
-and changes nothing in the scoreboard.
+and changes nothing in the scoreboard, apart from the invalidation by a clear
+or poisoning stamp, which every slice makes whatever its own quad's coverage.
 
 Each slot keeps own[3:0], the pixels that its quad owns now. A quad owns the
 pixels it takes, from its slot write. A kill of (slot O, pixel p) from entry i
@@ -450,7 +460,10 @@ packet format and the registers are in the interface description.
 Counters count on clk. Each node refreshes a ring-domain snapshot of its
 counters through a request and acknowledge handshake (one toggle each way,
 through two-flop synchronizers), and a read returns the snapshot at the
-header's arrival. Enables are written on ring_clk and reach clk through
+header's arrival. After a ring reset, and so at power-up, every counter reads
+as 0 until the first round that starts after the reset has loaded its
+snapshot, since the clk side's acknowledge and snapshot have no reset and can
+hold power-up values until then. Enables are written on ring_clk and reach clk through
 two-flop synchronizers.
 
 Clocks, resets and modes

@@ -133,10 +133,12 @@ module hsr_coarse
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       c1_quad[q] = c1_stamp[ST_QUAD0 + q*QUAD_BITS +: QUAD_BITS];
-      if (!c1_valid || !c1_ztest) begin
+      if (!c1_valid) begin
         c1_class[q] = CLASS_UNTESTED;
       end else if (c1_zfail_effects) begin
         c1_class[q] = CLASS_OBSERVER;
+      end else if (!c1_ztest) begin
+        c1_class[q] = CLASS_UNTESTED;
       end else if (c1_zwrite && !c1_quad[q][Q_BLEND] && !c1_quad[q][Q_DISCARD]) begin
         c1_class[q] = CLASS_KILLER;
       end else begin
@@ -219,8 +221,13 @@ module hsr_coarse
   logic [GUARD_BITS-1:0] guard;
   logic                  guard_load;
   logic                  guard_idle;       // guard is zero
+  logic                  epoch_wrap;       // a clear from epoch 63 to 0
 
-  assign guard_load = rst_l | (advance & c1_poison);
+  // Late updates of a frame can arrive until GUARD_LOAD advances after the
+  // clear that ends it, and its epoch comes round again only after a clear
+  // from 63 to 0. That clear starts the guard as well.
+  assign epoch_wrap = advance & c1_clear & (epoch == '1);
+  assign guard_load = rst_l | (advance & c1_poison) | epoch_wrap;
 
   always_comb begin
     epoch_next = epoch;

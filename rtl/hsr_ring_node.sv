@@ -93,6 +93,20 @@ module hsr_ring_node #(
     end
   end
 
+  // Counters read as 0 until the first round that starts after a ring reset
+  // has loaded its snapshot. The snapshot loaded before that can hold the
+  // counters' power-up values, because the acknowledge and the snapshot have
+  // no reset, and the first round after the reset always raises the request.
+  logic snapshot_valid;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      snapshot_valid <= 1'b0;
+    end else if (acknowledge_sync == request && request) begin
+      snapshot_valid <= 1'b1;
+    end
+  end
+
   // REGISTER MAP
   logic        enable_ring;
   logic [2:0]  header_register;
@@ -106,7 +120,7 @@ module hsr_ring_node #(
       register_value = {31'd0, enable_ring};
     end
     for (int k = 0; k < COUNTERS; k++) begin
-      if (32'(header_register) == k + 1) begin
+      if (snapshot_valid && 32'(header_register) == k + 1) begin
         register_value = ring_snapshot[k];
       end
     end

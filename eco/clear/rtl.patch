@@ -1,6 +1,5 @@
 Counter clear of release 1.1 in every ring node, by a ring write to a counter register.
 diff --git a/rtl/hsr_ring_node.sv b/rtl/hsr_ring_node.sv
-index 7072b6b..031a85e 100644
 --- a/rtl/hsr_ring_node.sv
 +++ b/rtl/hsr_ring_node.sv
 @@ -24,10 +24,11 @@ module hsr_ring_node #(
@@ -16,7 +15,7 @@ index 7072b6b..031a85e 100644
          count_low[k] <= '0;
          count_high[k] <= '0;
          carry_pending[k] <= 1'b0;
-@@ -148,6 +149,56 @@ module hsr_ring_node #(
+@@ -162,6 +163,56 @@ module hsr_ring_node #(
      end
    end
  
