@@ -19,12 +19,15 @@ sdc = ["flow/sdc/adige_hsr_shift.sdc"]
 
 # BENCH
 # design.json holds the twelve runs that the bench allows, so
-# guard_boundary, the test of the guard load of DR-16, runs here as an extra
-# bench. It passes on the current RTL.
+# guard_boundary (the guard load of DR-16), stencil_release, epoch_wrap and
+# power_up run here as extra benches. power_up starts from a random power-up
+# state, and seed 56 gives one in which the node's snapshot holds the
+# counters' power-up values before the ring reset.
 [[extra_bench]]
 top = "adige_hsr_tb"
 files = ["tb/hsr_tb_pkg.sv", "tb/adige_hsr_tb.sv"]
-plusargs = ["+test=guard_boundary"]
+plusargs = ["+test=guard_boundary", "+test=stencil_release", "+test=epoch_wrap",
+            "+test=power_up +seed=56 +verilator+rand+reset+2 +verilator+seed+56"]
 
 # MACROS
 [[macro]]

@@ -31,7 +31,8 @@ reason = "the ECO revision moves the tile-update bus, in its order, from the nor
 [[extra_bench]]
 top = "adige_hsr_tb"
 files = ["tb/hsr_tb_pkg.sv", "tb/adige_hsr_tb.sv"]
-plusargs = ["+test=guard_boundary"]
+plusargs = ["+test=guard_boundary", "+test=stencil_release", "+test=epoch_wrap",
+            "+test=power_up +seed=56 +verilator+rand+reset+2 +verilator+seed+56"]
 
 # MACROS
 [[macro]]

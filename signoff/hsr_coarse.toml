@@ -28,7 +28,8 @@ top = "adige_hsr_tb"
 files = ["rtl/hsr_slice_scoreboard.sv", "rtl/hsr_slice_window.sv", "rtl/hsr_slice.sv", "rtl/hsr_reset_sync.sv",
          "rtl/hsr_stamp_port.sv", "rtl/hsr_top_tile_port.sv", "rtl/hsr_dispatcher.sv", "rtl/hsr_credit_unit.sv",
          "rtl/hsr_ring_master.sv", "rtl/adige_hsr.sv", "tb/hsr_tb_pkg.sv", "tb/adige_hsr_tb.sv"]
-plusargs = ["+test=backpressure +seed=11", "+test=same_position +seed=7", "+test=carry_snapshot", "+test=miss_count"]
+plusargs = ["+test=backpressure +seed=11", "+test=same_position +seed=7", "+test=carry_snapshot", "+test=miss_count", "+test=stencil_release", "+test=epoch_wrap",
+            "+test=power_up +seed=56 +verilator+rand+reset+2 +verilator+seed+56"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -25,7 +25,8 @@ top = "adige_hsr_tb"
 files = ["rtl/hsr_coarse_tile_valid.sv", "rtl/hsr_coarse.sv", "rtl/hsr_reset_sync.sv", "rtl/hsr_stamp_port.sv",
          "rtl/hsr_top_tile_port.sv", "rtl/hsr_dispatcher.sv", "rtl/hsr_credit_unit.sv", "rtl/hsr_ring_master.sv",
          "rtl/adige_hsr.sv", "tb/hsr_tb_pkg.sv", "tb/adige_hsr_tb.sv"]
-plusargs = ["+test=long_count", "+test=owner_pairs", "+test=carry_snapshot"]
+plusargs = ["+test=long_count", "+test=owner_pairs", "+test=carry_snapshot", "+test=stencil_release", "+test=epoch_wrap",
+            "+test=power_up +seed=56 +verilator+rand+reset+2 +verilator+seed+56"]
 
 [[macro]]
 name = "fakeregfile_128x64"

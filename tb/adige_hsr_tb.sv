@@ -5,8 +5,8 @@ module adige_hsr_tb;
   import hsr_tb_pkg::*;
 
   // PORTS
-  logic                   clk;
-  logic                   ring_clk;
+  logic                   clk = 1'b0;           // set here, so a random start makes no edge at time 0
+  logic                   ring_clk = 1'b0;
   logic                   rst_n;
   logic                   ring_rst_n;
   logic                   stamp_valid;
@@ -2059,6 +2059,264 @@ module adige_hsr_tb;
     if (!env.model.quads_missed[20] || !env.model.pixels_killed[0][20]) fail("miss_count: bit 20 never set");
   endtask
 
+  // STENCIL DRAWS WITHOUT ZTEST (DR-12, DR-14)
+  // Killer K1 at 0x300000, a stencil draw U that tests GREATER, GEQUAL or
+  // EQUAL and therefore comes with zfail_effects and no ztest, and a nearer
+  // killer K2 at 0x200000, all at one position. U counts depth failures, so
+  // its stencil result follows K1's depth, and K1 keeps every pixel that U
+  // covers. A U with depth writes is also a poisoning stamp, and K1 keeps all.
+  task automatic stencil_release_case(int x, int y, depth_function_e depth_function, logic [23:0] middle_depth,
+                                      logic [3:0] middle_coverage, bit middle_zwrite, int to_middle, int to_killer);
+    StampRecord older;
+    StampRecord middle;
+    StampRecord killer;
+    stencil_t   counting;
+    string      what;
+
+    what = $sformatf("stencil_release at (%0d,%0d)", x, y);
+    older = stamp(x, y, KIND_KILLER, 24'h30_0000);
+    middle = stamp(x, y, KIND_UNTESTED, middle_depth, middle_coverage);
+    middle.stamp.zwrite = middle_zwrite;
+    middle.depth_function = depth_function;
+    counting = '0;
+    counting.zfail_op = INCREMENT;
+    env.generator.set_stencil(middle, counting);
+    killer = stamp(x, y, KIND_KILLER, 24'h20_0000);
+
+    settle();
+    env.generator.push(older);
+    env.generator.bubbles(to_middle - 1);
+    env.generator.push(middle);
+    env.generator.bubbles(to_killer - 1);
+    env.generator.push(killer);
+    wait_items();
+    settle();
+
+    if (middle.stamp.ztest || !middle.stamp.zfail_effects || quad_class(middle.stamp, 0) != OBSERVER) begin
+      fail($sformatf("%s: U is not an observer without ztest", what));
+    end
+    if (middle.accept_cycle - older.accept_cycle != to_middle || killer.accept_cycle - middle.accept_cycle != to_killer) begin
+      fail($sformatf("%s: K1, U and K2 accepted at cycles %0d, %0d and %0d", what, older.accept_cycle,
+                     middle.accept_cycle, killer.accept_cycle));
+    end
+    expect_received(older, middle_zwrite ? 4'hf : middle_coverage, what);
+    expect_received(middle, middle_coverage, what);
+    expect_received(killer, 4'hf, what);
+  endtask
+
+  task automatic test_stencil_release();
+    int released;
+    int blocked;
+
+    released = env.model.seen("release");
+    blocked = env.model.seen("kill_after_release");
+
+    // U's depth test, depth, coverage and zwrite, then advances to U and to K2
+    stencil_release_case(140, 90, GREATER, 24'h40_0000, 4'hf, 0, 1, 1);
+    stencil_release_case(141, 90, GREATER, 24'h40_0000, 4'hf, 1, 1, 1);
+    stencil_release_case(142, 90, GEQUAL, 24'h40_0000, 4'b0110, 0, 1, 1);
+    stencil_release_case(143, 90, EQUAL, 24'h30_0000, 4'b1001, 0, 1, 1);
+    stencil_release_case(144, 90, GREATER, 24'h40_0000, 4'b0001, 1, 2, 3);
+    stencil_release_case(145, 90, GEQUAL, 24'h40_0000, 4'b0100, 0, 2, 3);
+    stencil_release_case(146, 90, GREATER, 24'h40_0000, 4'hf, 0, 1, 125);
+    expect_events("stencil_release", "release", released, 16 + 8 + 8 + 4 + 16);
+    expect_events("stencil_release", "kill_after_release", blocked, 16 + 8 + 8 + 4 + 16);
+  endtask
+
+  // EPOCH WRAP (DR-8)
+  // Tile T is filled at 0x100000 in frame e, and 64 clears bring the epoch
+  // register round to e. An update of T made in frame e then arrives, and a
+  // killer at 0x800000 follows it on T. The clear from 63 to 0 has loaded the
+  // guard, so the update is dropped, the killer misses and is sent.
+  localparam int WRAP_CLEARS = 64;
+
+  function automatic StampRecord wrap_clear(logic [3:0] coverage);
+    StampRecord record;
+    record = stamp(320, 300, KIND_CLEAR, 24'h10_0000, coverage);
+    record.stamp.ztest = 0;
+    record.stamp.zwrite = 0;
+    return record;
+  endfunction
+
+  task automatic wrap_frame(int tile_x, int tile_y, output tile_update_t update);
+    while (env.model.guard > 0) @(posedge clk);
+    fill_tile(tile_x, tile_y, 24'h10_0000);
+    wait_items();
+    settle();
+    update = truthful(tile_x, tile_y);
+    if (update.zfar != 24'h10_0000 || update.epoch != env.model.epoch) fail("epoch_wrap: tile fill not dispatched");
+    phase($sformatf("tile (%0d,%0d) at epoch %0d", tile_x, tile_y, update.epoch));
+  endtask
+
+  function automatic int wrap_offset(int k);
+    return 2060 * k / (WRAP_CLEARS - 1);
+  endfunction
+
+  // No stalls. The clears follow C1 at floor(2060 k / 63) cycles, the update
+  // arrives R_MAX + 138 cycles after C1 and the killer six cycles later.
+  task automatic epoch_wrap_full_rate(int tile_x, int tile_y);
+    StampRecord   clears [$];
+    StampRecord   probe;
+    tile_update_t update;
+    int           guarded;
+    int           late;
+
+    wrap_frame(tile_x, tile_y, update);
+    guarded = env.model.seen("update_guarded");
+    late = LATENCY + R_MAX - 1;
+    for (int k = 0; k < WRAP_CLEARS; k++) begin
+      clears.push_back(wrap_clear(k == 0 ? 4'hf : 4'h0));
+      if (k > 0) env.generator.bubbles(wrap_offset(k) - wrap_offset(k - 1) - 1);
+      env.generator.push(clears[k]);
+    end
+    env.generator.attach(clears[0], late, update);
+    env.generator.bubbles(late + 6 - wrap_offset(WRAP_CLEARS - 1) - 1);
+    probe = stamp(tile_x * 4 + 1, tile_y * 4 + 2, KIND_KILLER, 24'h80_0000);
+    env.generator.push(probe);
+    wait_items();
+    settle();
+
+    for (int k = 1; k < WRAP_CLEARS; k++) begin
+      if (clears[k].accept_cycle - clears[0].accept_cycle != wrap_offset(k)) begin
+        fail($sformatf("epoch_wrap: clear %0d accepted %0d cycles after the first, not %0d", k,
+                       clears[k].accept_cycle - clears[0].accept_cycle, wrap_offset(k)));
+      end
+    end
+    if (probe.accept_cycle - clears[0].accept_cycle != late + 6) fail("epoch_wrap: the killer came off its cycle");
+    expect_events("epoch wrap at full rate", "update_guarded", guarded, 1);
+    expect_received(probe, 4'hf, "epoch wrap at full rate, killer behind the old zfar");
+  endtask
+
+  // Lanes full of covered quads and one credit a lane back every 34 cycles,
+  // so the 64 clears take one advance each and the guard barely counts.
+  task automatic epoch_wrap_stalled(int tile_x, int tile_y);
+    StampRecord   clears [$];
+    StampRecord   probe;
+    tile_update_t update;
+    int           guarded;
+    int           span;
+
+    wrap_frame(tile_x, tile_y, update);
+    guarded = env.model.seen("update_guarded");
+    env.receiver.spacing = 34;
+    for (int k = 0; k < LATENCY + 30; k++) begin
+      env.generator.push(stamp(800 + k % 64, 900 + k / 64, KIND_UNTESTED, 24'h50_0000));
+    end
+    for (int k = 0; k < WRAP_CLEARS; k++) begin
+      clears.push_back(wrap_clear(k == 0 ? 4'hf : 4'h0));
+      env.generator.push(clears[k]);
+    end
+    wait_items();
+    while (env.model.advances < clears[WRAP_CLEARS - 1].accepted + 2) @(posedge clk);
+    env.update_at[env.cycle + 2] = update;
+    cycles(8);
+    probe = stamp(tile_x * 4 + 2, tile_y * 4 + 1, KIND_KILLER, 24'h80_0000);
+    env.generator.push(probe);
+    wait_items();
+    while (env.model.advances < probe.accepted + 2) @(posedge clk);
+    env.receiver.spacing = 0;
+    settle();
+
+    span = clears[WRAP_CLEARS - 1].accept_cycle - clears[0].accept_cycle;
+    phase($sformatf("64 clears accepted over %0d cycles", span));
+    if (span < 60 * 34 || span > 2300) fail("epoch_wrap: the clears were not held at one credit in 34 cycles");
+    expect_events("epoch wrap with stalls", "update_guarded", guarded, 1);
+    expect_received(probe, 4'hf, "epoch wrap with stalls, killer behind the old zfar");
+  endtask
+
+  task automatic test_epoch_wrap();
+    int wraps;
+    cycle_limit = 24000;
+    wraps = env.model.seen("epoch_wrap");
+    epoch_wrap_full_rate(26, 6);
+    epoch_wrap_stalled(27, 6);
+    expect_events("epoch_wrap", "epoch_wrap", wraps, 2);
+  endtask
+
+  // POWER-UP
+  // Meant to run with +verilator+rand+reset+2, so that every register starts
+  // from a random value, the clk side of each snapshot handshake included.
+  // ring_rst_n rises after the sixth rising edge of ring_clk and rst_n eight
+  // clk edges later. A read of node 0 register 1 goes out at the sixth edge
+  // after the rise (its header reaches node 0 at q+6), and every other
+  // counter register right behind it.
+  task automatic power_up_start();
+    env.reset_left = 1 << 20;
+    env.ring.gap(1);
+    env.ring.send({2'd0, 3'd0, 3'd1}, 32'h0000_0000);
+    env.ring.read(0, 2);
+    for (int index = 1; index < 4; index++) env.ring.read(1, index);
+    for (int node = 2; node < 6; node++) begin
+      for (int index = 1; index < 3; index++) env.ring.read(node, index);
+    end
+    fork
+      begin
+        @(posedge ring_rst_n);
+        repeat (8) @(posedge clk);
+        env.reset_left = 0;
+      end
+    join_none
+  endtask
+
+  // Ring reset of 20 edges with two killers at a new position sent during
+  // it, so every count but culls and conflicts moves past the snapshot taken
+  // before it. The header is sampled at ring_in at q+4+lead. These reads give
+  // the window a nonzero count to hide, which power-up cannot: the core reset
+  // has zeroed every counter before the last handshake toggle ahead of q.
+  task automatic ring_reset_read(int node, int index, int lead, int round);
+    ring_wait();
+    env.ring.reset_left = 20;
+    env.generator.push(stamp(600 + round, 700, KIND_KILLER, 24'h30_0000));
+    env.generator.push(stamp(600 + round, 700, KIND_KILLER, 24'h20_0000));
+    env.ring.gap(lead);
+    env.ring.read(node, index);
+    ring_wait();
+  endtask
+
+  task automatic test_power_up();
+    int baseline;
+    int round;
+
+    cycle_limit = 40000;
+    ring_wait();
+    expect_events("power_up, first read", "read_before_snapshot", 0, 1);
+    if (env.model.stamps_accepted != 0) fail("power_up: stamps accepted before the first read");
+
+    // traffic past the reset guard, so that culls and conflicts count too
+    phase("traffic");
+    region(32, 32, 16, 8);
+    mix(70, 4, 4, 6, 0, 4, 0, 0);
+    env.generator.scan_percent = 70;
+    env.generator.full_percent = 90;
+    env.generator.offer_percent = 90;
+    env.receiver.delay_high = 3;
+    env.update_percent = 10;
+    env.generator.random_on = 1;
+    while (env.model.guard > 0) @(posedge clk);
+    cycles(800);
+    read_counters();
+    require("cull", 1);
+    require("conflict", 1);
+    require("kill", 1);
+
+    // each read at q+5 to q+7 at its node, and the first position after
+    phase("ring resets");
+    baseline = env.model.seen("read_before_snapshot");
+    round = 0;
+    for (int node = 0; node < 6; node++) begin
+      for (int index = 1; index <= (node == 1 ? 3 : 2); index++) begin
+        for (int lead = 0; lead < 4; lead++) begin
+          if (lead == 0 || node + lead <= 3) begin
+            ring_reset_read(node, index, lead, round);
+            round++;
+          end
+        end
+      end
+    end
+    expect_events("power_up, ring resets", "read_before_snapshot", baseline, 14);
+    read_counters();
+  endtask
+
   // RUN
   initial begin
     clk = 0;
@@ -2086,6 +2344,7 @@ module adige_hsr_tb;
     env = new(seed);
     env.reset_left = 80;
     env.ring.reset_left = 5;
+    if (test == "power_up") power_up_start();
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;
@@ -2117,6 +2376,9 @@ module adige_hsr_tb;
       "owner_pairs":     test_owner_pairs();
       "carry_snapshot":  test_carry_snapshot();
       "miss_count":      test_miss_count();
+      "stencil_release": test_stencil_release();
+      "epoch_wrap":      test_epoch_wrap();
+      "power_up":        test_power_up();
       default:           fail($sformatf("unknown test '%s'", test));
     endcase
 

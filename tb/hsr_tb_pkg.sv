@@ -55,6 +55,9 @@ package hsr_tb_pkg;
 
   typedef enum logic [1:0] {KEEP, REPLACE, INCREMENT, INVERT} stencil_op_e;
 
+  // Depth test of a draw without ztest, which covers LESS and LEQUAL only
+  typedef enum logic [2:0] {ALWAYS, GREATER, GEQUAL, EQUAL, NOTEQUAL} depth_function_e;
+
   typedef struct packed {
     bit          test;                       // passes where stencil[7:0] differs from the reference
     logic [7:0]  reference_value;
@@ -64,12 +67,13 @@ package hsr_tb_pkg;
   } stencil_t;
 
   typedef struct packed {
-    bit       ztest;
-    bit       zwrite;
-    bit       less_equal;
-    stencil_t stencil;
-    int       accepted;
-    int       accept_cycle;
+    bit              ztest;
+    bit              zwrite;
+    bit              less_equal;
+    depth_function_e depth_function;
+    stencil_t        stencil;
+    int              accepted;
+    int              accept_cycle;
   } draw_state_t;
 
   typedef struct packed {
@@ -96,9 +100,11 @@ package hsr_tb_pkg;
   endfunction
 
   // CLASSES AND ADDRESSES
+  // A stencil draw is an observer whatever its depth test, since its stencil
+  // result follows the stored depth under GREATER or EQUAL as well.
   function automatic quad_class_e quad_class(stamp_t stamp, int q);
-    if (!stamp.ztest) return UNTESTED;
     if (stamp.zfail_effects) return OBSERVER;
+    if (!stamp.ztest) return UNTESTED;
     if (stamp.zwrite && !stamp.quad[q].blend && !stamp.quad[q].discard) return KILLER;
     return KILLABLE;
   endfunction
@@ -208,6 +214,7 @@ package hsr_tb_pkg;
     stamp_t          stamp;
     bit              bubble;
     bit              less_equal;             // depth function LEQUAL, else LESS
+    depth_function_e depth_function;         // used without ztest
     int              seq;
     int              accepted;               // advance count of the accept edge
     int              accept_cycle;
@@ -223,6 +230,7 @@ package hsr_tb_pkg;
       stamp = '0;
       bubble = 0;
       less_equal = 0;
+      depth_function = ALWAYS;
       seq = 0;
       accepted = -1;
       accept_cycle = -1;
@@ -366,6 +374,7 @@ package hsr_tb_pkg;
       bit          inputs_ignored;
       bit          write_ok;
       bit          invalidate;
+      bit          wrap;
       bit          decision_now;
       logic [3:0]  give_back;
       StampRecord  reading;
@@ -430,8 +439,12 @@ package hsr_tb_pkg;
       if (invalidate) begin
         for (int t = 0; t < TILES; t++) tile_valid[t] = 0;
       end
+      // A clear from epoch 63 to 0 loads the guard like a poisoning stamp, so
+      // that a late update of the frame 64 clears back is never written.
+      wrap = reading != null && reading.stamp.clear && epoch == '1;
+      if (wrap) note("epoch_wrap");
       if (reading != null && reading.stamp.clear) epoch = epoch + 1;
-      if (reading != null && poisons(reading.stamp)) begin
+      if (reading != null && (poisons(reading.stamp) || wrap)) begin
         guard = GUARD_LOAD;
         guard_loaded = cycle;
       end else if (ready && guard > 0) begin
@@ -603,7 +616,10 @@ package hsr_tb_pkg;
 
       for (int p = 0; p < 4; p++) begin
         if (coverage[p]) begin
-          if (sb_pixel_valid[s][i][p] && kind != KILLER) release_pixel(s, sb_owner[s][i][p], p, record.accepted);
+          if (sb_pixel_valid[s][i][p] && kind != KILLER) begin
+            if (!stamp.ztest) note("release_without_ztest");
+            release_pixel(s, sb_owner[s][i][p], p, record.accepted);
+          end
           if (!sb_pixel_valid[s][i][p]) begin
             if (kind == KILLER) begin
               sb_pixel_valid[s][i][p] = 1;
@@ -682,6 +698,16 @@ package hsr_tb_pkg;
     return hash[p*4+3 +: 2] == 2'b00;
   endfunction
 
+  function automatic bit depth_passes(depth_function_e depth_function, logic [23:0] depth, logic [23:0] stored);
+    case (depth_function)
+      GREATER:  return depth > stored;
+      GEQUAL:   return depth >= stored;
+      EQUAL:    return depth == stored;
+      NOTEQUAL: return depth != stored;
+      default:  return 1;
+    endcase
+  endfunction
+
   class DepthBuffer;
     pixel_t pixels [int];
 
@@ -718,9 +744,8 @@ package hsr_tb_pkg;
             pixels[key] = pixel;
             continue;
           end
-          if (!state.ztest) pass = 1;
-          else if (state.less_equal) pass = quad.depth[p] <= pixel.depth;
-          else pass = quad.depth[p] < pixel.depth;
+          if (state.ztest) pass = state.less_equal ? quad.depth[p] <= pixel.depth : quad.depth[p] < pixel.depth;
+          else pass = depth_passes(state.depth_function, quad.depth[p], pixel.depth);
           if (pass) begin
             if (state.zwrite) pixel.depth = quad.depth[p];
             pixel.colour = quad.blend ? blend_colour(pixel.colour, quad.handle) : quad.handle;
@@ -778,6 +803,7 @@ package hsr_tb_pkg;
       state.ztest = record.stamp.ztest;
       state.zwrite = record.stamp.zwrite;
       state.less_equal = record.less_equal;
+      state.depth_function = record.depth_function;
       state.stencil = record.stencil;
       state.accepted = record.accepted;
       state.accept_cycle = record.accept_cycle;
@@ -873,6 +899,7 @@ package hsr_tb_pkg;
     int granted;                             // credits returned and not yet used
     int hold_until;
     int release_at;                          // cycle of one return despite the hold
+    int last_return;
   endclass
 
   class Receiver;
@@ -885,6 +912,7 @@ package hsr_tb_pkg;
     bit          noise;                      // pulse credit_return while returns are ignored
     int          capacity;                   // buffers of each lane, taken at each reset
     int          first_return;               // edges from h to the first return
+    int          spacing;                    // least cycles between returns on a lane
     logic [3:0]  coverage_of [logic [31:0]];
     int          received;
     int          noise_pulses;
@@ -896,7 +924,9 @@ package hsr_tb_pkg;
         lane[l].granted = 0;
         lane[l].hold_until = 0;
         lane[l].release_at = -1;
+        lane[l].last_return = 0;
       end
+      spacing = 0;
       delay_low = 0;
       delay_high = 0;
       long_percent = 0;
@@ -931,8 +961,9 @@ package hsr_tb_pkg;
       for (int l = 0; l < 4; l++) begin
         if (!reset_history[0] && (cycle >= lane[l].hold_until || cycle == lane[l].release_at)
             && lane[l].free_at.size() > 0
-            && lane[l].free_at[0] <= cycle) begin
+            && lane[l].free_at[0] <= cycle && cycle >= lane[l].last_return + spacing) begin
           void'(lane[l].free_at.pop_front());
+          lane[l].last_return = cycle;
           lane[l].granted++;
           pulse[l] = 1;
         end else if (noise && ignored && rng.chance(60)) begin
@@ -1046,7 +1077,10 @@ package hsr_tb_pkg;
         KIND_BLEND:    begin record.stamp.ztest = 1; record.stamp.zwrite = 1; end
         KIND_DISCARD:  begin record.stamp.ztest = 1; record.stamp.zwrite = 1; end
         KIND_NOWRITE:  begin record.stamp.ztest = 1; end
-        KIND_UNTESTED: begin if (rng.chance(30)) record.stencil = drawn_stencil(seq, 0); end
+        KIND_UNTESTED: begin
+          if (rng.chance(30)) record.stencil = drawn_stencil(seq, 0);
+          record.depth_function = drawn_function(seq);
+        end
         KIND_ZFAIL:    begin record.stamp.ztest = 1; record.stencil = drawn_stencil(seq, 1); record.stamp.zwrite = rng.chance(50); end
         KIND_POISON:   begin record.stamp.zwrite = 1; end
         KIND_CLEAR:    begin record.stamp.clear = 1; record.stamp.ztest = 1; record.stamp.zwrite = 1; end
@@ -1082,6 +1116,14 @@ package hsr_tb_pkg;
       stencil.zfail_op = count_zfail ? INCREMENT : stencil_op_e'(hash[28:27]);
       if (!stencil_on(stencil)) stencil.test = 1;
       return stencil;
+    endfunction
+
+    // Depth test of a draw without ztest, hashed like its stencil state.
+    function depth_function_e drawn_function(int number);
+      logic [31:0] hash;
+      hash = 32'(number) * 32'h9e37_79b1;
+      hash = hash ^ (hash >> 16);
+      return depth_function_e'(3'(hash[30:28] % 3'd5));
     endfunction
 
     function void push(StampRecord record);
@@ -1310,6 +1352,13 @@ package hsr_tb_pkg;
       else model.kill_enable[number-2] = data[0];
     endfunction
 
+    // A header sampled at ring_in at step t reaches node k at t+1+k. Until the
+    // first snapshot round after a ring reset has loaded, at q+7, the node
+    // reads every counter as 0.
+    function bit before_snapshot(int number);
+      return reset_end >= 0 && cycle + 1 + number <= reset_end + 7;
+    endfunction
+
     // What every node does to the stream, seen from the input.
     function ring_byte_t transform(logic [7:0] data, bit counting);
       ring_byte_t result;
@@ -1324,6 +1373,12 @@ package hsr_tb_pkg;
         serving = (op == 2'd0 || op == 2'd1) && node <= 3'd5;
         if (serving) result.data[7] = 1'b1;
         if (serving && op == 2'd0) response = value_of(int'(node), int'(register), response_care);
+        if (serving && op == 2'd0 && register != 3'd0 && before_snapshot(int'(node))) begin
+          response = '0;
+          response_care = 1;
+          counting = 0;
+          model.note("read_before_snapshot");
+        end
         if (serving && op == 2'd0 && counting) begin
           response_care = 0;
           counting_header[cycle] = data;
