@@ -189,13 +189,22 @@ module hsr_ring_node_clear_tb;
   logic [31:0] read_bytes;
   int          read_bytes_taken;
   int          reads_checked = 0;
-  int          read_classes [3];                // before, either, after
+  int          read_classes [4];                // before, either, after, zero after a ring reset
+  bit          ring_rst_before = 1'b1;          // ring_rst at the previous ring edge
+  int          ring_reset_end = -1000;          // first ring edge with ring_rst low, q+4 in the top
+  int          ring_reset_end_time = 0;
 
   function automatic bit own_counter(logic [7:0] header);
     return header[5:3] == 3'(NODE) && header[2:0] >= 3'd1 && 32'(header[2:0]) <= COUNTERS;
   endfunction
 
   always @(posedge ring_clk) begin
+    if (!ring_rst && ring_rst_before) begin
+      ring_reset_end = ring_count;
+      ring_reset_end_time = $time;
+    end
+    ring_rst_before = ring_rst;
+
     expect_valid = !ring_rst && ring_in_valid;
     expect_kind = 0;
     expect_data = ring_in_data;
@@ -261,10 +270,13 @@ module hsr_ring_node_clear_tb;
   // READ CHECK
   // A read must return a count that the model held after some clk edge in
   // the 16 ring_clk cycles before its header, and one from the side of the
-  // last clear that v - w gives.
+  // last clear that v - w gives. After a ring reset it returns 0 until the
+  // first snapshot round has loaded, up to the third edge after ring_rst
+  // falls (q+7 in the top), and from then on a count taken after the fall.
   task automatic check_read(int register, logic [31:0] value, int v, int v_time);
     int  k;
     int  first;
+    int  reset_first;
     int  gap;
     bit  earlier;
     bit  later;
@@ -279,7 +291,17 @@ module hsr_ring_node_clear_tb;
     end
 
     k = register - 1;
+    if (v <= ring_reset_end + 3) begin
+      reads_checked++;
+      check(value === 32'd0, $sformatf("read of counter %0d (%0h) at %0d edges after ring_rst fell returns 0", k, value,
+                                       v - ring_reset_end));
+      read_classes[3]++;
+      return;
+    end
+
     first = (v_time - 16 * RING_PERIOD - CLK_OFFSET) / CLK_PERIOD - 1;
+    reset_first = (ring_reset_end_time - CLK_OFFSET) / CLK_PERIOD;
+    if (first < reset_first) first = reset_first;
     if (first < 0) first = 0;
     earlier = 1'b0;
     later = 1'b0;
@@ -519,6 +541,23 @@ module hsr_ring_node_clear_tb;
     idle(10);
     check(clears_done == 1, "the clear sent again after the ring reset takes effect");
 
+    // Reads from the first to the fifth edge with ring_rst low, each after a
+    // clear that the node takes one edge before the reset
+    $display("reads after a ring reset");
+    clears_done = 0;
+    for (int lead = 0; lead <= 4; lead++) begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        idle(12);
+        clear(k);
+        repeat (4) slot(1'b0, 8'($urandom), 1'b1);
+        idle(lead);
+        read(k);
+      end
+    end
+    idle(10);
+    check(clears_done == 5 * COUNTERS, "clears taken one edge before a ring reset take effect");
+    check(read_classes[3] == 4 * COUNTERS, "reads up to three edges after the ring reset return 0");
+
     // Core resets over the clear edge, with the toggle at each value, and
     // one ending just before it
     $display("core resets");
@@ -539,8 +578,8 @@ module hsr_ring_node_clear_tb;
     for (int k = 0; k < COUNTERS; k++) read(k);
     idle(20);
 
-    $display("%0d clears, %0d reads checked (%0d before, %0d either, %0d after the clear)",
-             clears_total, reads_checked, read_classes[0], read_classes[1], read_classes[2]);
+    $display("%0d clears, %0d reads checked (%0d before, %0d either, %0d after the clear, %0d zero after a ring reset)",
+             clears_total, reads_checked, read_classes[0], read_classes[1], read_classes[2], read_classes[3]);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
