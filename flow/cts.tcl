@@ -218,8 +218,10 @@ puts [format "balance: %d trunk buffers out, %d nets padded with %d buffers, fre
 # CLOCK SLEW
 # Leaf nets whose farthest registers read over 62 ps at SS are split
 # (split_slow_clock_nets in common.tcl), ahead of the SRAM taps, which
-# read the registers' mean.
-puts "clock slew: [split_slow_clock_nets 62.0] nets split"
+# read the registers' mean. Only register pins count: a split of a trunk
+# net puts whole subtrees behind the new buffer after the balance step, and
+# in run S19 that left 1,800 window registers about 80 ps late.
+puts "clock slew: [split_slow_clock_nets 62.0 3 * {estimate_parasitics -placement} 0 1] nets split"
 
 # SRAM BRANCHES
 # They follow the balance step, so that the targets start from the final
