@@ -1,0 +1,104 @@
+Function mends and runs S19 and S20
+===================================
+
+Three faults of release 1.0.1 were found by simulation from the ports, and
+each was mended in the RTL (commit 4c5424a):
+
+- A stencil draw whose depth test is not LESS or LEQUAL arrives with
+  zfail_effects and without ztest. hsr_coarse gave such a quad the untested
+  class, which never releases, so a later killer could remove an older
+  pixel whose depth decides the draw's stencil operation. It is now an
+  observer.
+- The coarse unit's 6-bit epoch register could come round to the epoch of
+  a frame whose late tile updates were still on their way, 64 clears on,
+  and such an update was written. A clear that brings the epoch from 63 to
+  0 now loads the tile-update guard.
+- The ring node's acknowledge and snapshot have no reset, so the first
+  counter read after power-up could return the counters' power-up values.
+  Every counter now reads as 0 until the first snapshot round that starts
+  after a ring reset has loaded.
+
+Tests
+-----
+
+Each fault has a bench test that fails on the RTL of commit 4a97d71 and
+passes on the mended RTL (commit 2fcfc5f). They run as extra benches of
+every level, since design.json holds the twelve runs that the bench allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Before the mend
+     - After
+   * - stencil_release (killer, stencil draw without ztest, nearer killer,
+       with six variants)
+     - FAIL: the first killer is never sent
+     - PASS
+   * - epoch_wrap (an update with the epoch of a frame 64 clears back,
+       with and without stalls, then a far killer)
+     - FAIL: the killer is culled
+     - PASS
+   * - power_up +seed=56 from a random power-up state
+     - FAIL: the first read of node 0 register 1 returns 0xac in its
+       first data byte
+     - PASS
+
+The first read after power-up failed for 11 of 240 seeds on the old RTL;
+in the others the handshake ran a round after the core reset had zeroed the
+counters. Seed 56 fails in signoff's own build of the bench as well. The
+mended model also fails six of the twelve existing runs on the old RTL,
+since it now releases under stencil draws without ztest.
+
+Run S19
+-------
+
+S19 was ``make signoff`` from a clean clone of commit 4c5424a. The tests of
+commit 2fcfc5f were pulled into its tree before the partitions' sign-off
+runs started; they change no input of a layout stage. Both partitions
+failed sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Failed
+     - Figure
+   * - hsr_coarse
+     - record
+     - 13,414 synthesized cells against 13,750 (bar 275)
+   * - hsr_slice
+     - clocks, record
+     - port skew 63.9 ps at SS against 45.45, 231 of 490 port registers
+       over; wire 213,410 um against 206,394 (bar 4,130)
+
+The coarse miss is the RTL change itself. The slice's clock tree came out
+bimodal after the tree step, with 1,800 registers of the window about 80 ps
+behind the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk at SS after the tree step (ps)
+     - Earliest
+     - Mean
+     - Latest
+   * - S18
+     - 373.1
+     - 425.0
+     - 466.4
+   * - S19
+     - 402.8
+     - 481.4
+     - 581.9
+
+The latest registers hang below u_window.u_pipe_gate through
+clock_split_7, a buffer that the clock-slew step had added beside the
+gate's first tree buffer for 3 of that net's 7 sinks, and then through a
+pad of the balance step (gate at 321 ps, split buffer at 423 ps, register
+at 581.7 ps). The slew step ran after the balance step and split two
+trunk nets, whose sinks are buffers, so it moved whole subtrees late. The
+step now counts only register pins (commit 46aa972). On S19's scan
+database the tree step then splits two leaf nets and gives 389.0, 428.3
+and 472.1 ps, with setup +3.9 ps in place of -4.4 ps. S19 was stopped in
+the top's routed round.
