@@ -122,7 +122,8 @@ Directed partition runs
 The sign-off mutants of hsr_coarse and hsr_slice showed logic that the twelve
 bench runs of the design files never exercise. The bench list is full, so we
 added five directed runs of tb/adige_hsr_tb.sv as extra bench runs of the
-partition configurations. Extra runs do not count at a release, which uses
+partition configurations. Three more, one for each fault mended in release
+1.0.2, run in every configuration. Extra runs do not count at a release, which uses
 the design's own bench alone: hsr_coarse's release run on S6 caught 20 of
 its 30 drawn mutants that way, against a release bar of 85%. Its own bench
 (designs/hsr_coarse.json) therefore holds tile_sweep and long_count in
@@ -153,10 +154,35 @@ mutants and now run as its extra bench; its release run then passed
      - signoff/hsr_coarse.toml, signoff/hsr_slice.toml
      - 22,100
      - 3 s
-   * - test=miss_count
+      * - test=miss_count
      - signoff/hsr_coarse.toml
      - 264,800
      - 30 s
+   * - test=stencil_release
+     - every configuration
+     - 1,400
+     - 0.2 s
+   * - test=epoch_wrap
+     - every configuration
+     - 10,000
+     - 1 s
+   * - test=power_up +seed=56 with +verilator+rand+reset+2
+     - every configuration
+     - 17,100
+     - 2 s
+
+stencil_release sends a killer, a stencil draw that tests GREATER, GEQUAL
+or EQUAL (zfail_effects without ztest) and a nearer killer to one position,
+with six variants of coverage, spacing and zwrite. The first killer must be
+sent, since the stencil draw's result depends on its depth. epoch_wrap sends
+64 clears and then a tile update with the epoch of the frame before them,
+once without stalls and once with the lanes full and one credit a lane
+every 34 cycles, and a far killer after it must be sent. power_up starts
+from a random power-up state at the shortest resets of the power-up rule,
+checks that the first counter reads return 0, and then reads every node at
+q+5 to q+7 and at q+8 after 27 ring resets. With seed 56 the node's
+snapshot holds the counters' power-up values before the ring reset, which
+the first read returned before release 1.0.2.
 
 tile_sweep fills the 1,024 tiles of tag 0 with sixteen killer stamps each,
 every tile at a different depth. In rows 0 and 1 the depth repeats one nibble

@@ -221,7 +221,10 @@ four of ring_clk.
   low until credits are returned. The ring keeps its enables and packets.
 - A ring reset alone returns the enables to their defaults (set), empties
   the ring registers and idles the ring. The core keeps running, and its
-  counters keep counting.
+  counters keep counting. After it, and so after power-up, a counter read
+  whose header reaches its node at q+7 or earlier returns 0, where q is the
+  first or second rising edge of ring_clk after ring_rst_n rises; from q+8
+  a read returns a count taken after the reset.
 - With r the first rising edge of clk that samples rst_n low and h the
   first that samples it high again, stamp_ready is low from r+3, so no
   stamp is accepted at or after r+4. tile_upd_valid and credit_return

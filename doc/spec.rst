@@ -722,7 +722,11 @@ the first full pass: each tile bank of hsr_coarse tests its own word (the
 read path missed setup by 46.6 ps with the SRAM clocks inside the skew
 target), and the guard load became R_MAX + 139 (DR-16, test=guard_boundary).
 A later change to the RTL needs a reason from a report, a review or a failing
-test.
+test. Release 1.0.2 changes it in three places, each with a test that fails
+before the change: the class of a stencil quad without ztest
+(test=stencil_release), the guard load at a clear from epoch 63 to 0
+(test=epoch_wrap) and the counter reads after a ring reset
+(test=power_up).
 
 The partitions are sized for 52% utilization of the core by standard cells,
 taps and SRAMs after placement repair. The figures are those of the first

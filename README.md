@@ -9,41 +9,38 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-**Release 1.0.1 is prepared and not yet released.** Its candidate is commit
-ea741b6, which carries run S17's record. It
-rebuilds release 1.0 with two changes that make its results the same on
-every machine and in every run:
+**Release 1.0.2** (commit @COMMIT@, run S20) mends three faults of the
+function and lays every level of both revisions out again:
 
-- The top's stamp inputs and the slices' outputs into the dispatcher get
-  fixed delay chains at their pins, placed before global placement, in
-  place of the hold buffers that repair legalized into the crowded strips.
-- optimize_mirroring is left out at every level, since its result varied
-  between runs of one input.
+- A stencil draw whose depth test is not LESS or LEQUAL (zfail_effects
+  without ztest) is an observer and releases the older pixels that it
+  covers. As an untested quad it let a later killer remove a pixel whose
+  depth decides its stencil operation.
+- A clear that brings the coarse unit's epoch from 63 to 0 loads the
+  tile-update guard, so a late update of a frame 64 clears back is never
+  written.
+- Every counter reads as 0 until the first snapshot round after a ring
+  reset has loaded. At power-up the first read could return the counters'
+  power-up values.
 
-Run S17 (runs/repeatability.rst) is `make signoff` from a clean clone of
-commit e37299c with build/ linked to an empty folder and HOME empty. It was
-resumed twice in its own build, at 7bbb4fe after the slice's routed round
-was killed for want of memory and at 245f76e after the top's delay chains
-were found without supply connections, and make rebuilt every stage whose
-scripts or inputs had changed. Its last part ended with "make signoff: failed" on the record alone, since
-runs/signoff.csv then held release 1.0's figures. runs/signoff.csv now holds
-S17's, recorded with `signoff run --record` on its databases:
+The bench tests stencil_release, epoch_wrap and power_up fail on release
+1.0.1's RTL and pass on 1.0.2's (runs/function_mends.rst). The partitions'
+tree step now splits only leaf nets for clock slew: in run S19 a split of a
+trunk net left 1,800 of the slice's window registers about 80 ps late.
 
-- hsr_slice: **SIGNOFF PASS**, setup +4.5 ps, hold +7.7 ps.
-- hsr_coarse: **SIGNOFF PASS**, setup +3.6 ps, hold +5.7 ps.
-- adige_hsr: **SIGNOFF PASS** in the recording run, setup +71.0 ps, hold
-  +10.3 ps, wire 65,111 um (66,806 in S15).
-- adige_hsr_eco: **SIGNOFF PASS** in the recording run, setup +64.4 ps,
-  hold +10.3 ps, wire 66,719 um, 0 of 9,904 cells added or moved (3
-  resized).
-- Flat timing passes in both modes at SS and FF: clk skew **79.7 ps at
-  SS** (556.4 to 636.1 ps) and 52.6 ps at FF, setup +4.49 ps, hold +7.75
-  ps. The target checks, four-state and scan shift simulations, the cell
-  count and every planted fault behave as they must.
+@S20@
 
-Not yet run: a second clean `make signoff` at the candidate commit, which
-must pass against this record and repeat S17's databases before 1.0.1 is
-released, and `signoff run --release` at each level.
+**Release 1.0.1** (commit 4a97d71) rebuilds release 1.0 with two changes
+that make its results the same on every machine and in every run: fixed
+delay chains at the top's stamp inputs and at the slices' outputs into the
+dispatcher, placed before global placement in place of the hold buffers
+that repair legalized into the crowded strips, and no optimize_mirroring
+step, whose result varied between runs of one input. Run S17 made its
+record, and run S18, a clean `make signoff` of commit 4a97d71, passed every
+level of both revisions against it with every recorded figure equal:
+setup +4.5, +3.6, +71.0 and +64.4 ps (hsr_slice, hsr_coarse, adige_hsr,
+ECO revision), top wire 65,111 um, flat clk skew 79.7 ps at SS and
+52.6 ps at FF (runs/repeatability.rst). @REL101@
 
 **Release 1.0** (commit 858919c, run S15) passed a clean `make signoff` on
 the machine that built it, and run S16 repeated it byte for byte. A clean
@@ -59,10 +56,12 @@ wire and equal in setup (run W4).
 
 Open (signoff/pending): mutants that survive signoff's draws, each with its
 argument; the skew budget at FF, whose views' error is not measured path
-by path; repeatability until the second clean run at the candidate commit. Release 1.1 (a ring write clears an event
-counter) is specified, reviewed, written as RTL and bench patches in
-eco/clear/ and tried as an ECO on one level (doc/counter_clear.rst,
-runs/clear_slice_trial.rst), and is not yet built.
+by path; @OPENREP@ Release 1.1 (a ring write clears an event counter) is
+specified, reviewed, and written as RTL and bench patches in eco/clear/ that
+apply to the current tree, and is not yet built. Its ECO scripts
+(eco/clear.tcl, eco/clear_synth.sh, eco/clear_equiv.py) are outside the
+build and CI; they ran at commit f6429b6 on run S16's slice
+(runs/clear_slice_trial.rst).
 
 signoff/pending lists every open item.
 
