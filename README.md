@@ -9,7 +9,7 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-**Release 1.0.2** (commit @COMMIT@, run S20) mends three faults of the
+**Release 1.0.2** (commit 46aa972, run S20) mends three faults of the
 function and lays every level of both revisions out again:
 
 - A stencil draw whose depth test is not LESS or LEQUAL (zfail_effects
@@ -28,7 +28,8 @@ The bench tests stencil_release, epoch_wrap and power_up fail on release
 tree step now splits only leaf nets for clock slew: in run S19 a split of a
 trunk net left 1,800 of the slice's window registers about 80 ps late.
 
-@S20@
+Run S20, a clean `make signoff` of commit 46aa972, has not finished, so
+release 1.0.2 is not yet signed off.
 
 **Release 1.0.1** (commit 4a97d71) rebuilds release 1.0 with two changes
 that make its results the same on every machine and in every run: fixed
@@ -40,7 +41,7 @@ record, and run S18, a clean `make signoff` of commit 4a97d71, passed every
 level of both revisions against it with every recorded figure equal:
 setup +4.5, +3.6, +71.0 and +64.4 ps (hsr_slice, hsr_coarse, adige_hsr,
 ECO revision), top wire 65,111 um, flat clk skew 79.7 ps at SS and
-52.6 ps at FF (runs/repeatability.rst). @REL101@
+52.6 ps at FF (runs/repeatability.rst).
 
 **Release 1.0** (commit 858919c, run S15) passed a clean `make signoff` on
 the machine that built it, and run S16 repeated it byte for byte. A clean
@@ -56,7 +57,7 @@ wire and equal in setup (run W4).
 
 Open (signoff/pending): mutants that survive signoff's draws, each with its
 argument; the skew budget at FF, whose views' error is not measured path
-by path; @OPENREP@ Release 1.1 (a ring write clears an event counter) is
+by path; and 1.0.2 until S20 passes and a second clean run repeats it. Release 1.1 (a ring write clears an event counter) is
 specified, reviewed, and written as RTL and bench patches in eco/clear/ that
 apply to the current tree, and is not yet built. Its ECO scripts
 (eco/clear.tcl, eco/clear_synth.sh, eco/clear_equiv.py) are outside the
