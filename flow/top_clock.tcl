@@ -224,8 +224,11 @@ proc chain_heads {} {
 # run S5 it came after them, and the 20 registers that it moved behind a
 # copy 77 um south of its input's driver (clock_split_1, the dispatch and
 # credit port registers) ended 53 ps after the port registers' mean on the
-# routed wires, where sign-off's port skew allows 45.45.
-puts "clock slew: [split_slow_clock_nets 62.0] nets split"
+# routed wires, where sign-off's port skew allows 45.45. Only register pins
+# count, as in the partitions: in run S20 a split of a trunk net put the
+# credit unit's leaf buffers behind a copy 75 ps late, and the credit port
+# registers ended 48.6 ps after the port registers' mean.
+puts "clock slew: [split_slow_clock_nets 62.0 3 * {estimate_parasitics -placement} 0 1] nets split"
 
 # BRANCHES
 # Free registers near the root come out well before the top's mean (60 ps
