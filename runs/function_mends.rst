@@ -102,3 +102,49 @@ step now counts only register pins (commit 46aa972). On S19's scan
 database the tree step then splits two leaf nets and gives 389.0, 428.3
 and 472.1 ps, with setup +3.9 ps in place of -4.4 ps. S19 was stopped in
 the top's routed round.
+
+Run S20
+-------
+
+S20 is ``make signoff`` from a clean clone of commit 46aa972, with the
+partitions' tree step of that commit. It ran with the release 1.0.1
+sign-off runs of run S18 (``--release``, at nice 19) on the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Wire (um)
+     - Synthesized cells
+     - clk at SS (ps)
+   * - hsr_slice
+     - +4.1
+     - +8.1
+     - 211,761 (S18 206,394)
+     - 21,242 (21,169)
+     - 391.8, 429.3, 465.4
+   * - hsr_coarse
+     - +4.1
+     - +7.3
+     - 141,081 (139,670)
+     - 13,414 (13,750)
+     - 327.0, 354.0, 386.2
+
+Both partitions failed only the record, which held S17's figures: the
+slice's wire is 2.6% longer and hsr_coarse has 2.4% fewer synthesized
+cells, against bars of 2%. Both come from the changed RTL, and both
+partitions were recorded with ``signoff run --record`` on S20's databases
+(SIGNOFF PASS in each recording run).
+
+The top met flat timing (setup +4.10 ps, clk skew 94.6 ps at SS), but its
+sign-off failed port skew: 48.6 ps at SS against 45.45, at
+u_credit_unit.credit_q[3]. Its tree step had split a trunk net as the
+slice's had in S19. clkbuf_1_1_1_clk_regs drove the credit unit's leaf
+buffers at 546 ps, and clock_split_1, a copy placed beside them, took
+them to 621 ps; the top's registers spread from 563.0 to 657.1 ps. The
+top's split now counts only register pins too (commit 0812ce4), and the top
+was built again in S20's build from its tree step, with the partitions
+left as they were.
+
