@@ -16,7 +16,11 @@ for the levels of both revisions and the flat timing, E0 for the timing of
 the ECO budgets on R9's database and E3 for an earlier build of the ECO
 revision from a scratch copy (see the specification, ECO revision). In S15
 every level of both revisions signs off, in make's own runs and in
-``signoff run --release``.
+``signoff run --release``. Release 1.0.2 (run S20) keeps the ports, pins,
+budgets and clocks of release 1.0 and changes the counter reads after a
+ring reset (`Resets`_); its timing figures are in the README and in
+runs/function_mends.rst, and the figures below are not yet taken again
+from it.
 
 Ports and budgets
 -----------------
@@ -312,7 +316,8 @@ revision adds no flop and leaves the chains as they are.
 Open items
 ----------
 
-These items of the pending list are open after run S15:
+These items of the pending list were open after run S15; signoff/pending
+gives those open after run S20:
 
 - The clocking budget of the specification: the skew across the hierarchy
   (85.6 ps at SS, 62.5 ps at FF) meets the 100 ps target and each level's

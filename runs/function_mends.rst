@@ -148,3 +148,53 @@ top's split now counts only register pins too (commit 0812ce4), and the top
 was built again in S20's build from its tree step, with the partitions
 left as they were.
 
+The rebuilt top's tree step split one leaf net of ring_clk. Its registers
+now spread from 590.4 to 677.6 ps at SS, and signoff's clocks check
+passes, port skew 45.40 ps against 45.45. The credit unit's branch is still
+the latest (about 38 ps after the top's mean, behind a repeater that repair
+put on its trunk), so the top's own window of 87.2 ps stays over the
+specification's budget of 80 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Wire (um)
+     - Port skew (ps)
+   * - adige_hsr, first build
+     - +39.7
+     - +5.5
+     - 64,756
+     - 48.6 (fail)
+   * - adige_hsr, built again
+     - +18.7
+     - +9.2
+     - 64,653
+     - 45.40
+   * - adige_hsr_eco
+     - @ECOS@
+     - @ECOH@
+     - @ECOW@
+     - @ECOP@
+
+Each level was then recorded with ``signoff run --record`` on S20's
+databases, SIGNOFF PASS in every recording run, and make's own sign-off
+runs of the partitions passed against the new record. The project's checks
+on the rebuilt top:
+
+- Flat timing passes in both modes at SS and FF: setup +4.10 ps, hold
+  +7.82 ps (func) and +11.78 ps (shift) at FF, clk skew 87.2 ps at SS over
+  25,261 register clock pins (590.4 to 677.6 ps) and 69.6 ps at FF. The
+  level means lie from 629.9 ps (u_slice3) to 639.0 ps (the top).
+- The ECO revision adds or moves 0 of 10,305 cells, and the planted 3.32%
+  fails the count.
+- The four-state and scan shift simulations pass, each planted fault
+  failing as it must.
+- check-targets fails on hsr_slice's finished utilization: 55.1% against
+  the project's band of 49 to 55%. It is placed at 52.0%.
+
+Not run: a second clean ``make signoff`` at the commit that carries S20's
+record, and ``signoff run --release`` at 1.0.2. The routed pictures in
+runs/images/ are redrawn from S20.

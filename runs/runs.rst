@@ -485,6 +485,13 @@ figures. S16 is ``make signoff`` from a clean clone of commit dd402ca,
 which carries S15's record; every final database is byte-equal to S15's
 (clean_signoff.rst).
 
+S17 and S18 are ``make signoff`` from clean clones of commits e37299c and
+4a97d71, release 1.0.1; S18 repeats every figure of S17's record
+(repeatability.rst). S19 and S20 are ``make signoff`` from clean clones of
+commits 4c5424a and 46aa972, release 1.0.2; S19 stopped in the top's
+routed round, and S20's top was built again in its own build at commit
+0812ce4 (function_mends.rst). Their slack is the sign-off command's.
+
 S8 is ``make signoff`` from a clean clone of commit 1c2ec04, called again
 in the same build at commit 13db38d after a stop (clean_signoff.rst); its
 slack is the sign-off command's, worst over the corners, and the flat

@@ -9,7 +9,7 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-**Release 1.0.2** (commit 46aa972, run S20) mends three faults of the
+**Release 1.0.2** (commit @REL@, run S20) mends three faults of the
 function and lays every level of both revisions out again:
 
 - A stencil draw whose depth test is not LESS or LEQUAL (zfail_effects
@@ -26,10 +26,32 @@ function and lays every level of both revisions out again:
 The bench tests stencil_release, epoch_wrap and power_up fail on release
 1.0.1's RTL and pass on 1.0.2's (runs/function_mends.rst). The partitions'
 tree step now splits only leaf nets for clock slew: in run S19 a split of a
-trunk net left 1,800 of the slice's window registers about 80 ps late.
+trunk net left 1,800 of the slice's window registers about 80 ps late, and
+the top's tree step now does the same.
 
-Run S20, a clean `make signoff` of commit 46aa972, has not finished, so
-release 1.0.2 is not yet signed off.
+Run S20 is `make signoff` from a clean clone of commit 46aa972. Its
+partitions signed off but for the record, which still held 1.0.1's
+figures, and its top failed port skew (48.6 ps against 45.45) after the
+same trunk split in the top's tree step. With that fixed (commit 0812ce4),
+the top and the ECO revision were built again in S20's own build, and every
+level of both revisions was recorded with `signoff run --record` on S20's
+databases, each SIGNOFF PASS in its recording run:
+
+- hsr_slice: setup +4.1 ps, hold +8.1 ps, wire 211,761 um.
+- hsr_coarse: setup +4.1 ps, hold +7.3 ps, wire 141,081 um.
+- adige_hsr: setup +18.7 ps, hold +9.2 ps, port skew 45.40 ps against
+  45.45, wire 64,653 um.
+- adige_hsr_eco: @ECOLINE@
+- Flat timing passes in both modes at SS and FF: clk skew 87.2 ps at SS
+  (590.4 to 677.6 ps) and 69.6 ps at FF, setup +4.10 ps, hold +7.82 ps.
+
+**Release 1.0.2 is not signed off as a whole.** The project's target check
+fails on hsr_slice's finished utilization, 55.1% against the band of 49 to
+55% (placed at 52.0%), so `make signoff` does not pass; the top's own clock
+window of 87.2 ps is over the specification's budget of 80 ps, though the
+100 ps target is met; and no second clean run has yet repeated S20's
+record, nor has `signoff run --release` run at 1.0.2. All three stand in
+signoff/pending.
 
 **Release 1.0.1** (commit 4a97d71) rebuilds release 1.0 with two changes
 that make its results the same on every machine and in every run: fixed
@@ -57,7 +79,8 @@ wire and equal in setup (run W4).
 
 Open (signoff/pending): mutants that survive signoff's draws, each with its
 argument; the skew budget at FF, whose views' error is not measured path
-by path; and 1.0.2 until S20 passes and a second clean run repeats it. Release 1.1 (a ring write clears an event counter) is
+by path, and at the top's own window; the slice's finished utilization;
+repeatability of 1.0.2's record. Release 1.1 (a ring write clears an event counter) is
 specified, reviewed, and written as RTL and bench patches in eco/clear/ that
 apply to the current tree, and is not yet built. Its ECO scripts
 (eco/clear.tcl, eco/clear_synth.sh, eco/clear_equiv.py) are outside the
@@ -66,39 +89,40 @@ build and CI; they ran at commit f6429b6 on run S16's slice
 
 signoff/pending lists every open item.
 
-![Routed hsr_slice, run S17, with the supply nets and M4 to M7 left out: five SRAMs along the north edge](runs/images/hsr_slice_routed_small.png)
+![Routed hsr_slice, run S20, with the supply nets and M4 to M7 left out: five SRAMs along the north edge](runs/images/hsr_slice_routed_small.png)
 
 ## Targets and results
 
-The table gives release 1.0's figures, and release 1.0.1's stand above and
-in runs/repeatability.rst. Every row comes from run S15 (`make signoff` from a clean clone of commit
-858919c, and `signoff run --release` at each level on its databases), from
-signoff's reports unless a row names the project's own check; the top
-channels and layers rows come from runs R9 and F1, whose floorplan S15
-keeps. The function figures come from signoff's bench,
-coverage and mutant checks, which `make ci` repeats.
+The table gives release 1.0.2's figures. Every row comes from run S20
+(`make signoff` from a clean clone of commit 46aa972, with the top built
+again in the same build at commit 0812ce4, and the four levels recorded
+with `signoff run --record` on its databases), from signoff's reports
+unless a row names the project's own check; the top channels and layers
+rows come from runs R9 and F1, whose floorplan S20 keeps. The function
+figures come from signoff's bench, coverage and mutant checks, which
+`make ci` repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | setup: hsr_slice +7.4 ps, hsr_coarse +2.2 ps, adige_hsr +53.4 ps, ECO revision +15.8 ps; flat across the levels +7.03 ps | S15 | met |
-| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.2 ps, hsr_coarse +8.0 ps, adige_hsr +9.6 ps, ECO revision +9.5 ps; flat +5.58 ps (func) and +13.89 ps (shift) at FF | S15 | met |
-| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +699.3 ps at SS) | S15 | met |
-| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S15 | met |
-| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 30.2 ps (hsr_slice), 32.3 ps (hsr_coarse), 38.5 ps (adige_hsr, worst corner) against 45.45 | S15 | met |
+| Core clock | 909 ps at SS | setup: hsr_slice +4.1 ps, hsr_coarse +4.1 ps, adige_hsr +18.7 ps, ECO revision {ES} ps; flat across the levels +4.10 ps | S20 | met |
+| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.1 ps, hsr_coarse +7.3 ps, adige_hsr +9.2 ps, ECO revision {EH} ps; flat +7.82 ps (func) and +11.78 ps (shift) at FF | S20 | met |
+| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +696.2 ps at SS) | S20 | met |
+| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S20 | met |
+| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 28.6 ps (hsr_slice), 28.9 ps (hsr_coarse), 45.40 ps (adige_hsr, worst corner) against 45.45 | S20 | met |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | flat over every clk register clock pin 85.6 ps at SS (549.9 to 635.5 ps) and 62.5 ps at FF; at SS every level's own window within the specification's budget of 80 ps (slices 75.3 ps, hsr_coarse 71.1, top 69.4; hsr_slice with its SRAM clock pins 75.3 by check-targets on extraction); at FF the budget's 46 ps is exceeded (signoff/pending) | S15 | met (FF budget open) |
-| Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 6.0% (hsr_coarse), 0.9% (top), check-targets on the final databases | S15 | met |
-| Utilization | 52% per partition at freeze | placed 51.7% (hsr_slice) and 52.0% (hsr_coarse); finished 54.9% and 53.9%, against the project's band of 49 to 55% for the finished level | S15 | met |
+| Skew | 100 ps across the hierarchy | flat over every clk register clock pin 87.2 ps at SS (590.4 to 677.6 ps) and 69.6 ps at FF; the specification's budget at SS is met by the slices (73.6 ps) and hsr_coarse (53.3 ps) and missed by the top's own window (87.2 ps against 80, signoff/pending) | S20 | met (budget open at the top) |
+| Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 5.5% (hsr_coarse), 1.3% (top), check-targets on the final databases | S20 | met |
+| Utilization | 52% per partition at freeze | placed 52.0% (hsr_slice) and 51.9% (hsr_coarse); finished 55.1% and 53.8%, against the project's band of 49 to 55% for the finished level (hsr_slice 0.1 point over, signoff/pending) | S20 | met at freeze (finished band open) |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.85%, adige_hsr 0.68% at the worse rail | S15 | met |
-| Cells | about 108,000 placed | 17,857 + 4 x 24,662 + 11,433 = 128,938 in the final databases, as check-targets counts them | S15 | recorded |
-| Function | bench, coverage, mutants | 16 of 16 runs; lines 100% on every level, branches 99.2% at the top, 100% in hsr_coarse, 98.6% in hsr_slice by its own bench (100% with its extra runs); mutants by each level's own bench at the release: top 100% of the draw and 95% of the control draw, hsr_coarse 96.7% and 85%, hsr_slice 90% and 75%, against bars of 85% and 70% | S15 | met |
-| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions with 0 router and DRC markers; the kit has no antenna rules | S15 | met |
-| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, setup +7.03 ps, hold +5.58 ps, annotation complete (1,594 drivers without parasitics, none with a load) | S15 | met |
-| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | setup +15.8 ps (-73.0 ps before the round), hold +9.5 ps, 47 pins moved, 0 router markers, 0 of 11,438 cells added or moved (7 resized); SIGNOFF PASS in make's run and at the release | S15 | met |
-| Release 1.0 | one clean `make signoff` at the release commit | commit 858919c: S15 passed make signoff, and `signoff run --release` passed at hsr_slice, hsr_coarse, adige_hsr and adige_hsr_eco | S15 | met |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.72%, adige_hsr 0.68% at the worse rail | S20 | met |
+| Cells | about 108,000 placed | 17,751 + 4 x 24,818 + 10,300 = 127,323 in the final databases, as check-targets counts them | S20 | recorded |
+| Function | bench, coverage, mutants | 16 of 16 runs, and the extra runs of each level; lines 100% on every level, branches 100% at the top, 100% in hsr_coarse and in hsr_slice; mutants with the extra runs: top 100% of the draw and 95% of the control draw, hsr_coarse 96.7% and 90%, hsr_slice 96.7% and 80%, against bars of 85% and 70% | S20 | met |
+| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions with 0 router and DRC markers; the kit has no antenna rules | S20 | met |
+| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, setup +4.10 ps, hold +7.82 ps, annotation complete | S20 | met |
+| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | setup {ES} ps, hold {EH} ps, {ECOCOUNT} | S20 | met |
+| Release 1.0.2 | one clean `make signoff` at the release commit | S20 is a clean `make signoff` of commit 46aa972 whose top was built again in its own build after the top's tree step was fixed; every level of both revisions gives SIGNOFF PASS, and make's project checks fail only the slice's finished utilization; no second clean run and no `signoff run --release` at 1.0.2 yet | S20 | open |
 
 ## Test
 
