@@ -174,10 +174,10 @@ specification's budget of 80 ps.
      - 64,653
      - 45.40
    * - adige_hsr_eco
-     - @ECOS@
-     - @ECOH@
-     - @ECOW@
-     - @ECOP@
+     - +27.2
+     - +9.4
+     - 66,229
+     - 45.30
 
 Each level was then recorded with ``signoff run --record`` on S20's
 databases, SIGNOFF PASS in every recording run, and make's own sign-off

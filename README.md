@@ -41,7 +41,8 @@ databases, each SIGNOFF PASS in its recording run:
 - hsr_coarse: setup +4.1 ps, hold +7.3 ps, wire 141,081 um.
 - adige_hsr: setup +18.7 ps, hold +9.2 ps, port skew 45.40 ps against
   45.45, wire 64,653 um.
-- adige_hsr_eco: @ECOLINE@
+- adige_hsr_eco: setup +27.2 ps, hold +9.4 ps, port skew 45.30 ps,
+  wire 66,229 um, 0 of 10,305 cells added or moved.
 - Flat timing passes in both modes at SS and FF: clk skew 87.2 ps at SS
   (590.4 to 677.6 ps) and 69.6 ps at FF, setup +4.10 ps, hold +7.82 ps.
 
@@ -104,8 +105,8 @@ figures come from signoff's bench, coverage and mutant checks, which
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | setup: hsr_slice +4.1 ps, hsr_coarse +4.1 ps, adige_hsr +18.7 ps, ECO revision {ES} ps; flat across the levels +4.10 ps | S20 | met |
-| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.1 ps, hsr_coarse +7.3 ps, adige_hsr +9.2 ps, ECO revision {EH} ps; flat +7.82 ps (func) and +11.78 ps (shift) at FF | S20 | met |
+| Core clock | 909 ps at SS | setup: hsr_slice +4.1 ps, hsr_coarse +4.1 ps, adige_hsr +18.7 ps, ECO revision +27.2 ps; flat across the levels +4.10 ps | S20 | met |
+| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.1 ps, hsr_coarse +7.3 ps, adige_hsr +9.2 ps, ECO revision +9.4 ps; flat +7.82 ps (func) and +11.78 ps (shift) at FF | S20 | met |
 | Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +696.2 ps at SS) | S20 | met |
 | Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S20 | met |
 | Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 28.6 ps (hsr_slice), 28.9 ps (hsr_coarse), 45.40 ps (adige_hsr, worst corner) against 45.45 | S20 | met |
@@ -121,7 +122,7 @@ figures come from signoff's bench, coverage and mutant checks, which
 | Function | bench, coverage, mutants | 16 of 16 runs, and the extra runs of each level; lines 100% on every level, branches 100% at the top, 100% in hsr_coarse and in hsr_slice; mutants with the extra runs: top 100% of the draw and 95% of the control draw, hsr_coarse 96.7% and 90%, hsr_slice 96.7% and 80%, against bars of 85% and 70% | S20 | met |
 | DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions with 0 router and DRC markers; the kit has no antenna rules | S20 | met |
 | Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, setup +4.10 ps, hold +7.82 ps, annotation complete | S20 | met |
-| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | setup {ES} ps, hold {EH} ps, {ECOCOUNT} | S20 | met |
+| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | setup +27.2 ps, hold +9.4 ps, 0 router markers, 0 of 10,305 cells added or moved; SIGNOFF PASS in its recording run | S20 | met |
 | Release 1.0.2 | one clean `make signoff` at the release commit | S20 is a clean `make signoff` of commit 46aa972 whose top was built again in its own build after the top's tree step was fixed; every level of both revisions gives SIGNOFF PASS, and make's project checks fail only the slice's finished utilization; no second clean run and no `signoff run --release` at 1.0.2 yet | S20 | open |
 
 ## Test
