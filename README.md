@@ -9,7 +9,7 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-**Release 1.0.2** (commit @REL@, run S20) mends three faults of the
+**Release 1.0.2** (commit 23c7532, run S20) mends three faults of the
 function and lays every level of both revisions out again:
 
 - A stencil draw whose depth test is not LESS or LEQUAL (zfail_effects
