@@ -261,4 +261,6 @@ clock pins, hold +7.75 ps at FF. The ECO revision again adds or moves 0 of
 9,904 cells, and the scan shift, four-state and target checks pass, each
 planted fault failing as it must. The top's
 wire, which moved by 2,547 um between S15 and X1, is 65,111 um in both S17
-and S18. Release 1.0.1 is commit 4a97d71.
+and S18. ``signoff run --release`` on S18's databases passed at
+hsr_slice, hsr_coarse, adige_hsr and adige_hsr_eco. Release 1.0.1 is
+commit 4a97d71.

@@ -64,7 +64,9 @@ record, and run S18, a clean `make signoff` of commit 4a97d71, passed every
 level of both revisions against it with every recorded figure equal:
 setup +4.5, +3.6, +71.0 and +64.4 ps (hsr_slice, hsr_coarse, adige_hsr,
 ECO revision), top wire 65,111 um, flat clk skew 79.7 ps at SS and
-52.6 ps at FF (runs/repeatability.rst).
+52.6 ps at FF (runs/repeatability.rst). `signoff run --release` on
+S18's databases passed at hsr_slice, hsr_coarse, adige_hsr and
+adige_hsr_eco.
 
 **Release 1.0** (commit 858919c, run S15) passed a clean `make signoff` on
 the machine that built it, and run S16 repeated it byte for byte. A clean
