@@ -149,8 +149,8 @@ loads a buffer tree (241 buffers in the slice).
      - margin 5 ps
      - margin 12 ps (15 ps at the top), 72% utilization at most
 
-In hsr_slice the hold repairs of the tree step, global routing, the routed
-round and its fix step may also use the kit's HB delay cells
+In hsr_slice the hold repairs of placement, the tree step, global routing,
+the routed round and its fix step may also use the kit's HB delay cells
 (HB1xp67 to HB4xp67, R flavour), which the platform's bar on *xp* cells
 otherwise excludes (flow/common.tcl, free_hold_delay_cells). Most of the
 slice's hold endpoints are shift paths into SI, and BUFx2 gives little
@@ -161,7 +161,11 @@ HB cells freed) the tree step met the same 697 endpoints with 692 HB4xp67
 in place of 1,259 BUFx2, the slice finished at 54.9% and signed off alone
 (setup +5.9 ps, hold +8.1 ps). In the clean rebuild S8 the tree step again
 inserted 693 hold buffers on 697 endpoints and the slice finished at 54.8%
-(SIGNOFF PASS, setup +4.5 ps, hold +8.2 ps). The other levels keep BUFx2.
+(SIGNOFF PASS, setup +4.5 ps, hold +8.2 ps). Placement's repair kept BUFx2
+until run S20, whose slice took 358 of them (26.1 um2) before the tree and
+finished at 55.1%, over the band. Placed again from S20's floorplan with the
+HB cells free there too (run U2, four threads), the slice read 54.93% after
+global routing, where S20 read 55.06%. The other levels keep BUFx2.
 
 After each repair the cells are legalized by detailed_placement alone. The
 stock step after it, optimize_mirroring, is left out at every level. From

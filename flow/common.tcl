@@ -49,13 +49,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DFFHQN*x2* DFF
 
 # HOLD DELAY CELLS
 # The bar on *xp* cells also bars the kit's HB delay cells. A level listed
-# here lets hold repair use them from the clock tree step on, where they give
+# here lets every hold repair use them, from placement on, where they give
 # more delay for their area than BUFx2. In hsr_slice the tree step met the
 # same 697 hold endpoints with 692 HB4xp67 (70.7 um2) in place of 1,259
 # BUFx2 (91.8 um2), and its finished utilization went from 55.1% (run S6)
-# to 54.9% (run U1), inside the project's band, with sign-off passing. The
-# other levels keep BUFx2: they are inside their bands, and their databases
-# were signed off without the change.
+# to 54.9% (run U1), inside the project's band, with sign-off passing.
+# Placement's repair still used BUFx2 until run S20, whose slice finished
+# at 55.1% with 358 of them (26.1 um2). With the HB cells there too, the
+# slice placed again from S20's floorplan (four threads, run U2) read 54.93%
+# after global routing, where S20 read 55.06%. The other levels keep BUFx2: they are inside their
+# bands, and their databases were signed off without the change.
 set hold_delay_levels {hsr_slice}
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 proc free_hold_delay_cells {} {

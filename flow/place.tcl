@@ -161,8 +161,11 @@ stage_log "design repair"
 
 # TIMING REPAIR
 # Setup at SS first, then hold at FF, with margin left for the clock tree.
+# The hold repair may use the HB delay cells where the level allows them
+# (free_hold_delay_cells in common.tcl).
 repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
 stage_log "setup repair"
+free_hold_delay_cells
 repair_timing -hold -hold_margin 10 -verbose
 stage_log "hold repair"
 detailed_placement
