@@ -624,6 +624,22 @@ feeds it from the north channel, and its own tree runs down the strip. A
 placement region holding the gate alone made the global placer diverge
 (GPL-0304). In R3 the stamp inputs met hold after repair.
 
+The tree builder puts the gated branch's root buffer at the centre of the
+stamp registers, 84 um south of the gate, so until run S20 the gate's
+ICGx1 drove that wire itself. Estimated on M5 the wire read 143 ps at SS,
+where routed and extracted it gave 90 ps, and its slew cost the root buffer
+another 24 ps: the 563 stamp registers came out 75 to 80 ps before their
+estimate, and the top's own window at 87.2 ps against the specification's
+80 ps. Moving the gate to the registers' centre brought the detour above
+back: hold repair at global routing ran out of buffers (RSZ-0060, 4,705
+buffers, run U4). The tree step now puts a BUFx12 beside any gate whose
+loads' centre lies more than 20 um away, before the tree is built, so that
+the long wire has a strong driver and the builder balances the branch with
+it. On S20's partitions (run U5) the top's own window read 28.5 ps on the
+tree step's estimate and 49.3 ps on the routed, extracted wires before the
+routed round, the stamp registers 606.3 to 633.5 ps against 611.8 to 655.6
+for the rest.
+
 Repairs after global routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -62,6 +62,58 @@ if {[llength $partition_pins] != [llength $clocks] * $partition_count} {
   error "top clock: [llength $partition_pins] partition clock pins on [join $clocks {, }] for $partition_count partitions"
 }
 
+# CLOCK GATE DRIVERS
+# The tree builder puts a gated branch's root buffer at the centre of the
+# gated registers. The stamp port's gate stands fixed at the north end of the
+# west strip (fixed_cells in the top's level settings), so in run S20 its
+# ICGx1 drove 84 um of wire to that root. Estimated on M5, the wire read 143
+# ps at SS where the routed and extracted one gave 90 ps, and its slew cost
+# the root buffer another 24 ps: the 563 registers behind the gate came out
+# 75 to 80 ps before their estimate, and the top's own window at 87.2 ps
+# against the specification's 80. Moving the gate to its registers' centre
+# instead brought back the detour of its clock input over hsr_coarse (West
+# strip clock in the back-end notes): hold repair at global routing ran out
+# of buffers. A gate whose loads' centre lies more than 20 um away therefore
+# gets a tree buffer beside it before the tree is built, so that a strong
+# cell drives the long wire and the builder balances the branch with it.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  set sx 0
+  set sy 0
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set box [[$iterm getInst] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+    lappend loads $iterm
+  }
+  if {[llength $loads] == 0} { continue }
+  set gate_box [$inst getBBox]
+  set distance [expr {abs($sx / [llength $loads] - [$gate_box xMin]) + abs($sy / [llength $loads] - [$gate_box yMin])}]
+  if {[um $distance] <= 20.0} { continue }
+  set index [incr gate_buffers]
+  set buffer [odb::dbInst_create $block $chain_master clock_gate_buffer_$index]
+  set net [odb::dbNet_create $block clock_gate_net_$index]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [$gate_box xMin] [$gate_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock gate driver: %s drives %d loads through %s, their centre %.1f um away" \
+    [$inst getName] [llength $loads] [$buffer getName] [um $distance]]
+}
+if {$gate_buffers > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+
 # TREE
 # The top's registers stand in strips 6 to 12 um wide. Clusters of 60 um, as
 # in the partitions, left leaf wires along the stamp strip 28 ps long at FF,
