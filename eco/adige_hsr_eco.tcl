@@ -91,6 +91,24 @@ puts [format "repair scope: %d cells and %d nets free, %d objects held" \
 # the finished revision, which the repair does not see.
 repair_design
 repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_buffer_removal
+# A hold buffer goes in front of its endpoint, which a held cell refuses.
+# In run S21 the setup swaps took the stamp_valid delay chain's HB cells,
+# stamp_out_valid_reg then read -19.1 ps at FF, and the hold repair stopped
+# with RSZ-3009 on the register's held D pin. The loads of the free nets
+# therefore leave the held set for the hold repair: the round keeps them
+# LOCKED where they stand, and no buffer goes on a clock net.
+set released 0
+set held_set [dict create]
+foreach object $held { dict set held_set $object 1 }
+dict for {net -} $free_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![$inst isDoNotTouch] || ![dict exists $held_set $inst]} { continue }
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+puts "hold repair scope: $released loads of free nets released"
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -skip_gate_cloning
 foreach object $held { $object setDoNotTouch 0 }
 stage_log "repair"
