@@ -109,7 +109,49 @@ dict for {net -} $free_nets {
   }
 }
 puts "hold repair scope: $released loads of free nets released"
-repair_timing -hold -hold_margin 5 -skip_buffer_removal -skip_gate_cloning
+
+# HOLD AT THE ENDPOINT
+# The resizer may buffer a hold path ahead of a branch. In run S21 it put
+# its buffer at the stamp_valid pin, which also delays the path to
+# stamp_taken_reg: setup there fell from +61.0 to +20.8 ps, the setup
+# margin, and stamp_out_valid_reg was left at +2.2 ps of hold, -0.5 ps in
+# sign-off. An endpoint under the hold margin therefore first gets buffers
+# at its own D pin, which delay no other path, one a round while its own
+# setup keeps the setup margin; the resizer takes what is left.
+set hold_margin 5.0
+set setup_margin 20.0
+set endpoint_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  # The paths are read out before any buffer goes in, which invalidates them.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach endpoint $endpoints {
+    lassign $endpoint name slack
+    set pin [get_pins $name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[$inst isDoNotTouch]} { continue }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < $setup_margin + 15.0} {
+      puts "hold at endpoint: $name left to the resizer, setup [format %.1f $setup] ps"
+      continue
+    }
+    set box [$inst getBBox]
+    incr endpoint_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_vt -load_pins [list $pin] \
+      -location [list [um [$box xMin]] [um [$box yMin]]] \
+      -buffer_name eco_hold_$endpoint_buffers -net_name eco_hold_net_$endpoint_buffers
+    puts [format "hold at endpoint: %s at %.1f ps, setup %.1f ps, buffer eco_hold_%d" \
+      $name $slack $setup $endpoint_buffers]
+    incr added
+  }
+  if {$added == 0} { break }
+}
+puts "hold at endpoint: $endpoint_buffers buffers"
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_gate_cloning
 foreach object $held { $object setDoNotTouch 0 }
 stage_log "repair"
 
