@@ -953,3 +953,16 @@ with the 47 moved pins as its only changes. Its effective SDC holds
 stamp_valid at 499.95 ps (55%), disp_valid[0] at 454.5 ps (50%) and
 tile_upd_valid at 409.05 ps (45%). The RTL did not change, and signoff's
 equiv and rtl checks passed on the revision's netlist.
+
+In run S21 (release 1.0.2) the repair's threshold swaps took the stamp_valid
+delay chain's HB cells to faster buffers, since the stamp registers were
+then clocked after the top's mean rather than before it, and
+stamp_out_valid_reg, which the chain also feeds, read -19.1 ps of hold at
+FF. The resizer's hold repair first stopped on the held register
+(RSZ-3009). With the loads of the free nets released, it put its buffer at
+the stamp_valid pin, ahead of the branch to stamp_taken_reg, so that setup
+there fell to the margin and hold stayed at +2.2 ps on the round's timing
+and -0.5 ps in sign-off. An endpoint under the hold margin now first gets
+buffers at its own D pin, one a round while its own setup keeps 35 ps, and
+the resizer takes what is left: two BUFx2 in front of stamp_out_valid_reg
+took it from -13.5 ps to above the margin (runs/release_102.rst).

@@ -421,6 +421,86 @@ count.
      -
      -
      - clean_signoff.rst
+   * - U2
+     - hsr_slice
+     - global route
+     - +5.9
+     - 0
+     - +11.9
+     - 0
+     -
+     - 3,936
+     - release_102.rst
+   * - U3
+     - hsr_slice
+     - global route
+     - +3.4
+     - 0
+     - +11.4
+     - 0
+     -
+     - 3,945
+     - release_102.rst
+   * - U4
+     - adige_hsr
+     - global route, stopped (RSZ-0060)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_102.rst
+   * - U5
+     - adige_hsr
+     - routed round
+     - +32.2
+     - 0
+     - +10.0
+     -
+     -
+     -
+     - release_102.rst
+   * - S21
+     - hsr_slice
+     - sign-off, SIGNOFF PASS
+     - +4.7
+     - 0
+     - +8.1
+     -
+     - 0
+     - 3,937
+     - release_102.rst
+   * - S21
+     - hsr_coarse
+     - sign-off, SIGNOFF PASS
+     - +4.1
+     - 0
+     - +7.3
+     -
+     - 0
+     - 2,551
+     - release_102.rst
+   * - S21
+     - adige_hsr
+     - sign-off, record failed
+     - +62.5
+     - 0
+     - +9.8
+     -
+     - 0
+     - 1,474
+     - release_102.rst
+   * - S21
+     - flat, all levels
+     - flat timing, passed
+     - +4.75
+     - 0
+     - +5.35
+     -
+     -
+     -
+     - release_102.rst
 
 R1 to R9 ran the top with ``make`` on the partitions' views of F1, held as
 they are (``make -o`` on the views). Slack for R1 is after its clock tree,
@@ -491,6 +571,17 @@ S17 and S18 are ``make signoff`` from clean clones of commits e37299c and
 commits 4c5424a and 46aa972, release 1.0.2; S19 stopped in the top's
 routed round, and S20's top was built again in its own build at commit
 0812ce4 (function_mends.rst). Their slack is the sign-off command's.
+
+U2 and U3 placed hsr_slice again from S20's floorplan database with four
+threads and took it through global routing, U2 with placement's hold repair
+allowed the HB delay cells and U3 without that repair; U4 and U5 ran the
+top's tree step and what follows on S20's partitions with eight threads
+(U5's routed round with four), U4 with the clock gates moved to their
+loads' centre and U5 with a tree buffer beside the stamp port's gate, each
+in a scratch build. S21 is ``make signoff`` from a clean clone of commit
+57663da; its ECO revision failed and was built again in S21's build at
+commit c92f469 (release_102.rst). Its slack is the sign-off command's, and
+the flat row's that of scripts/flat_timing.tcl.
 
 S8 is ``make signoff`` from a clean clone of commit 1c2ec04, called again
 in the same build at commit 13db38d after a stop (clean_signoff.rst); its
