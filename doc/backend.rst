@@ -638,7 +638,8 @@ the long wire has a strong driver and the builder balances the branch with
 it. On S20's partitions (run U5) the top's own window read 28.5 ps on the
 tree step's estimate and 49.3 ps on the routed, extracted wires before the
 routed round, the stamp registers 606.3 to 633.5 ps against 611.8 to 655.6
-for the rest.
+for the rest. In run S21, a clean build, the top's registers read 613.1 to
+654.6 ps (41.5 ps) on the final extraction, and the top's port skew 25.7 ps.
 
 Repairs after global routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

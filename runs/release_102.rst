@@ -278,3 +278,47 @@ again in S21's build with ``make eco`` at that commit.
 
 The routed pictures in runs/images/ (hsr_slice, hsr_coarse, the top and
 the README's slice) are redrawn from S21's final databases.
+
+Rebuilt in S21's build with ``make eco`` at commit c92f469, the revision
+routed with no marker, and its finishing stage read setup +38.6 ps and
+hold +10.6 ps at FF. The count script read 2 of 9,923 cells added (the two
+hold buffers) and none moved or removed, with 4 resized, and its planted
+3.29% failed as it must.
+
+Record
+------
+
+Each level was recorded with ``signoff run --record`` on S21's databases
+(commit 1df5256), each SIGNOFF PASS in its recording run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Wire (um)
+     - Power (mW)
+   * - hsr_slice
+     - +4.7
+     - +8.1
+     - 211,856
+     - 54.09
+   * - hsr_coarse
+     - +4.1
+     - +7.3
+     - 141,081
+     - 42.97
+   * - adige_hsr
+     - +62.5
+     - +9.8
+     - 64,592
+     - 267.96
+   * - adige_hsr_eco
+     - +46.3
+     - +10.2
+     - 66,185
+     - 267.96
+
+make ci passed on a clean clone of commit c92f469 with an empty HOME
+(8 passed, 0 failed).
