@@ -236,7 +236,8 @@ The west strip meets the rest of the top only through the north channel,
 since hsr_coarse covers M1 to M6 between the strip and the middle channel.
 The stamp port's clock gate, the strip's only clock sink, is therefore
 fixed in the north channel's second row from the top at x = 1.512, so that
-the top's tree reaches it from the north channel (Back end, West strip
+the top's tree reaches it from the north channel, and a BUFx12 of the tree
+stands beside it to drive its branch down the strip (Back end, West strip
 clock).
 
 Power
