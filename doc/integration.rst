@@ -10,17 +10,14 @@ base and the ECO revision, which follows the later cluster floorplan. The
 revisions differ only in the top's port budgets and the place of the
 tile-update pins. The partitions are the same in both.
 
-Figures below name the run that measured them: S15 (``make signoff``
-from a clean clone of commit 858919c, release 1.0, runs/clean_signoff.rst)
-for the levels of both revisions and the flat timing, E0 for the timing of
+Figures below name the run that measured them: S21 (``make signoff``
+from a clean clone of commit 57663da, with the ECO revision built again in
+its own build at commit c92f469, runs/release_102.rst) for the levels of
+both revisions and the flat timing of release 1.0.2, E0 for the timing of
 the ECO budgets on R9's database and E3 for an earlier build of the ECO
-revision from a scratch copy (see the specification, ECO revision). In S15
-every level of both revisions signs off, in make's own runs and in
-``signoff run --release``. Release 1.0.2 (run S20) keeps the ports, pins,
-budgets and clocks of release 1.0 and changes the counter reads after a
-ring reset (`Resets`_); its timing figures are in the README and in
-runs/function_mends.rst, and the figures below are not yet taken again
-from it.
+revision from a scratch copy (see the specification, ECO revision).
+Release 1.0.2 keeps the ports, pins, budgets and clocks of release 1.0 and
+changes the counter reads after a ring reset (`Resets`_).
 
 Ports and budgets
 -----------------
@@ -144,10 +141,11 @@ routed top with its extracted parasitics:
      - +178.9
      - +8.9, +14.2
 
-In S15 the ECO revision's worst setup at SS is +15.8 ps and its worst
-hold +9.5 ps at FF, both from sign-off; under the ECO's budgets the base's
-final database read -73.0 ps at SS before the revision's repair, which
-resized seven cells and added or moved none.
+In S21 the ECO revision's worst setup at SS is +46.3 ps and its worst
+hold +10.2 ps at FF, both from sign-off; under the ECO's budgets the base's
+final database read -74.5 ps at SS before the revision's repair, which
+swapped four cells to a faster threshold, two of them on the stamp_valid
+delay chain, and added two hold buffers in front of stamp_out_valid_reg.
 
 Clocks
 ------
@@ -170,7 +168,7 @@ Clocks
 
 clk and ring_clk enter at the middle of the north edge. The top balances
 its own tree against the partitions' insertion delay. Arrivals at the top's
-registers from the clk and ring_clk pins (S15, flat timing on the final
+registers from the clk and ring_clk pins (S21, flat timing on the final
 netlists and SPEF of every level, func):
 
 .. list-table::
@@ -183,33 +181,34 @@ netlists and SPEF of every level, func):
      - Latest (ps)
    * - clk
      - SS
-     - 562.3
-     - 603.7
-     - 631.7
+     - 613.1
+     - 628.0
+     - 654.6
    * - clk
      - FF
-     - 255.7
-     - 285.2
-     - 318.3
+     - 292.6
+     - 301.1
+     - 326.7
    * - ring_clk
      - SS
-     - 325.5
-     - 346.0
-     - 365.6
+     - 329.7
+     - 335.8
+     - 362.6
    * - ring_clk
      - FF
-     - 153.5
-     - 159.6
-     - 174.8
+     - 152.1
+     - 155.6
+     - 175.6
 
-Over the registers of every level together, clk arrives from 549.9 to
-635.5 ps at SS, a skew of 85.6 ps (62.5 ps at FF, 255.7 to 318.3 ps),
-against the 100 ps target; the 48 SRAM clock pins arrive from 565.4 to
-618.3 ps at SS, inside that window. The level means at SS lie from 598.4
-ps (u_slice2) to 604.5 ps (u_slice0), the top's own at 603.7 ps. The ECO
-revision keeps the tree: its final report gives the top's registers
-562.3, 603.7 and 631.9 ps at SS (earliest, mean, latest) and 255.7, 285.2
-and 318.5 ps at FF (S15).
+Over the registers of every level together, clk arrives from 582.6 to
+667.0 ps at SS, a skew of 84.4 ps (59.9 ps at FF, 268.2 to 328.1 ps),
+against the 100 ps target; the 48 SRAM clock pins arrive from 584.7 to
+638.1 ps at SS, inside that window. The level means at SS lie from 619.2
+ps (u_slice0) to 628.3 ps (u_slice3), the top's own at 628.0 ps, and each
+level's own window is within the specification's 80 ps (slices 75.2 to
+75.3 ps, u_coarse 52.3 ps, the top 41.5 ps). The ECO revision keeps the
+tree: its final report gives the top's registers 613.1, 628.0 and 654.6 ps at SS
+(earliest, mean, latest) and 292.7, 301.1 and 326.8 ps at FF (S21).
 
 Resets
 ------
@@ -275,15 +274,15 @@ the top and 2% for each partition.
      - Value
      - Run
    * - power on the workload, func, TT
-     - 270.3 mW, of which 261.2 mW in the partitions
-     - R9, sign-off run
+     - 268.0 mW at the top; 54.1 mW for each slice and 43.0 mW for
+       hsr_coarse in their own runs
+     - S21, sign-off runs
    * - static drop, partitions
-     - within 2%
-     - F1
+     - 0.98% (hsr_slice) and 0.72% (hsr_coarse) at the worse rail, within 2%
+     - S21
    * - static drop, top
-     - within 1% (69.4% on VDD and 70.0% on VSS in R9, before the channel
-       straps)
-     - R13, on the F1 partitions
+     - 0.68% at the worse rail, within 1%
+     - S21
 
 Scan and modes
 --------------
@@ -301,13 +300,13 @@ QN, so every chain inverts.
      - Flops (clk, ring_clk)
    * - scan_in[1:0], scan_out[1:0]
      - top
-     - 2,062, 134 (R9)
+     - 2,062, 135 (S21)
    * - scan_in[3:2], scan_out[3:2]
      - u_coarse
-     - 3,247, 148 (F1)
+     - 3,247, 149 (S21)
    * - scan_in[5:4] to scan_in[11:10]
      - u_slice0 to u_slice3
-     - 4,988, 116 each (F1)
+     - 4,988, 117 each (S21)
 
 The even chain of each pair is clk and the odd one ring_clk. A scan shift
 simulation of every chain on each level's final netlist passes. The ECO
@@ -316,24 +315,18 @@ revision adds no flop and leaves the chains as they are.
 Open items
 ----------
 
-These items of the pending list were open after run S15; signoff/pending
-gives those open after run S20:
+These items of the pending list are open after run S21 (signoff/pending
+gives them in full):
 
-- The clocking budget of the specification: the skew across the hierarchy
-  (85.6 ps at SS, 62.5 ps at FF) meets the 100 ps target and each level's
-  own window at SS is within its 80 ps, but at FF the skew is over the
-  budget's 46 ps, the top's own window is 62.6 ps against 40, and
-  u_coarse's mean lies 8.3 ps from the top's against 3.
-- Repeatability: the cause of the differences between clean runs (the
-  order of the port-register groups) is removed at commit 858919c, and run
-  S16 repeats S15 byte for byte in every final database; two hold buffers
-  of the top's clock-tree step stood at each other's places in S16 before
-  global routing, a difference that is not traced.
+- The clocking budget at FF: hold across every boundary in flat timing is
+  +5.35 ps, but the views' hold error at the partitions' pins, which the
+  extra hold uncertainty of 12 and 14 ps must cover, has not been measured
+  path by path. The budget at SS is met.
 - Mutants that survive signoff's draws, with the reasons in the pending
   list.
 
 The insertion-delay and skew figures above are those of the runs that
-they name. For S15's partitions sign-off reports a clk arrival at SS of
-389.2 ps (hsr_slice) and 324.7 ps (hsr_coarse), and a clock skew of
-70.8 ps and 64.4 ps; for the top 564.0 ps and 68.3 ps, and for the ECO
-revision 68.6 ps of clock skew with the same tree.
+they name. For S21's partitions sign-off reports a clk arrival at SS of
+400.2 ps (hsr_slice) and 329.5 ps (hsr_coarse), and a clock skew of
+70.4 ps and 58.0 ps; for the top 586.7 ps and 42.0 ps, and for the ECO
+revision 42.1 ps of clock skew with the same tree.

@@ -198,3 +198,7 @@ on the rebuilt top:
 Not run: a second clean ``make signoff`` at the commit that carries S20's
 record, and ``signoff run --release`` at 1.0.2. The routed pictures in
 runs/images/ are redrawn from S20.
+
+Runs S21 and S22, which lay release 1.0.2 out again with the slice's
+utilization and the top's clock window back inside their bounds, follow in
+release_102.rst.

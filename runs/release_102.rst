@@ -322,3 +322,19 @@ Each level was recorded with ``signoff run --record`` on S21's databases
 
 make ci passed on a clean clone of commit c92f469 with an empty HOME
 (8 passed, 0 failed).
+
+Run S22
+-------
+
+S22 is ``make signoff`` from a clean clone of commit 1df5256, which
+carries S21's record, started at 06:01 and ended at 07:46 (UTC). It passed
+every level of both revisions, each SIGNOFF PASS with its record compared,
+and every project script (check-targets at every level, the four-state and
+scan shift simulations, flat timing and the ECO count, each planted fault
+failing as it must); make signoff ended with status 0. Every recorded
+figure equals S21's, and the final databases of every level are
+byte-equal to S21's; the GDS and SPEF files differ only in the dates
+that their writers put in them.
+
+``signoff run --release`` on S22's databases gave SIGNOFF PASS at
+hsr_slice, hsr_coarse, adige_hsr and adige_hsr_eco.

@@ -264,3 +264,19 @@ wire, which moved by 2,547 um between S15 and X1, is 65,111 um in both S17
 and S18. ``signoff run --release`` on S18's databases passed at
 hsr_slice, hsr_coarse, adige_hsr and adige_hsr_eco. Release 1.0.1 is
 commit 4a97d71.
+
+Release 1.0.2: S21 and S22
+--------------------------
+
+Run S22 is ``make signoff`` from a clean clone of commit 1df5256, which
+carries the record of run S21 (runs/release_102.rst), on the same machine
+at eight, six and eight threads as every run. All 60 stage databases,
+timing views, netlists and abstracts of the four levels are byte-equal to
+S21's; the GDS and SPEF files differ only in the dates that their writers
+put in them. Every recorded figure and the flat
+timing repeat S21's to the last digit: clk skew 84.4 ps at SS (582.6 to
+667.0 ps) and 59.9 ps at FF, setup +4.75 ps, hold +5.35 ps at FF. S21's
+ECO revision was built in S21's own build at commit c92f469, and S22's,
+built from the clean clone, is byte-equal to it. ``signoff run --release``
+on S22's databases passed at hsr_slice, hsr_coarse, adige_hsr and
+adige_hsr_eco. Release 1.0.2 is commit 1df5256.

@@ -501,6 +501,66 @@ count.
      -
      -
      - release_102.rst
+   * - S21
+     - adige_hsr_eco
+     - sign-off, SIGNOFF PASS (record run)
+     - +46.3
+     - 0
+     - +10.2
+     -
+     - 0
+     - 1,474
+     - release_102.rst
+   * - S22
+     - hsr_slice
+     - sign-off, SIGNOFF PASS
+     - +4.7
+     - 0
+     - +8.1
+     -
+     - 0
+     - 3,937
+     - release_102.rst
+   * - S22
+     - hsr_coarse
+     - sign-off, SIGNOFF PASS
+     - +4.1
+     - 0
+     - +7.3
+     -
+     - 0
+     - 2,551
+     - release_102.rst
+   * - S22
+     - adige_hsr
+     - sign-off, SIGNOFF PASS
+     - +62.5
+     - 0
+     - +9.8
+     -
+     - 0
+     - 1,474
+     - release_102.rst
+   * - S22
+     - adige_hsr_eco
+     - sign-off, SIGNOFF PASS
+     - +46.3
+     - 0
+     - +10.2
+     -
+     - 0
+     - 1,474
+     - release_102.rst
+   * - S22
+     - flat, all levels
+     - flat timing, passed
+     - +4.75
+     - 0
+     - +5.35
+     -
+     -
+     -
+     - release_102.rst
 
 R1 to R9 ran the top with ``make`` on the partitions' views of F1, held as
 they are (``make -o`` on the views). Slack for R1 is after its clock tree,
@@ -580,8 +640,10 @@ top's tree step and what follows on S20's partitions with eight threads
 loads' centre and U5 with a tree buffer beside the stamp port's gate, each
 in a scratch build. S21 is ``make signoff`` from a clean clone of commit
 57663da; its ECO revision failed and was built again in S21's build at
-commit c92f469 (release_102.rst). Its slack is the sign-off command's, and
-the flat row's that of scripts/flat_timing.tcl.
+commit c92f469 (release_102.rst). S22 is ``make signoff`` from a clean
+clone of commit 1df5256, which carries S21's record, release 1.0.2; every
+database of it is byte-equal to S21's (repeatability.rst). Their slack is
+the sign-off command's, and the flat rows' that of scripts/flat_timing.tcl.
 
 S8 is ``make signoff`` from a clean clone of commit 1c2ec04, called again
 in the same build at commit 13db38d after a stop (clean_signoff.rst); its

@@ -9,8 +9,8 @@ credited lanes. It is SystemVerilog RTL taken to layout in ASAP7 at 1.1 GHz
 (909 ps at SS) with our own Yosys and OpenROAD flow. The top, adige_hsr,
 holds one hardened hsr_coarse and four hardened copies of hsr_slice.
 
-**Release 1.0.2** (commit 23c7532, run S20) mends three faults of the
-function and lays every level of both revisions out again:
+**Release 1.0.2** (commit 1df5256, runs S21 and S22) mends three faults of
+the function and lays every level of both revisions out again:
 
 - A stencil draw whose depth test is not LESS or LEQUAL (zfail_effects
   without ztest) is an observer and releases the older pixels that it
@@ -24,35 +24,49 @@ function and lays every level of both revisions out again:
   power-up values.
 
 The bench tests stencil_release, epoch_wrap and power_up fail on release
-1.0.1's RTL and pass on 1.0.2's (runs/function_mends.rst). The partitions'
-tree step now splits only leaf nets for clock slew: in run S19 a split of a
-trunk net left 1,800 of the slice's window registers about 80 ps late, and
-the top's tree step now does the same.
+1.0.1's RTL and pass on 1.0.2's (runs/function_mends.rst). Four changes
+of the layout flow came with it:
 
-Run S20 is `make signoff` from a clean clone of commit 46aa972. Its
-partitions signed off but for the record, which still held 1.0.1's
-figures, and its top failed port skew (48.6 ps against 45.45) after the
-same trunk split in the top's tree step. With that fixed (commit 0812ce4),
-the top and the ECO revision were built again in S20's own build, and every
-level of both revisions was recorded with `signoff run --record` on S20's
-databases, each SIGNOFF PASS in its recording run:
+- The partitions' and the top's tree steps split only leaf nets for clock
+  slew. In run S19 a split of a trunk net left 1,800 of the slice's window
+  registers about 80 ps late.
+- The slice's placement may use the HB delay cells for hold, as its later
+  repairs already did. In run S20 the slice finished at 55.1% of its core,
+  over the project's band of 49 to 55%; it now finishes at 54.9%.
+- The top's tree step puts a BUFx12 beside the stamp port's clock gate,
+  whose x1 cell drove 84 um of wire to its branch. In S20 the estimate read
+  that wire 53 ps slow, the stamp registers came out 75 to 80 ps early on
+  the extracted wires, and the top's own clock window was 87.2 ps against
+  the specification's 80. It is now 41.5 ps (runs/release_102.rst).
+- The ECO revision's hold repair first buffers an endpoint under its
+  margin at the endpoint's own D pin. The revision's setup swaps take the
+  stamp_valid delay chain's HB cells, and the resizer's own hold buffer
+  went in ahead of the branch to stamp_taken_reg, where it costs setup.
 
-- hsr_slice: setup +4.1 ps, hold +8.1 ps, wire 211,761 um.
-- hsr_coarse: setup +4.1 ps, hold +7.3 ps, wire 141,081 um.
-- adige_hsr: setup +18.7 ps, hold +9.2 ps, port skew 45.40 ps against
-  45.45, wire 64,653 um.
-- adige_hsr_eco: setup +27.2 ps, hold +9.4 ps, port skew 45.30 ps,
-  wire 66,229 um, 0 of 10,305 cells added or moved.
-- Flat timing passes in both modes at SS and FF: clk skew 87.2 ps at SS
-  (590.4 to 677.6 ps) and 69.6 ps at FF, setup +4.10 ps, hold +7.82 ps.
+Run S21 is `make signoff` from a clean clone of commit 57663da, which
+carries the slice and top changes. Its partitions and base top passed
+every check but the top's record, which still held S20's figures, and
+every project script of the base passed. Its ECO revision missed hold at
+stamp_out_valid_reg, which the fourth change mends, and was built again in
+S21's build at commit c92f469. Each level was then recorded with
+`signoff run --record` on S21's databases (commit 1df5256). Run S22 is
+`make signoff` from a clean clone of commit 1df5256, which carries that
+record. It passed every level of both revisions, each SIGNOFF PASS with
+its record compared, and every project script, and `make signoff` ended
+with status 0. Every final database is byte-equal to S21's. `signoff run
+--release` on S22's databases passed at hsr_slice, hsr_coarse, adige_hsr
+and adige_hsr_eco. The figures of S21 and S22:
 
-**Release 1.0.2 is not signed off as a whole.** The project's target check
-fails on hsr_slice's finished utilization, 55.1% against the band of 49 to
-55% (placed at 52.0%), so `make signoff` does not pass; the top's own clock
-window of 87.2 ps is over the specification's budget of 80 ps, though the
-100 ps target is met; and no second clean run has yet repeated S20's
-record, nor has `signoff run --release` run at 1.0.2. All three stand in
-signoff/pending.
+- hsr_slice: setup +4.7 ps, hold +8.1 ps, wire 211,856 um, finished at
+  54.9% of its core.
+- hsr_coarse: setup +4.1 ps, hold +7.3 ps, wire 141,081 um, the same as in
+  S20, whose inputs it shares.
+- adige_hsr: setup +62.5 ps, hold +9.8 ps, port skew 25.7 ps against
+  45.45, wire 64,592 um; the top's own clk window 41.5 ps at SS.
+- adige_hsr_eco: setup +46.3 ps, hold +10.2 ps, port skew 25.7 ps,
+  wire 66,185 um, 2 of 9,923 cells added (hold buffers) and none moved.
+- Flat timing passes in both modes at SS and FF: clk skew 84.4 ps at SS
+  (582.6 to 667.0 ps) and 59.9 ps at FF, setup +4.75 ps, hold +5.35 ps.
 
 **Release 1.0.1** (commit 4a97d71) rebuilds release 1.0 with two changes
 that make its results the same on every machine and in every run: fixed
@@ -82,8 +96,7 @@ wire and equal in setup (run W4).
 
 Open (signoff/pending): mutants that survive signoff's draws, each with its
 argument; the skew budget at FF, whose views' error is not measured path
-by path, and at the top's own window; the slice's finished utilization;
-repeatability of 1.0.2's record. Release 1.1 (a ring write clears an event counter) is
+by path. Release 1.1 (a ring write clears an event counter) is
 specified, reviewed, and written as RTL and bench patches in eco/clear/ that
 apply to the current tree, and is not yet built. Its ECO scripts
 (eco/clear.tcl, eco/clear_synth.sh, eco/clear_equiv.py) are outside the
@@ -92,40 +105,40 @@ build and CI; they ran at commit f6429b6 on run S16's slice
 
 signoff/pending lists every open item.
 
-![Routed hsr_slice, run S20, with the supply nets and M4 to M7 left out: five SRAMs along the north edge](runs/images/hsr_slice_routed_small.png)
+![Routed hsr_slice, run S21, with the supply nets and M4 to M7 left out: five SRAMs along the north edge](runs/images/hsr_slice_routed_small.png)
 
 ## Targets and results
 
-The table gives release 1.0.2's figures. Every row comes from run S20
-(`make signoff` from a clean clone of commit 46aa972, with the top built
-again in the same build at commit 0812ce4, and the four levels recorded
-with `signoff run --record` on its databases), from signoff's reports
-unless a row names the project's own check; the top channels and layers
-rows come from runs R9 and F1, whose floorplan S20 keeps. The function
-figures come from signoff's bench, coverage and mutant checks, which
-`make ci` repeats.
+The table gives release 1.0.2's figures. Every row comes from run S21
+(`make signoff` from a clean clone of commit 57663da, with the ECO
+revision built again in its own build at commit c92f469), whose every
+figure run S22 repeats, from signoff's
+reports unless a row names the project's own check; the top channels and
+layers rows come from runs R9 and F1, whose floorplan S21 keeps. The
+function figures come from signoff's bench, coverage and mutant checks,
+which `make ci` repeats.
 
 | Target | Requirement | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps at SS | setup: hsr_slice +4.1 ps, hsr_coarse +4.1 ps, adige_hsr +18.7 ps, ECO revision +27.2 ps; flat across the levels +4.10 ps | S20 | met |
-| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.1 ps, hsr_coarse +7.3 ps, adige_hsr +9.2 ps, ECO revision +9.4 ps; flat +7.82 ps (func) and +11.78 ps (shift) at FF | S20 | met |
-| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +696.2 ps at SS) | S20 | met |
-| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S20 | met |
-| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 28.6 ps (hsr_slice), 28.9 ps (hsr_coarse), 45.40 ps (adige_hsr, worst corner) against 45.45 | S20 | met |
+| Core clock | 909 ps at SS | setup: hsr_slice +4.7 ps, hsr_coarse +4.1 ps, adige_hsr +62.5 ps, ECO revision +46.3 ps; flat across the levels +4.75 ps | S21 | met |
+| Hold | 0 ps at SS and FF, both modes | hsr_slice +8.1 ps, hsr_coarse +7.3 ps, adige_hsr +9.8 ps, ECO revision +10.2 ps; flat +5.35 ps (func) and +7.11 ps (shift) at FF | S21 | met |
+| Ring clock, shift mode | 10 ns | signoff's slack check passes both modes at every corner on every level (shift setup at the top +697.4 ps at SS) | S21 | met |
+| Uncertainty | 27 ps setup, 8 ps hold | in every SDC; signoff's sdc check holds at 3 corners | S21 | met |
+| Port budgets (base) | stamp 40%, dispatch 40%, credits and tile update 45%, ring 40% | in every SDC, partition budgets derived in doc/constraints.rst; port skew 26.3 ps (hsr_slice), 28.9 ps (hsr_coarse), 25.7 ps (adige_hsr, worst corner) against 45.45 | S21 | met |
 | Throughput | one stamp a cycle | bench_stamp_rate_pct = 100 | bench, workload | met |
 | Latency | equal for every quad, at most 144 | 139 cycles for every quad | bench, workload | met |
-| Skew | 100 ps across the hierarchy | flat over every clk register clock pin 87.2 ps at SS (590.4 to 677.6 ps) and 69.6 ps at FF; the specification's budget at SS is met by the slices (73.6 ps) and hsr_coarse (53.3 ps) and missed by the top's own window (87.2 ps against 80, signoff/pending) | S20 | met (budget open at the top) |
-| Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 5.5% (hsr_coarse), 1.3% (top), check-targets on the final databases | S20 | met |
-| Utilization | 52% per partition at freeze | placed 52.0% (hsr_slice) and 51.9% (hsr_coarse); finished 55.1% and 53.8%, against the project's band of 49 to 55% for the finished level (hsr_slice 0.1 point over, signoff/pending) | S20 | met at freeze (finished band open) |
+| Skew | 100 ps across the hierarchy | flat over every clk register clock pin 84.4 ps at SS (582.6 to 667.0 ps) and 59.9 ps at FF; the specification's budget at SS is met: own windows 75.2 to 75.3 ps (slices), 52.3 ps (hsr_coarse) and 41.5 ps (top) against 80, level means within 9.1 ps of each other against 2 x 5 | S21 | met (budget at FF open, signoff/pending) |
+| Vt mix | SLVT at most 32% of cells | 4.3% (hsr_slice), 5.5% (hsr_coarse), 1.3% (top), check-targets on the final databases | S21 | met |
+| Utilization | 52% per partition at freeze | placed 52.0% (hsr_slice) and 51.9% (hsr_coarse); finished 54.9% and 53.8%, within the project's band of 49 to 55% for the finished level | S21 | met |
 | Top channels | at most 12 um | west 6.05, middle 7.56, north 8.10, east 11.66, 0.432 gaps between partitions | R9 | met |
 | Layers | partitions M1 to M6, top M7 | held by the flow and scripts/check_floorplan.tcl | F1 | met |
-| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.72%, adige_hsr 0.68% at the worse rail | S20 | met |
-| Cells | about 108,000 placed | 17,751 + 4 x 24,818 + 10,300 = 127,323 in the final databases, as check-targets counts them | S20 | recorded |
-| Function | bench, coverage, mutants | 16 of 16 runs, and the extra runs of each level; lines 100% on every level, branches 100% at the top, 100% in hsr_coarse and in hsr_slice; mutants with the extra runs: top 100% of the draw and 95% of the control draw, hsr_coarse 96.7% and 90%, hsr_slice 96.7% and 80%, against bars of 85% and 70% | S20 | met |
-| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions with 0 router and DRC markers; the kit has no antenna rules | S20 | met |
-| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, setup +4.10 ps, hold +7.82 ps, annotation complete | S20 | met |
-| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | setup +27.2 ps, hold +9.4 ps, 0 router markers, 0 of 10,305 cells added or moved; SIGNOFF PASS in its recording run | S20 | met |
-| Release 1.0.2 | one clean `make signoff` at the release commit | S20 is a clean `make signoff` of commit 46aa972 whose top was built again in its own build after the top's tree step was fixed; every level of both revisions gives SIGNOFF PASS, and make's project checks fail only the slice's finished utilization; no second clean run and no `signoff run --release` at 1.0.2 yet | S20 | open |
+| Static IR drop | 3% per rail (1% top, 2% partitions) | hsr_slice 0.98%, hsr_coarse 0.72%, adige_hsr 0.68% at the worse rail | S21 | met |
+| Cells | about 108,000 placed | 17,751 + 4 x 24,596 + 9,918 = 126,053 in the final databases, as check-targets counts them | S21 | recorded |
+| Function | bench, coverage, mutants | 16 of 16 runs, and the extra runs of each level; lines 100% on every level, branches 100% at the top, 100% in hsr_coarse and in hsr_slice; mutants with the extra runs: top 100% of the draw and 95% of the control draw, hsr_coarse 96.7% and 90%, hsr_slice 96.7% and 80%, against bars of 85% and 70% | S21 | met |
+| DRC, LVS, routing, antenna | clean | signoff's routing, LVS and DRC pass on every level of both revisions with 0 router and DRC markers; the kit has no antenna rules | S21 | met |
+| Flat timing | across the hierarchy | every level's final netlist and SPEF: func and shift at SS and FF pass, setup +4.75 ps, hold +5.35 ps, annotation complete | S21 | met |
+| ECO revision | stamp 55%, dispatch 50%, tile-update pins on the north edge, at most 3% of cells | setup +46.3 ps, hold +10.2 ps, 0 router markers, 2 of 9,923 cells added (hold buffers) and none moved, 4 resized | S21 | met |
+| Release 1.0.2 | one clean `make signoff` at the release commit | S22 is a clean `make signoff` of commit 1df5256, which carries S21's record: every level of both revisions gives SIGNOFF PASS with every recorded figure equal, every project script passes, and `signoff run --release` passes at each level | S22 | met |
 
 ## Test
 
